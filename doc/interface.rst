@@ -73,7 +73,8 @@ Each discarded block adds one to FRAME_ERRORS, whatever the number of faults in 
 The capture unit accepts and discards every block while no job runs, every block of a
 port other than the one being trained, and every block of the trained port once the job
 has all its blocks. It stores a block of the trained port only if the block's first word
-is accepted after the job started. A block already in progress when a job starts, ends or
+is accepted after the job started; a first word accepted at the edge at which the core
+takes the start counts as accepted before it. A block already in progress when a job starts, ends or
 is aborted is discarded through its cap_last, and both capture RAMs are then free for the
 next job. A stored block waits in one of two capture RAMs until it has been correlated.
 While both RAMs hold blocks that wait, the first word of a further block to be stored is
@@ -99,7 +100,8 @@ Bits         Contents
 [31:29]      0
 ============ ==================================================
 
-tap_port gives the port on every word and tap_last is 1 on word 63. Tap t = 32p + 8q + l - 1
+tap_port gives the port on every word and tap_last is 1 on word 63. With tap_ready held
+at 1 the block sends two words every three cycles, so a set takes about 96 cycles. Tap t = 32p + 8q + l - 1
 is coefficient w_p of source pair q at lag l, so that pair p's error is predicted as the
 sum over q and l of w_p(q, l) e_q(n - l).
 
@@ -156,7 +158,8 @@ STATUS:
 Bit   Name            Meaning
 ===== =============== ====================================================================
 0     BUSY            a START is pending, a job runs (including the tap set) or an ABORT is
-                      pending
+                      pending; it falls about 100 ns after the job or the ABORT completes,
+                      when the status snapshot that reports it has arrived
 1     START_PENDING   START accepted, not yet taken by the core
 2     ABORT_PENDING   ABORT written, not yet completed by the core
 3     CORE_RESET      the core is in reset
@@ -189,7 +192,8 @@ PORT_STATUS0 to PORT_STATUS3:
 Bits   Name         Meaning
 ====== ============ ==========================================================================
 1:0    OUTCOME      0 no job since reset, 1 taps sent, 2 pivot failure, 3 aborted
-8:4    FAIL_COLUMN  column j whose diagonal d_j was at or below PIVOT_FLOOR (pivot failure)
+8:4    FAIL_COLUMN  column j whose diagonal d_j was at or below PIVOT_FLOOR (pivot failure);
+                    0 for other outcomes
 ====== ============ ==========================================================================
 
 Jobs
@@ -244,10 +248,12 @@ blocks of other ports during a job                  accepted and discarded
 Resets
 ------
 
-Each clock domain has its own reset. Both are synchronized by two flip-flops on both edges,
-so every flip-flop behind them resets synchronously and the reset takes effect at the
-second rising edge of the domain's clock after the pin falls, and ends at the second rising
-edge after the pin rises. Every clock gate is held open during reset.
+Each clock domain has its own reset. Both are synchronized by two flip-flops on both edges.
+The internal reset rises just after the second rising edge of the domain's clock after the
+pin falls; this is the edge at which the reset takes effect. From just after it, cap_ready
+and tap_valid are 0, and the other flip-flops of the domain reset at the next edge. The
+internal reset falls just after the second rising edge after the pin rises. Every clock
+gate is held open during reset.
 
 Minimum length: rst_n and mgmt_rst_n must each stay low for at least 32 ns (four mgmt_clk
 periods). That covers the two synchronizer stages and two edges behind a clock gate in
@@ -258,16 +264,19 @@ Core reset alone (rst_n):
   clear, cap_ready and tap_valid are 0 from the edge at which the reset takes effect until
   it ends. A capture or tap handshake can still complete at the edges between the pin
   falling and the reset taking effect: such a capture word is lost with its block, and
-  such a tap word belongs to a set that is then cut off. STATUS.CORE_RESET is 1, the
-  CORE_RESET and ABORTED events are set, and the job's PORT_STATUS gives OUTCOME 3. A
-  pending START is refused and a pending ABORT completes. After the reset the capture unit
+  such a tap word belongs to a set that is then cut off. STATUS.CORE_RESET is 1 and the
+  CORE_RESET event is set. If a job was running, ABORTED is set and the job's PORT_STATUS
+  gives OUTCOME 3. A pending START is refused (START_REJECTED), and a pending ABORT
+  completes (ABORTED). While the core is in reset, SOLVE_CYCLES, FRAME_ERRORS and
+  STATUS.JOB_PORT read 0. After the reset the capture unit
   takes the next word as the first word of a block, so the rest of a block cut by the reset
   is discarded and counted as one framing error.
 
 Register port reset alone (mgmt_rst_n):
   every register returns to its reset value, reg_ack and reg_irq are 0, and the running job
   is aborted: the tap word on offer stays valid until taken and the rest of the set is not
-  sent. The core itself is not reset.
+  sent. The core itself is not reset. No event records that job, and its PORT_STATUS stays
+  at the reset value.
 
 Both resets together:
   the block returns to its reset state.
