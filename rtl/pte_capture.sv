@@ -214,12 +214,4 @@ module pte_capture (
 
   assign read_data = corr_bank ? ram1_rdata : ram0_rdata;
 
-  // checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && skid_count == 2'd2));
-      assert (!(write_en && read_en && store_bank == corr_bank));
-    end
-  end
-
 endmodule

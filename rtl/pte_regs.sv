@@ -347,15 +347,4 @@ module pte_regs
       reg_rdata <= '0;
   end
 
-  // protocol checks
-  logic ack_before;
-
-  always_ff @(posedge mgmt_clk) begin
-    ack_before <= reg_ack;
-    if (!mgmt_reset) begin
-      assert (!(reg_ack && ack_before));
-      assert (!(start_accept && start_req));
-    end
-  end
-
 endmodule

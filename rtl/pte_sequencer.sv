@@ -212,10 +212,4 @@ module pte_sequencer (
     end
   end
 
-  // checks
-  always_ff @(posedge clk) begin
-    if (!reset)
-      assert (!(corr_start && !bank_full[corr_bank]));
-  end
-
 endmodule

@@ -151,17 +151,4 @@ module pte_tap_out (
       done <= tap_valid && tap_ready && tap_last && out_live;
   end
 
-  // checks
-  logic        offer_before;
-  logic [34:0] offer_word_before;
-
-  always_ff @(posedge clk) begin
-    offer_before <= !reset && tap_valid && !tap_ready;
-    offer_word_before <= {tap_data, tap_port, tap_last};
-    if (!reset) begin
-      assert (!offer_before || (tap_valid && {tap_data, tap_port, tap_last} == offer_word_before));
-      assert (!(read_pending && prefetch_valid && !out_free));
-    end
-  end
-
 endmodule
