@@ -14,7 +14,9 @@ model-test:
 
 # generated test cases are up to date with their generator
 cases-check:
-	$(PYTHON) model/gen_cases.py --check
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r -x README.rst tests/cases build/cases
 
 # unit benches
 unit:
