@@ -1,10 +1,14 @@
 include = "signoff/auburn_pte.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+final = "final"
+
 [files]
-synth = "build/flow/synth/auburn_pte.v"
-odb = "build/flow/final/auburn_pte.odb"
-gds = "build/flow/final/auburn_pte.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$final.odb"
+gds = "$flow/$final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,196 @@
+Auburn-PTE engine
+=================
+
+The engine (``pte_engine``) holds everything that computes: the correlator front end, the
+lane array, the broadcast registers, the reciprocal square root, the back-substitution
+adder tree with its accumulator and scaler, the quantizer and the solver that sequences
+them. The six SRAMs are instantiated in ``auburn_pte``, and the engine reaches them
+through its ports. Every SRAM output is registered next to the macro in the cycle after
+the access and is used only from that register.
+
+Units
+-----
+
+======================= ========================== ==========================================
+Unit                    Module                     Function
+======================= ========================== ==========================================
+correlator front end    ``pte_corr_front``         pass control, nine-word sample history
+                                                   behind a clock gate, operand selection,
+                                                   correlation RAM update
+lane array              ``pte_lane_array``,        eight lanes, each behind its own clock
+                        ``pte_lane``,              gate
+                        ``pte_multiplier``
+broadcast               ``pte_broadcast``          ``bcast_row``, ``bcast_mantissa``,
+                                                   ``bcast_exponent`` and the ``lane_en_*``
+                                                   command registers, one kept copy per lane
+row operands            ``pte_row_operands``       32-entry row register file and the two
+                                                   hold registers for freshly scaled entries
+expander                ``pte_expander``           largest diagonal, common shift, rounding
+                                                   of the correlation entries, RIDGE
+rsqrt                   ``pte_rsqrt``              ``u_rsqrt``, at the middle of the array
+adder tree              ``pte_adder_tree``         eight-input 40-bit saturating tree, one
+                                                   level per stage
+back accumulator        ``pte_back_accumulator``   y registers, held group sums, the
+                                                   saturating chain and the narrowing
+scaler                  ``pte_scaler``             x times the reciprocal for the back
+                                                   substitution
+quantizer               ``pte_quantizer``          taps to 14 bits, two taps per word
+solver                  ``pte_solver``             slot sequencing, diagonal register, pivot
+                                                   check, cycle count
+======================= ========================== ==========================================
+
+Lane
+----
+
+A lane is a 20 x 20 signed multiplier and a 40-bit saturating accumulator with five
+accumulator slots, five narrowed values (x), five scaled values (L or y), a 16-entry
+register file for the right-hand side staging and the solution w, and one register of the
+expansion shift chain. The operations are load, multiply-subtract, multiply-add (the
+correlation), product (the back substitution) and scale.
+
+============== ========================= ==================================================
+Stage          Registers                 Logic
+============== ========================= ==================================================
+operand        ``operand_a``,            operand selection from the factor word, the local
+               ``operand_b``             values, the samples, the broadcast row operand or
+                                         reciprocal and the register file
+1              ``mul_s1_sum``,           radix-4 Booth rows reduced to carry-save form; a
+               ``mul_s1_carry``          subtraction negates the Booth digits
+2              ``mul_s2_result``,        one carry-propagate add of the accumulator (or the
+               accumulator slots         loaded value, or the rounding bias) with the two
+                                         vectors, and saturation to 40 bits
+3              ``narrowed``, ``scaled``, rnd_sat(acc, 19, 20) of a completed sum, or the
+               ``scale_result``          shift and saturation of a biased scaled product
+============== ========================= ==================================================
+
+Every stage holds at most one carry-propagate adder of 40 bits or more, because two in
+series do not fit the 888 ps period at the slow corner. The reciprocal exponent is at
+most 19, so the scaling shift 19 - e is always a right shift.
+
+Slot ``g`` of every lane holds the rows of group ``g`` (rows ``8g + l``). Slot 4 holds the
+right-hand sides: the forward substitution runs inside the factorization as four extra
+rows 32 to 35, in lanes 0 to 3 of slot 4, because its recurrence is the Cholesky column
+recurrence with y in place of L. The sums are formed in the same order, so the result is
+the model's forward substitution bit for bit.
+
+Factor RAM
+----------
+
+Word ``(k, g)`` holds rows ``8g`` to ``8g + 7`` of column ``k``; lane ``l`` owns bits
+``[20l + 19:20l]``.
+
+============ ======================= ====================================================
+Address      Word                    Contents
+============ ======================= ====================================================
+4k + g       column k, group g < 4   T, then L, for groups g >= k / 8
+128 + k      column k, group 4       b_p[k] in lanes 0 to 3, then y_p[k] in lanes 0 to 3,
+                                     m_k in lane 4 and e_k in lane 5, lanes 6 and 7 zero
+160 to 255   unused                  never written, never read
+============ ======================= ====================================================
+
+Words 4k + g with g < k / 8 are never written and never read.
+
+Schedule
+--------
+
+The solver issues one slot per cycle. A slot is one access of the factor RAM port and one
+lane operation, which reaches the operand registers three cycles after the access. The
+count runs from the first correlation RAM read to the last tap buffer write, or to the
+cycle in which a pivot failure is registered. ``model/schedule.py`` simulates the same slot
+rules, and the unit testbench requires ``solve_cycles`` to equal its count exactly.
+
+=============================== ========= ========== ==========================================
+Phase                           Schedule  Measured   Plan
+=============================== ========= ========== ==========================================
+expansion                       227       227        250
+Cholesky and forward            1,557     1,557      1,100, and the forward part of 950
+back substitution and quantizer 469       469        the back part of 950, and 100
+one solve                       2,253     2,253      2,400 (at most 2,500)
+=============================== ========= ========== ==========================================
+
+A pivot failure at column ``j`` ends the count earlier (for column 16, 873 cycles). A
+correlation pass takes 277 cycles (256 reads, then the eight read-add-write updates), so a
+block takes 4,986 cycles.
+
+Expansion
+~~~~~~~~~
+
+The four lag-0 diagonal entries are read first and give the common shift. Then each
+ordered pair ``(c, r)`` is streamed through the expander: the sixteen entries
+``u(d)``, ``d = -7 .. 8``, when ``c <= r``, and only ``d = 1 .. 8`` otherwise, with
+``u(d) = a(c, r, d)`` for ``d >= 0`` and ``a(r, c, -d)`` below. The stream enters the shift
+chain at lane 7 and moves one lane a cycle toward lane 0, so at one cycle every lane
+holds the entry of its row for one column of block ``(r, c)``, and that word is written
+RIDGE is added to ``u(0)`` of the pairs ``(c, c)`` in the expander, because that entry
+lands only on the diagonal. Lane ``c`` keeps ``u(1 .. 8)`` in its register file,
+and after the four pairs of a row block the eight right-hand side words are written. The
+expansion makes 212 correlation reads and 112 factor writes.
+
+Cholesky and forward substitution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Column ``j`` loads T (or b) for groups ``j / 8`` to 4, subtracts the products with
+columns ``0`` to ``j - 2`` from the factor RAM, and ends with the product of column
+``j - 1``, which every lane takes from its own scaled register (``A_SCALED``). The row
+operand ``L[j][k]`` comes from the row register file, filled from the factor words of the
+previous column, from a hold register for ``k = j - 2``, and from the local hold register
+for ``k = j - 1``. The loads of column ``j + 1`` ride in the slots of the last products of
+column ``j``.
+
+The last product of the diagonal group starts the return path. The scale operations of
+column ``j`` are issued ``SCALE_AFTER_DIAGONAL`` (2 + ``RETURN_PATH_CYCLES``) slots later and take precedence over
+the next column's products, which run meanwhile. A written column may be stored only in a
+slot without a RAM read, and a product waits until the word that it reads is written. The
+slots are:
+
+================================== =============================================================
+Rule                               Slots
+================================== =============================================================
+scale of column j                  9 after the diagonal slot, one per group, in a burst as long
+                                   as column j - 1's groups, whose writes it carries
+write of column j, group g         from 7 after its scale, in any slot without a RAM read
+local product of column j + 1      from 5 after the scale of the group holding row j + 1
+product reading word (k, g)        only after the write of (k, g)
+================================== =============================================================
+
+Back substitution and quantizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Column ``j`` takes 14 cycles, or 16 when ``j`` is 7 or below because three groups of
+independent products must fit. The loop runs through the lane multiplier (2 stages), the
+adder tree (3), the chain (4), the scaler operand and multiplier (3) and the broadcast and
+operand registers (2). Its first four slots are the products of the group holding
+row ``j + 1``, one per right-hand side, which wait for the newest w. The other groups'
+products for column ``j - 1`` follow, and their tree sums wait in the back accumulator.
+The chain then subtracts the sums in ascending group order, one saturating subtraction
+per stage, narrows and scales, and
+``bcast_row`` carries the new w to the lanes and the quantizer. The quantizer writes a
+word when it has the even row of a pair.
+
+Return path
+-----------
+
+The return path runs from the diagonal sum register through ``u_rsqrt`` and the
+``bcast_mantissa`` copies to the lane operand register. The package constant
+``RETURN_PATH_CYCLES`` counts these registers, 1 + ``RSQRT_LATENCY`` + 1 + 1 = 7, against
+``RETURN_PATH_MAX`` = 16. A replication whose count goes to zero stops elaboration if the
+limit is exceeded, and the assertion ``return_path_length`` measures the distance in simulation.
+From one column's last product to the next column's, the recursion takes 14 cycles.
+
+Control
+-------
+
+A ``corr_start`` or ``solve_start`` is taken only when the engine is idle. An ``abort``
+clears the solver, the correlator and every pipeline valid bit at the next edge, so
+``busy`` is low in the following cycle. The lane clocks stay on for seven cycles after the
+engine goes idle, so that operations already issued complete.
+
+Verification
+------------
+
+``make -C tests/unit/engine`` runs every case in ``tests/cases`` through ``pte_engine``
+with the project's SRAM and clock gate models, from random flop and memory contents. It
+compares every tap buffer write with the case's expected words, the failure column of the
+pivot cases and ``solve_cycles`` with ``model/schedule.py``, and it flags any read of an
+SRAM word that was not written since reset. Three more runs abort a solve in the
+expansion, the factorization and the back substitution, and then repeat it.

@@ -1,0 +1,118 @@
+module pte_back_accumulator
+  import pte_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+
+  input  logic                y_load,
+  input  logic        [79:0]  y_word,
+
+  input  logic                tree_valid,
+  input  logic                tree_dependent,
+  input  logic [1:0]          tree_rhs,
+  input  logic [1:0]          tree_group,
+  input  logic [2:0]          tree_first_group,
+  input  logic [4:0]          tree_row,
+  input  logic signed [39:0]  tree_sum,
+
+  output logic                narrow_valid,
+  output logic signed [19:0]  narrow_value,
+  output logic [1:0]          narrow_rhs,
+  output logic [4:0]          narrow_row
+);
+
+  localparam int STAGES = 4;
+
+  function automatic logic signed [39:0] subtract_saturate(input logic signed [39:0] a, input logic signed [39:0] b);
+    logic signed [40:0] total;
+    total = 41'(a) - 41'(b);
+    if (total > 41'sh7f_ffff_ffff) begin
+      return 40'sh7f_ffff_ffff;
+    end
+    if (total < -41'sh80_0000_0000) begin
+      return -40'sh80_0000_0000;
+    end
+    return total[39:0];
+  endfunction
+
+  logic signed [19:0] y [PAIRS];
+  logic signed [39:0] held [PAIRS][1:GROUPS-1];
+
+  // y of the next column, from the right-hand side word
+  always_ff @(posedge clk) begin
+    if (y_load) begin
+      for (int rhs = 0; rhs < PAIRS; rhs++) begin
+        y[rhs] <= y_word[20*rhs +: 20];
+      end
+    end
+  end
+
+  // sums of the groups that do not wait for the newest solution entry
+  always_ff @(posedge clk) begin
+    if (tree_valid && !tree_dependent) begin
+      held[tree_rhs][tree_group] <= tree_sum;
+    end
+  end
+
+  // one saturating subtraction per stage: the first group, then groups 1 to 3
+  // when they lie above the first group
+  logic               chain_valid [STAGES];
+  logic signed [39:0] chain_value [STAGES];
+  logic signed [39:0] chain_operand [STAGES];
+  logic [1:0]         chain_rhs [STAGES];
+  logic [2:0]         chain_first_group [STAGES];
+  logic [4:0]         chain_row [STAGES];
+  logic signed [39:0] step [STAGES];
+
+  assign step[0] = subtract_saturate(40'(y[tree_rhs]) <<< 17, tree_sum);
+
+  // each stage's held sum is selected a stage ahead, which is safe because the
+  // next column's sums arrive only after this chain has passed
+  for (genvar stage = 1; stage < STAGES; stage++) begin : g_step
+    assign step[stage] = (chain_first_group[stage-1] < 3'(stage)) ?
+                         subtract_saturate(chain_value[stage-1], chain_operand[stage-1]) :
+                         chain_value[stage-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int stage = 0; stage < STAGES; stage++) begin
+        chain_valid[stage] <= 1'b0;
+      end
+    end else begin
+      chain_valid[0] <= tree_valid && tree_dependent;
+      for (int stage = 1; stage < STAGES; stage++) begin
+        chain_valid[stage] <= chain_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tree_valid && tree_dependent) begin
+      chain_value[0] <= step[0];
+      chain_operand[0] <= held[tree_rhs][1];
+      chain_rhs[0] <= tree_rhs;
+      chain_first_group[0] <= tree_first_group;
+      chain_row[0] <= tree_row;
+    end
+    for (int stage = 1; stage < STAGES; stage++) begin
+      if (chain_valid[stage-1]) begin
+        chain_value[stage] <= step[stage];
+        chain_operand[stage] <= held[chain_rhs[stage-1]][(stage < GROUPS - 1) ? stage + 1 : GROUPS - 1];
+        chain_rhs[stage] <= chain_rhs[stage-1];
+        chain_first_group[stage] <= chain_first_group[stage-1];
+        chain_row[stage] <= chain_row[stage-1];
+      end
+    end
+  end
+
+  pte_narrow u_narrow (
+    .value  (chain_value[STAGES-1]),
+    .result (narrow_value)
+  );
+
+  assign narrow_valid = chain_valid[STAGES-1];
+  assign narrow_rhs = chain_rhs[STAGES-1];
+  assign narrow_row = chain_row[STAGES-1];
+
+endmodule

@@ -1,0 +1,69 @@
+module pte_broadcast
+  import pte_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+
+  input  logic                row_load,
+  input  logic signed [19:0]  row_next,
+  input  logic                recip_load,
+  input  logic        [19:0]  mantissa_next,
+  input  logic        [4:0]   exponent_next,
+  input  lane_command_t       command_next,
+  input  logic [LANES-1:0]    dependent_next,
+  input  logic [LANES-1:0]    mask_next,
+  input  logic [LANES-1:0]    rf_write_next,
+  input  lane_write_t         write_next,
+  input  logic                clock_enable_next,
+
+  output logic signed [19:0]  bcast_row [LANES],
+  output logic        [19:0]  bcast_mantissa [LANES],
+  output logic        [4:0]   bcast_exponent [LANES],
+  output lane_command_t       lane_en_command [LANES],
+  output lane_write_t         lane_en_write [LANES],
+  output logic                lane_en_clock [LANES]
+);
+
+  // one register set per lane, so that no broadcast register drives the whole array
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    (* keep *) logic signed [19:0] bcast_row_copy;
+    (* keep *) logic        [19:0] bcast_mantissa_copy;
+    (* keep *) logic        [4:0]  bcast_exponent_copy;
+    (* keep *) lane_command_t      lane_en_command_copy;
+    (* keep *) lane_write_t        lane_en_write_copy;
+    (* keep *) logic               lane_en_clock_copy;
+
+    always_ff @(posedge clk) begin
+      if (row_load) begin
+        bcast_row_copy <= row_next;
+      end
+      if (recip_load) begin
+        bcast_mantissa_copy <= mantissa_next;
+        bcast_exponent_copy <= exponent_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_en_command_copy <= '0;
+        lane_en_write_copy <= '0;
+        lane_en_clock_copy <= 1'b0;
+      end else begin
+        lane_en_command_copy <= command_next;
+        lane_en_command_copy.dependent <= dependent_next[lane];
+        lane_en_command_copy.mask <= mask_next[lane];
+        lane_en_command_copy.rf_write <= rf_write_next[lane];
+        lane_en_write_copy <= write_next;
+        lane_en_clock_copy <= clock_enable_next;
+      end
+    end
+
+    assign bcast_row[lane] = bcast_row_copy;
+    assign bcast_mantissa[lane] = bcast_mantissa_copy;
+    assign bcast_exponent[lane] = bcast_exponent_copy;
+    assign lane_en_command[lane] = lane_en_command_copy;
+    assign lane_en_write[lane] = lane_en_write_copy;
+    assign lane_en_clock[lane] = lane_en_clock_copy;
+  end
+
+endmodule
