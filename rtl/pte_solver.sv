@@ -58,7 +58,7 @@ module pte_solver
   output logic                ridge_add,
 
   // diagonal and reciprocal square root
-  input  logic signed [39:0]  product_result [LANES],
+  input  logic signed [41:0]  product_result [LANES],
   output logic                rsqrt_valid,
   output logic [39:0]         rsqrt_d,
   input  logic                recip_valid,
@@ -192,7 +192,12 @@ module pte_solver
   logic        fail_now;
 
   logic        start_now;
+  logic        stop;
+
+  // a pivot failure ends the solve like an abort, so that no scale burst, write
+  // count or armed product of the stopped column reaches the next solve
   assign start_now = start && phase == IDLE;
+  assign stop = reset || abort || phase == FINISH;
 
   // expansion stream element: d = e - 7 for a pair that also builds T, else e + 1
   logic        stream_t_pair;
@@ -424,7 +429,7 @@ module pte_solver
 
   // phase and sequencing state
   always_ff @(posedge clk) begin
-    if (reset || abort) begin
+    if (stop) begin
       phase <= IDLE;
       expand_step <= '0;
       stream_active <= 1'b0;
@@ -607,17 +612,13 @@ module pte_solver
             phase <= FINISH;
           end
         end
-
-        default: begin
-          phase <= IDLE;
-        end
       endcase
     end
   end
 
   // issue pipeline
   always_ff @(posedge clk) begin
-    if (reset || abort) begin
+    if (stop) begin
       for (int stage = 0; stage < PIPE; stage++) begin
         issue_pipe[stage] <= '0;
       end
@@ -648,16 +649,21 @@ module pte_solver
   logic [19:0] recip_m_saved [2];
   logic [4:0]  recip_e_saved [2];
 
+  // a reciprocal still in flight when a solve stops is dropped
+  logic        recip_taken;
+
+  assign recip_taken = recip_valid && phase == FACTOR;
+
   always_ff @(posedge clk) begin
     if (reset || start_now) begin
       recip_parity <= 1'b0;
-    end else if (recip_valid) begin
+    end else if (recip_taken) begin
       recip_parity <= ~recip_parity;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (recip_valid) begin
+    if (recip_taken) begin
       recip_m_saved[recip_parity] <= recip_m;
       recip_e_saved[recip_parity] <= recip_e[4:0];
     end
@@ -702,7 +708,7 @@ module pte_solver
 
   // diagonal sum register and pivot check
   always_ff @(posedge clk) begin
-    if (reset || abort) begin
+    if (stop) begin
       diagonal_valid <= 1'b0;
     end else begin
       diagonal_valid <= issue_pipe[7].diagonal;
@@ -711,7 +717,7 @@ module pte_solver
 
   always_ff @(posedge clk) begin
     if (issue_pipe[7].diagonal) begin
-      diagonal_sum <= product_result[issue_pipe[7].diagonal_lane];
+      diagonal_sum <= saturate40(product_result[issue_pipe[7].diagonal_lane]);
       diagonal_column <= issue_pipe[7].column;
     end
   end

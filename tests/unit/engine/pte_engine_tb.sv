@@ -100,10 +100,17 @@ module pte_engine_tb;
   logic [63:0]  capture [MAX_WORDS];
   logic [31:0]  expected [64];
   string        name;
-  int           schedule_cycles;
   int           errors = 0;
   int           taps_seen = 0;
-  logic [63:0]  written [256];
+
+  // the monitors wait for the first reset, because the engine's flops start random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // factor and correlation RAM words that were written, for the read check
   logic [255:0] factor_written;
@@ -113,7 +120,7 @@ module pte_engine_tb;
     if (reset) begin
       factor_written <= '0;
       corr_written <= '0;
-    end else begin
+    end else if (reset_seen) begin
       if (factor_ram_ce && factor_ram_we) begin
         factor_written[factor_ram_addr] <= 1'b1;
       end
@@ -133,7 +140,7 @@ module pte_engine_tb;
 
   // tap buffer writes
   always_ff @(posedge clk) begin
-    if (!reset && tap_wr_en) begin
+    if (!reset && reset_seen && tap_wr_en) begin
       if (tap_wr_addr[7:6] != config_word[0][1:0]) begin
         $display("BENCH error: tap write to address %0d outside the port's region", tap_wr_addr);
         errors++;
@@ -161,7 +168,17 @@ module pte_engine_tb;
     end
   end
 
-  task automatic run_block(input int block);
+  task automatic load_case(input string case_file);
+    name = case_file;
+    $readmemh({name, ".cfg.hex"}, config_word);
+    $readmemh({name, ".cap.hex"}, capture);
+    $readmemh({name, ".taps.hex"}, expected);
+    solve_port = config_word[0][1:0];
+    ridge = config_word[2][17:0];
+    pivot_floor = config_word[3];
+  endtask
+
+  task automatic start_block(input int block);
     fill_bank = block[0];
     for (int word = 0; word < 256; word++) begin
       @(negedge clk);
@@ -176,67 +193,38 @@ module pte_engine_tb;
     corr_start = 1'b1;
     @(negedge clk);
     corr_start = 1'b0;
+  endtask
+
+  task automatic run_block(input int block);
+    start_block(block);
     while (!corr_done) begin
       @(negedge clk);
     end
   endtask
 
-  initial begin
-    int blocks;
-    int outcome;
-    int watchdog;
-    int abort_at;
-
-    if (!$value$plusargs("case=%s", name)) begin
-      name = "tests/cases/white_port0";
-    end
-    if (!$value$plusargs("cycles=%d", schedule_cycles)) begin
-      schedule_cycles = -1;
-    end
-    $readmemh({name, ".cfg.hex"}, config_word);
-    $readmemh({name, ".cap.hex"}, capture);
-    $readmemh({name, ".taps.hex"}, expected);
-    blocks = int'(config_word[1]);
-    outcome = int'(config_word[4]);
-
-    corr_start = 1'b0;
-    corr_bank = 1'b0;
-    corr_first = 1'b0;
-    solve_start = 1'b0;
-    solve_port = config_word[0][1:0];
-    ridge = config_word[2][17:0];
-    pivot_floor = config_word[3];
-    abort = 1'b0;
-    fill_en = 1'b0;
-    fill_bank = 1'b0;
-    fill_addr = '0;
-    fill_data = '0;
-    repeat (4) @(negedge clk);
-    reset = 1'b0;
-    repeat (2) @(negedge clk);
-
-    for (int block = 0; block < blocks; block++) begin
+  task automatic correlate();
+    for (int block = 0; block < int'(config_word[1]); block++) begin
       run_block(block);
     end
+  endtask
 
-    // an abort in mid-solve must return the engine to idle, and a new solve must then pass
-    if ($value$plusargs("abort_at=%d", abort_at)) begin
-      solve_start = 1'b1;
-      @(negedge clk);
-      solve_start = 1'b0;
-      repeat (abort_at) @(negedge clk);
-      abort = 1'b1;
-      @(negedge clk);
-      abort = 1'b0;
-      repeat (3) @(negedge clk);
-      if (busy || solve_done) begin
-        $display("BENCH error: busy %0d, solve_done %0d after abort", busy, solve_done);
-        errors++;
-      end
-      repeat (20) @(negedge clk);
-      taps_seen = 0;
+  // an abort must return the engine to idle at once, with no done pulse
+  task automatic abort_after(input int cycles);
+    repeat (cycles) @(negedge clk);
+    abort = 1'b1;
+    @(negedge clk);
+    abort = 1'b0;
+    repeat (3) @(negedge clk);
+    if (busy || solve_done || corr_done) begin
+      $display("BENCH error: busy %0d, solve_done %0d, corr_done %0d after abort", busy, solve_done, corr_done);
+      errors++;
     end
+    repeat (20) @(negedge clk);
+  endtask
 
+  task automatic solve_and_check(input int schedule_cycles);
+    int watchdog;
+    taps_seen = 0;
     solve_start = 1'b1;
     @(negedge clk);
     solve_start = 1'b0;
@@ -247,37 +235,103 @@ module pte_engine_tb;
     end
 
     if (!solve_done) begin
-      $display("BENCH error: no solve_done");
+      $display("BENCH error: %s: no solve_done", name);
       errors++;
-    end else if (outcome == 1) begin
+    end else if (config_word[4] == 1) begin
       if (!solve_failed || fail_column != 5'(config_word[5])) begin
-        $display("BENCH error: expected a pivot failure at column %0d, got failed %0d column %0d", config_word[5], solve_failed, fail_column);
+        $display("BENCH error: %s: expected a pivot failure at column %0d, got failed %0d column %0d", name, config_word[5], solve_failed, fail_column);
         errors++;
       end
       if (taps_seen != 0) begin
-        $display("BENCH error: %0d tap words written by a failed solve", taps_seen);
+        $display("BENCH error: %s: %0d tap words written by a failed solve", name, taps_seen);
         errors++;
       end
     end else begin
       if (solve_failed) begin
-        $display("BENCH error: unexpected pivot failure at column %0d", fail_column);
+        $display("BENCH error: %s: unexpected pivot failure at column %0d", name, fail_column);
         errors++;
       end
       if (taps_seen != 64) begin
-        $display("BENCH error: %0d tap words written, expected 64", taps_seen);
+        $display("BENCH error: %s: %0d tap words written, expected 64", name, taps_seen);
         errors++;
       end
     end
     @(negedge clk);
     $display("FIGURE solve_cycles %0d", solve_cycles);
     if (schedule_cycles >= 0 && int'(solve_cycles) != schedule_cycles) begin
-      $display("BENCH error: solve_cycles %0d, schedule %0d", solve_cycles, schedule_cycles);
+      $display("BENCH error: %s: solve_cycles %0d, schedule %0d", name, solve_cycles, schedule_cycles);
       errors++;
     end
     if (busy) begin
-      $display("BENCH error: busy after solve_done");
+      $display("BENCH error: %s: busy after solve_done", name);
       errors++;
     end
+  endtask
+
+  initial begin
+    string case_name;
+    string before_name;
+    int before_cycles;
+    int abort_at;
+    int schedule_cycles;
+
+    corr_start = 1'b0;
+    corr_bank = 1'b0;
+    corr_first = 1'b0;
+    solve_start = 1'b0;
+    abort = 1'b0;
+    fill_en = 1'b0;
+    fill_bank = 1'b0;
+    fill_addr = '0;
+    fill_data = '0;
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "tests/cases/white_port0";
+    end
+    if (!$value$plusargs("cycles=%d", schedule_cycles)) begin
+      schedule_cycles = -1;
+    end
+    load_case(case_name);
+
+    // the core reset synchronizer's output is random for its first two edges
+    if ($test$plusargs("random_reset_start")) begin
+      reset = 1'($urandom);
+      @(negedge clk);
+      reset = 1'($urandom);
+      @(negedge clk);
+      reset = 1'b1;
+    end
+    repeat (4) @(negedge clk);
+    reset = 1'b0;
+    repeat (2) @(negedge clk);
+
+    // a complete job of another case first, which must leave nothing behind
+    if ($value$plusargs("before=%s", before_name)) begin
+      if (!$value$plusargs("before_cycles=%d", before_cycles)) begin
+        before_cycles = -1;
+      end
+      load_case(before_name);
+      correlate();
+      solve_and_check(before_cycles);
+      load_case(case_name);
+    end
+
+    // an abort during the first correlation pass; the blocks are then correlated again
+    if ($value$plusargs("abort_correlation_at=%d", abort_at)) begin
+      start_block(0);
+      abort_after(abort_at);
+    end
+
+    correlate();
+
+    // an abort in mid-solve must return the engine to idle, and a new solve must then pass
+    if ($value$plusargs("abort_at=%d", abort_at)) begin
+      solve_start = 1'b1;
+      @(negedge clk);
+      solve_start = 1'b0;
+      abort_after(abort_at);
+    end
+
+    solve_and_check(schedule_cycles);
     $display("%s %s", errors == 0 ? "BENCH PASS" : "BENCH FAIL", name);
     $finish;
   end
