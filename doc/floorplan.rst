@@ -1,0 +1,248 @@
+Auburn-PTE floorplan and clocking
+=================================
+
+Auburn-PTE is placed as one flat block with six SRAMs in two macro columns along the
+west and east core edges and one at the south edge between them. The lane array fills
+the middle of the core, the link pins sit on the west edge beside the capture and tap
+SRAMs, and the register port and scan pins sit on the north edge. The flow that builds
+it is driven by ``flow/Makefile``, and every size below is computed by its scripts from
+the synthesized netlist and ``flow/settings.mk``.
+
+Outline
+-------
+
+The die is a 2:3 rectangle, taller than wide. The core is inset by 2.16 um on every
+side (eight rows and 40 sites), which keeps the followpin rails of the outer rows
+inside the die and the pins at the die edge clear of the rows. The core area is the standard-cell area after scan replacement,
+plus the taps and the macros, divided by the target utilization of 54%. The die then
+grows in steps of 1.08 um across and 1.62 um up, which keeps it an exact 2:3 rectangle
+with both sides on the site grid and the core on an even number of rows, and the step
+nearest the target is taken.
+
+The first synthesis of the complete RTL gave 106,867 cells (run 01), about twice the
+50,000 of the plan. The outline is sized afresh from every synthesis until it is frozen
+with the RTL. The figures below come from run 06.
+
+=========================================== ===================
+Quantity                                    Value
+=========================================== ===================
+cells at synthesis                          103,400
+cell area at synthesis                      12,981 um2
+flops                                       14,717
+scan flops after replacement                14,713
+cell area after scan replacement            14,054 um2
+SRAM area (six macros)                      4,213 um2
+taps and end caps                           3,975 cells, 116 um2
+die                                         154.44 x 231.66 um
+core                                        150.12 x 227.34 um
+utilization after scan replacement          53.86%
+=========================================== ===================
+
+The check accepts a utilization of 54% +- 1 point on the database right after scan
+replacement. Repair buffers and register copies come later and are not counted.
+
+Macros
+------
+
+The macro pins are all on one edge of each macro, on M4. The west column is flush with
+the west core edge and holds u_cap_ram0, u_cap_ram1 and u_tap_ram from the south,
+mirrored (MY) so that their pins face east toward the capture logic. The east column is
+flush with the east core edge and holds u_factor_ram_lo and u_factor_ram_hi from the
+south, unmirrored (R0) so that their pins face west toward the lanes. u_corr_ram stands
+against the south core edge, mirrored with its pins facing east toward the lanes, and is
+kept a channel away from the capture SRAMs' pin face. The scripts find each macro by
+its instance name (``u_cap_ram0`` and so on, with ``u_macro`` inside the wrapper).
+
+================= ================ =============== ===================== ============ =========
+Instance          Macro            Size (um)       Lower left (um)       Orientation  Pins face
+================= ================ =============== ===================== ============ =========
+u_cap_ram0        fakeram_256x64   16.72 x 42.00   2.16, 2.16            MY           east
+u_cap_ram1        fakeram_256x64   16.72 x 42.00   2.16, 47.52           MY           east
+u_tap_ram         fakeram7_256x32  8.36 x 42.00    2.16, 92.88           MY           east
+u_corr_ram        fakeram_256x64   16.72 x 42.00   40.50, 2.16           MY           east
+u_factor_ram_lo   fakeram7_256x32  8.36 x 42.00    143.92, 2.16          R0           west
+u_factor_ram_hi   fakeram_256x128  16.72 x 84.00   135.56, 47.52         R0           west
+================= ================ =============== ===================== ============ =========
+
+Each macro starts on a multiple of 2.16 um from the die origin. That is the common
+period of the rows (0.27 um) and of the M4 tracks (0.048 um), so the macro pins lie on
+the M4 tracks and the macro edges on row boundaries. Stacked macros are one halo apart,
+rounded up to that period, which makes each column 132.7 um (west) and 129.4 um (east)
+tall, well inside the core height.
+
+Halos and channels
+------------------
+
+Every macro has a halo of 2.16 um on all sides, in which no row is made. It gives every
+M4 pin a clear escape and keeps the short rows and their taps off the macro edge. Along
+the pin faces the placer may fill up to the halo, so the registers that take the read
+data sit right at the pins.
+
+The channel between the capture SRAMs' pin face and u_corr_ram is 21.6 um wide. Each
+capture SRAM has 139 signal pins on a 42 um face, and the nets of both turn north and
+south into this channel on M3 and M5. The channel holds 600 M3 and 450 M5 tracks,
+about twice what the 278 nets need, and leaves room for the hold buffers of the SRAM
+inputs.
+
+Pins
+----
+
+Pins are placed on free routing tracks between the supply straps, spread evenly over
+their span of the edge. West pins are on M6 and route over the west column above its
+M4 obstruction, north pins are on M5.
+
+=========================================== ======= ===== =================================
+Ports                                       Edge    Layer Span
+=========================================== ======= ===== =================================
+cap_valid, cap_ready, cap_last, cap_port,   west    M6    beside u_cap_ram0 and u_cap_ram1
+cap_data
+clk, rst_n                                  west    M6    between u_cap_ram1 and u_tap_ram
+tap_valid, tap_ready, tap_last, tap_port,   west    M6    beside u_tap_ram
+tap_data
+mgmt_clk, mgmt_rst_n, scan_in[7],           north   M5    west end
+scan_out[7]
+reg_req, reg_write, reg_addr, reg_wdata,    north   M5    along the edge
+reg_ack, reg_rdata, reg_irq, test_mode,
+scan_en
+scan_in[i], scan_out[i] for i = 0 to 6      north   M5    above the middle of chain i's
+                                                          strip
+=========================================== ======= ===== =================================
+
+Power grid
+----------
+
+The grid runs from followpin rails on M1 and M2 to the block supply pins, which are the
+VDD and VSS straps on M8 and M9. Straps come in VDD and VSS pairs.
+
+======= ==================== ============ ============ ==========================
+Layer   Use                  Width (um)   Pitch (um)   Offset from core (um)
+======= ==================== ============ ============ ==========================
+M1, M2  followpin rails      0.018        0.54         0
+M5      vertical straps      0.12         10.8         2.7
+M6      horizontal straps    0.288        10.8         2.7
+M7      vertical straps      0.544        21.6         5.4
+M8      block pins           1.6          32.4         8.1
+M9      block pins           1.6          32.4         8.1
+======= ==================== ============ ============ ==========================
+
+Over each SRAM, M5 straps of 0.12 um at a 2.16 um pitch cross the macro's M4 supply
+pins and join them to the M6 straps above. The via arrays between M6 and M7 and between
+M7 and M8 use a cut pitch of 0.078 um, and those between M8 and M9 0.114 um, because the
+default arrays break the kit's cut spacing rules. The drop target is 3% per rail with
+3 mW per SRAM.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7, with M1 left to the cell pins, and clock nets on M4 to M7.
+M8 and M9 carry power only.
+
+Clock tree plan
+---------------
+
+clk enters on the west edge and mgmt_clk on the north edge. The core clock tree is
+rooted at the middle of the lane array, where the rsqrt and the broadcast registers
+sit, and reaches the lane, rsqrt, sample history and register bank clock gates as well
+as the free-running registers. Its wire RC is taken from M5 and above, and it is built
+from BUFx12 buffers. The SRAM clock pins are taken off the clock net before the tree is
+built and hung on the register tree afterwards, so that each SRAM is clocked with the
+registers that take its read data and not on a separate macro tree. The insertion delay
+at SS must not exceed 350 ps, because the top balances the DSP slices to the mean clock
+arrival of the port registers.
+
+The clock tree stage is not part of the flow yet, and every figure in this document is
+taken with ideal clocks.
+
+Scan
+----
+
+Every flop except the two stages of each reset synchronizer is replaced by its scan
+twin (SDFHx1 for DFFHQNx1) right after the floorplan. SE is driven by scan_en, and SI
+is tied low until the chains are stitched after placement. The clk flops are cut into
+seven strips of equal length from west to east. Each strip is one chain, which runs
+south down the strip's west half and back north up its east half, so that both ends lie
+near the scan pins above it. Chain 7 holds every flop clocked from mgmt_clk, directly or
+through a clock gate. A chain never ends on the first stage of a synchronizer.
+
+SDFH has only a QN output, so every flop of a chain inverts. The stitching writes each
+chain's order and inversion count to ``build/flow/reports/scan_chains.txt`` for the
+shift simulation.
+
+Register copies
+---------------
+
+After global placement, every broadcast, lane enable and lane array register
+(``bcast_*``, ``lane_en_*``, ``u_lane_array``) whose output reaches more than 23 loads,
+counted through buffers and inverters, is copied. Its loads are split by location into
+groups of at most 23, one per copy, and each copy shares the register's D, clock and
+scan enable. The limit is 24 sinks, and one sink is left for the scan path that
+stitching adds. The broadcast and lane enable registers are also kept through
+synthesis, which would otherwise merge the eight copies of each into one.
+
+Nets of more than 64 loads that are not clocks, scan_en above all, get a tree of
+BUFx4 buffers, each driving at most 24 loads, before the design is repaired.
+
+Flow
+----
+
+The flow is run from the repository root with ``make -f flow/Makefile TARGET`` (or
+``make -C flow TARGET``). Each stage is one script that writes a checkpoint to
+``build/flow``, with its log in ``build/flow/logs`` and its reports in
+``build/flow/reports``. Every OpenROAD and Yosys call runs on ``THREADS`` threads pinned
+to the cores in ``CPUS`` (8 and 0-7 by default).
+
+=========== ====================== ================================================
+Target      Checkpoint             Work
+=========== ====================== ================================================
+synth       1_synth.v              Yosys with read_slang, flattened, LVT at SS,
+                                   Kogge-Stone adders, ABC for a 700 ps target
+floorplan   2_floorplan.odb        outline, macros, taps, power grid, pins
+scan        3_scan.odb             scan replacement by odb
+place       4_1_global.odb,        timing-driven global placement, port buffers,
+            4_place.odb            register copies, and the checks below
+stitch      5_stitch.odb           eight scan chains by location
+detail      6_detail.odb           buffer trees, repair_design, detailed placement,
+                                   SLVT swap, timing and fanout reports
+check                              floorplan and scan check on 6_detail.odb
+check-fails                        the same check on a copy with u_tap_ram flipped,
+                                   which must fail
+=========== ====================== ================================================
+
+The ``place`` target fails on an endpoint without a constraint (``check_setup`` in the
+functional mode), on a constraint in either mode that names nothing, on a macro outside
+the core, off the manufacturing grid, overlapping another or not fixed, on an illegal
+cell placement, and on a supply pin that is not on its net or a supply net that
+``check_power_grid`` finds broken. Shift mode is not checked for unconstrained endpoints,
+because OpenSTA passes no clock edge through a clock gate whose SE is held at 1.
+
+The flow's own constraints (``flow/flow.sdc``) are the functional ones with scan_en left
+free, so that repair also sees the shift paths.
+
+Placement results
+-----------------
+
+Timing is taken at SS with the functional constraints, scan flops, clock gates, 5%
+OCV and the clock uncertainty, with ideal clocks and wire parasitics estimated from
+placement.
+
+The per-stage report (``place_stages.txt``) gives the worst setup slack of each
+multiplier and rsqrt stage, from the register names, against the band of 0 to 178 ps
+(20% of the period). The sink report (``place_sinks.txt``) gives every lane array
+register's sinks, counted through buffers and inverters, against the limit of 24.
+
+=================================== ===========================
+Figure (run 06)                     Value
+=================================== ===========================
+setup WNS                           +2.9 ps
+setup TNS                           0
+hold WNS                            +6.5 ps
+SLVT cells                          13,090 of 100,308 (13.0%)
+register copies                     894, for 296 registers
+lane registers over 24 sinks        0 (most: 24)
+scan chains                         7 of 2,190 or 2,191 (clk),
+                                    1 of 273 (mgmt_clk)
+stages outside the band             1 of 6 (rsqrt_s4, +199.8 ps)
+=================================== ===========================
+
+Hold is met here only because the clocks are ideal. It is repaired after the clock
+tree is built.

@@ -1,0 +1,82 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(ROOT)/flow
+BUILD ?= $(ROOT)/build/flow
+include $(FLOW_DIR)/settings.mk
+export ROOT FLOW_DIR BUILD
+export TMPDIR = /tmp
+
+PYTHON ?= python3
+OPENROAD = taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -exit
+OPENROAD_PYTHON = taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -exit -python
+YOSYS = taskset -c $(CPUS) yosys
+
+RTL := $(addprefix $(ROOT)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
+SDC := $(FLOW_DIR)/flow.sdc $(ROOT)/constraints/func.sdc
+SETTINGS := $(FLOW_DIR)/settings.mk $(FLOW_DIR)/libraries.tcl
+CELL_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(BUILD)/lib/$(group).lib)
+
+# run a stage, keep its log, and show the end of it on failure
+run = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
+  ( $(1) > $(BUILD)/logs/$(2).log 2>&1 || (tail -30 $(BUILD)/logs/$(2).log; exit 1) )
+
+.PHONY: synth floorplan scan place stitch detail check check-fails clean
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+stitch: $(BUILD)/5_stitch.odb
+detail: $(BUILD)/6_detail.odb
+
+# continuous integration stops after global placement and cloning
+place: $(BUILD)/4_place.odb $(BUILD)/reports/checks_func.txt $(BUILD)/reports/checks_shift.txt
+
+# yosys and abc read plain Liberty, so the compressed views are unpacked here
+$(BUILD)/lib/%.lib:
+	mkdir -p $(BUILD)/lib
+	zcat -f $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$*_$(SYNTH_VT)VT_$(SYNTH_CORNER)_nldm_2*.lib* > $@
+
+$(BUILD)/1_synth.v: $(RTL) $(DESIGN_JSON) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/settings.mk $(CELL_LIBS)
+	$(call run,$(YOSYS) -c $(FLOW_DIR)/synth.tcl,1_synth)
+	grep -A3 "cells$$" $(BUILD)/reports/synth_stat.txt | head -1
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(SETTINGS) $(SDC)
+	$(call run,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl,2_floorplan)
+	cat $(BUILD)/reports/floorplan.txt
+
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb $(FLOW_DIR)/scan_replace.tcl
+	$(call run,$(OPENROAD) $(FLOW_DIR)/scan_replace.tcl,3_scan)
+
+$(BUILD)/4_1_global.odb: $(BUILD)/3_scan.odb $(FLOW_DIR)/place.tcl $(SETTINGS) $(SDC)
+	$(call run,$(OPENROAD) $(FLOW_DIR)/place.tcl,4_1_global)
+
+$(BUILD)/4_place.odb: $(BUILD)/4_1_global.odb $(FLOW_DIR)/clone.tcl $(FLOW_DIR)/sinks.tcl
+	$(call run,$(OPENROAD) $(FLOW_DIR)/clone.tcl,4_2_clone)
+
+$(BUILD)/reports/checks_%.txt: $(BUILD)/4_place.odb $(FLOW_DIR)/checks.tcl $(ROOT)/constraints/%.sdc
+	$(call run,MODE=$* $(OPENROAD) $(FLOW_DIR)/checks.tcl,checks_$*)
+	@if grep -E "WARNING STA-[0-9]+\].*not found" $(BUILD)/logs/checks_$*.log; then \
+	  echo "constraints/$*.sdc names objects that do not exist"; exit 1; fi
+	cat $@
+
+$(BUILD)/5_stitch.odb: $(BUILD)/4_place.odb $(FLOW_DIR)/stitch.tcl
+	$(call run,$(OPENROAD) $(FLOW_DIR)/stitch.tcl,5_stitch)
+
+$(BUILD)/6_detail.odb: $(BUILD)/5_stitch.odb $(FLOW_DIR)/detail.tcl $(FLOW_DIR)/stage_slack.tcl
+	$(call run,$(OPENROAD) $(FLOW_DIR)/detail.tcl,6_detail)
+	cat $(BUILD)/reports/place_summary.txt
+
+# floorplan and scan targets on the stitched placement
+check: $(BUILD)/6_detail.odb
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py --settings $(FLOW_DIR)/settings.mk \
+	  --scan $(BUILD)/3_scan.odb --placed $(BUILD)/6_detail.odb
+
+# the check must fail on a database with one macro flipped
+check-fails: $(BUILD)/6_detail.odb
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/flip_macro.py $(BUILD)/6_detail.odb $(BUILD)/flipped.odb u_tap_ram
+	@if $(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py --settings $(FLOW_DIR)/settings.mk \
+	  --scan $(BUILD)/3_scan.odb --placed $(BUILD)/flipped.odb; then \
+	  echo "the floorplan check passed a flipped macro"; exit 1; fi
+	@echo "the floorplan check rejected the flipped macro as it should"
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,23 @@
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+source $platform/liberty_suppressions.tcl
+
+# slow corner views
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach vt $::env(PLACE_VT) {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]
+  }
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# once the design is linked
+proc prepare_timing {} {
+  # the platform bars the fractional drive strengths, repair must not add clock
+  # gates, and SLVT comes only from the budgeted swap
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_SL}]
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_sdc $::env(FLOW_DIR)/flow.sdc
+}

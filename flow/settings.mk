@@ -1,0 +1,55 @@
+# machine
+export THREADS ?= 8
+export CPUS ?= 0-7
+
+# design
+export TOP = auburn_pte
+export DESIGN_JSON ?= $(ROOT)/design.json
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export CLOCK_PERIOD_PS = 888
+
+# synthesis
+export SYNTH_VT = L
+export SYNTH_CORNER = SS
+export SYNTH_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* ASYNC_DFF* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+export SYNTH_DELAY_TARGET_PS = 700
+export SYNTH_EXTRA ?= -extra-map +/choices/kogge-stone.v
+export SYNTH_DRIVER = BUFx2_ASAP7_75t_L
+export SYNTH_LOAD_FF = 3.9
+export SYNTH_KEEP_PATTERNS = *bcast_* *lane_en_*
+
+# floorplan
+export CORE_UTILIZATION = 54
+export UTILIZATION_TOLERANCE = 1.0
+export DIE_ASPECT = 1.5
+export DIE_MARGIN = 2.16
+export MACRO_HALO = 2.16
+export CORR_RAM_CHANNEL = 21.6
+export WEST_PIN_LAYER = M6
+export NORTH_PIN_LAYER = M5
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# power grid
+export SUPPLY_PIN_LAYERS = M8 M9
+export SUPPLY_TOP_LAYER = M9
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_LAYER = M4
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_MGMT_CHAIN = 7
+
+# placement
+export PLACE_VT = L SL
+export SLVT_PLACE_BUDGET_PCT = 20
+export PLACE_DENSITY = 0.62
+export CLONE_MAX_SINKS = 24
+export HIGH_FANOUT = 64
+export BUFFER_TREE_FANOUT = 24
+export BUFFER_TREE_CELL = BUFx4_ASAP7_75t_L
+export CLONE_PATTERNS = *bcast_* *lane_en_* *u_lane_array.*
+export LANE_ARRAY_PATTERNS = *u_lane_array.* *u_broadcast.*
