@@ -86,6 +86,9 @@ proc connect_scan_output {name net} {
   $port disconnect
   if {[llength [$output getITerms]] == 0} {
     odb::dbNet_destroy $output
+  } elseif {[$output getName] eq [$port getName]} {
+    # the tie net kept the port's name, which the netlist would read as a second driver
+    $output rename "[$port getName]_tie"
   }
   set branch [odb::dbNet_create [ord::get_db_block] "[$buffer getName]_out"]
   $port connect $branch

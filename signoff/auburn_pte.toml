@@ -29,3 +29,43 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.reset_stage1"]
+reason = "rst_n is asserted asynchronously and both edges pass the two-flop core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["mgmt_rst_n"]
+to = ["u_mgmt_reset_sync.reset_stage1"]
+reason = "mgmt_rst_n is asserted asynchronously and both edges pass the two-flop register port reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.reset_stage2", "u_mgmt_reset_sync.reset_stage2"]
+reason = "each domain's reset state reaches the other domain through a two-flop synchronizer, so a handshake whose peer is in reset returns to idle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_start.req", "u_regs.u_abort.req", "u_sequencer.u_start.ack", "u_sequencer.u_abort.ack", "u_status_cdc.u_src.req", "u_status_cdc.u_dst.ack"]
+reason = "request and acknowledge of the four-phase START, ABORT and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.shadow_ridge", "u_regs.shadow_pivot_floor", "u_regs.shadow_port", "u_regs.shadow_last_block"]
+reason = "the shadow configuration is held while the START request is pending, and the core copies it only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.hold"]
+reason = "the status snapshot is held in the core's register while the acknowledge is high, and the register side copies it when the synchronized acknowledge rises"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
