@@ -27,58 +27,62 @@ First review
      - An eight-input 40-bit saturating adder tree at the middle of the array, with its
        order fixed in the model, and a register file of w in each lane for the four
        right-hand sides. Substitution budget 950 cycles.
-     - Schedule count in the model; the workload run checks SOLVE_CYCLES and every tap
-       bit-exactly.
+     - model/schedule.py (2,253 cycles); workload run, which checks SOLVE_CYCLES and every
+       tap bit-exactly.
    * - R2
      - high
      - A registered tap_ready makes the source act on the previous cycle's ready, so with
        tap_ready 1, 1, 1, 0 a word is sent twice and a later one is lost.
      - tap_ready drives the load enables of the tap output register and its prefetch
        register directly, within 888 - 445 - 27 = 416 ps.
-     - Stall run with random tap_ready patterns, every word checked once and in order;
-       tap link input paths in the timing reports.
+     - stalls runs (seeds 2 and 11) with tap_ready 1, 1, 1, 0, random and long stalls,
+       every word checked once and in order; tap_ready paths in the placement timing.
    * - R3
      - high
      - A solution held in Q1.19 saturates taps above 1, while they reach 4.
      - y in Q1.19, w in Q3.17, back substitution accumulated in Q4.36.
-     - Coloured-noise cases with taps above 1.5 and near 4, in the model self-test and
-       bit-exact in the testbench.
+     - Cases ar2_pair0 and crosstalk_gain (largest tap 3.86) in the model self-test and
+       bit-exact in the saturation run.
    * - R4
      - high
      - Flops behind a closed clock gate see no edge during a synchronous reset and keep
        old contents.
      - Every clock gate is held open during its domain's reset, and the minimum reset
        length covers two edges behind a gate.
-     - Reset run reading every register's default; sign-off gate simulation from random
-       and all-ones starts; four-state simulation after reset.
+     - resets runs (seed 8 from a random start) reading every register's default; the
+       sign-off mutant runs from all-ones starts. Gate simulation and the four-state run
+       belong to the first full sign-off pass and have not run yet.
    * - R5
      - high
      - Thirteen rsqrt stages cannot each be filled to the slack band.
      - About six rsqrt stages and a return path of about ten cycles, asserted at 16 or
        fewer; the accumulate shares the multiplier's second stage.
-     - RTL assertion on the return path; per-stage slack report at placement and on the
-       routed database.
+     - Elaboration check and simulation assertion on the return path (7 cycles);
+       per-stage slack report at placement (flow/stage_slack.tcl, runs/).
    * - R6
      - medium
      - Three macros in one column make 168 um in a core that may be about 168 um tall.
      - Each column holds 126 um of macros, and u_corr_ram stands at the south edge of the
        middle region with its pins facing east.
-     - Floorplan check in CI and the placed layout picture.
+     - Floorplan check (flow/check_floorplan.py) in CI, seen failing on a flipped macro;
+       the layout picture in runs/.
    * - R7
      - medium
      - A job waits for a capture block that never comes, and an abort that waits for the
        next phase boundary never completes.
      - Every wait for a block is an abort point, and ABORT and the register port reset
        take the same path.
-     - Abort run: ABORT by register and by mgmt_rst_n while capture waits.
+     - abort runs (seeds 7 and 12): ABORT by register and by mgmt_rst_n while capture
+       waits for a block that never comes.
    * - R8
      - medium
      - The core copies live configuration while software rewrites it, getting a mix of
        old and new values.
      - A shadow configuration written at START and held while the request is pending;
        the core copies only the shadow, qualified by the request.
-     - Configuration run rewriting CONFIG, RIDGE and PIVOT_FLOOR while START is pending;
-       the crossing listed as qualified in the sign-off configuration.
+     - config run rewriting CONFIG, RIDGE and PIVOT_FLOOR while START is pending and
+       during the job; the shadow listed as a qualified crossing, which the sign-off
+       crossing check passes on the placed netlist.
    * - R9
      - medium
      - rst_n falls between edges while a transfer is on, and a word moves into a core in
@@ -87,13 +91,12 @@ First review
        synchronized core reset, so no handshake completes from the edge at which the
        reset takes effect, and the interface specification states what happens to a word
        taken before that edge.
-     - Reset run asserting rst_n between edges in mid-transfer on both links.
+     - resets and sweep runs asserting rst_n between edges in mid-transfer on both links.
    * - R10
      - medium
      - A largest diagonal near 1 plus RIDGE saturates, so the diagonal load shrinks.
      - The largest diagonal is normalized into [0.25, 0.5), and RIDGE is below 0.5.
-     - Case with the largest diagonal and RIDGE at its maximum, in the model and the
-       testbench.
+     - Case ridge_max_full_diagonal in the model and the saturation run.
 
 Second review
 -------------
@@ -114,15 +117,16 @@ Second review
      - A job stores only blocks of its own port whose first word is accepted after its
        start. Both capture RAMs are released when a job starts, ends or aborts, and a
        block in progress is discarded through its cap_last.
-     - Framing and abort runs, and a job started while blocks of the port are in flight.
+     - framing run (a block in progress at START, a block of the trained port after the
+       job has all its blocks) and abort runs.
    * - S2
      - high
      - An abort or a core reset during a tap set leaves the sink counting words from the
        middle of a set, so the next set loads into the wrong places.
      - Bit 28 of tap_data marks the first word of every set. The sink restarts its count
        there and adopts a set only at tap_last; an abort drops the words not yet offered.
-     - Abort run during a tap set and reset runs, with a sink model that restarts on the
-       first-word flag.
+     - abort run (ABORT during a tap set) and resets runs, with a sink model in the bench
+       that restarts on FIRST and adopts a set only at tap_last.
    * - S3
      - high
      - An asynchronously asserted reset pulls cap_ready and tap_valid low just before a
@@ -130,7 +134,8 @@ Second review
      - Both edges of each reset are synchronized by a plain two-flop synchronizer. The
        internal reset and the gating of cap_ready and tap_valid come from its register and
        are timed normally, so no set_max_delay exception remains on those outputs.
-     - Output paths of cap_ready and tap_valid in the timing reports; reset runs.
+     - cap_ready and tap_valid output paths timed without exception in the placement
+       runs; resets and sweep runs.
    * - S4
      - medium
      - A START while another start or job is active has no defined outcome, and one
@@ -138,4 +143,5 @@ Second review
      - Every register request is acknowledged without waiting for the core. A START is
        refused while a start, job or abort is active, and sets START_REJECTED; ABORT is
        always accepted.
-     - Configuration run (START while BUSY) and abort run.
+     - config run (START while BUSY refused with START_REJECTED) and abort runs (START
+       and ABORT in one write, ABORT while START is pending).
