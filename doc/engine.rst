@@ -48,24 +48,44 @@ register file for the right-hand side staging and the solution w, and one regist
 expansion shift chain. The operations are load, multiply-subtract, multiply-add (the
 correlation), product (the back substitution) and scale.
 
-============== ========================= ==================================================
-Stage          Registers                 Logic
-============== ========================= ==================================================
-operand        ``operand_a``,            operand selection from the factor word, the local
-               ``operand_b``             values, the samples, the broadcast row operand or
-                                         reciprocal and the register file
-1              ``mul_s1_sum``,           radix-4 Booth rows reduced to carry-save form; a
-               ``mul_s1_carry``          subtraction negates the Booth digits
-2              ``mul_s2_result``,        one carry-propagate add of the accumulator (or the
-               accumulator slots         loaded value, or the rounding bias) with the two
-                                         vectors, and saturation to 40 bits
-3              ``narrowed``, ``scaled``, rnd_sat(acc, 19, 20) of a completed sum, or the
-               ``scale_result``          shift and saturation of a biased scaled product
-============== ========================= ==================================================
+============== ============================ ===============================================
+Stage          Registers                    Logic
+============== ============================ ===============================================
+operand        ``operand_a``,               operand selection from the factor word, the
+               ``operand_digits``           local values, the samples, the broadcast row
+                                            operand or reciprocal and the register file,
+                                            and the Booth encoding of operand b (negated
+                                            for a subtraction, zero for a load or a
+                                            masked product)
+1              ``mul_s1_sum``,              Booth rows reduced to carry-save form; beside
+               ``mul_s1_carry``,            it, the accumulator slot is read, saturated to
+               ``mul_s1_addend``,           40 bits and selected with the loaded value or
+               ``mul_s1_feedback``          the rounding bias
+2              ``mul_s2_result``,           one carry-propagate add of the addend and the
+               accumulator slots            two vectors, 42 bits, unsaturated
+3              ``narrowed``, ``scaled``,    rounding of a completed sum to 23 bits, or the
+               ``scale_result``             shift and saturation of a biased scaled product
+============== ============================ ===============================================
 
-Every stage holds at most one carry-propagate adder of 40 bits or more, because two in
-series do not fit the 888 ps period at the slow corner. The reciprocal exponent is at
-most 19, so the scaling shift 19 - e is always a right shift.
+Stage 2 is the carry-propagate adder and nothing else, because the adder alone takes
+about 520 ps at the slow corner. The accumulator therefore holds the unsaturated 42-bit
+sum, and the saturation to 40 bits is applied when the slot is read for the next product.
+That gives sat40 after every step, as the model defines it. Two consumers read the sum
+without that step: the narrowing, whose own saturation to 20 bits gives the same result,
+and the diagonal register of the solver, which saturates it. The correlation and the
+back-substitution products never leave the 40-bit range, so the correlator and the adder
+tree take the low 40 bits.
+
+A sum whose slot was written by the operation just before it takes that result from
+``mul_s2_result`` (``mul_s1_feedback``), because the accumulator is written one cycle
+after the read. Only the correlation does this, with one slot per lane and an exact block
+sum. The assertions ``feedback_after_merge`` and ``feedback_in_range`` check that no
+feedback follows a merged load and that a fed-back sum fits 40 bits.
+
+The narrowed values are stored rounded but unsaturated, in 23 bits, and saturated to 20
+bits when the scaling reads them. The reciprocal exponent is at most 19, so the scaling
+shift 19 - e is always a right shift. The overflow test of that shift looks at the bits
+of the biased product from bit 19 + (19 - e) upwards, beside the shifter.
 
 Slot ``g`` of every lane holds the rows of group ``g`` (rows ``8g + l``). Slot 4 holds the
 right-hand sides: the forward substitution runs inside the factorization as four extra
@@ -104,13 +124,14 @@ Phase                           Schedule  Measured   Plan
 =============================== ========= ========== ==========================================
 expansion                       227       227        250
 Cholesky and forward            1,557     1,557      1,100, and the forward part of 950
-back substitution and quantizer 469       469        the back part of 950, and 100
-one solve                       2,253     2,253      2,400 (at most 2,500)
+back substitution and quantizer 494       494        the back part of 950, and 100
+one solve                       2,278     2,278      2,400 (at most 2,500)
 =============================== ========= ========== ==========================================
 
 A pivot failure at column ``j`` ends the count earlier (for column 16, 873 cycles). A
-correlation pass takes 277 cycles (256 reads, then the eight read-add-write updates), so a
-block takes 4,986 cycles.
+correlation pass takes 278 cycles (256 reads, then the eight read-add-write updates), so a
+block takes 5,004 cycles. The updates take each lane's sum into a register a cycle before
+its correlation entry arrives from the RAM.
 
 Expansion
 ~~~~~~~~~
@@ -120,11 +141,17 @@ ordered pair ``(c, r)`` is streamed through the expander: the sixteen entries
 ``u(d)``, ``d = -7 .. 8``, when ``c <= r``, and only ``d = 1 .. 8`` otherwise, with
 ``u(d) = a(c, r, d)`` for ``d >= 0`` and ``a(r, c, -d)`` below. The stream enters the shift
 chain at lane 7 and moves one lane a cycle toward lane 0, so at one cycle every lane
-holds the entry of its row for one column of block ``(r, c)``, and that word is written
+holds the entry of its row for one column of block ``(r, c)``, and that word is written.
 RIDGE is added to ``u(0)`` of the pairs ``(c, c)`` in the expander, because that entry
 lands only on the diagonal. Lane ``c`` keeps ``u(1 .. 8)`` in its register file,
 and after the four pairs of a row block the eight right-hand side words are written. The
 expansion makes 212 correlation reads and 112 factor writes.
+
+The expander's first stage shifts the entry by the common shift and, beside the shifter,
+decides the rounding increment and whether the result fits 20 bits, from masks that are
+loaded with the shift. Its second stage adds the increment and, on the diagonal, RIDGE in
+one add and saturates, so the stream leaves the expander from a register. Saturating the
+sum once gives the model's two saturations, because RIDGE is not negative.
 
 Cholesky and forward substitution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,16 +183,22 @@ product reading word (k, g)        only after the write of (k, g)
 Back substitution and quantizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Column ``j`` takes 14 cycles, or 16 when ``j`` is 7 or below because three groups of
+Column ``j`` takes 15 cycles, or 16 when ``j`` is 7 or below because three groups of
 independent products must fit. The loop runs through the lane multiplier (2 stages), the
-adder tree (3), the chain (4), the scaler operand and multiplier (3) and the broadcast and
-operand registers (2). Its first four slots are the products of the group holding
+adder tree (3), the chain (4), the scaler operand and multiplier (3), the scaler output
+(1) and the broadcast and operand registers (2). The scaler output is registered because
+w is broadcast from it to every lane. Its first four slots are the products of the group holding
 row ``j + 1``, one per right-hand side, which wait for the newest w. The other groups'
 products for column ``j - 1`` follow, and their tree sums wait in the back accumulator.
 The chain then subtracts the sums in ascending group order, one saturating subtraction
-per stage, narrows and scales, and
-``bcast_row`` carries the new w to the lanes and the quantizer. The quantizer writes a
-word when it has the even row of a pair.
+per stage, narrows and scales, and ``bcast_row`` carries the new w to the lanes and the
+quantizer. The quantizer writes a word when it has the even row of a pair.
+
+The first subtraction, y shifted left by 17 bits less the tree sum, takes the borrow out
+of the low 17 bits from a flag that the adder tree registers with its sum, and its y is
+selected a cycle ahead. The narrowing rounds in the back accumulator and saturates in the
+scaler's operand stage, and the scaler's rounding bias enters its carry-save tree as a
+twelfth row, so that its second stage is a single carry-propagate add.
 
 Return path
 -----------
@@ -176,14 +209,25 @@ The return path runs from the diagonal sum register through ``u_rsqrt`` and the
 ``RETURN_PATH_MAX`` = 16. A replication whose count goes to zero stops elaboration if the
 limit is exceeded, and the assertion ``return_path_length`` measures the distance in simulation.
 From one column's last product to the next column's, the recursion takes 14 cycles.
+The assertion is quiet until the engine's first reset has acted, because every flop,
+including the reset synchronizer's output, is random before it.
 
 Control
 -------
 
 A ``corr_start`` or ``solve_start`` is taken only when the engine is idle. An ``abort``
 clears the solver, the correlator and every pipeline valid bit at the next edge, so
-``busy`` is low in the following cycle. The lane clocks stay on for seven cycles after the
-engine goes idle, so that operations already issued complete.
+``busy`` is low in the following cycle. The end of a solve, by its last tap write or by a
+pivot failure, clears the solver's sequencing state and the action bits of its issue
+pipeline in the same way, so that nothing of a stopped column reaches the next solve. A
+reciprocal still in flight then is dropped. The lane clocks stay on for seven cycles after
+the engine goes idle, so that operations already issued complete.
+
+The engine registers the core reset once (``engine_reset``) and resets its units from
+that register, so it enters and leaves reset one cycle after the rest of the core. The
+solver registers the core reset and the end of a solve into ``stop_next`` instead, and
+only the abort passes through logic on the way to the stop signal's fanout. Only the bits
+that start an action are reset in the issue pipeline and in the broadcast command copies.
 
 Verification
 ------------
@@ -192,5 +236,9 @@ Verification
 with the project's SRAM and clock gate models, from random flop and memory contents. It
 compares every tap buffer write with the case's expected words, the failure column of the
 pivot cases and ``solve_cycles`` with ``model/schedule.py``, and it flags any read of an
-SRAM word that was not written since reset. Three more runs abort a solve in the
-expansion, the factorization and the back substitution, and then repeat it.
+SRAM word that was not written since reset. The reset input is random for the first two
+cycles, as the reset synchronizer's output is, and the checks start once the engine's
+reset has acted. Three more runs abort a solve in the expansion, the factorization and the
+back substitution and then repeat it, one aborts the first correlation pass, one starts
+from all ones, and five run a complete job (four of them ending in a pivot failure)
+before a full solve, which must not see anything of the job before it.

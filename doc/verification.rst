@@ -94,11 +94,17 @@ framing    short, long and port-changing blocks with no job and      Capture lin
            in progress at START, a block of the trained port after
            the job has all its blocks, FRAME_ERRORS 120 ns after an
            error, saturation at 0xFFFF, the FRAME_ERROR event
-pivot      pivot failures at columns 0, 24, 16 and 3, the last one   Jobs, Registers
-           after 16 blocks. OUTCOME 2, FAIL_COLUMN, no tap word,
-           PIVOT_FAIL and reg_irq, then a job that passes
+pivot      pivot failures at columns 0, 24, 16, 3, 15, 31 and 15,    Jobs, Registers, Resets
+           after 1, 16 or 4 blocks. OUTCOME 2, FAIL_COLUMN, no tap
+           word, PIVOT_FAIL and reg_irq. With a fail column standing
+           in every PORT_STATUS, mgmt_rst_n alone must clear all
+           four registers and EVENTS. Then on each port a pivot
+           failure followed by a job cut by rst_n, and again by
+           ABORT, which must leave PORT_STATUS at exactly OUTCOME 3.
+           Then a job that passes
 saturation RIDGE at its maximum with the largest diagonal, taps of   Jobs
-           1.5 and 3.86, four and 16 blocks, all bit-exact
+           1.5 and 3.86, four and 16 blocks, then the range cases
+           (see below), all bit-exact
 config     CONFIG, RIDGE and PIVOT_FLOOR rewritten right after       Jobs, Requests that meet
            START and during the job, START while BUSY refused with
            START_REJECTED in EVENTS and STATUS, and the next START
@@ -107,8 +113,9 @@ abort      ABORT with no job, START and ABORT in one write, ABORT    Requests th
            while START is pending, two ABORTs while the job waits    Resets
            for a block that never comes, mgmt_rst_n while it waits,
            ABORT during a tap set (the word on offer stays, no
-           tap_last, nothing more is sent), ABORT as the job ends,
-           then new jobs on both ports that pass
+           tap_last, nothing more is sent), ABORT during the
+           factorization and during the back substitution, ABORT as
+           the job ends, then new jobs on both ports that pass
 resets     every register's reset value and field widths, rst_n     Resets, Registers
            alone, mgmt_rst_n alone and both in the middle of both
            links at 32 ns, a long core reset with START refused, an
@@ -119,6 +126,22 @@ sweep      each reset alone and both at 32 ns, asserted at 80 times Resets, Requ
            0.55 ns apart after a framing error, each followed by a
            check that the block recovers, then a job that passes
 ========== ========================================================= =============================
+
+The range cases of the saturation run cover the number formats from end to end. The
+expansion shift s takes the values -17 and -16 (samples of plus or minus 1) and every odd
+value from 1 to 13, which with the other cases (14 to 21) gives left shifts of 16 and 17
+and each rounding position of the expansion. In ``graded_shift_11`` the last lag-0
+diagonal read (pair 3) is the largest, so the shift changes with the last diagonal. The
+diagonal sums reach down to 16 in units of 2^-38, so the reciprocal exponents take every
+value from 1 to 12 and 17, and both signs reach the scaling at most of them. Several
+predictors saturate at -4 and one at the top of the tap range. In ``tiny_pulses`` one
+reciprocal depends on the lowest bits of the reciprocal square root's product.
+
+The pivot cases added with the range cases fail in other ways. In
+``saturate_persistent_4_blocks`` the clipped correlation is not positive definite, so
+factor entries saturate in both signs before column 15 fails, and in
+``fail_pair3_ahead`` and ``fail_floor_pair1_ahead`` a pair copied seven samples ahead
+leaves rounding residue on the diagonal of column 31 or 15.
 
 The runs in ``design.json`` repeat some of these with other seeds, and the reset run with
 ``+verilator+rand+reset+2``, so that it starts from a random state.

@@ -133,6 +133,72 @@ def case_four_blocks_mixed():
     return make_blocks(sources, 4)
 
 
+def sparse(placements):
+    # placements maps a pair to {sample index: value}, every other sample is 0
+    block = [[placements.get(pair, {}).get(n, 0) for pair in range(4)] for n in range(model.BLOCK_WORDS)]
+    return [block]
+
+
+def graded(seed, amplitudes, colours):
+    rng = random.Random(seed)
+    return make_blocks([ar1(rng, pair, colours[pair], amplitudes[pair]) for pair in range(4)], 1)
+
+
+def ahead(blocks, pair, origin):
+    # the pair repeats the origin pair seven samples ahead, so its lag-8 column
+    # equals the origin's lag-1 column and its diagonal is rounding residue
+    for block in blocks:
+        for n in range(7):
+            block[n][origin] = 0
+        for n in range(model.BLOCK_WORDS):
+            block[n][pair] = block[n + 7][origin] if n + 7 < model.BLOCK_WORDS else 0
+    return blocks
+
+
+def case_tiny_impulses():
+    return sparse({0: {40: 1}, 1: {43: -1}, 2: {45: 1}, 3: {41: -1}})
+
+
+def case_tiny_pulses():
+    return sparse({0: {30: 1, 31: 1, 37: -1}, 1: {33: -1, 36: 1}, 2: {29: 1, 34: -1, 35: -1}, 3: {32: 1}})
+
+
+def case_fail_pair3_ahead():
+    return ahead(graded(113, (3000, 3000, 3000, 3000), (0, 0, 0, 0)), 3, 2)
+
+
+def case_fail_floor_pair1_ahead():
+    return ahead(graded(113, (3000, 3000, 3000, 3000), (0, 0, 0, 0)), 1, 0)
+
+
+# amplitudes, colours in percent, pair copied ahead, seed, ridge
+GRADED = {
+    1: ((14, 3, 1, 1), (90, 90, 90, 90), None, 800, 3),
+    3: ((30, 3, 1, 1), (-90, 95, 0, 97), (3, 2), 810, 3),
+    5: ((63, 21, 7, 2), (90, 90, 90, 90), (3, 2), 804, 3),
+    7: ((90, 22, 5, 1), (-90, 95, 0, 97), (1, 0), 802, 0),
+    9: ((180, 22, 2, 1), (90, 90, 90, 90), (1, 0), 808, 2),
+    11: ((18, 56, 170, 511), (97, 0, 95, -90), None, 810, 3),
+    13: ((722, 361, 18, 1), (95, -90, 80, 0), None, 815, 3),
+}
+
+
+def case_graded(shift):
+    amplitudes, colours, copy, seed = GRADED[shift][:4]
+    blocks = graded(seed, amplitudes, colours)
+    return ahead(blocks, *copy) if copy else blocks
+
+
+def case_saturate_persistent_4_blocks():
+    rng = random.Random(3010)
+    sources = [full_scale(rng, 0, 0.7), full_scale(rng, 1, 0.6), full_scale(rng, 2, 0.95), full_scale(rng, 3, 0.6)]
+    return make_blocks(sources, 4)
+
+
+def case_small_pivot():
+    return ahead(graded(1147, (3000, 2500, 2000, 1500), (60, -40, 20, 0)), 3, 2)
+
+
 def workload(seed, port):
     rng = random.Random(seed)
     sources = [
@@ -158,7 +224,15 @@ CASES = [
     ("saturate_lags_16_blocks", 1, case_saturate_lags_16_blocks, 4096, 0),
     ("ridge_max_full_diagonal", 0, case_ridge_max_full_diagonal, model.RIDGE_MAX, 0),
     ("four_blocks_mixed", 2, case_four_blocks_mixed, 256, 0),
-] + [("workload_port%d" % port, port, (lambda port=port: workload(120 + port, port)), 128, 0) for port in range(4)]
+] + [("workload_port%d" % port, port, (lambda port=port: workload(120 + port, port)), 128, 0) for port in range(4)] + [
+    ("tiny_impulses", 1, case_tiny_impulses, 4096, 0),
+    ("tiny_pulses", 3, case_tiny_pulses, 2576, 0),
+    ("fail_pair3_ahead", 0, case_fail_pair3_ahead, 0, 0),
+    ("fail_floor_pair1_ahead", 2, case_fail_floor_pair1_ahead, 0, 1 << 20),
+    ("small_pivot_pair3_ahead", 2, case_small_pivot, 0, 0),
+    ("saturate_persistent_4_blocks", 3, case_saturate_persistent_4_blocks, 0, 0),
+] + [("graded_shift_%d" % shift, index % 4, (lambda shift=shift: case_graded(shift)), GRADED[shift][4], 0)
+     for index, shift in enumerate(sorted(GRADED))]
 
 INTERMEDIATE = ["ar2_pair0", "crosstalk_filtered"]
 

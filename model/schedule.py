@@ -22,6 +22,7 @@ OPERAND_REGISTER = 1
 CORR_TO_STREAM = 5         # RAM, macro output register, round_s1, round_s2, broadcast
 TREE_STAGES = 3
 CHAIN_STAGES = 4
+SCALER_OUTPUT = 1          # shift and saturation of the scaled w, before the broadcast
 QUANTIZER_STAGES = 1
 
 # registers from the diagonal sum register to the lane operand register, both included
@@ -33,7 +34,7 @@ SCALE_AFTER_DIAGONAL = LANE_TO_PRODUCT + RETURN_PATH_CYCLES
 WRITE_AFTER_SCALE = RAM_TO_LANE + LANE_TO_PRODUCT + PRODUCT_TO_SCALED + 1
 LOCAL_AFTER_SCALE = LANE_TO_PRODUCT + PRODUCT_TO_SCALED + BROADCAST_REGISTER + OPERAND_REGISTER
 BACK_LOOP = (LANE_TO_PRODUCT + TREE_STAGES + CHAIN_STAGES + OPERAND_REGISTER
-             + LANE_TO_PRODUCT + BROADCAST_REGISTER + OPERAND_REGISTER)
+             + LANE_TO_PRODUCT + SCALER_OUTPUT + BROADCAST_REGISTER + OPERAND_REGISTER)
 
 
 def groups(j):
@@ -168,9 +169,10 @@ def back(start):
 
 
 def correlation_pass():
-    # 256 reads, then eight read-add-write updates three cycles apart on one port
+    # 256 reads, then eight read-add-write updates two cycles apart on one port,
+    # the first four cycles after the last read
     stream = 256
-    update = 3 + 2 * (LANES - 1) + 3 + 1
+    update = 4 + 2 * (LANES - 1) + 3 + 1
     return stream + update
 
 

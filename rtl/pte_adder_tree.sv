@@ -4,24 +4,21 @@ module pte_adder_tree
   input  logic                clk,
   input  logic                enable,
   input  logic signed [39:0]  products [LANES],
-  output logic signed [39:0]  sum
+  output logic signed [39:0]  sum,
+  output logic                sum_low_nonzero
 );
 
   function automatic logic signed [39:0] add_saturate(input logic signed [39:0] a, input logic signed [39:0] b);
-    logic signed [40:0] total;
-    total = 41'(a) + 41'(b);
-    if (total > 41'sh7f_ffff_ffff) begin
-      return 40'sh7f_ffff_ffff;
-    end
-    if (total < -41'sh80_0000_0000) begin
-      return -40'sh80_0000_0000;
-    end
-    return total[39:0];
+    return saturate40(42'(a) + 42'(b));
   endfunction
 
   logic signed [39:0] tree_s1_sum [4];
   logic signed [39:0] tree_s2_sum [2];
   logic signed [39:0] tree_s3_sum;
+  logic signed [39:0] last_sum;
+  logic               tree_s3_low_nonzero;
+
+  assign last_sum = add_saturate(tree_s2_sum[0], tree_s2_sum[1]);
 
   // one saturating add per stage, in the order that the model fixes
   always_ff @(posedge clk) begin
@@ -31,10 +28,14 @@ module pte_adder_tree
       end
       tree_s2_sum[0] <= add_saturate(tree_s1_sum[0], tree_s1_sum[1]);
       tree_s2_sum[1] <= add_saturate(tree_s1_sum[2], tree_s1_sum[3]);
-      tree_s3_sum <= add_saturate(tree_s2_sum[0], tree_s2_sum[1]);
+      tree_s3_sum <= last_sum;
+      tree_s3_low_nonzero <= last_sum[16:0] != 17'd0;
     end
   end
 
+  // the back accumulator subtracts the sum from y shifted left by 17 bits, so
+  // the borrow out of the low bits is found here
   assign sum = tree_s3_sum;
+  assign sum_low_nonzero = tree_s3_low_nonzero;
 
 endmodule

@@ -7,6 +7,7 @@ module pte_back_accumulator
   input  logic                y_load,
   input  logic        [79:0]  y_word,
 
+  input  logic [1:0]          next_rhs,
   input  logic                tree_valid,
   input  logic                tree_dependent,
   input  logic [1:0]          tree_rhs,
@@ -14,9 +15,10 @@ module pte_back_accumulator
   input  logic [2:0]          tree_first_group,
   input  logic [4:0]          tree_row,
   input  logic signed [39:0]  tree_sum,
+  input  logic                tree_low_nonzero,
 
   output logic                narrow_valid,
-  output logic signed [19:0]  narrow_value,
+  output logic signed [22:0]  narrow_value,
   output logic [1:0]          narrow_rhs,
   output logic [4:0]          narrow_row
 );
@@ -24,18 +26,11 @@ module pte_back_accumulator
   localparam int STAGES = 4;
 
   function automatic logic signed [39:0] subtract_saturate(input logic signed [39:0] a, input logic signed [39:0] b);
-    logic signed [40:0] total;
-    total = 41'(a) - 41'(b);
-    if (total > 41'sh7f_ffff_ffff) begin
-      return 40'sh7f_ffff_ffff;
-    end
-    if (total < -41'sh80_0000_0000) begin
-      return -40'sh80_0000_0000;
-    end
-    return total[39:0];
+    return saturate40(42'(a) - 42'(b));
   endfunction
 
   logic signed [19:0] y [PAIRS];
+  logic signed [19:0] y_selected;
   logic signed [39:0] held [PAIRS][1:GROUPS-1];
 
   // y of the next column, from the right-hand side word
@@ -45,6 +40,12 @@ module pte_back_accumulator
         y[rhs] <= y_word[20*rhs +: 20];
       end
     end
+  end
+
+  // y of the next tree sum, selected a cycle ahead and passed through when it
+  // is loaded in that cycle
+  always_ff @(posedge clk) begin
+    y_selected <= y_load ? y_word[20*next_rhs +: 20] : y[next_rhs];
   end
 
   // sums of the groups that do not wait for the newest solution entry
@@ -64,7 +65,13 @@ module pte_back_accumulator
   logic [4:0]         chain_row [STAGES];
   logic signed [39:0] step [STAGES];
 
-  assign step[0] = subtract_saturate(40'(y[tree_rhs]) <<< 17, tree_sum);
+  // y * 2^17 - t, with the borrow out of the low 17 bits from the tree
+  logic signed [24:0] first_upper;
+  logic        [16:0] first_lower;
+
+  assign first_upper = 25'(y_selected) - 25'(signed'(tree_sum[39:17])) - 25'(tree_low_nonzero);
+  assign first_lower = 17'd0 - tree_sum[16:0];
+  assign step[0] = saturate40({first_upper, first_lower});
 
   // each stage's held sum is selected a stage ahead, which is safe because the
   // next column's sums arrive only after this chain has passed
@@ -107,8 +114,8 @@ module pte_back_accumulator
   end
 
   pte_narrow u_narrow (
-    .value  (chain_value[STAGES-1]),
-    .result (narrow_value)
+    .value   (42'(chain_value[STAGES-1])),
+    .rounded (narrow_value)
   );
 
   assign narrow_valid = chain_valid[STAGES-1];

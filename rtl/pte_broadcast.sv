@@ -43,18 +43,18 @@ module pte_broadcast
       end
     end
 
+    // only the bits that start an action are reset
     always_ff @(posedge clk) begin
+      lane_en_command_copy <= command_next;
+      lane_en_command_copy.dependent <= dependent_next[lane];
+      lane_en_command_copy.mask <= mask_next[lane];
+      lane_en_command_copy.rf_write <= rf_write_next[lane];
+      lane_en_write_copy <= write_next;
+      lane_en_clock_copy <= clock_enable_next;
       if (reset) begin
-        lane_en_command_copy <= '0;
-        lane_en_write_copy <= '0;
+        lane_en_command_copy.valid <= 1'b0;
+        lane_en_command_copy.rf_write <= 1'b0;
         lane_en_clock_copy <= 1'b0;
-      end else begin
-        lane_en_command_copy <= command_next;
-        lane_en_command_copy.dependent <= dependent_next[lane];
-        lane_en_command_copy.mask <= mask_next[lane];
-        lane_en_command_copy.rf_write <= rf_write_next[lane];
-        lane_en_write_copy <= write_next;
-        lane_en_clock_copy <= clock_enable_next;
       end
     end
 

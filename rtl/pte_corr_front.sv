@@ -47,7 +47,7 @@ module pte_corr_front
 
   assign stream_issue = (state == STREAM);
   assign stream_last = stream_issue && word == 8'd255;
-  assign update_last = (state == UPDATE) && step == 5'd20;
+  assign update_last = (state == UPDATE) && step == 5'd21;
 
   // pass control
   always_ff @(posedge clk) begin
@@ -183,16 +183,16 @@ module pte_corr_front
     lane_command.pair_high = pass[0];
   end
 
-  // correlation RAM update: reads on even steps, writes three cycles later
+  // correlation RAM update: reads on even steps, writes four cycles later
   logic       update_read;
   logic [2:0] update_lane;
   logic       token_valid [3];
   logic [2:0] token_lane [3];
+  logic signed [39:0] lane_sum;
   logic signed [40:0] total;
-  logic signed [39:0] saturated;
 
-  assign update_read = (state == UPDATE) && step >= 5'd3 && step <= 5'd17 && step[0];
-  assign update_lane = 3'((step - 5'd3) >> 1);
+  assign update_read = (state == UPDATE) && step >= 5'd4 && step <= 5'd18 && !step[0];
+  assign update_lane = 3'((step - 5'd4) >> 1);
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
@@ -212,18 +212,17 @@ module pte_corr_front
     token_lane[2] <= token_lane[1];
   end
 
-  assign result_lane = token_lane[2];
-  assign total = (first ? 41'sd0 : 41'(corr_entry)) + 41'(lane_result);
+  // the lane's sum is taken a cycle before the entry arrives, because the
+  // lanes lie across the array; the first read waits a step longer for it
+  assign result_lane = token_lane[1];
 
-  always_comb begin
-    if (total > 41'sh7f_ffff_ffff) begin
-      saturated = 40'sh7f_ffff_ffff;
-    end else if (total < -41'sh80_0000_0000) begin
-      saturated = -40'sh80_0000_0000;
-    end else begin
-      saturated = total[39:0];
+  always_ff @(posedge clk) begin
+    if (token_valid[1]) begin
+      lane_sum <= lane_result;
     end
   end
+
+  assign total = (first ? 41'sd0 : 41'(corr_entry)) + 41'(lane_sum);
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
@@ -240,7 +239,7 @@ module pte_corr_front
       corr_address <= {pass, update_lane};
     end else if (token_valid[2]) begin
       corr_address <= {pass, token_lane[2]};
-      corr_wdata <= saturated;
+      corr_wdata <= saturate40(42'(total));
     end
   end
 

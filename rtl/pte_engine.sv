@@ -47,6 +47,16 @@ module pte_engine
   // negative, which stops elaboration without a system task
   localparam logic RETURN_PATH_FITS = {(RETURN_PATH_MAX - RETURN_PATH_CYCLES + 1) {1'b1}} != 0;
 
+  // the engine takes the core reset into a register of its own, so that the
+  // reset's buffer tree inside the engine starts here; the engine therefore
+  // enters and leaves reset one cycle after the rest of the core. The solver
+  // registers the core reset into its own stop signal instead.
+  logic engine_reset;
+
+  always_ff @(posedge clk) begin
+    engine_reset <= reset;
+  end
+
   logic corr_busy;
   logic solve_active;
   logic idle;
@@ -72,7 +82,7 @@ module pte_engine
   logic signed [39:0] corr_entry;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (engine_reset) begin
       corr_read_data <= 1'b0;
     end else begin
       corr_read_data <= corr_ram_ce && !corr_ram_we;
@@ -97,11 +107,17 @@ module pte_engine
   logic               front_write;
   logic [7:0]         front_address;
   logic [39:0]        front_wdata;
-  logic signed [39:0] product_result [LANES];
+  logic signed [41:0] product_result [LANES];
+  logic signed [39:0] product_low [LANES];
+
+  // only the diagonal sum can leave the 40-bit range, and the solver saturates it
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_product
+    assign product_low[lane] = product_result[lane][39:0];
+  end
 
   pte_corr_front u_corr_front (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (engine_reset),
     .scan_en        (scan_en),
     .abort          (abort),
     .start          (corr_begin),
@@ -118,7 +134,7 @@ module pte_engine
     .corr_entry     (corr_entry),
     .lane_command   (corr_command),
     .result_lane    (corr_result_lane),
-    .lane_result    (product_result[corr_result_lane]),
+    .lane_result    (product_low[corr_result_lane]),
     .sample_current (sample_current),
     .sample_lagged  (sample_lagged)
   );
@@ -160,6 +176,7 @@ module pte_engine
   logic [5:0]         recip_e;
   logic               y_load;
   logic               tree_enable;
+  logic [1:0]         tree_next_rhs;
   logic               tree_valid;
   logic               tree_dependent;
   logic [1:0]         tree_rhs;
@@ -221,6 +238,7 @@ module pte_engine
     .recip_e           (recip_e),
     .y_load            (y_load),
     .tree_enable       (tree_enable),
+    .tree_next_rhs     (tree_next_rhs),
     .tree_valid        (tree_valid),
     .tree_dependent    (tree_dependent),
     .tree_rhs          (tree_rhs),
@@ -294,7 +312,7 @@ module pte_engine
   // reciprocal square root, at the middle of the array
   pte_rsqrt u_rsqrt (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (engine_reset),
     .scan_en      (scan_en),
     .in_valid     (rsqrt_valid),
     .in_d         (rsqrt_d),
@@ -305,8 +323,9 @@ module pte_engine
 
   // back substitution: adder tree, chain, scaler and quantizer
   logic signed [39:0] tree_sum;
+  logic               tree_low_nonzero;
   logic               narrow_valid;
-  logic signed [19:0] narrow_value;
+  logic signed [22:0] narrow_value;
   logic [1:0]         narrow_rhs;
   logic [4:0]         narrow_row;
   logic               solution_valid;
@@ -314,17 +333,19 @@ module pte_engine
   logic [6:0]         solution_tag;
 
   pte_adder_tree u_adder_tree (
-    .clk      (clk),
-    .enable   (tree_enable),
-    .products (product_result),
-    .sum      (tree_sum)
+    .clk             (clk),
+    .enable          (tree_enable),
+    .products        (product_low),
+    .sum             (tree_sum),
+    .sum_low_nonzero (tree_low_nonzero)
   );
 
   pte_back_accumulator u_back_accumulator (
     .clk              (clk),
-    .reset            (reset || abort),
+    .reset            (engine_reset || abort),
     .y_load           (y_load),
     .y_word           (factor_word[79:0]),
+    .next_rhs         (tree_next_rhs),
     .tree_valid       (tree_valid),
     .tree_dependent   (tree_dependent),
     .tree_rhs         (tree_rhs),
@@ -332,6 +353,7 @@ module pte_engine
     .tree_first_group (tree_first_group),
     .tree_row         (tree_row),
     .tree_sum         (tree_sum),
+    .tree_low_nonzero (tree_low_nonzero),
     .narrow_valid     (narrow_valid),
     .narrow_value     (narrow_value),
     .narrow_rhs       (narrow_rhs),
@@ -340,7 +362,7 @@ module pte_engine
 
   pte_scaler u_scaler (
     .clk            (clk),
-    .reset          (reset || abort),
+    .reset          (engine_reset || abort),
     .recip_load     (y_load),
     .recip_mantissa (factor_word[99:80]),
     .recip_exponent (factor_word[104:100]),
@@ -354,7 +376,7 @@ module pte_engine
 
   pte_quantizer u_quantizer (
     .clk         (clk),
-    .reset       (reset || abort),
+    .reset       (engine_reset || abort),
     .port        (port),
     .in_valid    (solution_valid),
     .in_value    (solution_value),
@@ -405,7 +427,7 @@ module pte_engine
   logic [2:0] drain;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (engine_reset) begin
       drain <= '0;
     end else if (busy) begin
       drain <= 3'd7;
@@ -423,7 +445,7 @@ module pte_engine
 
   pte_broadcast u_broadcast (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (engine_reset),
     .row_load          (row_load),
     .row_next          (row_next),
     .recip_load        (recip_valid),
@@ -443,6 +465,16 @@ module pte_engine
     .lane_en_clock     (lane_en_clock)
   );
 
+  // assertions wait for the first reset, because every flop and the reset
+  // synchronizer's output are random before it; only assertions read this flag
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (engine_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // every burst of scaling operations reaches the lane operand registers
   // RETURN_PATH_CYCLES registers after the diagonal sum register
   logic scale_broadcast;
@@ -450,13 +482,13 @@ module pte_engine
   assign scale_broadcast = lane_en_command[0].valid && lane_en_command[0].kind == OP_SCALE;
 
   return_path_length: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (engine_reset || !reset_seen)
     scale_broadcast && !$past(scale_broadcast) |-> $past(rsqrt_valid, RETURN_PATH_CYCLES - 2)
   );
 
   pte_lane_array u_lane_array (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (engine_reset),
     .scan_en         (scan_en),
     .lane_en_clock   (lane_en_clock),
     .lane_en_command (lane_en_command),

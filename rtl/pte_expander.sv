@@ -11,14 +11,19 @@ module pte_expander (
   output logic signed [19:0]  stream_value
 );
 
+  localparam int LEFT = 17;
+  localparam int WIDTH = 40 + LEFT;
+
   logic signed [39:0] largest;
-  logic signed [5:0]  shift;
   logic signed [5:0]  next_shift;
-  logic [41:0]        bias;
-  logic signed [41:0] round_s1_biased;
-  logic signed [19:0] rounded;
-  logic signed [19:0] round_s2_value;
-  logic signed [20:0] loaded;
+  logic [5:0]         next_amount;
+  logic [37:0]        next_fit_mask;
+  logic [39:0]        next_half_mask;
+  logic [39:0]        next_sticky_mask;
+  logic [5:0]         amount;
+  logic [37:0]        fit_mask;
+  logic [39:0]        half_mask;
+  logic [39:0]        sticky_mask;
 
   // largest diagonal entry of lag 0
   always_ff @(posedge clk) begin
@@ -39,35 +44,70 @@ module pte_expander (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shift_load) begin
-      shift <= next_shift;
+  // masks of the entry bits that decide the result: bit i of the fit mask
+  // covers entry bit i + 2, which must equal the sign for the result to fit
+  // 20 bits; the half and sticky masks pick the bit below the kept ones and
+  // the bits below that
+  assign next_amount = 6'(next_shift + 6'sd17);
+
+  always_comb begin
+    for (int index = 0; index < 38; index++) begin
+      next_fit_mask[index] = 6'(index) >= next_amount;
+    end
+    for (int index = 0; index < 40; index++) begin
+      next_half_mask[index] = 7'(index) + 7'd18 == 7'(next_amount);
+      next_sticky_mask[index] = 7'(index) + 7'd18 < 7'(next_amount);
     end
   end
 
-  // a(p, q, k) = rnd_sat(C, shift, 20)
-  pte_round_bias u_round_bias (
-    .shift    (shift),
-    .negative (corr_entry[39]),
-    .bias     (bias)
-  );
-
+  // the shift and its masks are fixed for the whole expansion
   always_ff @(posedge clk) begin
-    round_s1_biased <= 42'(corr_entry) + signed'(bias);
+    if (shift_load) begin
+      amount <= next_amount;
+      fit_mask <= next_fit_mask;
+      half_mask <= next_half_mask;
+      sticky_mask <= next_sticky_mask;
+    end
   end
 
-  pte_round_shift u_round_shift (
-    .biased (round_s1_biased),
-    .shift  (shift),
-    .result (rounded)
-  );
+  // a(p, q, k) = rnd_sat(C, shift, 20), first the shift by shift bits as a
+  // right shift of amount bits after a left shift by 17, with the rounding
+  // decision and the overflow test beside it
+  logic signed [WIDTH-1:0] shifted;
+  logic               negative;
+  logic               round_s1_fits;
+  logic               round_s1_up;
+  logic               round_s1_negative;
+  logic signed [19:0] round_s1_value;
+
+  assign shifted = (WIDTH'(corr_entry) <<< LEFT) >>> amount;
+  assign negative = corr_entry[39];
 
   always_ff @(posedge clk) begin
-    round_s2_value <= rounded;
+    round_s1_value <= shifted[19:0];
+    round_s1_fits <= ((corr_entry[39:2] ^ {38{negative}}) & fit_mask) == 38'd0;
+    round_s1_up <= (corr_entry & half_mask) != 40'd0 && (!negative || (corr_entry & sticky_mask) != 40'd0);
+    round_s1_negative <= negative;
   end
 
-  // diagonal of T: rnd_sat(a(q, q, 0) + RIDGE, 0, 20)
-  assign loaded = 21'(round_s2_value) + 21'(signed'({1'b0, ridge}));
-  assign stream_value = !ridge_add ? round_s2_value : (loaded > 21'sd524287) ? 20'sd524287 : loaded[19:0];
+  // then the rounding increment and, on the diagonal of T, RIDGE in one add:
+  // rnd_sat(a + RIDGE, 0, 20) equals the saturation of the unsaturated sum,
+  // because RIDGE is not negative
+  logic signed [19:0] base;
+  logic signed [21:0] total;
+  logic signed [19:0] round_s2_value;
+
+  assign base = round_s1_fits ? round_s1_value : {round_s1_negative, {19{!round_s1_negative}}};
+  assign total = 22'(base) + 22'(signed'({1'b0, ridge_add ? ridge : 18'd0})) + 22'(round_s1_fits && round_s1_up);
+
+  always_ff @(posedge clk) begin
+    if (total[21:19] != {3{total[21]}}) begin
+      round_s2_value <= {total[21], {19{!total[21]}}};
+    end else begin
+      round_s2_value <= total[19:0];
+    end
+  end
+
+  assign stream_value = round_s2_value;
 
 endmodule

@@ -19,7 +19,7 @@ module pte_lane
   input  logic        [63:0]  sample_lagged,
   input  logic signed [19:0]  chain_in,
 
-  output logic signed [39:0]  product_result,
+  output logic signed [41:0]  product_result,
   output logic signed [19:0]  scale_result,
   output logic signed [19:0]  write_value,
   output logic signed [19:0]  chain_out
@@ -39,8 +39,8 @@ module pte_lane
   );
 
   // lane storage
-  logic signed [39:0] accumulator [SLOTS];
-  logic signed [19:0] narrowed [SLOTS];
+  logic signed [41:0] accumulator [SLOTS];
+  logic signed [22:0] narrowed [SLOTS];
   logic signed [19:0] scaled [SLOTS];
   logic signed [19:0] solution [16];
   logic signed [19:0] chain;
@@ -60,11 +60,13 @@ module pte_lane
     case (command.a_select)
       A_FACTOR:   next_a = factor_entry;
       A_SCALED:   next_a = scaled[command.slot];
-      A_NARROWED: next_a = narrowed[command.slot];
+      A_NARROWED: next_a = saturate20(narrowed[command.slot]);
       default:    next_a = sample_a;
     endcase
   end
 
+  // a load or a masked product multiplies by zero, so that stage 2 needs no
+  // product gating, and the multiplier's booth digits are encoded here
   always_comb begin
     case (command.b_select)
       B_ROW:      next_b = bcast_row;
@@ -72,19 +74,21 @@ module pte_lane
       B_SAMPLE:   next_b = sample_b;
       default:    next_b = command.dependent ? bcast_row : solution[command.read_index];
     endcase
+    if (command.kind == OP_LOAD || (command.kind == OP_PRODUCT && command.mask)) begin
+      next_b = '0;
+    end
   end
 
   // operand stage
   logic               operand_valid;
   logic signed [19:0] operand_a;
-  logic signed [19:0] operand_b;
+  booth_t             operand_digits;
   logic signed [19:0] operand_load;
   logic [2:0]         operand_kind;
   logic [2:0]         operand_slot;
   logic               operand_first;
   logic               operand_last;
   logic               operand_merge;
-  logic               operand_mask;
   logic [4:0]         operand_exponent;
 
   always_ff @(posedge gated_clk) begin
@@ -100,40 +104,38 @@ module pte_lane
       if (!command.a_hold) begin
         operand_a <= next_a;
       end
-      operand_b <= next_b;
+      operand_digits <= booth_digits(next_b, command.kind == OP_MAC_SUB);
       operand_load <= factor_entry;
       operand_kind <= command.kind;
       operand_slot <= command.slot;
       operand_first <= command.first;
       operand_last <= command.last;
       operand_merge <= command.merge_load;
-      operand_mask <= command.mask;
       operand_exponent <= bcast_exponent;
     end
   end
 
-  // multiplier stage 1: booth rows reduced to carry-save form
+  // multiplier stage 1: booth rows reduced to carry-save form, and the addend
+  // of stage 2 read from its accumulator slot
   logic [41:0]        partial_sum;
   logic [41:0]        partial_carry;
   logic               mul_s1_valid;
   logic [41:0]        mul_s1_sum;
   logic [41:0]        mul_s1_carry;
-  logic signed [19:0] mul_s1_load;
-  logic [2:0]         mul_s1_kind;
+  logic signed [41:0] mul_s1_addend;
+  logic               mul_s1_feedback;
+  logic signed [41:0] mul_s1_load;
   logic [2:0]         mul_s1_slot;
+  logic [SLOTS-1:0]   mul_s1_write;
   logic               mul_s1_last;
   logic               mul_s1_merge;
-  logic               mul_s1_use_sum;
-  logic               mul_s1_use_load;
-  logic               mul_s1_use_product;
-  logic               mul_s1_write;
-  logic [18:0]        mul_s1_bias;
+  logic               mul_s1_scale;
   logic signed [5:0]  mul_s1_shift;
 
   pte_multiplier u_multiplier (
     .a              (operand_a),
-    .b              (operand_b),
-    .negate_product (operand_kind == OP_MAC_SUB),
+    .digits         (operand_digits),
+    .addend         (42'd0),
     .sum            (partial_sum),
     .carry          (partial_carry)
   );
@@ -150,6 +152,10 @@ module pte_lane
   // shift and its rounding bias lies below bit 19
   logic signed [5:0]  scale_shift;
   logic [41:0]        bias;
+  logic               use_sum;
+  logic               writes_slot;
+  logic signed [41:0] load_value;
+  logic signed [41:0] addend;
 
   assign scale_shift = {1'b0, 5'd19 - operand_exponent};
 
@@ -159,66 +165,58 @@ module pte_lane
     .bias     (bias)
   );
 
-  // stage 2 controls are decoded here, off its carry path
+  // the accumulator holds the unsaturated sum and is saturated here, on its
+  // way into the next sum, which gives sat40 after every step
+  assign use_sum = (operand_kind == OP_MAC_SUB || operand_kind == OP_MAC_ADD) && !operand_first;
+  assign writes_slot = operand_kind == OP_LOAD || operand_kind == OP_MAC_SUB || operand_kind == OP_MAC_ADD;
+  assign load_value = 42'(operand_load) <<< 19;
+
+  always_comb begin
+    addend = '0;
+    if (use_sum) begin
+      addend = 42'(saturate40(accumulator[operand_slot]));
+    end else if (operand_kind == OP_LOAD) begin
+      addend = load_value;
+    end else if (operand_kind == OP_SCALE) begin
+      addend = signed'({23'd0, bias[18:0]});
+    end
+  end
+
+  // a sum that follows its own slot's previous operation takes that result
+  // from stage 2, because the accumulator is written one cycle too late
   always_ff @(posedge gated_clk) begin
     if (operand_valid) begin
       mul_s1_sum <= partial_sum;
       mul_s1_carry <= partial_carry;
-      mul_s1_load <= operand_load;
-      mul_s1_kind <= operand_kind;
+      mul_s1_addend <= addend;
+      mul_s1_feedback <= use_sum && mul_s1_valid && mul_s1_write[operand_slot];
+      mul_s1_load <= load_value;
       mul_s1_slot <= operand_slot;
+      mul_s1_write <= writes_slot ? SLOTS'(1) << operand_slot : '0;
       mul_s1_last <= operand_last;
       mul_s1_merge <= operand_merge;
-      mul_s1_use_sum <= (operand_kind == OP_MAC_SUB || operand_kind == OP_MAC_ADD) && !operand_first;
-      mul_s1_use_load <= operand_kind == OP_LOAD;
-      mul_s1_use_product <= operand_kind != OP_LOAD && !(operand_kind == OP_PRODUCT && operand_mask);
-      mul_s1_write <= operand_kind == OP_LOAD || operand_kind == OP_MAC_SUB || operand_kind == OP_MAC_ADD;
-      mul_s1_bias <= (operand_kind == OP_SCALE) ? bias[18:0] : 19'd0;
+      mul_s1_scale <= operand_kind == OP_SCALE;
       mul_s1_shift <= scale_shift;
     end
   end
 
-  // multiplier stage 2: one carry-propagate add of the accumulator, the
-  // rounding bias or the loaded value with the two product vectors
-  logic signed [39:0] load_value;
-  logic [41:0]        addend;
-  logic [41:0]        product_sum;
-  logic [41:0]        product_carry;
+  // multiplier stage 2: one carry-propagate add of the addend and the two
+  // product vectors
+  logic [41:0]        stage_addend;
   logic [41:0]        merged_sum;
   logic [41:0]        merged_carry;
   logic signed [41:0] total;
-  logic signed [39:0] saturated;
-  logic signed [39:0] written_value;
-  logic               product_used;
-
-  assign load_value = 40'(mul_s1_load) <<< 19;
-
-  assign addend = (mul_s1_use_sum ? 42'(accumulator[mul_s1_slot]) : 42'd0)
-                | (mul_s1_use_load ? 42'(load_value) : 42'd0)
-                | 42'(mul_s1_bias);
-  assign product_used = mul_s1_use_product;
-  assign product_sum = product_used ? mul_s1_sum : 42'd0;
-  assign product_carry = product_used ? mul_s1_carry : 42'd0;
-  assign merged_sum = addend ^ product_sum ^ product_carry;
-  assign merged_carry = ((addend & product_sum) | (addend & product_carry) | (product_sum & product_carry)) << 1;
-  assign total = merged_sum + merged_carry;
-
-  always_comb begin
-    if (total > 42'sh7f_ffff_ffff) begin
-      saturated = 40'sh7f_ffff_ffff;
-    end else if (total < -42'sh80_0000_0000) begin
-      saturated = -40'sh80_0000_0000;
-    end else begin
-      saturated = total[39:0];
-    end
-  end
-
   logic               mul_s2_valid;
-  logic signed [39:0] mul_s2_result;
+  logic signed [41:0] mul_s2_result;
   logic [2:0]         mul_s2_slot;
   logic               mul_s2_last;
   logic               mul_s2_scale;
   logic signed [5:0]  mul_s2_shift;
+
+  assign stage_addend = mul_s1_feedback ? mul_s2_result : mul_s1_addend;
+  assign merged_sum = stage_addend ^ mul_s1_sum ^ mul_s1_carry;
+  assign merged_carry = ((stage_addend & mul_s1_sum) | (stage_addend & mul_s1_carry) | (mul_s1_sum & mul_s1_carry)) << 1;
+  assign total = merged_sum + merged_carry;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -230,31 +228,52 @@ module pte_lane
 
   always_ff @(posedge gated_clk) begin
     if (mul_s1_valid) begin
-      mul_s2_result <= saturated;
+      mul_s2_result <= total;
       mul_s2_slot <= mul_s1_slot;
       mul_s2_last <= mul_s1_last;
-      mul_s2_scale <= (mul_s1_kind == OP_SCALE);
+      mul_s2_scale <= mul_s1_scale;
       mul_s2_shift <= mul_s1_shift;
     end
   end
 
   // a merged load starts the next column in the slot whose sum is complete
-  assign written_value = mul_s1_merge ? load_value : saturated;
-
   always_ff @(posedge gated_clk) begin
-    if (mul_s1_valid && mul_s1_write) begin
-      accumulator[mul_s1_slot] <= written_value;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (mul_s1_valid && mul_s1_write[slot]) begin
+        accumulator[slot] <= mul_s1_merge ? mul_s1_load : total;
+      end
     end
   end
 
+  // the feedback carries the sum, so it must never follow a merged load, and
+  // it is not saturated, which the solver's schedule and the exact block sums
+  // of the correlation make safe
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  feedback_after_merge: assert property (
+    @(posedge gated_clk) disable iff (reset || !reset_seen)
+    operand_valid && use_sum && mul_s1_valid && mul_s1_write[operand_slot] |-> !mul_s1_merge
+  );
+
+  feedback_in_range: assert property (
+    @(posedge gated_clk) disable iff (reset || !reset_seen)
+    mul_s1_valid && mul_s1_feedback |-> mul_s2_result[41:39] == {3{mul_s2_result[41]}}
+  );
+
   assign product_result = mul_s2_result;
 
-  // narrowing of completed sums
-  logic signed [19:0] narrow_value;
+  // narrowing of completed sums, saturated when the scaling reads them
+  logic signed [22:0] narrow_value;
 
   pte_narrow u_narrow (
-    .value  (mul_s2_result),
-    .result (narrow_value)
+    .value   (mul_s2_result),
+    .rounded (narrow_value)
   );
 
   always_ff @(posedge gated_clk) begin
@@ -267,8 +286,8 @@ module pte_lane
   logic signed [19:0] scale_value;
 
   pte_round_shift u_round_shift (
-    .biased (42'(mul_s2_result)),
-    .shift  (mul_s2_shift),
+    .biased (mul_s2_result),
+    .amount (mul_s2_shift),
     .result (scale_value)
   );
 

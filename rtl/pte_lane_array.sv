@@ -16,7 +16,7 @@ module pte_lane_array
   input  logic        [63:0]  sample_current,
   input  logic        [63:0]  sample_lagged,
 
-  output logic signed [39:0]  product_result [LANES],
+  output logic signed [41:0]  product_result [LANES],
   output logic signed [19:0]  scale_result [LANES],
   output logic        [159:0] write_word
 );

@@ -39,7 +39,7 @@ package pte_pkg;
   localparam int SCALE_AFTER_DIAGONAL = 2 + RETURN_PATH_CYCLES;
   localparam int WRITE_AFTER_SCALE = 7;
   localparam int LOCAL_AFTER_SCALE = 5;
-  localparam int BACK_LOOP = 14;
+  localparam int BACK_LOOP = 15;
 
   // factor RAM address map
   localparam int RHS_BASE = 128;
@@ -65,6 +65,54 @@ package pte_pkg;
   localparam logic [1:0] W_SCALED = 2'd0;
   localparam logic [1:0] W_CHAIN = 2'd1;
   localparam logic [1:0] W_SOLUTION = 2'd2;
+
+  // sat40 of a wider sum: an overflow shows in the bits above bit 39, so no
+  // magnitude compare is needed
+  function automatic logic signed [39:0] saturate40(input logic signed [41:0] value);
+    if (value[41:39] != {3{value[41]}}) begin
+      return {value[41], {39{!value[41]}}};
+    end
+    return value[39:0];
+  endfunction
+
+  // radix-4 booth digits of a 20-bit multiplier, as negative, one and two
+  // flags per digit; a negated product negates every digit, which is exact
+  // even for -2^19
+  typedef struct packed {
+    logic [9:0] negative;
+    logic [9:0] one;
+    logic [9:0] two;
+  } booth_t;
+
+  function automatic booth_t booth_digits(input logic [19:0] multiplier, input logic negate);
+    booth_t     digits;
+    logic [2:0] window;
+    for (int index = 0; index < 10; index++) begin
+      window = {multiplier[2*index+1], multiplier[2*index], (index == 0) ? 1'b0 : multiplier[2*index-1]};
+      if (negate) begin
+        window = ~window;
+      end
+      digits.negative[index] = window == 3'b100 || window == 3'b101 || window == 3'b110;
+      digits.one[index] = window == 3'b001 || window == 3'b010 || window == 3'b101 || window == 3'b110;
+      digits.two[index] = window == 3'b011 || window == 3'b100;
+    end
+    return digits;
+  endfunction
+
+  // rnd_sat(value, 19, 20) in two steps: the rounding, which keeps 23 bits,
+  // and the saturation, which can then be left to the reader
+  function automatic logic signed [22:0] round19(input logic signed [41:0] value);
+    logic round_up;
+    round_up = value[18] && (!value[41] || value[17:0] != 18'd0);
+    return value[41:19] + 23'(round_up);
+  endfunction
+
+  function automatic logic signed [19:0] saturate20(input logic signed [22:0] value);
+    if (value[22:19] != {4{value[22]}}) begin
+      return {value[22], {19{!value[22]}}};
+    end
+    return value[19:0];
+  endfunction
 
   typedef struct packed {
     logic       valid;

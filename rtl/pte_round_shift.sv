@@ -1,27 +1,24 @@
 module pte_round_shift (
   input  logic signed [41:0] biased,
-  input  logic signed [5:0]  shift,
+  input  logic        [5:0]  amount,
   output logic signed [19:0] result
 );
 
-  logic signed [41:0] shifted_right;
-  logic signed [59:0] shifted_left;
-  logic signed [59:0] shifted;
-  logic [4:0]         left_amount;
+  logic signed [41:0] shifted;
+  logic        [22:0] mask;
+  logic               overflow;
 
-  assign left_amount = (shift < 6'sd0) ? 5'(-shift) : 5'd0;
-  assign shifted_right = biased >>> ((shift > 6'sd0) ? shift : 6'sd0);
-  assign shifted_left = 60'(biased) <<< left_amount;
-  assign shifted = (shift < 6'sd0) ? shifted_left : 60'(shifted_right);
+  // the result fits 20 bits when every bit from bit 19 + amount upwards equals
+  // the sign, which is tested beside the shifter instead of after it
+  assign shifted = biased >>> amount;
 
   always_comb begin
-    if (shifted > 60'sd524287) begin
-      result = 20'sd524287;
-    end else if (shifted < -60'sd524288) begin
-      result = -20'sd524288;
-    end else begin
-      result = shifted[19:0];
+    for (int index = 0; index < 23; index++) begin
+      mask[index] = 6'(index) >= amount;
     end
   end
+
+  assign overflow = ((biased[41:19] ^ {23{biased[41]}}) & mask) != 23'd0;
+  assign result = overflow ? {biased[41], {19{!biased[41]}}} : shifted[19:0];
 
 endmodule

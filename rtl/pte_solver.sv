@@ -68,6 +68,7 @@ module pte_solver
   // back substitution
   output logic                y_load,
   output logic                tree_enable,
+  output logic [1:0]          tree_next_rhs,
   output logic                tree_valid,
   output logic                tree_dependent,
   output logic [1:0]          tree_rhs,
@@ -192,12 +193,21 @@ module pte_solver
   logic        fail_now;
 
   logic        start_now;
+  logic        end_now;
+  logic        stop_next;
   logic        stop;
 
   // a pivot failure ends the solve like an abort, so that no scale burst, write
-  // count or armed product of the stopped column reaches the next solve
+  // count or armed product of the stopped column reaches the next solve. The
+  // reset and the end of a solve are registered here, so that only the abort
+  // passes through logic before the wide fanout of the stop signal.
   assign start_now = start && phase == IDLE;
-  assign stop = reset || abort || phase == FINISH;
+
+  always_ff @(posedge clk) begin
+    stop_next <= reset || end_now;
+  end
+
+  assign stop = stop_next || abort;
 
   // expansion stream element: d = e - 7 for a pair that also builds T, else e + 1
   logic        stream_t_pair;
@@ -616,17 +626,33 @@ module pte_solver
     end
   end
 
+  // a stop clears only the fields that start an action, which keeps the
+  // fanout of the stop signal small
+  function automatic issue_t quiet(input issue_t entry);
+    issue_t result;
+    result = entry;
+    result.factor_read = 1'b0;
+    result.factor_write = 1'b0;
+    result.corr_read = 1'b0;
+    result.command.valid = 1'b0;
+    result.row_capture = 1'b0;
+    result.hold_local = 1'b0;
+    result.hold_next = 1'b0;
+    result.diagonal = 1'b0;
+    result.diagonal_read = 1'b0;
+    result.shift_load = 1'b0;
+    result.stream = 1'b0;
+    result.capture_lanes = '0;
+    result.y_read = 1'b0;
+    result.back = 1'b0;
+    return result;
+  endfunction
+
   // issue pipeline
   always_ff @(posedge clk) begin
-    if (stop) begin
-      for (int stage = 0; stage < PIPE; stage++) begin
-        issue_pipe[stage] <= '0;
-      end
-    end else begin
-      issue_pipe[0] <= issue;
-      for (int stage = 1; stage < PIPE; stage++) begin
-        issue_pipe[stage] <= issue_pipe[stage - 1];
-      end
+    issue_pipe[0] <= stop ? quiet(issue) : issue;
+    for (int stage = 1; stage < PIPE; stage++) begin
+      issue_pipe[stage] <= stop ? quiet(issue_pipe[stage - 1]) : issue_pipe[stage - 1];
     end
   end
 
@@ -695,10 +721,15 @@ module pte_solver
   assign diagonal_first = issue_pipe[4].first_read;
   assign shift_load = issue_pipe[5].shift_load;
   assign stream_load = issue_pipe[6].stream;
-  assign ridge_add = issue_pipe[6].ridge;
+  assign ridge_add = issue_pipe[5].ridge;
 
   assign y_load = issue_pipe[4].y_read;
-  assign tree_enable = phase == BACK;
+  // the tree's clock enables reach 280 flops, so they come from a register
+  always_ff @(posedge clk) begin
+    tree_enable <= phase == BACK;
+  end
+
+  assign tree_next_rhs = issue_pipe[9].back_rhs;
   assign tree_valid = issue_pipe[10].back;
   assign tree_dependent = issue_pipe[10].back_dependent;
   assign tree_rhs = issue_pipe[10].back_rhs;
@@ -741,7 +772,6 @@ module pte_solver
 
   // cycle count from the first correlation read to the last tap write or the failure
   logic        counting;
-  logic        end_now;
   logic [15:0] count;
   logic [15:0] count_next;
 

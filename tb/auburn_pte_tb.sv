@@ -6,10 +6,14 @@ module auburn_pte_tb;
   string workload_cases [$] = '{"workload_port0", "workload_port1", "workload_port2", "workload_port3"};
   string stall_cases [$] = '{"white_port0", "white_port2"};
   string framing_case = "crosstalk_filtered";
-  string pivot_cases [$] = '{"fail_silent_pair0", "fail_floor_pair3_copy", "fail_silent_pair2", "saturate_lags_16_blocks"};
+  string pivot_cases [$] = '{"fail_silent_pair0", "fail_floor_pair3_copy", "fail_silent_pair2", "saturate_lags_16_blocks",
+                             "saturate_persistent_4_blocks", "fail_pair3_ahead", "fail_floor_pair1_ahead"};
   string saturation_cases [$] = '{"ridge_max_full_diagonal", "ar2_pair0", "crosstalk_gain", "four_blocks_mixed", "saturate_16_blocks"};
+  string range_cases [$] = '{"tiny_impulses", "tiny_pulses", "small_pivot_pair3_ahead", "graded_shift_1", "graded_shift_3",
+                             "graded_shift_5", "graded_shift_7", "graded_shift_9", "graded_shift_11", "graded_shift_13"};
   string config_cases [$] = '{"white_port2", "white_port0"};
   string short_case = "white_port0";
+  string column_case = "fail_floor_pair1_ahead";
 
   // register map
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -695,9 +699,12 @@ module auburn_pte_tb;
       fail($sformatf("job %s: a tap set was adopted after a pivot failure", case_name));
   endtask
 
-  task automatic run_case(input string name, input int others, input int patience);
+  // a pivot failure does not depend on the port, so such a case may be moved
+  task automatic run_case(input string name, input int others, input int patience, input int port = -1);
     int words_before;
     load_case(name);
+    if (port >= 0)
+      case_port = port;
     program_case();
     arm_case();
     words_before = tap_words[case_port];
@@ -889,6 +896,7 @@ module auburn_pte_tb;
   task automatic test_pivot();
     bit seen;
     int words;
+    logic [31:0] value;
     write_register(ADDR_IRQ_ENABLE, EVENT_PIVOT_FAIL);
     for (int index = 0; index < pivot_cases.size(); index++) begin
       words = tap_words[0] + tap_words[1] + tap_words[2] + tap_words[3];
@@ -896,9 +904,60 @@ module auburn_pte_tb;
       if (tap_words[0] + tap_words[1] + tap_words[2] + tap_words[3] != words)
         fail("tap words were sent during a job with a pivot failure");
     end
+
+    // a register port reset alone clears the fail column of every port
+    for (int port = 0; port < 4; port++) begin
+      read_register(ADDR_PORT_STATUS + 8'(port), value);
+      if (value[1:0] != 2'(OUTCOME_PIVOT) || value[8:4] == 5'd0)
+        fail($sformatf("bench: PORT_STATUS%0d 0x%08h holds no fail column before mgmt_rst_n", port, value));
+    end
+    between_mgmt_edges();
+    pulse_reset(1'b0, 1'b1, 32.0);
+    wait_mgmt(3);
+    for (int port = 0; port < 4; port++) begin
+      check_register(ADDR_PORT_STATUS + 8'(port), 32'hFFFF_FFFF, 32'h0, "PORT_STATUS after mgmt_rst_n");
+      port_outcome[port] = OUTCOME_NONE;
+    end
+    check_register(ADDR_EVENTS, EVENT_ALL, 32'h0, "EVENTS after mgmt_rst_n");
+
+    // a job cut by rst_n or ABORT leaves no fail column behind
+    write_register(ADDR_IRQ_ENABLE, EVENT_PIVOT_FAIL);
+    for (int cut = 0; cut < 8; cut++) begin
+      run_case(column_case, 0, 1, cut % 4);
+      cut_job(cut % 4, cut >= 4);
+    end
+
     write_register(ADDR_IRQ_ENABLE, EVENT_JOB_END);
     run_case(short_case, 0, 1);
     check_outcomes("after pivot failures");
+  endtask
+
+  task automatic cut_job(input int port, input bit by_abort);
+    logic [31:0] status;
+    bit idle;
+    string what;
+    what = $sformatf("%s of a job on port %0d after a pivot failure", by_abort ? "ABORT" : "rst_n", port);
+    load_case(short_case);
+    case_port = port;
+    program_case();
+    start_job();
+    between_mgmt_edges();
+    if (by_abort)
+      write_register(ADDR_COMMAND, COMMAND_ABORT);
+    else
+      pulse_reset(1'b1, 1'b0, 32.0);
+    wait_idle(40, idle);
+    for (int poll = 0; poll < 40; poll++) begin
+      read_register(ADDR_STATUS, status);
+      if (!(status & STATUS_CORE_RESET))
+        break;
+    end
+    if (!idle || (status & (STATUS_BUSY | STATUS_CORE_RESET)))
+      fail($sformatf("%s: STATUS 0x%08h", what, status));
+    check_register(ADDR_PORT_STATUS + 8'(port), 32'hFFFF_FFFF, 32'(OUTCOME_ABORTED), what);
+    check_register(ADDR_EVENTS, EVENT_ABORTED | EVENT_JOB_DONE | EVENT_PIVOT_FAIL, EVENT_ABORTED, what);
+    port_outcome[port] = OUTCOME_ABORTED;
+    clear_events();
   endtask
 
   // saturation and strongly coloured noise
@@ -908,6 +967,8 @@ module auburn_pte_tb;
     tap_stall_permille = 100;
     foreach (saturation_cases[index])
       run_case(saturation_cases[index], 0, 1);
+    foreach (range_cases[index])
+      run_case(range_cases[index], 0, 1);
     check_outcomes("after the saturation cases");
   endtask
 
@@ -1101,6 +1162,31 @@ module auburn_pte_tb;
     if (adopted[case_port] != adopted_before)
       fail("a set cut by ABORT was adopted");
     clear_events();
+
+    // abort during the factorization and during the back substitution: the solve
+    // runs from about 5,000 to 7,250 cycles after the last capture word
+    for (int phase = 0; phase < 2; phase++) begin
+      load_case(short_case);
+      program_case();
+      arm_case();
+      expect_set[case_port] = 1'b0;
+      words = tap_words[case_port];
+      start_job();
+      queue_job(0);
+      while (last_capture_cycle == 0)
+        @(posedge clk);
+      wait_clk(phase == 0 ? 5600 : 7000);
+      write_register(ADDR_COMMAND, COMMAND_ABORT);
+      wait_idle(40, idle);
+      if (!idle)
+        fail("BUSY after ABORT during the solve");
+      check_register(ADDR_EVENTS, EVENT_ALL, EVENT_ABORTED, "ABORT during the solve");
+      port_outcome[case_port] = OUTCOME_ABORTED;
+      check_outcomes("ABORT during the solve");
+      if (tap_words[case_port] != words)
+        fail("tap words sent after ABORT during the solve");
+      clear_events();
+    end
 
     run_case(short_case, 1, 1);
     run_case(stall_cases[1], 1, 1);

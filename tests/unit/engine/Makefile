@@ -21,6 +21,10 @@ RANDOM := +verilator+rand+reset+2 +random_reset_start
 
 all: build
 	@cd $(ROOT) && failed=0; seed=1; \
+	python3 tests/unit/engine/expander_vectors.py $(BUILD)/expander_vectors.hex > /dev/null; \
+	$(BUILD)/expander/Vpte_expander_tb +vectors=$(BUILD)/expander_vectors.hex > $(BUILD)/expander.log 2>&1; \
+	grep "^BENCH" $(BUILD)/expander.log | tail -n 1; \
+	grep -q "^BENCH PASS" $(BUILD)/expander.log || failed=1; \
 	for name in $(CASES); do \
 	  fail=$$(printf %d 0x$$(sed -n 7p tests/cases/$$name.cfg.hex)); \
 	  outcome=$$(printf %d 0x$$(sed -n 6p tests/cases/$$name.cfg.hex)); \
@@ -73,6 +77,10 @@ build:
 	  --x-assign unique --x-initial unique --top-module pte_engine_tb -Mdir $(BUILD) \
 	  $(addprefix rtl/,$(RTL)) $(addprefix sim/,$(SIM)) tests/unit/engine/pte_engine_tb.sv > $(BUILD)/build.log 2>&1 \
 	  || (tail -n 30 $(BUILD)/build.log; exit 1)
+	cd $(ROOT) && verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module pte_expander_tb -Mdir $(BUILD)/expander \
+	  rtl/pte_round_bias.sv rtl/pte_expander.sv tests/unit/engine/pte_expander_tb.sv > $(BUILD)/expander_build.log 2>&1 \
+	  || (tail -n 30 $(BUILD)/expander_build.log; exit 1)
 
 clean:
 	rm -rf $(BUILD)

@@ -103,11 +103,14 @@ module pte_engine_tb;
   int           errors = 0;
   int           taps_seen = 0;
 
-  // the monitors wait for the first reset, because the engine's flops start random
+  // the monitors wait until the first reset has acted, because the engine's
+  // flops start random and it registers its reset input
+  logic reset_taken = 1'b0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_taken <= reset;
+    if (reset_taken) begin
       reset_seen <= 1'b1;
     end
   end
