@@ -1,11 +1,15 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/auburn_pte.toml
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 
-.PHONY: test model-test cases-check unit bench mutants function place early floorplan-check signoff clean
+.PHONY: test model-test cases-check unit bench function flow-ci place early floorplan-check clean
 
-# continuous integration: every check that runs on a landing
-test: model-test cases-check unit function place early floorplan-check
+# continuous integration: every check that runs on a landing; the sign-off function
+# checks and the flow run side by side (the flow is pinned to its own cores)
+test: model-test cases-check unit
+	$(MAKE) -j2 function flow-ci
+
+flow-ci: early floorplan-check
 
 # reference model
 model-test:
@@ -38,7 +42,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/4_place.odb --out build/signoff/early
 
 floorplan-check: place
-	$(MAKE) -f flow/Makefile check
+	$(MAKE) -f flow/Makefile check check-fails
 
 clean:
 	rm -rf build/flow build/signoff

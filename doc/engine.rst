@@ -61,10 +61,12 @@ operand        ``operand_a``,               operand selection from the factor wo
                ``mul_s1_carry``,            it, the accumulator slot is read, saturated to
                ``mul_s1_addend``,           40 bits and selected with the loaded value or
                ``mul_s1_feedback``          the rounding bias
-2              ``mul_s2_result``,           one carry-propagate add of the addend and the
-               accumulator slots            two vectors, 42 bits, unsaturated
-3              ``narrowed``, ``scaled``,    rounding of a completed sum to 23 bits, or the
-               ``scale_result``             shift and saturation of a biased scaled product
+2              ``mul_s2_result``            one carry-propagate add of the addend and the
+                                            two vectors, 42 bits, unsaturated
+3              accumulator slots,           the write of the sum (or of a merged load)
+               ``narrowed``, ``scaled``,    into its slot, rounding of a completed sum to
+               ``scale_result``             23 bits, or the shift and saturation of a
+                                            biased scaled product
 ============== ============================ ===============================================
 
 Stage 2 is the carry-propagate adder and nothing else, because the adder alone takes
@@ -76,10 +78,12 @@ and the diagonal register of the solver, which saturates it. The correlation and
 back-substitution products never leave the 40-bit range, so the correlator and the adder
 tree take the low 40 bits.
 
-A sum whose slot was written by the operation just before it takes that result from
-``mul_s2_result`` (``mul_s1_feedback``), because the accumulator is written one cycle
-after the read. Only the correlation does this, with one slot per lane and an exact block
-sum. The assertions ``feedback_after_merge`` and ``feedback_in_range`` check that no
+The accumulator slot is written in stage 3 from the stage 2 registers, so that the sum
+drives nothing but ``mul_s2_result``. A read in stage 1 of the slot that the operation two
+ahead is writing takes the value from those registers instead. A sum whose slot was
+written by the operation just before it takes that result from ``mul_s2_result``
+(``mul_s1_feedback``) in stage 2. Only the correlation does this, with one slot per lane
+and an exact block sum. The assertions ``feedback_after_merge`` and ``feedback_in_range`` check that no
 feedback follows a merged load and that a fed-back sum fits 40 bits.
 
 The narrowed values are stored rounded but unsaturated, in 23 bits, and saturated to 20
@@ -131,7 +135,9 @@ one solve                       2,278     2,278      2,400 (at most 2,500)
 A pivot failure at column ``j`` ends the count earlier (for column 16, 873 cycles). A
 correlation pass takes 278 cycles (256 reads, then the eight read-add-write updates), so a
 block takes 5,004 cycles. The updates take each lane's sum into a register a cycle before
-its correlation entry arrives from the RAM.
+its correlation entry arrives from the RAM. The register next to the correlation RAM
+holds zero after a cycle without a read, so the first block of a job, which reads no
+entries, adds its sums to zero without a select.
 
 Expansion
 ~~~~~~~~~
@@ -223,10 +229,13 @@ pipeline in the same way, so that nothing of a stopped column reaches the next s
 reciprocal still in flight then is dropped. The lane clocks stay on for seven cycles after
 the engine goes idle, so that operations already issued complete.
 
-The engine registers the core reset once (``engine_reset``) and resets its units from
-that register, so it enters and leaves reset one cycle after the rest of the core. The
-solver registers the core reset and the end of a solve into ``stop_next`` instead, and
-only the abort passes through logic on the way to the stop signal's fanout. Only the bits
+The engine registers the core reset (``engine_reset``) and the abort (``engine_abort``)
+once and clears its units from those registers, so it enters and leaves reset, and stops
+on an abort, one cycle after the rest of the core. The abort is registered because the
+sequencer derives it from the core reset and its handshake. A ``corr_done`` or
+``solve_done`` in the cycle after an abort is held back, so an abort still ends a job
+without a done pulse. The solver registers the core reset and the end of a solve into
+``stop_next``, so that no logic lies in front of the stop signal's fanout. Only the bits
 that start an action are reset in the issue pipeline and in the broadcast command copies.
 
 Verification

@@ -135,7 +135,11 @@ Routing layers
 --------------
 
 Signals route on M2 to M7, with M1 left to the cell pins, and clock nets on M4 to M7.
-M8 and M9 carry power only.
+M8 and M9 carry power only. Global routing keeps back half of the M2 capacity, 30% of
+M3 and 20% of M4 to M7 for the detailed router, because the cell pins crowd the lower
+layers. Timing is repaired again on the global routes, and only the nets that repair
+changes are routed again. After detailed routing the rows are filled with
+FILLER and FILLERxp5 cells, and the taps stay in place.
 
 Clock tree plan
 ---------------
@@ -150,8 +154,26 @@ registers that take its read data and not on a separate macro tree. The insertio
 at SS must not exceed 350 ps, because the top balances the DSP slices to the mean clock
 arrival of the port registers.
 
-The clock tree stage is not part of the flow yet, and every figure in this document is
-taken with ideal clocks.
+The SRAMs are found by query and their clock pins disconnected, a BUFx12 root buffer is
+placed at the centre of the lane array registers, and ``clock_tree_synthesis`` builds
+the trees for clk and mgmt_clk with sink clustering and balanced levels. The tree
+builder gives the ten clock gates a branch of their own and balances it against the
+free registers with delay buffers. Each SRAM clock pin is then connected to the leaf
+net of the nearest register of its clock. The constraints are read again with the
+tree built, so that the port budgets count from the mean arrival, and timing is
+repaired for setup at SS and for hold at FF with a margin of 10 ps.
+
+============================== ================== ==================
+Figure (run 08)                SS                 FF
+============================== ================== ==================
+clk insertion delay (mean)     472 ps             291 ps
+clk spread at the registers    59 ps              35 ps
+mgmt_clk insertion delay       201 ps             122 ps
+============================== ================== ==================
+
+The insertion delay at SS is over the limit of 350 ps. About 68 ps of it is the wire
+from the west pin to the root, which only the port driver drives, and 75 to 100 ps
+are the delay buffers that balance the clock gate branch.
 
 Scan
 ----
@@ -203,6 +225,15 @@ place       4_1_global.odb,        timing-driven global placement, port buffers,
 stitch      5_stitch.odb           eight scan chains by location
 detail      6_detail.odb           buffer trees, repair_design, detailed placement,
                                    SLVT swap, timing and fanout reports
+cts         7_cts.odb              SRAM clocks off, root buffer, clock trees, SRAM
+                                   clocks on the leaves, constraints again, repair
+                                   at SS and FF
+grt         8_grt.odb              global routing, repair on the global routes
+route       9_route.odb            detailed routing, antenna check
+eco         10_eco.odb             repair of the routed database with incremental
+                                   routing, when setup or hold fails
+final       final.odb, final.gds,  fill, netlist (final.v), LEF abstract
+            final.lef              (final.lef), SPEF, GDS streamed by KLayout
 check                              floorplan and scan check on 6_detail.odb
 check-fails                        the same check on a copy with u_tap_ram flipped,
                                    which must fail
@@ -231,18 +262,24 @@ multiplier and rsqrt stage, from the register names, against the band of 0 to 17
 register's sinks, counted through buffers and inverters, against the limit of 24.
 
 =================================== ===========================
-Figure (run 06)                     Value
+Figure (run 07)                     Value
 =================================== ===========================
-setup WNS                           +2.9 ps
-setup TNS                           0
-hold WNS                            +6.5 ps
+setup WNS                           -298.4 ps
+setup TNS                           -63,950 ps
+hold WNS                            +8.5 ps
 SLVT cells                          13,090 of 100,308 (13.0%)
 register copies                     894, for 296 registers
 lane registers over 24 sinks        0 (most: 24)
 scan chains                         7 of 2,190 or 2,191 (clk),
                                     1 of 273 (mgmt_clk)
-stages outside the band             1 of 6 (rsqrt_s4, +199.8 ps)
+stages outside the band             1 of 6 (rsqrt_s3, -52.5 ps)
 =================================== ===========================
+
+The SLVT swap runs in rounds of the cells with a negative output slack, and the
+parasitics are estimated again before each round and after the last, because
+``replace_cell`` drops those of the nets that it touches. In run 07 the second round
+found no LVT cell left on a failing path, so the placement misses are left to repair
+after the clock tree and to the RTL.
 
 Hold is met here only because the clocks are ideal. It is repaired after the clock
 tree is built.

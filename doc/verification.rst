@@ -120,7 +120,8 @@ resets     every register's reset value and field widths, rst_n     Resets, Regi
            alone, mgmt_rst_n alone and both in the middle of both
            links at 32 ns, a long core reset with START refused, an
            access in the first cycle after each reset, a request
-           held through a reset, then a job that passes
+           held through a reset, rst_n alone in the middle of the
+           solve, then a job that passes
 sweep      each reset alone and both at 32 ns, asserted at 80 times Resets, Requests that meet
            0.6 ns apart over a START handshake and at 80 times
            0.55 ns apart after a framing error, each followed by a
@@ -128,13 +129,13 @@ sweep      each reset alone and both at 32 ns, asserted at 80 times Resets, Requ
 ========== ========================================================= =============================
 
 The range cases of the saturation run cover the number formats from end to end. The
-expansion shift s takes the values -17 and -16 (samples of plus or minus 1) and every odd
-value from 1 to 13, which with the other cases (14 to 21) gives left shifts of 16 and 17
-and each rounding position of the expansion. In ``graded_shift_11`` the last lag-0
+expansion shift s takes the values -17 and -16 (samples of plus or minus 1) and, with the
+other cases, every value from 1 to 21, so each left shift of 16 and more and each
+rounding position of the expansion is used. In ``graded_shift_11`` the last lag-0
 diagonal read (pair 3) is the largest, so the shift changes with the last diagonal. The
 diagonal sums reach down to 16 in units of 2^-38, so the reciprocal exponents take every
-value from 1 to 12 and 17, and both signs reach the scaling at most of them. Several
-predictors saturate at -4 and one at the top of the tap range. In ``tiny_pulses`` one
+value from 1 to 11 and 17, and both signs reach the scaling at each exponent up to 10.
+Several predictors saturate at either end of the tap range. In ``tiny_pulses`` one
 reciprocal depends on the lowest bits of the reciprocal square root's product.
 
 The pivot cases added with the range cases fail in other ways. In

@@ -6,6 +6,7 @@ export ROOT FLOW_DIR BUILD
 export TMPDIR = /tmp
 
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 OPENROAD = taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -exit
 OPENROAD_PYTHON = taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -exit -python
 YOSYS = taskset -c $(CPUS) yosys
@@ -19,13 +20,18 @@ CELL_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(BUILD)/lib/$(group).lib)
 run = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
   ( $(1) > $(BUILD)/logs/$(2).log 2>&1 || (tail -30 $(BUILD)/logs/$(2).log; exit 1) )
 
-.PHONY: synth floorplan scan place stitch detail check check-fails clean
+.PHONY: synth floorplan scan place stitch detail cts grt route eco final picture check check-fails clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 stitch: $(BUILD)/5_stitch.odb
 detail: $(BUILD)/6_detail.odb
+cts: $(BUILD)/7_cts.odb
+grt: $(BUILD)/8_grt.odb
+route: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # continuous integration stops after global placement and cloning
 place: $(BUILD)/4_place.odb $(BUILD)/reports/checks_func.txt $(BUILD)/reports/checks_shift.txt
@@ -61,9 +67,38 @@ $(BUILD)/reports/checks_%.txt: $(BUILD)/4_place.odb $(FLOW_DIR)/checks.tcl $(ROO
 $(BUILD)/5_stitch.odb: $(BUILD)/4_place.odb $(FLOW_DIR)/stitch.tcl
 	$(call run,$(OPENROAD) $(FLOW_DIR)/stitch.tcl,5_stitch)
 
-$(BUILD)/6_detail.odb: $(BUILD)/5_stitch.odb $(FLOW_DIR)/detail.tcl $(FLOW_DIR)/stage_slack.tcl
+$(BUILD)/6_detail.odb: $(BUILD)/5_stitch.odb $(FLOW_DIR)/detail.tcl $(FLOW_DIR)/stage_slack.tcl $(FLOW_DIR)/slvt_swap.tcl $(FLOW_DIR)/sinks.tcl
 	$(call run,$(OPENROAD) $(FLOW_DIR)/detail.tcl,6_detail)
 	cat $(BUILD)/reports/place_summary.txt
+
+TIMING_SCRIPTS := $(SETTINGS) $(SDC) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/stage_slack.tcl $(FLOW_DIR)/sinks.tcl
+
+$(BUILD)/7_cts.odb: $(BUILD)/6_detail.odb $(FLOW_DIR)/cts.tcl $(TIMING_SCRIPTS)
+	$(call run,$(OPENROAD) $(FLOW_DIR)/cts.tcl,7_cts)
+	cat $(BUILD)/reports/cts_summary.txt
+
+$(BUILD)/8_grt.odb: $(BUILD)/7_cts.odb $(FLOW_DIR)/grt.tcl $(TIMING_SCRIPTS)
+	$(call run,$(OPENROAD) $(FLOW_DIR)/grt.tcl,8_grt)
+	cat $(BUILD)/reports/grt_summary.txt
+
+$(BUILD)/9_route.odb: $(BUILD)/8_grt.odb $(FLOW_DIR)/route.tcl $(TIMING_SCRIPTS)
+	$(call run,$(OPENROAD) $(FLOW_DIR)/route.tcl,9_route)
+	cat $(BUILD)/reports/route_summary.txt
+
+$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(FLOW_DIR)/eco.tcl $(TIMING_SCRIPTS)
+	$(call run,$(OPENROAD) $(FLOW_DIR)/eco.tcl,10_eco)
+	cat $(BUILD)/reports/eco_summary.txt
+
+$(BUILD)/final.odb: $(BUILD)/10_eco.odb $(FLOW_DIR)/final.tcl $(TIMING_SCRIPTS)
+	$(call run,$(OPENROAD) $(FLOW_DIR)/final.tcl,11_final)
+	cat $(BUILD)/reports/final_summary.txt
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/stream.py
+	$(call run,taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/stream.py,12_stream)
+
+# the routed layout without the supply layers, for the documents
+picture: $(BUILD)/final.gds $(FLOW_DIR)/picture.py
+	QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/picture.py $(BUILD)/final.gds $(ROOT)/runs/layout.png
 
 # floorplan and scan targets on the stitched placement
 check: $(BUILD)/6_detail.odb

@@ -40,10 +40,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # SLVT only where placement timing misses, within its budget
-set slvt_share {0 0 0}
-if {[sta::worst_slack_cmd max] < 0} {
-  set slvt_share [swap_to_slvt $::env(SLVT_PLACE_BUDGET_PCT)]
-}
+set slvt_share [swap_to_slvt $::env(SLVT_PLACE_BUDGET_PCT)]
 write_db $build/6_detail.odb
 
 # reports in functional mode, with ideal clocks
@@ -66,7 +63,7 @@ puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd
 puts $summary "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 lassign $slvt_share cells slvt failing
-puts $summary "slvt_cells $slvt of $cells ([format %.1f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]%, $failing cells with negative slack)"
+puts $summary "slvt_cells $slvt of $cells ([format %.1f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]%, $failing LVT cells left with negative slack)"
 puts $summary "stages_outside_band $outside of $stages"
 puts $summary "lane_registers $registers"
 puts $summary "lane_registers_over_limit $over"

@@ -2,14 +2,25 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl
 
-# slow corner views
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt $::env(PLACE_VT) {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]
-  }
+# slow corner views, and the fast ones too from the clock tree on
+if {![info exists corners]} {
+  set corners SS
 }
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach vt $::env(PLACE_VT) {
+      read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]
+    }
+  }
+
+  # the SRAMs have a typical view only, read at both corners
+  foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
 }
 
 # once the design is linked

@@ -222,7 +222,8 @@ module pte_corr_front
     end
   end
 
-  assign total = (first ? 41'sd0 : 41'(corr_entry)) + 41'(lane_sum);
+  // the first block reads no entry, so the entry register holds zero
+  assign total = 41'(corr_entry) + 41'(lane_sum);
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin

@@ -57,6 +57,20 @@ module pte_engine
     engine_reset <= reset;
   end
 
+  // the abort is registered as well, because the sequencer derives it from the
+  // core reset and its handshake; a done pulse in the cycle after an abort is
+  // held back, so that an abort still ends a job without one
+  logic engine_abort;
+  logic front_done;
+  logic solver_done;
+
+  always_ff @(posedge clk) begin
+    engine_abort <= abort;
+  end
+
+  assign corr_done = front_done && !engine_abort;
+  assign solve_done = solver_done && !engine_abort;
+
   logic corr_busy;
   logic solve_active;
   logic idle;
@@ -93,9 +107,12 @@ module pte_engine
     if (factor_read_data) begin
       factor_word <= factor_ram_rdata;
     end
-    if (corr_read_data) begin
-      corr_entry <= corr_ram_rdata[39:0];
-    end
+  end
+
+  // the entry is zero in every cycle after no read, which is what the first
+  // block of a job adds its sums to
+  always_ff @(posedge clk) begin
+    corr_entry <= corr_read_data ? corr_ram_rdata[39:0] : 40'sd0;
   end
 
   // correlator front end
@@ -119,10 +136,10 @@ module pte_engine
     .clk            (clk),
     .reset          (engine_reset),
     .scan_en        (scan_en),
-    .abort          (abort),
+    .abort          (engine_abort),
     .start          (corr_begin),
     .first_block    (corr_first),
-    .done           (corr_done),
+    .done           (front_done),
     .busy           (corr_busy),
     .cap_rd_en      (cap_rd_en),
     .cap_rd_addr    (cap_rd_addr),
@@ -188,12 +205,12 @@ module pte_engine
   pte_solver u_solver (
     .clk               (clk),
     .reset             (reset),
-    .abort             (abort),
+    .abort             (engine_abort),
     .start             (solve_begin),
     .port              (solve_port),
     .pivot_floor       (pivot_floor),
     .active            (solve_active),
-    .done              (solve_done),
+    .done              (solver_done),
     .failed            (solve_failed),
     .fail_column       (fail_column),
     .cycles            (solve_cycles),
@@ -342,7 +359,7 @@ module pte_engine
 
   pte_back_accumulator u_back_accumulator (
     .clk              (clk),
-    .reset            (engine_reset || abort),
+    .reset            (engine_reset || engine_abort),
     .y_load           (y_load),
     .y_word           (factor_word[79:0]),
     .next_rhs         (tree_next_rhs),
@@ -362,7 +379,7 @@ module pte_engine
 
   pte_scaler u_scaler (
     .clk            (clk),
-    .reset          (engine_reset || abort),
+    .reset          (engine_reset || engine_abort),
     .recip_load     (y_load),
     .recip_mantissa (factor_word[99:80]),
     .recip_exponent (factor_word[104:100]),
@@ -376,7 +393,7 @@ module pte_engine
 
   pte_quantizer u_quantizer (
     .clk         (clk),
-    .reset       (engine_reset || abort),
+    .reset       (engine_reset || engine_abort),
     .port        (port),
     .in_valid    (solution_valid),
     .in_value    (solution_value),

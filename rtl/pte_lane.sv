@@ -131,6 +131,15 @@ module pte_lane
   logic               mul_s1_merge;
   logic               mul_s1_scale;
   logic signed [5:0]  mul_s1_shift;
+  logic               mul_s2_valid;
+  logic signed [41:0] mul_s2_result;
+  logic signed [41:0] mul_s2_load;
+  logic [2:0]         mul_s2_slot;
+  logic [SLOTS-1:0]   mul_s2_write;
+  logic               mul_s2_merge;
+  logic               mul_s2_last;
+  logic               mul_s2_scale;
+  logic signed [5:0]  mul_s2_shift;
 
   pte_multiplier u_multiplier (
     .a              (operand_a),
@@ -171,10 +180,16 @@ module pte_lane
   assign writes_slot = operand_kind == OP_LOAD || operand_kind == OP_MAC_SUB || operand_kind == OP_MAC_ADD;
   assign load_value = 42'(operand_load) <<< 19;
 
+  // the slot written by the operation two ahead is taken from stage 2's
+  // registers, because the accumulator is written from them a cycle later
+  logic signed [41:0] slot_value;
+
+  assign slot_value = (mul_s2_valid && mul_s2_write[operand_slot]) ? (mul_s2_merge ? mul_s2_load : mul_s2_result) : accumulator[operand_slot];
+
   always_comb begin
     addend = '0;
     if (use_sum) begin
-      addend = 42'(saturate40(accumulator[operand_slot]));
+      addend = 42'(saturate40(slot_value));
     end else if (operand_kind == OP_LOAD) begin
       addend = load_value;
     end else if (operand_kind == OP_SCALE) begin
@@ -206,13 +221,6 @@ module pte_lane
   logic [41:0]        merged_sum;
   logic [41:0]        merged_carry;
   logic signed [41:0] total;
-  logic               mul_s2_valid;
-  logic signed [41:0] mul_s2_result;
-  logic [2:0]         mul_s2_slot;
-  logic               mul_s2_last;
-  logic               mul_s2_scale;
-  logic signed [5:0]  mul_s2_shift;
-
   assign stage_addend = mul_s1_feedback ? mul_s2_result : mul_s1_addend;
   assign merged_sum = stage_addend ^ mul_s1_sum ^ mul_s1_carry;
   assign merged_carry = ((stage_addend & mul_s1_sum) | (stage_addend & mul_s1_carry) | (mul_s1_sum & mul_s1_carry)) << 1;
@@ -229,18 +237,23 @@ module pte_lane
   always_ff @(posedge gated_clk) begin
     if (mul_s1_valid) begin
       mul_s2_result <= total;
+      mul_s2_load <= mul_s1_load;
       mul_s2_slot <= mul_s1_slot;
+      mul_s2_write <= mul_s1_write;
+      mul_s2_merge <= mul_s1_merge;
       mul_s2_last <= mul_s1_last;
       mul_s2_scale <= mul_s1_scale;
       mul_s2_shift <= mul_s1_shift;
     end
   end
 
-  // a merged load starts the next column in the slot whose sum is complete
+  // the accumulator is written a cycle after stage 2, from its registers, so
+  // that the sum drives nothing but them; a merged load starts the next column
+  // in the slot whose sum is complete
   always_ff @(posedge gated_clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (mul_s1_valid && mul_s1_write[slot]) begin
-        accumulator[slot] <= mul_s1_merge ? mul_s1_load : total;
+      if (mul_s2_valid && mul_s2_write[slot]) begin
+        accumulator[slot] <= mul_s2_merge ? mul_s2_load : mul_s2_result;
       end
     end
   end

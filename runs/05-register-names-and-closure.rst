@@ -50,3 +50,13 @@ tree stage.
 ``signoff run --early`` on this 4_place.odb, with a configuration of its own in the
 build folder (the level's configuration was not written yet), passed sdc,
 constrained, exceptions and placement in both modes in 8.7 minutes.
+
+Correction
+----------
+
+The setup figures above are wrong. They were reported after the SLVT swap, and
+``replace_cell`` drops the estimated parasitics of the nets that it touches, so the
+swapped cells were timed without wires. The database of this run no longer exists.
+The same fault on the database of run 06, whose report read +2.9 ps, gave a setup WNS
+of -298.4 ps and a TNS of -63,950 ps once the parasitics were estimated again (run
+07), and this run's true figure is of that order. Placement timing was not met.

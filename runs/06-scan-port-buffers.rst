@@ -28,3 +28,10 @@ changed between the two runs. rsqrt_s4 now has 199.8 ps of slack, above the band
 
 The floorplan check passed on 6_detail.odb and failed on the copy with u_tap_ram
 flipped. The ``place`` checks and ``signoff run --early`` were not repeated in this run.
+
+Correction
+----------
+
+The setup figures above are wrong for the reason given in run 07. A fresh session on
+this run's 6_detail.odb gave a setup WNS of -298.4 ps and a TNS of -63,950 ps after
+``estimate_parasitics -placement``, and +78 ps without it.

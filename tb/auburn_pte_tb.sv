@@ -9,8 +9,10 @@ module auburn_pte_tb;
   string pivot_cases [$] = '{"fail_silent_pair0", "fail_floor_pair3_copy", "fail_silent_pair2", "saturate_lags_16_blocks",
                              "saturate_persistent_4_blocks", "fail_pair3_ahead", "fail_floor_pair1_ahead"};
   string saturation_cases [$] = '{"ridge_max_full_diagonal", "ar2_pair0", "crosstalk_gain", "four_blocks_mixed", "saturate_16_blocks"};
-  string range_cases [$] = '{"tiny_impulses", "tiny_pulses", "small_pivot_pair3_ahead", "graded_shift_1", "graded_shift_3",
-                             "graded_shift_5", "graded_shift_7", "graded_shift_9", "graded_shift_11", "graded_shift_13"};
+  string range_cases [$] = '{"tiny_impulses", "tiny_pulses", "small_pivot_pair3_ahead", "graded_shift_1", "graded_shift_2",
+                             "graded_shift_3", "graded_shift_4", "graded_shift_5", "graded_shift_6", "graded_shift_7",
+                             "graded_shift_8", "graded_shift_9", "graded_shift_10", "graded_shift_11", "graded_shift_12",
+                             "graded_shift_13", "graded_shift_18", "graded_shift_19"};
   string config_cases [$] = '{"white_port2", "white_port0"};
   string short_case = "white_port0";
   string column_case = "fail_floor_pair1_ahead";
@@ -1429,7 +1431,33 @@ module auburn_pte_tb;
       fail($sformatf("the reference counts %0d framing errors, expected 1", frame_errors));
     clear_events();
 
+    // core reset alone in the middle of the solve, which runs from about 5,000 to
+    // 7,250 cycles after the last capture word
     write_register(ADDR_IRQ_ENABLE, EVENT_JOB_END);
+    load_case(short_case);
+    program_case();
+    arm_case();
+    expect_set[case_port] = 1'b0;
+    words = tap_words[case_port];
+    start_job();
+    queue_job(0);
+    while (last_capture_cycle == 0)
+      @(posedge clk);
+    wait_clk(6000);
+    note("rst_n asserted in the middle of the solve");
+    between_clk_edges();
+    pulse_reset(1'b1, 1'b0, 32.0);
+    wait_clk(3000);
+    settle();
+    check_register(ADDR_STATUS, 32'h1F, 32'h0, "STATUS after a core reset during the solve");
+    check_register(ADDR_SOLVE_CYCLES, 32'hFFFF_FFFF, 32'h0, "SOLVE_CYCLES after a core reset during the solve");
+    check_register(ADDR_EVENTS, EVENT_JOB_END, EVENT_ABORTED, "EVENTS after a core reset during the solve");
+    if (tap_words[case_port] != words)
+      fail("tap words sent after a core reset during the solve");
+    port_outcome[case_port] = OUTCOME_ABORTED;
+    check_outcomes("core reset during the solve");
+    clear_events();
+
     tap_mode = 1;
     tap_stall_permille = 50;
     run_case(short_case, 1, 1);

@@ -1,0 +1,141 @@
+set corners {SS FF}
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/sinks.tcl
+source $::env(FLOW_DIR)/stage_slack.tcl
+source $::env(FLOW_DIR)/reports.tcl
+set build $::env(BUILD)
+read_db $build/6_detail.odb
+prepare_timing
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# the tree builder would put the SRAMs on a macro tree of their own, clocked well
+# ahead of the registers that take their read data, so their clock pins are taken
+# off the net here and hung on the register tree below
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks [list $inst [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+# root buffer at the middle of the lane array
+set sum_x 0
+set sum_y 0
+set count 0
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || ![matches_any [$inst getName] $::env(LANE_ARRAY_PATTERNS)]} continue
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+  incr count
+}
+set port_net [[$block findBTerm clk] getNet]
+set root [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] clk_root]
+set root_net [odb::dbNet_create $block clk_root_net]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $root_net
+$root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+$root setPlacementStatus PLACED
+puts "clk root at [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}] um, the centre of $count lane array registers"
+detailed_placement
+estimate_parasitics -placement
+
+# trees for clk and mgmt_clk, clock gates balanced with the free registers
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -balance_levels \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# the net at the top of a clock branch, above its buffers
+proc clock_root_net {net} {
+  global root_of
+  if {[info exists root_of($net)]} {
+    return $root_of($net)
+  }
+  set result $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set result [clock_root_net [[$inst findITerm A] getNet]]
+    }
+  }
+  set root_of($net) $result
+  return $result
+}
+
+# each SRAM goes on the leaf net that clocks most of the registers taking its
+# read data, or else on that of the nearest register of its own clock
+foreach entry $sram_clocks {
+  lassign $entry sram original
+  set leaves {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [leaf_loads [$iterm getNet]] {
+      set object [lindex $load 0]
+      if {![string match "*dbITerm*" $object] || ![is_register [$object getInst]]} continue
+      set net [[[$object getInst] findITerm CLK] getNet]
+      if {$net ne "NULL" && [[clock_root_net $net] getName] eq $original} {
+        dict incr leaves [$net getName]
+      }
+    }
+  }
+  set pin [$sram findITerm clk]
+  if {[dict size $leaves]} {
+    set net [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
+    $pin connect $net
+    puts "[$sram getName] clocked from [$net getName], with [dict get $leaves [$net getName]] of its read data registers"
+    continue
+  }
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [[clock_root_net $net] getName] ne $original} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net $inst]
+    }
+  }
+  lassign $best distance net nearest
+  $pin connect $net
+  puts "[$sram getName] clocked from [$net getName], beside [$nearest getName] ([expr {$distance / 1000.0}] um)"
+}
+
+# port budgets follow the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/flow.sdc
+estimate_parasitics -placement
+report_clock_latency -clocks clk -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup at the slow corner, hold at the fast one with a margin
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_passes 4 -repair_tns 50
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build/7_cts.odb
+write_stage_reports $build/reports cts

@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run of the flow that decided something has a record in this folder. Setup
+figures are at SS and hold figures at FF once the clock tree is built. Before that both
+are at SS with ideal clocks. Area is the utilization of the core by cells, taps and
+macros.
+
+===== ================================ ============== ============ ============ ========== ======== ======== ==========
+Run   Record                           Stage reached  WNS (ps)     TNS (ps)     Hold (ps)  Overflow DRC      Area
+===== ================================ ============== ============ ============ ========== ======== ======== ==========
+01    01-first-placement               detail         -1,430       -3,303,298   -10        n/a      n/a      54.06%
+02    02-adder-map-and-slvt            detail         -75          -35,544      not timed  n/a      n/a      n/a
+03    03-placement-with-swap           detail         -122.4 [1]_  -101,815     -13.6      n/a      n/a      53.90%
+04    04-lane-register-copies          detail         -214.5 [1]_  -70,443      -10.3      n/a      n/a      n/a
+05    05-register-names-and-closure    detail         +24.0 [1]_   0            -13.6      n/a      n/a      53.82%
+06    06-scan-port-buffers             detail         +2.9 [1]_    0            +6.5       n/a      n/a      53.86%
+07    07-swap-with-parasitics          detail         -298.4       -63,950      +8.5       n/a      n/a      55%
+===== ================================ ============== ============ ============ ========== ======== ======== ==========
+
+.. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
+   optimistic (run 07). Run 06 measured again gave -298.4 ps.
+
+The area of runs 01 to 06 is the utilization right after scan replacement. From run 07
+on it is taken at the stage reached, with repair buffers and register copies.
