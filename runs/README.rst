@@ -16,6 +16,8 @@ Run   Record                           Stage reached  WNS (ps)     TNS (ps)     
 05    05-register-names-and-closure    detail         +24.0 [1]_   0            -13.6      n/a      n/a      53.82%
 06    06-scan-port-buffers             detail         +2.9 [1]_    0            +6.5       n/a      n/a      53.86%
 07    07-swap-with-parasitics          detail         -298.4       -63,950      +8.5       n/a      n/a      55%
+08    08-clock-tree                    cts            -45.6        -242         +8.3       n/a      n/a      58.1%
+09    09-first-route                   grt            -41.4        -128         +6.5       0        not run  58.2%
 ===== ================================ ============== ============ ============ ========== ======== ======== ==========
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
