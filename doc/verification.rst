@@ -116,16 +116,17 @@ abort      ABORT with no job, START and ABORT in one write, ABORT    Requests th
            tap_last, nothing more is sent), ABORT during the
            factorization and during the back substitution, ABORT as
            the job ends, then new jobs on both ports that pass
-resets     every register's reset value and field widths, rst_n     Resets, Registers
+resets     every register's reset value and field widths, rst_n      Resets, Registers
            alone, mgmt_rst_n alone and both in the middle of both
            links at 32 ns, a long core reset with START refused, an
            access in the first cycle after each reset, a request
            held through a reset, rst_n alone in the middle of the
            solve, then a job that passes
-sweep      each reset alone and both at 32 ns, asserted at 80 times Resets, Requests that meet
-           0.6 ns apart over a START handshake and at 80 times
-           0.55 ns apart after a framing error, each followed by a
-           check that the block recovers, then a job that passes
+sweep      each reset alone and both at 32 ns, asserted at 80        Resets, Requests that meet
+           times 0.6 ns apart over a START handshake and at 80
+           times 0.55 ns apart after a framing error, each
+           followed by a check that the block recovers, then a
+           job that passes
 ========== ========================================================= =============================
 
 The range cases of the saturation run cover the number formats from end to end. The
@@ -166,37 +167,32 @@ Results
 -------
 
 These results were observed on the RTL with Verilator 5.046, under
-``signoff run signoff/auburn_pte.toml --only design,bench`` with the twelve runs below.
-Times are the CPU seconds of each run, 7.8 s for all twelve.
+``signoff run signoff/auburn_pte.toml --only lock,design,bench,coverage,mutants`` with the
+twelve runs below. Times are the CPU seconds of each run, 9.0 s for all twelve.
 
 =================================================== ======= ======= ==============================
 Run                                                 Result  Time    Figures and notes
 =================================================== ======= ======= ==============================
-test=workload,seed=1                                pass    0.59 s  solve_cycles 2258, lanes 8,
-                                                                    cycles 53180
-test=stalls,seed=2                                  pass    0.35 s
-test=framing,seed=3                                 pass    0.61 s
-test=pivot,seed=4                                   fail            see below
-test=saturation,seed=5                              pass    1.53 s
-test=config,seed=6                                  pass    0.26 s
-test=abort,seed=7                                   pass    0.64 s
-test=resets,seed=8,verilator+rand+reset+2,...       pass    0.40 s  random start state
-test=sweep,seed=9                                   pass    2.15 s
-test=resets,seed=10                                 pass    0.35 s
-test=stalls,seed=11                                 pass    0.28 s
-test=abort,seed=12                                  pass    0.63 s
+test=workload,seed=1                                pass    0.37 s  solve_cycles 2278, lanes 8,
+                                                                    cycles 53775
+test=stalls,seed=2                                  pass    0.23 s
+test=framing,seed=3                                 pass    0.38 s
+test=pivot,seed=4                                   pass    1.68 s
+test=saturation,seed=5                              pass    1.86 s
+test=config,seed=6                                  pass    0.15 s
+test=abort,seed=7                                   pass    0.71 s
+test=resets,seed=8,verilator+rand+reset+2,...       pass    0.30 s  random start state
+test=sweep,seed=9                                   pass    2.07 s
+test=resets,seed=10                                 pass    0.31 s
+test=stalls,seed=11                                 pass    0.24 s
+test=abort,seed=12                                  pass    0.70 s
 =================================================== ======= ======= ==============================
 
-Every job that sent taps read SOLVE_CYCLES 2258 at eight lanes, inside the 2,500 cycle
-limit. From a job's last capture word to its first tap word the bench counted 7,258
-cycles for one block and up to 11,991 for several, so the solve accounts for less than a
-third of that time and correlation for the rest.
-
-The pivot run fails in the design. Its first pivot failure is reported correctly, but the
-next job stops at the engine's return path assertion. With assertions switched off
-(``+verilator+noassert``), a following job with PIVOT_FLOOR 0 ends in a pivot failure at
-column 11 instead of sending its taps, so the state left by a pivot failure corrupts the
-next job. The run is listed in tb/pending.
+Every job that sent taps read SOLVE_CYCLES 2278 at eight lanes, inside the 2,500 cycle
+limit. From a job's last capture word to its first tap word the bench counted 7,296
+cycles for one block and up to 12,047 for several, so the solve accounts for less than a
+third of that time and correlation for the rest. The runs reach 99.8% of the lines and
+98.9% of the branches.
 
 Runs that start from a random state (``+verilator+rand+reset+2``) or from all ones
 (``+verilator+rand+reset+1``) pass with assertions switched off. With assertions on,
@@ -213,6 +209,61 @@ ABORT written as the last tap word was taken let the job end with its own outcom
 Each check was seen to fail once against the design with a fault inserted at its ports
 (a registered tap_ready, one tap bit inverted, cap_ready left high during a core reset,
 a two-cycle reg_ack, two capture pairs swapped), and against a stand-in with no logic.
+
+The checks added for the range cases, the fail columns and the aborts and resets during
+the solve were seen to fail against copies of the RTL with one fault each: PORT_STATUS
+not cleared by mgmt_rst_n, an ABORT ignored during the solve (BUSY stays 1 and the taps
+are sent), and SOLVE_CYCLES not cleared by rst_n. The mutants below show the rest.
+
+Mutants
+-------
+
+The sign-off tool draws 30 mutants over all modules and 20 more in control logic, and
+the runs must catch 85% and 70% of them. The draw follows the text of the RTL, so it
+changed as the engine was re-cut for timing. The table gives the runs before and after
+the range cases, the pivot cases and the new checks of the pivot, abort and reset runs.
+
+===================================== =============== =============== ===========================
+Bench                                 All modules     Control logic   Survivors
+===================================== =============== =============== ===========================
+before                                24 of 30 (80%)  18 of 20 (90%)  6 and 2
+after                                 28 of 30 (93%)  18 of 20 (90%)  2 and 2
+===================================== =============== =============== ===========================
+
+Of the earlier survivors, the last carry-save bits of the reciprocal square root, the
+saturation value of the factor entries and the fail column cleared when rst_n cuts a job
+on port 2 are now caught, by ``tiny_pulses``, ``saturate_persistent_4_blocks`` and the
+pivot run. The equality masks of the expansion for each shift are caught by the graded
+cases. The left shifts of 16 and 17 and the negative saturations of the earlier lane
+arithmetic were rewritten before the last draw, and the range cases now exercise both.
+The survivors of the last draw are the following.
+
+- The tap buffer's write enable stuck at 1. Every read then also writes the quantizer's
+  last word into the word being read, and the read returns the old word. A word is read
+  once per set, and the whole region is written again before the next set of the port is
+  sent, so no port can show it.
+- One rounding constant of the scaling bias in lane 2. Such a constant changes a result
+  at one scaling shift only, and then by one unit. A bit-level model of the 324 constants
+  of this kind (eight lanes and the scaler) finds 162 caught by the cases, against 83
+  before the range cases. The rest act at shifts of 11 and less, that is at reciprocal
+  exponents of 8 and more, where the diagonal sums are small and a one-unit change seldom
+  reaches a 14-bit tap.
+- The shift register of the expansion loaded in every cycle but the one of its load
+  strobe. It then holds the shift of the first three diagonals for one cycle, and the only
+  entry rounded in that cycle is the first of the stream, at lag -7. ``graded_shift_11``
+  makes that entry round differently and still passes, so it does not reach T.
+- The solver's reset held off. After rst_n in the middle of the solve the solver finishes
+  or drops the old solve on its own before the next job needs it. The new check of the
+  reset run (STATUS, SOLVE_CYCLES, EVENTS, no tap word, then a job that passes) passes
+  with it.
+
+Draws in between left two more control survivors, which the new aborts and resets during
+the solve do not catch either. By reading of the RTL, the scaler not reset by ABORT
+drains at most three words into state that the next job writes before it reads, and in
+lanes 4 to 7 the fifth accumulator slot, written by every operation in the mutant of
+lane 6, holds no right-hand side. A one-unit error of one reciprocal (the correction bit
+of Booth digit 6) was searched for in the model over RIDGE values and signal seeds. It
+appeared for 20 diagonal sums, and none of them changed a tap.
 
 Not checked
 -----------
