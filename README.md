@@ -7,30 +7,35 @@ noise predictor by Cholesky, solves for the predictors and sends 128 taps of 14 
 the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, built for
 888 ps (1.126 GHz) at SS, 0.63 V, 100 C.
 
-![placed layout](runs/layout.png)
+![layout after the clock tree](runs/layout.png)
 
-The design is not signed off. It has been taken through detailed placement at full size;
-clock tree, routing, GDS and a whole sign-off run are the next work.
+The design is not signed off. The full-size design has been placed, given its clock
+trees and routed globally without overflow; detailed routing, GDS and a whole sign-off run
+have not been completed yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 888 ps, setup WNS >= 0 | placed, ideal clock: see runs/README.rst | runs/README.rst |
-| Placed WNS (trial netlist) | no worse than -44 ps | see runs/README.rst | runs/README.rst |
-| One solve at eight lanes | at most 2,500 cycles | 2,253 cycles (SOLVE_CYCLES) | bench, run test=workload |
+| Setup at SS, 888 ps | WNS >= 0 | -41.4 ps after global route and repair, propagated clocks, global-route parasitics | runs/09-first-route.rst |
+| Setup at SS after placement | WNS no worse than -44 ps | -206.9 ps, TNS -2,951 ps (solver -206.9, rsqrt stage 3 -89.8, all other units -35 or better) | CI run of the RTL at d7e26cd, runs/README.rst |
+| Hold at FF | WNS >= 0 | +6.5 ps after global route | runs/09-first-route.rst |
+| Insertion delay at SS | at most 350 ps | 464 ps (not met) | runs/09-first-route.rst |
+| One solve at eight lanes | at most 2,500 cycles | 2,278 cycles (SOLVE_CYCLES) | bench, run test=workload |
 | Lanes | 8 | 8 (LANES register) | bench, run test=workload |
-| Cells | about 50,000 | 105,564 at synthesis | runs/03-placement-with-swap.rst |
-| SLVT share | at most 28% of cells | 20.0% at placement | runs/03-placement-with-swap.rst |
-| Utilization | 54% | 53.9% after scan replacement | runs/03-placement-with-swap.rst |
-| Scan chains | 8, chain 7 on mgmt_clk | 8 (7 x 2,020 clk, 273 mgmt_clk) | runs/03-placement-with-swap.rst |
-| Insertion delay at SS | at most 350 ps | not built yet | |
+| Cells | about 50,000 | 105,506 after placement | CI run of the RTL at d7e26cd |
+| SLVT share | at most 28% of cells | 9.0% after placement, 11.6% after global route | CI run, runs/09-first-route.rst |
+| Utilization | 54% | 53.5% after scan replacement | CI run |
+| Lane array registers | at most 24 sinks | 24 at most after placement | CI run |
+| Scan chains | 8, chain 7 on mgmt_clk | 7 x 2,227 or 2,228 clk flops, 273 mgmt_clk flops | CI run |
+| Mutants caught | 85% general, 70% control | 28 of 30, 18 of 20 | verification plan |
+| Coverage | 90% of lines and branches | 99.75% of lines, 98.9% of branches | verification plan |
 | Static IR drop | at most 3% per rail | not run yet | |
 
-The cell count is about twice the plan's estimate. Each lane holds five accumulator slots
-with their narrowed and scaled values and a 16-entry register file for the right-hand
-sides and the solution, which the solve schedule needs to stay under 2,500 cycles; the
-Auburn-PTE engine document gives the sizes.
+The cell count is about twice the plan's estimate, and the design was neither padded nor
+cut. Each lane holds five accumulator slots with their narrowed and scaled values and a
+16-entry register file for the right-hand sides and the solution, which the solve
+schedule needs to stay under 2,500 cycles; the Auburn-PTE engine document gives the sizes.
 
 ## Building
 
@@ -41,10 +46,11 @@ kit is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous integration: model self-test, case generator check, unit benches, lock, design, bench and mutants by `signoff`, the flow through placement with its constraint checks, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | the continuous integration (about 23 minutes): model self-test, case generator check, unit benches, lock, design, bench and mutants by `signoff`, and beside them the flow through placement with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
 | `make function` | `signoff run --only lock,design,bench,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
 | `make -f flow/Makefile detail` | scan stitching and detailed placement, with the per-stage slack and sink reports |
+| `make -f flow/Makefile cts grt route final` | clock tree, global and detailed routing, the routed ECO and the GDS, LEF and netlist (detailed routing has not yet finished on the full design) |
 
 The test command is `make test`; `.ci/run` installs what it needs and calls it.
 build/ holds every generated file and is not committed.
