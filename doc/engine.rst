@@ -232,7 +232,9 @@ the engine goes idle, so that operations already issued complete.
 The engine registers the core reset (``engine_reset``) and the abort (``engine_abort``)
 once and clears its units from those registers, so it enters and leaves reset, and stops
 on an abort, one cycle after the rest of the core. The abort is registered because the
-sequencer derives it from the core reset and its handshake. A ``corr_done`` or
+sequencer derives it from the core reset and its handshake, and ``corr_start``,
+``solve_start`` and ``corr_first`` are registered for the same reason, so a start takes
+effect one cycle after its pulse. A ``corr_done`` or
 ``solve_done`` in the cycle after an abort is held back, so an abort still ends a job
 without a done pulse. The solver registers the core reset and the end of a solve into
 ``stop_next``, so that no logic lies in front of the stop signal's fanout. Only the bits

@@ -79,8 +79,25 @@ module pte_engine
   logic [1:0] port;
 
   assign idle = !corr_busy && !solve_active;
-  assign corr_begin = corr_start && idle;
-  assign solve_begin = solve_start && idle;
+  // the start pulses are registered for the same reason as the abort, which
+  // the sequencer folds into them
+  logic corr_start_taken;
+  logic solve_start_taken;
+  logic corr_first_taken;
+
+  always_ff @(posedge clk) begin
+    if (engine_reset) begin
+      corr_start_taken <= 1'b0;
+      solve_start_taken <= 1'b0;
+    end else begin
+      corr_start_taken <= corr_start;
+      solve_start_taken <= solve_start;
+    end
+    corr_first_taken <= corr_first;
+  end
+
+  assign corr_begin = corr_start_taken && idle;
+  assign solve_begin = solve_start_taken && idle;
   assign busy = !idle;
 
   always_ff @(posedge clk) begin
@@ -138,7 +155,7 @@ module pte_engine
     .scan_en        (scan_en),
     .abort          (engine_abort),
     .start          (corr_begin),
-    .first_block    (corr_first),
+    .first_block    (corr_first_taken),
     .done           (front_done),
     .busy           (corr_busy),
     .cap_rd_en      (cap_rd_en),

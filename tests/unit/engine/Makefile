@@ -79,7 +79,7 @@ build:
 	  || (tail -n 30 $(BUILD)/build.log; exit 1)
 	cd $(ROOT) && verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module pte_expander_tb -Mdir $(BUILD)/expander \
-	  rtl/pte_round_bias.sv rtl/pte_expander.sv tests/unit/engine/pte_expander_tb.sv > $(BUILD)/expander_build.log 2>&1 \
+	  rtl/pte_expander.sv tests/unit/engine/pte_expander_tb.sv > $(BUILD)/expander_build.log 2>&1 \
 	  || (tail -n 30 $(BUILD)/expander_build.log; exit 1)
 
 clean:
