@@ -18,16 +18,16 @@ have not been completed yet.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 888 ps | WNS >= 0 | -41.4 ps after global route and repair, propagated clocks, global-route parasitics | runs/09-first-route.rst |
-| Setup at SS after placement | WNS no worse than -44 ps | -206.9 ps, TNS -2,951 ps (solver -206.9, rsqrt stage 3 -89.8, all other units -35 or better) | CI run of the RTL at d7e26cd, runs/README.rst |
+| Setup at SS after placement | WNS no worse than -44 ps | -22.7 ps, TNS -231 ps (rsqrt stage 1); stages rsqrt_s1 and rsqrt_s3 below the 0 to 20% band | runs/11-placement-with-registered-starts.rst |
 | Hold at FF | WNS >= 0 | +6.5 ps after global route | runs/09-first-route.rst |
 | Insertion delay at SS | at most 350 ps | 464 ps (not met) | runs/09-first-route.rst |
 | One solve at eight lanes | at most 2,500 cycles | 2,278 cycles (SOLVE_CYCLES) | bench, run test=workload |
 | Lanes | 8 | 8 (LANES register) | bench, run test=workload |
-| Cells | about 50,000 | 105,506 after placement | CI run of the RTL at d7e26cd |
-| SLVT share | at most 28% of cells | 9.0% after placement, 11.6% after global route | CI run, runs/09-first-route.rst |
-| Utilization | 54% | 53.5% after scan replacement | CI run |
-| Lane array registers | at most 24 sinks | 24 at most after placement | CI run |
-| Scan chains | 8, chain 7 on mgmt_clk | 7 x 2,227 or 2,228 clk flops, 273 mgmt_clk flops | CI run |
+| Cells | about 50,000 | 106,867 at the first synthesis, 105,612 after placement | runs/01, runs/11 |
+| SLVT share | at most 28% of cells | 8.2% after placement, 11.6% after global route | runs/11, runs/09 |
+| Utilization | 54% | 53.5% after scan replacement | runs/11 |
+| Lane array registers | at most 24 sinks | 24 at most after placement (not yet on a routed database) | runs/11 |
+| Scan chains | 8, chain 7 on mgmt_clk | 7 x 2,227 or 2,228 clk flops, 273 mgmt_clk flops | runs/10 |
 | Mutants caught | 85% general, 70% control | 28 of 30, 18 of 20 | verification plan |
 | Coverage | 90% of lines and branches | 99.75% of lines, 98.9% of branches | verification plan |
 | Static IR drop | at most 3% per rail | not run yet | |
