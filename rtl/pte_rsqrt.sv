@@ -98,24 +98,40 @@ module pte_rsqrt (
   end
 
   // stage 1: normalize by an even shift
+  logic [19:0]  pair_nonzero;
+  logic [19:0]  leading_pair;
   logic [4:0]   exponent;
-  logic [39:0]  normalized;
+  logic [39:16] normalized;
   logic [39:16] rsqrt_s1_normalized;
   logic [4:0]   rsqrt_s1_exponent;
 
   always_comb begin
-    exponent = 5'd19;
     for (int pair = 0; pair < 20; pair++) begin
-      if (in_d[2*pair +: 2] != 2'b00) begin
-        exponent = 5'(19 - pair);
-      end
+      pair_nonzero[pair] = in_d[2*pair +: 2] != 2'b00;
     end
   end
 
-  assign normalized = in_d << {exponent, 1'b0};
+  // the shift is a one-hot select on the leading pair, each pair tested against a
+  // wide NOR of the bits above it, to keep the select shallow. A zero input takes
+  // pair 0, as a one in its lowest bit would.
+  always_comb begin
+    leading_pair[0] = (in_d >> 2) == 40'd0;
+    for (int pair = 1; pair < 20; pair++) begin
+      leading_pair[pair] = pair_nonzero[pair] && (in_d >> (2 * pair + 2)) == 40'd0;
+    end
+  end
+
+  always_comb begin
+    exponent = '0;
+    normalized = '0;
+    for (int pair = 0; pair < 20; pair++) begin
+      exponent = exponent | ({5{leading_pair[pair]}} & 5'(19 - pair));
+      normalized = normalized | ({24{leading_pair[pair]}} & 24'((in_d << (2 * (19 - pair))) >> 16));
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
-    rsqrt_s1_normalized <= normalized[39:16];
+    rsqrt_s1_normalized <= normalized;
     rsqrt_s1_exponent <= exponent;
   end
 
@@ -192,29 +208,26 @@ module pte_rsqrt (
 
   assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
 
-  // only the carry out of the bits below the mantissa is kept
-  logic [27:0]  low_sum;
-  logic [47:27] rsqrt_s3_sum;
-  logic [47:27] rsqrt_s3_carry;
-  logic         rsqrt_s3_round;
-  logic [4:0]   rsqrt_s3_exponent;
-
-  assign low_sum = {1'b0, level5[0][26:0]} + {1'b0, level5[1][26:0]};
+  // the carry-propagate add is left to stage 4, which has the slack for it
+  logic [WIDTH-1:0] rsqrt_s3_sum;
+  logic [WIDTH-1:0] rsqrt_s3_carry;
+  logic [4:0]       rsqrt_s3_exponent;
 
   always_ff @(posedge gated_clk) begin
-    rsqrt_s3_sum <= level5[0][47:27];
-    rsqrt_s3_carry <= level5[1][47:27];
-    rsqrt_s3_round <= low_sum[27];
+    rsqrt_s3_sum <= level5[0];
+    rsqrt_s3_carry <= level5[1];
     rsqrt_s3_exponent <= rsqrt_s2_exponent;
   end
 
   // stage 4: mantissa saturated to 2^19 - 1. It never falls below 2^18 (checked
   // over every input by the model), so its top two bits are always 01.
-  logic [20:0] rounded;
-  logic [19:0] rsqrt_s4_mantissa;
-  logic [4:0]  rsqrt_s4_exponent;
+  logic [WIDTH-1:0] total;
+  logic [20:0]      rounded;
+  logic [19:0]      rsqrt_s4_mantissa;
+  logic [4:0]       rsqrt_s4_exponent;
 
-  assign rounded = rsqrt_s3_sum + rsqrt_s3_carry + 21'(rsqrt_s3_round);
+  assign total = rsqrt_s3_sum + rsqrt_s3_carry;
+  assign rounded = total[47:27];
 
   always_ff @(posedge gated_clk) begin
     rsqrt_s4_mantissa <= {2'b01, rounded[17:0] | {18{rounded[19]}}};

@@ -12,7 +12,7 @@ foreach lib [lsort [glob $out/lib/*.lib]] {
 read_slang --top pte_rsqrt -D SYNTHESIS $root/rtl/pte_pkg.sv $root/rtl/pte_clock_gate.sv $root/rtl/pte_rsqrt.sv
 
 # the same mapping as the block's synthesis
-synth -top pte_rsqrt -flatten -noabc -booth
+synth -top pte_rsqrt -flatten -noabc -nofsm -nordff -booth -extra-map +/choices/kogge-stone.v
 yosys rename -wire t:\$_*DFF*
 opt_clean -purge
 dfflibmap -liberty $out/lib/SEQ.lib {*}$dont_use
