@@ -64,13 +64,18 @@ def check_settings(settings):
         fail("setting MIN_ROUTING_LAYER %r is not one of M1 to M7" % low)
 
 
-def utilization(block):
+def utilization(block, growth):
     core = block.getCoreArea()
-    used = 0
+    cells = 0
+    fixed = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        used += master.getWidth() * master.getHeight()
-    return 100.0 * used / (core.dx() * core.dy())
+        area = master.getWidth() * master.getHeight()
+        if master.isBlock() or master.getType() == "CORE_WELLTAP":
+            fixed += area
+        else:
+            cells += area
+    return 100.0 * cells / (core.dx() * core.dy()), 100.0 * (cells * growth + fixed) / (core.dx() * core.dy())
 
 
 def check_outline(block):
@@ -312,10 +317,12 @@ def main():
 
     target = float(settings["CORE_UTILIZATION"])
     tolerance = float(settings["UTILIZATION_TOLERANCE"])
-    scanned = utilization(load(args.scan))
-    print("utilization after scan replacement %.2f%%, target %.0f%% +- %.1f" % (scanned, target, tolerance))
-    if abs(scanned - target) > tolerance:
-        fail("utilization %.2f%% is outside %.0f%% +- %.1f" % (scanned, target, tolerance))
+    growth = float(settings["CELL_AREA_GROWTH"])
+    cells, expected = utilization(load(args.scan), growth)
+    print("utilization after scan replacement: cells %.2f%%, with macros, taps and a cell growth of %.2f %.2f%%, "
+          "target %.0f%% +- %.1f" % (cells, growth, expected, target, tolerance))
+    if abs(expected - target) > tolerance:
+        fail("expected utilization %.2f%% is outside %.0f%% +- %.1f" % (expected, target, tolerance))
 
     block = load(args.placed)
     check_outline(block)

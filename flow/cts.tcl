@@ -23,12 +23,14 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# root buffer at the middle of the lane array
+# root buffer at the centre of every register on clk, which keeps the far
+# branches (the correlation history on the west side, the lane array on the
+# east) short
 set sum_x 0
 set sum_y 0
 set count 0
-foreach inst [$block getInsts] {
-  if {![is_register $inst] || ![matches_any [$inst getName] $::env(LANE_ARRAY_PATTERNS)]} continue
+foreach cell [all_registers -clock clk] {
+  set inst [sta::sta_to_db_inst $cell]
   lassign [$inst getLocation] x y
   incr sum_x $x
   incr sum_y $y
@@ -46,17 +48,55 @@ foreach iterm [$port_net getITerms] {
 [$root findITerm Y] connect $root_net
 $root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 $root setPlacementStatus PLACED
-puts "clk root at [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}] um, the centre of $count lane array registers"
+puts "clk root at [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}] um, the centre of $count registers"
+
+# a buffer beside the clk pin drives the long wire to the root, which the port's
+# own driver charged in run 08 (68 ps at SS)
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set port_buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] clk_port_buffer]
+set port_buffer_net [odb::dbNet_create $block clk_port_buffer_net]
+$port_buffer_net setSigType CLOCK
+[$root findITerm A] disconnect
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_buffer_net
+[$root findITerm A] connect $port_buffer_net
+$port_buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 2000)}]
+$port_buffer setPlacementStatus PLACED
 detailed_placement
 estimate_parasitics -placement
 
-# trees for clk and mgmt_clk, clock gates balanced with the free registers
+# trees for clk and mgmt_clk in SLVT buffers, which only the tree may use
+unset_dont_use [get_lib_cells $::env(CTS_BUFFERS)]
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
-  -balance_levels \
+  {*}$::env(CTS_ARGS) \
   -repair_clock_nets
+set_dont_use [get_lib_cells $::env(CTS_BUFFERS)]
+
+# the latency balancer pads every branch, the slowest too, with delay buffers
+# (70 to 90 ps at SS on the trial tree), so they are taken out again
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers $inst
+  }
+}
+foreach inst $delay_buffers {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  foreach iterm [$output_net getITerms] {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+puts "[llength $delay_buffers] delay buffers removed"
 set_propagated_clock [all_clocks]
 
 # the net at the top of a clock branch, above its buffers

@@ -37,8 +37,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# taps are estimated as one per row end and one every tap distance along a row
+# taps are estimated as one per row end and one every tap distance along a row.
+# The target holds for the routed block, so the cells are counted with the growth
+# that repair, hold buffers and the clock tree bring after scan replacement.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set growth $::env(CELL_AREA_GROWTH)
 set margin $::env(DIE_MARGIN)
 set row_height 0.27
 set site_width 0.054
@@ -54,7 +57,7 @@ for {set step 60} {$step < 400} {incr step} {
   set width [expr {$step * $width_step - 2 * $margin}]
   set height [expr {$step * $height_step - 2 * $margin}]
   set taps [expr {$height / $row_height * (2 + $width / $::env(TAP_DISTANCE))}]
-  set estimate [expr {($cell_area + $macro_area + $taps * $tap_area) / ($width * $height)}]
+  set estimate [expr {($cell_area * $growth + $macro_area + $taps * $tap_area) / ($width * $height)}]
   set error [expr {abs($estimate - $utilization)}]
   if {$best eq "" || $error < [lindex $best 0]} {
     set best [list $error $step]
@@ -284,6 +287,7 @@ puts $report "cell_area_after_scan_um2 [format %.1f $cell_area]"
 puts $report "scan_flops $scan_flops"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
 puts $report "utilization_pct [format %.2f [expr {100.0 * $placed_area / ($width * $height)}]]"
+puts $report "expected_final_utilization_pct [format %.2f [expr {100.0 * ($placed_area + ($growth - 1) * $cell_area) / ($width * $height)}]]"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

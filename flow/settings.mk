@@ -21,6 +21,8 @@ export SYNTH_KEEP_PATTERNS = *bcast_* *lane_en_*
 # floorplan
 export CORE_UTILIZATION = 54
 export UTILIZATION_TOLERANCE = 1.0
+# cell area grows by about 11% from scan replacement to the routed block (run 09)
+export CELL_AREA_GROWTH = 1.11
 export DIE_ASPECT = 1.5
 export DIE_MARGIN = 2.16
 export MACRO_HALO = 2.16
@@ -44,8 +46,9 @@ export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 # clock tree
 export CTS_WIRE_LAYER = M5
-export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 80
 export SETUP_MARGIN_PS = 0
 export HOLD_MARGIN_PS = 10
 
