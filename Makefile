@@ -4,10 +4,11 @@ SIGNOFF_JOBS ?= 7
 
 .PHONY: test model-test cases-check unit bench function flow-ci place early floorplan-check clean
 
-# continuous integration: every check that runs on a landing; the sign-off function
-# checks and the flow run side by side (the flow is pinned to its own cores)
+# continuous integration: every check that runs on a landing. The sign-off function
+# checks run beside the flow (which is pinned to its own cores), and after placement
+# the early sign-off runs beside the floorplan check.
 test: model-test cases-check unit
-	$(MAKE) -j2 function flow-ci
+	$(MAKE) -j4 function flow-ci
 
 flow-ci: early floorplan-check
 
@@ -27,9 +28,9 @@ unit:
 	$(MAKE) -C tests/unit/rsqrt
 	$(MAKE) -C tests/unit/engine
 
-# lock, design, bench and mutants by the sign-off command
+# lock, design, bench, coverage and mutants by the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
@@ -41,8 +42,9 @@ place:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/4_place.odb --out build/signoff/early
 
+# on the stitched placement, so that CI stops before detailed placement
 floorplan-check: place
-	$(MAKE) -f flow/Makefile check check-fails
+	$(MAKE) -f flow/Makefile check check-fails CHECK_STAGE=5_stitch
 
 clean:
 	rm -rf build/flow build/signoff

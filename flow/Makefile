@@ -16,11 +16,26 @@ SDC := $(FLOW_DIR)/flow.sdc $(ROOT)/constraints/func.sdc
 SETTINGS := $(FLOW_DIR)/settings.mk $(FLOW_DIR)/libraries.tcl
 CELL_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(BUILD)/lib/$(group).lib)
 
+# stages follow the content of their sources, not their dates: each source has a
+# checksum file in the build folder, rewritten only when the content changes, so
+# a fresh checkout over a kept build folder redoes only what changed
+HASH := $(BUILD)/hash
+hash = $(patsubst $(ROOT)/%,$(HASH)/%.md5,$(1))
+
+$(HASH)/%.md5: $(ROOT)/% FORCE
+	@mkdir -p $(dir $@)
+	@md5sum < $< | cmp -s - $@ 2>/dev/null || md5sum < $< > $@
+
+FORCE:
+
 # run a stage, keep its log, and show the end of it on failure
 run = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
   ( $(1) > $(BUILD)/logs/$(2).log 2>&1 || (tail -30 $(BUILD)/logs/$(2).log; exit 1) )
 
-.PHONY: synth floorplan scan place stitch detail cts grt route eco final picture check check-fails clean
+# the checksum files are kept between runs
+.PRECIOUS: $(HASH)/%.md5
+
+.PHONY: FORCE synth floorplan scan place stitch detail cts grt route eco final views picture check check-fails clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -41,73 +56,82 @@ $(BUILD)/lib/%.lib:
 	mkdir -p $(BUILD)/lib
 	zcat -f $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$*_$(SYNTH_VT)VT_$(SYNTH_CORNER)_nldm_2*.lib* > $@
 
-$(BUILD)/1_synth.v: $(RTL) $(DESIGN_JSON) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/settings.mk $(CELL_LIBS)
+$(BUILD)/1_synth.v: $(call hash,$(RTL)) $(call hash,$(DESIGN_JSON)) $(call hash,$(FLOW_DIR)/synth.tcl) $(call hash,$(FLOW_DIR)/settings.mk) $(CELL_LIBS)
 	$(call run,$(YOSYS) -c $(FLOW_DIR)/synth.tcl,1_synth)
 	grep -A3 "cells$$" $(BUILD)/reports/synth_stat.txt | head -1
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(SETTINGS) $(SDC)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(call hash,$(FLOW_DIR)/floorplan.tcl) $(call hash,$(SETTINGS)) $(call hash,$(SDC))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl,2_floorplan)
 	cat $(BUILD)/reports/floorplan.txt
 
-$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb $(FLOW_DIR)/scan_replace.tcl
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb $(call hash,$(FLOW_DIR)/scan_replace.tcl)
 	$(call run,$(OPENROAD) $(FLOW_DIR)/scan_replace.tcl,3_scan)
 
-$(BUILD)/4_1_global.odb: $(BUILD)/3_scan.odb $(FLOW_DIR)/place.tcl $(SETTINGS) $(SDC)
+$(BUILD)/4_1_global.odb: $(BUILD)/3_scan.odb $(call hash,$(FLOW_DIR)/place.tcl) $(call hash,$(SETTINGS)) $(call hash,$(SDC))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/place.tcl,4_1_global)
 
-$(BUILD)/4_place.odb: $(BUILD)/4_1_global.odb $(FLOW_DIR)/clone.tcl $(FLOW_DIR)/sinks.tcl
+$(BUILD)/4_place.odb: $(BUILD)/4_1_global.odb $(call hash,$(FLOW_DIR)/clone.tcl) $(call hash,$(FLOW_DIR)/sinks.tcl)
 	$(call run,$(OPENROAD) $(FLOW_DIR)/clone.tcl,4_2_clone)
 
-$(BUILD)/reports/checks_%.txt: $(BUILD)/4_place.odb $(FLOW_DIR)/checks.tcl $(ROOT)/constraints/%.sdc
+$(BUILD)/reports/checks_%.txt: $(BUILD)/4_place.odb $(call hash,$(FLOW_DIR)/checks.tcl) $(HASH)/constraints/%.sdc.md5
 	$(call run,MODE=$* $(OPENROAD) $(FLOW_DIR)/checks.tcl,checks_$*)
 	@if grep -E "WARNING STA-[0-9]+\].*not found" $(BUILD)/logs/checks_$*.log; then \
 	  echo "constraints/$*.sdc names objects that do not exist"; exit 1; fi
 	cat $@
 
-$(BUILD)/5_stitch.odb: $(BUILD)/4_place.odb $(FLOW_DIR)/stitch.tcl
+$(BUILD)/5_stitch.odb: $(BUILD)/4_place.odb $(call hash,$(FLOW_DIR)/stitch.tcl)
 	$(call run,$(OPENROAD) $(FLOW_DIR)/stitch.tcl,5_stitch)
 
-$(BUILD)/6_detail.odb: $(BUILD)/5_stitch.odb $(FLOW_DIR)/detail.tcl $(FLOW_DIR)/stage_slack.tcl $(FLOW_DIR)/slvt_swap.tcl $(FLOW_DIR)/sinks.tcl
+$(BUILD)/6_detail.odb: $(BUILD)/5_stitch.odb $(call hash,$(FLOW_DIR)/detail.tcl) $(call hash,$(FLOW_DIR)/stage_slack.tcl) $(call hash,$(FLOW_DIR)/slvt_swap.tcl) $(call hash,$(FLOW_DIR)/sinks.tcl)
 	$(call run,$(OPENROAD) $(FLOW_DIR)/detail.tcl,6_detail)
 	cat $(BUILD)/reports/place_summary.txt
 
 TIMING_SCRIPTS := $(SETTINGS) $(SDC) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/stage_slack.tcl $(FLOW_DIR)/sinks.tcl
 
-$(BUILD)/7_cts.odb: $(BUILD)/6_detail.odb $(FLOW_DIR)/cts.tcl $(TIMING_SCRIPTS)
+$(BUILD)/7_cts.odb: $(BUILD)/6_detail.odb $(call hash,$(FLOW_DIR)/cts.tcl) $(call hash,$(TIMING_SCRIPTS))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/cts.tcl,7_cts)
 	cat $(BUILD)/reports/cts_summary.txt
 
-$(BUILD)/8_grt.odb: $(BUILD)/7_cts.odb $(FLOW_DIR)/grt.tcl $(TIMING_SCRIPTS)
+$(BUILD)/8_grt.odb: $(BUILD)/7_cts.odb $(call hash,$(FLOW_DIR)/grt.tcl) $(call hash,$(TIMING_SCRIPTS))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/grt.tcl,8_grt)
 	cat $(BUILD)/reports/grt_summary.txt
 
-$(BUILD)/9_route.odb: $(BUILD)/8_grt.odb $(FLOW_DIR)/route.tcl $(TIMING_SCRIPTS)
+$(BUILD)/9_route.odb: $(BUILD)/8_grt.odb $(call hash,$(FLOW_DIR)/route.tcl) $(call hash,$(TIMING_SCRIPTS))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/route.tcl,9_route)
 	cat $(BUILD)/reports/route_summary.txt
 
-$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(FLOW_DIR)/eco.tcl $(TIMING_SCRIPTS)
+$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(call hash,$(FLOW_DIR)/eco.tcl) $(call hash,$(TIMING_SCRIPTS))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/eco.tcl,10_eco)
 	cat $(BUILD)/reports/eco_summary.txt
 
-$(BUILD)/final.odb: $(BUILD)/10_eco.odb $(FLOW_DIR)/final.tcl $(TIMING_SCRIPTS)
+$(BUILD)/final.odb: $(BUILD)/10_eco.odb $(call hash,$(FLOW_DIR)/final.tcl) $(call hash,$(TIMING_SCRIPTS))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/final.tcl,11_final)
 	cat $(BUILD)/reports/final_summary.txt
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/stream.py
+$(BUILD)/final.gds: $(BUILD)/final.odb $(call hash,$(FLOW_DIR)/stream.py)
 	$(call run,taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/stream.py,12_stream)
+
+# timing views for integration, one session a corner
+views: $(BUILD)/auburn_pte_SS.lib $(BUILD)/auburn_pte_FF.lib
+
+$(BUILD)/auburn_pte_%.lib: $(BUILD)/final.odb $(call hash,$(FLOW_DIR)/views.tcl) $(call hash,$(SETTINGS)) $(call hash,$(ROOT)/constraints/func.sdc)
+	$(call run,CORNER=$* $(OPENROAD) $(FLOW_DIR)/views.tcl,13_views_$*)
 
 # the routed layout without the supply layers, for the documents
 picture: $(BUILD)/final.gds $(FLOW_DIR)/picture.py
 	QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/picture.py $(BUILD)/final.gds $(ROOT)/runs/layout.png
 
-# floorplan and scan targets on the stitched placement
-check: $(BUILD)/6_detail.odb
+# floorplan and scan targets on the stitched placement; CI checks 5_stitch, which
+# holds the chains but has not been through detailed placement
+CHECK_STAGE ?= 6_detail
+
+check: $(BUILD)/$(CHECK_STAGE).odb
 	$(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py --settings $(FLOW_DIR)/settings.mk \
-	  --scan $(BUILD)/3_scan.odb --placed $(BUILD)/6_detail.odb
+	  --scan $(BUILD)/3_scan.odb --placed $(BUILD)/$(CHECK_STAGE).odb
 
 # the check must fail on a database with one macro flipped
-check-fails: $(BUILD)/6_detail.odb
-	$(OPENROAD_PYTHON) $(FLOW_DIR)/flip_macro.py $(BUILD)/6_detail.odb $(BUILD)/flipped.odb u_tap_ram
+check-fails: $(BUILD)/$(CHECK_STAGE).odb
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/flip_macro.py $(BUILD)/$(CHECK_STAGE).odb $(BUILD)/flipped.odb u_tap_ram
 	@if $(OPENROAD_PYTHON) $(FLOW_DIR)/check_floorplan.py --settings $(FLOW_DIR)/settings.mk \
 	  --scan $(BUILD)/3_scan.odb --placed $(BUILD)/flipped.odb; then \
 	  echo "the floorplan check passed a flipped macro"; exit 1; fi
