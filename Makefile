@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/auburn_pte.toml
 SIGNOFF_JOBS ?= 7
 
-.PHONY: test model-test cases-check unit bench function flow-ci place early floorplan-check clean
+.PHONY: test model-test cases-check unit bench function flow-ci place early floorplan-check signoff signoff-checks own-checks clean
 
 # continuous integration: every check that runs on a landing. The sign-off function
 # checks run beside the flow (which is pinned to its own cores), and after placement
@@ -46,5 +46,26 @@ early: place
 floorplan-check: place
 	$(MAKE) -f flow/Makefile check check-fails CHECK_STAGE=5_stitch
 
+# the whole sign-off: the layout rebuilt from an empty build folder to GDS and the
+# hand-off views, then the sign-off command and the project's own checks
+signoff:
+	rm -rf build/flow build/signoff/full $(LAYOUT_BUILD) $(SIM_BUILD)
+	$(MAKE) -f flow/Makefile final views picture
+	$(MAKE) signoff-checks
+
+# every part runs, and the target fails if one does
+OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails layout-checks layout-checks-fails
+
+signoff-checks:
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
 clean:
 	rm -rf build/flow build/signoff
+
+include checks/simulation.mk
+include checks/layout.mk

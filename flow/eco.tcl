@@ -38,7 +38,21 @@ if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -max_passes 2 -skip_buffering
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 2
+
+  # only new and resized cells may move, so that few routed nets are touched
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set after [cell_snapshot]
 
   # the wires of every net on a new, resized, moved or removed cell are taken

@@ -1,0 +1,47 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+NETLIST ?= $(ROOT)/build/flow/final.v
+SIM_BUILD ?= $(ROOT)/build/checks_sim
+SIM_CPU ?= 14
+PYTHON ?= python3
+export TMPDIR = /tmp
+export PYTHONDONTWRITEBYTECODE = 1
+
+CHECKS := $(ROOT)/checks
+RUN = taskset -c $(SIM_CPU) $(PYTHON)
+
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails
+
+# every chain of the netlist, traced and shifted on both clocks
+scan-shift:
+	$(RUN) $(CHECKS)/scan_shift.py $(NETLIST) --build $(SIM_BUILD)/scan_shift
+
+# the check must reject a chain that skips a flop, and a flop whose scan enable is tied low
+scan-shift-fails:
+	$(RUN) $(CHECKS)/scan_shift_break.py $(NETLIST) si $(SIM_BUILD)/scan_shift_si/netlist.v
+	@if $(RUN) $(CHECKS)/scan_shift.py $(SIM_BUILD)/scan_shift_si/netlist.v --build $(SIM_BUILD)/scan_shift_si; then \
+	  echo "the scan shift check passed a chain that skips a flop"; exit 1; fi
+	$(RUN) $(CHECKS)/scan_shift_break.py $(NETLIST) se $(SIM_BUILD)/scan_shift_se/netlist.v
+	@if $(RUN) $(CHECKS)/scan_shift.py $(SIM_BUILD)/scan_shift_se/netlist.v --build $(SIM_BUILD)/scan_shift_se; then \
+	  echo "the scan shift check passed a flop with its scan enable tied low"; exit 1; fi
+	@echo "the scan shift check rejected both broken netlists as it should"
+
+# control outputs after reset, on the RTL and on the netlist
+four-state:
+	$(RUN) $(CHECKS)/four_state.py rtl --build $(SIM_BUILD)/four_state_rtl
+	$(RUN) $(CHECKS)/four_state.py netlist $(NETLIST) --build $(SIM_BUILD)/four_state_netlist
+
+# the check must reject tap_last without its reset, in the RTL and in the netlist
+four-state-fails:
+	rm -rf $(SIM_BUILD)/four_state_rtl_fault
+	mkdir -p $(SIM_BUILD)/four_state_rtl_fault/rtl
+	cp $(ROOT)/rtl/*.sv $(SIM_BUILD)/four_state_rtl_fault/rtl
+	sed -i "/tap_last <= 1'b0;/d" $(SIM_BUILD)/four_state_rtl_fault/rtl/pte_tap_out.sv
+	! cmp -s $(ROOT)/rtl/pte_tap_out.sv $(SIM_BUILD)/four_state_rtl_fault/rtl/pte_tap_out.sv
+	@if $(RUN) $(CHECKS)/four_state.py rtl --rtl-root $(SIM_BUILD)/four_state_rtl_fault \
+	  --build $(SIM_BUILD)/four_state_rtl_fault; then \
+	  echo "the four-state check passed RTL without the tap_last reset"; exit 1; fi
+	$(RUN) $(CHECKS)/four_state_break.py $(NETLIST) $(SIM_BUILD)/four_state_netlist_fault/netlist.v
+	@if $(RUN) $(CHECKS)/four_state.py netlist $(SIM_BUILD)/four_state_netlist_fault/netlist.v \
+	  --build $(SIM_BUILD)/four_state_netlist_fault; then \
+	  echo "the four-state check passed a netlist without the tap_last reset"; exit 1; fi
+	@echo "the four-state check rejected both broken inputs as it should"
