@@ -13,33 +13,37 @@ Outline
 
 The die is a 2:3 rectangle, taller than wide. The core is inset by 2.16 um on every
 side (eight rows and 40 sites), which keeps the followpin rails of the outer rows
-inside the die and the pins at the die edge clear of the rows. The core area is the standard-cell area after scan replacement,
-plus the taps and the macros, divided by the target utilization of 54%. The die then
-grows in steps of 1.08 um across and 1.62 um up, which keeps it an exact 2:3 rectangle
-with both sides on the site grid and the core on an even number of rows, and the step
-nearest the target is taken.
+inside the die and the pins at the die edge clear of the rows. The target of 54%
+utilization holds for the routed block, so the core is sized for the standard-cell area
+after scan replacement times 1.11, plus the taps and the macros. The factor is the growth
+from scan replacement to global routing in run 09 (clock tree, repair and hold
+buffers). The die then grows in steps of 1.08 um across and 1.62 um up, which keeps it
+an exact 2:3 rectangle with both sides on the site grid and the core on an even number
+of rows, and the step nearest the target is taken. With equal margins the core itself
+is 1.514 times as tall as wide.
 
 The first synthesis of the complete RTL gave 106,867 cells (run 01), about twice the
-50,000 of the plan. The outline is sized afresh from every synthesis until it is frozen
-with the RTL. The figures below come from run 06.
+50,000 of the plan. The outline is sized afresh from every synthesis until it is locked
+with the RTL. The figures below come from run 12.
 
 =========================================== ===================
 Quantity                                    Value
 =========================================== ===================
-cells at synthesis                          103,400
-cell area at synthesis                      12,981 um2
-flops                                       14,717
-scan flops after replacement                14,713
-cell area after scan replacement            14,054 um2
-SRAM area (six macros)                      4,213 um2
-taps and end caps                           3,975 cells, 116 um2
-die                                         154.44 x 231.66 um
-core                                        150.12 x 227.34 um
-utilization after scan replacement          53.86%
+cells at synthesis                          104,878
+cell area at synthesis                      13,100 um2
+scan flops after replacement                15,031
+cell area after scan replacement            14,242 um2
+SRAM area (six macros)                      4,213.4 um2
+die                                         162.00 x 243.00 um
+core                                        157.68 x 238.68 um
+utilization after scan replacement          49.37%
+expected utilization when routed            53.53%
+utilization after global routing            52.45%
 =========================================== ===================
 
-The check accepts a utilization of 54% +- 1 point on the database right after scan
-replacement. Repair buffers and register copies come later and are not counted.
+The floorplan check holds the expected utilization to 54% +- 1 point on the database
+right after scan replacement, and the layout check of ``make signoff`` holds the routed
+block to the same band.
 
 Macros
 ------
@@ -51,7 +55,8 @@ flush with the east core edge and holds u_factor_ram_lo and u_factor_ram_hi from
 south, unmirrored (R0) so that their pins face west toward the lanes. u_corr_ram stands
 against the south core edge, mirrored with its pins facing east toward the lanes, and is
 kept a channel away from the capture SRAMs' pin face. The scripts find each macro by
-its instance name (``u_cap_ram0`` and so on, with ``u_macro`` inside the wrapper).
+its instance name (``u_cap_ram0`` and so on, with ``u_macro`` inside the wrapper). The
+positions below are those of run 12.
 
 ================= ================ =============== ===================== ============ =========
 Instance          Macro            Size (um)       Lower left (um)       Orientation  Pins face
@@ -60,8 +65,8 @@ u_cap_ram0        fakeram_256x64   16.72 x 42.00   2.16, 2.16            MY     
 u_cap_ram1        fakeram_256x64   16.72 x 42.00   2.16, 47.52           MY           east
 u_tap_ram         fakeram7_256x32  8.36 x 42.00    2.16, 92.88           MY           east
 u_corr_ram        fakeram_256x64   16.72 x 42.00   40.50, 2.16           MY           east
-u_factor_ram_lo   fakeram7_256x32  8.36 x 42.00    143.92, 2.16          R0           west
-u_factor_ram_hi   fakeram_256x128  16.72 x 84.00   135.56, 47.52         R0           west
+u_factor_ram_lo   fakeram7_256x32  8.36 x 42.00    151.48, 2.16          R0           west
+u_factor_ram_hi   fakeram_256x128  16.72 x 84.00   143.12, 47.52         R0           west
 ================= ================ =============== ===================== ============ =========
 
 Each macro starts on a multiple of 2.16 um from the die origin. That is the common
@@ -145,35 +150,35 @@ Clock tree plan
 ---------------
 
 clk enters on the west edge and mgmt_clk on the north edge. The core clock tree is
-rooted at the middle of the lane array, where the rsqrt and the broadcast registers
-sit, and reaches the lane, rsqrt, sample history and register bank clock gates as well
-as the free-running registers. Its wire RC is taken from M5 and above, and it is built
-from BUFx12 buffers. The SRAM clock pins are taken off the clock net before the tree is
-built and hung on the register tree afterwards, so that each SRAM is clocked with the
+rooted at the centre of all clk registers and reaches the lane, rsqrt, sample history
+and register bank clock gates as well as the free-running registers. Its wire RC is
+taken from M5, and it is built from SLVT buffers (BUFx4 to BUFx24), which no other
+step may use. The SRAM clock pins are taken off the clock net before the tree is built
+and hung on the register tree afterwards, so that each SRAM is clocked with the
 registers that take its read data and not on a separate macro tree. The insertion delay
 at SS must not exceed 350 ps, because the top balances the DSP slices to the mean clock
 arrival of the port registers.
 
-The SRAMs are found by query and their clock pins disconnected, a BUFx12 root buffer is
-placed at the centre of the lane array registers, and ``clock_tree_synthesis`` builds
-the trees for clk and mgmt_clk with sink clustering and balanced levels. The tree
-builder gives the ten clock gates a branch of their own and balances it against the
-free registers with delay buffers. Each SRAM clock pin is then connected to the leaf
-net of the nearest register of its clock. The constraints are read again with the
+The SRAMs are found by query and their clock pins disconnected. A BUFx24 root buffer is
+placed at the centre of the clk registers, and a second one beside the clk pin drives
+the wire to it, which the port's own driver would otherwise charge. Then
+``clock_tree_synthesis`` builds the trees for clk and mgmt_clk with sink clustering
+(30 sinks within 80 um). The tree builder treats the ten clock gates as macro sinks and
+pads every branch with delay buffers, the slowest one too, so these are removed again
+and their loads joined to their input nets. Each SRAM clock pin is then connected to
+the leaf net of the register tree that clocks most of its read data registers, or else
+to that of the nearest register of its clock. The constraints are read again with the
 tree built, so that the port budgets count from the mean arrival, and timing is
 repaired for setup at SS and for hold at FF with a margin of 10 ps.
 
 ============================== ================== ==================
-Figure (run 08)                SS                 FF
+Figure (run 12, global route)  SS                 FF
 ============================== ================== ==================
-clk insertion delay (mean)     472 ps             291 ps
-clk spread at the registers    59 ps              35 ps
-mgmt_clk insertion delay       201 ps             122 ps
+clk insertion, mean            291.7 ps           204.5 ps
+clk insertion, latest register 333.8 ps           234.0 ps
+clk spread at the registers    78.7 ps            53.2 ps
+mgmt_clk insertion, mean       198.0 ps           138.5 ps
 ============================== ================== ==================
-
-The insertion delay at SS is over the limit of 350 ps. About 68 ps of it is the wire
-from the west pin to the root, which only the port driver drives, and 75 to 100 ps
-are the delay buffers that balance the clock gate branch.
 
 Scan
 ----
@@ -211,7 +216,10 @@ The flow is run from the repository root with ``make -f flow/Makefile TARGET`` (
 ``make -C flow TARGET``). Each stage is one script that writes a checkpoint to
 ``build/flow``, with its log in ``build/flow/logs`` and its reports in
 ``build/flow/reports``. Every OpenROAD and Yosys call runs on ``THREADS`` threads pinned
-to the cores in ``CPUS`` (8 and 0-7 by default).
+to the cores in ``CPUS`` (8 and 0-7 by default). A stage runs again only when the
+content of one of its sources changes: every source has a checksum file in
+``build/flow/hash`` that is rewritten only then, so a new checkout over a kept build
+folder redoes only the stages that changed.
 
 =========== ====================== ================================================
 Target      Checkpoint             Work
@@ -231,10 +239,15 @@ cts         7_cts.odb              SRAM clocks off, root buffer, clock trees, SR
 grt         8_grt.odb              global routing, repair on the global routes
 route       9_route.odb            detailed routing, antenna check
 eco         10_eco.odb             repair of the routed database with incremental
-                                   routing, when setup or hold fails
+                                   routing, when setup or hold fails; cells that
+                                   are not changed stay locked
 final       final.odb, final.gds,  fill, netlist (final.v), LEF abstract
             final.lef              (final.lef), SPEF, GDS streamed by KLayout
+views       auburn_pte_SS.lib,     Liberty view of each corner, each in a session
+            auburn_pte_FF.lib,     of its own, and the functional SDC
+            auburn_pte.sdc
 check                              floorplan and scan check on 6_detail.odb
+                                   (``CHECK_STAGE=5_stitch`` in CI)
 check-fails                        the same check on a copy with u_tap_ram flipped,
                                    which must fail
 =========== ====================== ================================================

@@ -178,3 +178,12 @@ macro area                                       3 x 702.2 + 1,404.5 + 2 x 351.1
 
 The cell count, the core and the outline follow from the first synthesis and are given
 with the run that made them in the Auburn-PTE floorplan and clocking document.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 58f06d7, the last change to the reciprocal square root that
+the placement and clock tree runs called for. A later change to rtl/ needs a reason from
+a report, a review finding or a failing test, named in its commit message. From the
+freeze on, coverage runs in the continuous integration beside the bench and the
+mutants.

@@ -191,8 +191,7 @@ test=abort,seed=12                                  pass    0.70 s
 Every job that sent taps read SOLVE_CYCLES 2278 at eight lanes, inside the 2,500 cycle
 limit. From a job's last capture word to its first tap word the bench counted 7,296
 cycles for one block and up to 12,047 for several, so the solve accounts for less than a
-third of that time and correlation for the rest. The runs reach 99.8% of the lines and
-98.9% of the branches.
+third of that time and correlation for the rest.
 
 Runs that start from a random state (``+verilator+rand+reset+2``) or from all ones
 (``+verilator+rand+reset+1``) pass with assertions switched off. With assertions on,
@@ -214,6 +213,56 @@ The checks added for the range cases, the fail columns and the aborts and resets
 the solve were seen to fail against copies of the RTL with one fault each: PORT_STATUS
 not cleared by mgmt_rst_n, an ABORT ignored during the solve (BUSY stays 1 and the taps
 are sent), and SOLVE_CYCLES not cleared by rst_n. The mutants below show the rest.
+
+Coverage
+--------
+
+The sign-off tool measures line and branch coverage of the RTL over the twelve runs of
+``design.json``, and each must reach 90%. Both arms of every ``if`` and ``?:`` and every
+case item count as branches, and all instances of a module count as one. Coverage runs
+in the continuous integration as part of ``make function``, beside lock, design, bench
+and mutants.
+
+=========== ================ =======
+Measure     Covered          Share
+=========== ================ =======
+lines       1,226 of 1,229   99.76%
+branches    545 of 551       98.91%
+=========== ================ =======
+
+The figures were taken with ``signoff run signoff/auburn_pte.toml --only coverage`` on
+one core, where the check took 126 s. No point is excluded, and no pragma switches
+coverage off. The tool does not count 11 points in constant functions and in code that
+parameters switch off.
+
+Six points are not reached. Five of them cannot be reached from the ports in functional
+operation, and the sixth is an interlock that the solve schedule does not use.
+
+=========================== ==============================================================
+Point                       Reason
+=========================== ==============================================================
+``pte_expander.sv`` 104,    The common shift brings the largest lag-0 sum below 2^18, so a
+saturation of an expanded   diagonal entry plus RIDGE (at most 2^18 - 1) is at most
+entry (line and branch)     2^19 - 1. No correlation sum exceeds the larger of its two
+                            lag-0 sums by more than one unit, also where the 40-bit sums
+                            saturate, so an entry off the diagonal fits 20 bits as well.
+                            The saturation is kept because the reference model applies it.
+``pte_quantizer.sv`` 52,    A solution value is at least -2^19, which rounds to -8,192, so
+lower tap limit             the lower limit is never passed. The upper limit is reached
+                            by seven of the range cases, ``graded_shift_4`` among them.
+``pte_regs.sv`` 148,        The clock gate of the configuration bank opens only for a
+default item of the         write to one of its four addresses and during the register
+configuration write         port reset, which the branch above handles. scan_en also opens
+                            it, and scan_en is 0 in functional operation.
+``pte_reset_sync.sv`` 19,   test_mode is 0 in functional operation and in every run of the
+reset bypass in test mode   bench. The bypass serves scan only.
+``pte_solver.sv`` 509,      The expansion issues the same sequence in every job,
+right-hand-side write       whatever the data, and in it no right-hand-side write meets a
+waiting for a table write   factor table write. The wait is kept as an interlock.
+``pte_solver.sv`` 779,      A solve at eight lanes takes 2,278 cycles, and the count stops
+upper limit of the cycle    at the last tap write or at the pivot failure, so it stays far
+count                       below 65,535.
+=========================== ==============================================================
 
 Mutants
 -------
@@ -264,6 +313,219 @@ lanes 4 to 7 the fifth accumulator slot, written by every operation in the mutan
 lane 6, holds no right-hand side. A one-unit error of one reciprocal (the correction bit
 of Booth digit 6) was searched for in the model over RIDGE values and signal seeds. It
 appeared for 20 diagonal sums, and none of them changed a tap.
+
+Scan shift and four-state simulation
+------------------------------------
+
+Two checks of the project's own run after the sign-off command in ``make signoff``. Both
+are in checks/ and are driven by ``checks/simulation.mk``, whose ``NETLIST`` is the routed
+netlist ``build/flow/final.v`` unless it is given on the command line. They run on one core
+and write only into ``build/checks_sim``. Each prints one summary line and exits non-zero
+when it fails.
+
+The cell models for both are built at run time. Yosys reads the kit's SS Liberty files of
+every threshold voltage that the netlist uses (``read_liberty``) and writes a Verilog model
+of each cell. Liberty gives the integrated clock gates no function, so their models are
+copies of the project's own clock gate model in sim/, and cells without pins (taps,
+fillers) get empty modules. The SRAM macros use the models in sim/. Nothing of the kit
+is kept in the repository.
+
+Scan shift
+~~~~~~~~~~
+
+``make -f checks/simulation.mk scan-shift`` runs ``checks/scan_shift.py``. It reads the
+netlist and walks each chain from ``scan_out[n]`` back to ``scan_in[n]``, one driver at a
+time, through buffers, inverters, scan flops (SI to QN) and latches. The Liberty function
+of each cell gives its inversion. A chain fails when a net on it has no driver or more
+than one, when it reaches another port, a constant or any other cell, or when it loops.
+The check also fails when a scan flop lies on no chain or on two chains. The clock port
+of every flop is traced through the clock tree and its gates and reported with the
+chain.
+
+The netlist is then simulated in Verilator with test_mode and scan_en held at 1 and both
+resets released. Each chain of length L receives its own pseudo-random stream of
+L + 100 bits and is clocked 2L + 100 times, so that every bit of the stream comes out and
+is compared with the bit that went in, inverted where the chain has odd parity. All
+chains shift at once in a tester cycle of 10 ns, with mgmt_clk rising 1 ns after clk, so
+a chain that crossed from clk to mgmt_clk without a lock-up latch would lose a bit. The
+generated C++ is compiled at -O0, because the optimized build of the whole netlist takes
+over 20 minutes on one core.
+
+``make -f checks/simulation.mk scan-shift-fails`` must see the check fail twice. In one
+copy of the netlist the middle flop of chain 3 takes its SI from the net before its
+predecessor, so the chain skips one flop, which the trace reports. In another copy the
+same flop has its SE tied low, so the chain is intact but the flop loads its D input,
+which only the simulation shows.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make -f checks/simulation.mk four-state`` runs ``checks/four_state.py`` in Icarus
+Verilog, first on the RTL and then on the netlist. The testbench ``checks/four_state_tb.sv``
+starts from the unknown state of every flop and SRAM, drives clk at 888 ps and mgmt_clk
+at 8 ns with its edges 1.3 ns apart from those of clk, and holds rst_n and mgmt_rst_n low
+together for 32 ns, the minimum length of the interface specification. All other inputs
+are idle at 0 (test_mode, scan_en, cap_valid, tap_ready and reg_req among them). After
+the resets are released it runs 300 mgmt_clk cycles (2,700 clk cycles) and, at every rising
+edge of either clock, checks the control outputs for X and Z:
+
+=========== ===================================
+Output      Function
+=========== ===================================
+cap_ready   capture link handshake
+tap_valid   tap link handshake
+tap_last    last word of a tap set
+tap_port    port of the tap set (two bits)
+reg_ack     register port acknowledge
+reg_irq     interrupt
+=========== ===================================
+
+Icarus Verilog 13 cannot compile the RTL. It rejects the concurrent assertions with
+``|->``, a variable index into a member of a packed structure and an enumeration
+assignment without a cast, and it stops on an internal assertion in the solver. The RTL
+run therefore simulates the design as elaborated by Yosys ``read_slang`` (with the
+assertions left out) and written as Verilog, with the models of sim/. In that form every
+``if`` of the RTL is a multiplexer, which passes X from its select, so the RTL run is
+more pessimistic than a simulation of the source would be.
+
+``make -f checks/simulation.mk four-state-fails`` must see the check fail twice. A copy of
+the RTL without the reset of tap_last (one line removed by sed) fails at the first clk
+edge after reset, as does a copy of the netlist in which the tap_last flop takes its D
+from its own QN and so keeps its unknown start value.
+
+Results
+~~~~~~~
+
+The routed ``final.v`` did not exist yet when these results were taken. The checks ran
+on two netlists written by OpenROAD: the present RTL after scan stitching and detailed
+placement (``6_detail.odb``), and an earlier netlist after the clock tree and global
+routing (``8_grt.odb``), whose chains carry hold buffers. Tools were Verilator 5.046 and
+Icarus Verilog 13 on one core. Times are wall-clock seconds and include reading the
+netlist and building the models.
+
+=========================== ================================================================ ======
+Run                         Result                                                           Time
+=========================== ================================================================ ======
+scan shift, detailed        pass, 15,919 of 15,919 scan flops on 8 chains, 2,235 (six        379 s
+placement                   chains) and 2,236 on clk, 273 on mgmt_clk, 4,572 shift cycles,
+                            16,719 bits compared, none wrong
+scan shift, global route    pass, 15,607 scan flops, 2,190 or 2,191 on clk with 564 to       417 s
+                            1,325 buffers each, 273 on mgmt_clk, 16,407 bits compared
+SI moved (global route)     fails, 1 of 15,607 scan flops on no chain                        11 s
+SE tied low (global route)  fails, 1,152 of 2,291 bits of chain 3 wrong                      382 s
+four-state, RTL             pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        26 s
+four-state, detailed        pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        79 s
+placement
+four-state, global route    pass, as above                                                   103 s
+tap_last reset removed      fails in the RTL and in the netlist, tap_last unknown at every   20 s,
+                            clk edge from the first one after reset (3,001 edges)            96 s
+=========================== ================================================================ ======
+
+The chain lengths found by the trace equal those that the stitching script reports.
+
+On the earlier netlist as written by OpenROAD, chain 0 fails. Its output port
+``scan_out[0]`` is driven both by the chain's port buffer and by the tie cell that held
+the port low before stitching, whose net kept the port's name. The same net also drives
+tap_data[31:29] and unused SRAM write data bits. The stitching script now renames that
+net, and the detailed placement netlist above is free of it. The global route results
+were taken on a copy with the net renamed.
+
+Layout target checks
+--------------------
+
+Auburn-PTE is one flat level, so flat timing across a hierarchy does not apply. The
+targets of the specification that the sign-off command does not measure are checked on
+the final routed database (``build/flow/final.odb``) with its extracted parasitics
+(``build/flow/final.spef``) by ``make -f checks/layout.mk layout-checks``, which
+``make signoff`` runs after the command. ``ODB`` and ``SPEF`` name other inputs. With
+``SPEF`` empty, the parasitics are estimated from the global routes, which serves for a
+database that has not been through detailed routing.
+
+One OpenROAD session reads the database alone for the geometry, and one session for
+each mode (func, shift) and corner (SS, TT, FF) reads the Liberty of that corner from the
+platform, the SPEF and the mode's constraints with propagated clocks. Every session runs
+even when an earlier one fails, and the target fails if any of them does. The reports
+are written to ``build/checks_layout``.
+
+=============== ========================================= =============================
+Check           Measured                                  Limit
+=============== ========================================= =============================
+utilization     standard cells, taps and SRAMs over the   54% +- 1 point
+                core area, fill left out
+outline         die, the long side against 1.5 times the  one row (0.27 um) or one site
+                short side (the core is reported)         (0.054 um)
+pins            edge of every signal port                 the port edges below
+SLVT share      SLVT cells among all instances except     28% of the cells
+                fill, taps and SRAMs
+insertion delay clk at the register clock pins, at every  350 ps for the latest
+                corner and mode (mgmt_clk is reported)    register
+clock-path slew every pin of the clock trees, at every    the SDC's
+                corner and mode                           ``set_max_transition
+                                                          -clock_path``
+stage slack     worst setup slack of rsqrt_s1 to          0 to 20% of the period
+                rsqrt_s4, mul_s1 and mul_s2 at SS in      (0 to 177.6 ps)
+                functional mode
+register sinks  loads of every lane array and broadcast   24
+                register, through buffers and inverters
+=============== ========================================= =============================
+
+The west edge holds cap_valid, cap_ready, cap_last, cap_port, cap_data, clk, rst_n,
+tap_valid, tap_ready, tap_last, tap_port and tap_data. The north edge holds mgmt_clk,
+mgmt_rst_n, reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata, reg_irq,
+test_mode, scan_en, scan_in and scan_out. A port on neither list fails the check.
+
+The SLVT share counts clock buffers, repair buffers and tie cells as cells. The
+insertion delay of a register is taken midway between its early and late arrival, so
+that the 5% OCV derates drop out, and clock gates and SRAM clock pins are not counted as
+registers. The clock-path slew is measured only where a constraint file sets
+``set_max_transition -clock_path``. The constraints set none, so the check passes with
+that note, and the figure is not measured. The stage and sink figures come from the
+flow's own reports (``write_stage_report`` and ``write_sink_report``), run again on the
+final database.
+
+In shift mode, scan_en holds the SE pin of every clock gate at 1, and OpenSTA then
+passes no rising clock edge through the gate. The clock figures of that mode are
+therefore taken with scan_en free. The tree and its delays are the same, and the mode
+still differs in its constraints on the ports.
+
+``make -f checks/layout.mk layout-checks-fails`` runs the geometry session and the
+functional SS session again with the port edges swapped, an aspect of 1.4, and every
+limit tightened (a utilization tolerance of 0, an SLVT limit of 0%, one sink, 1 ps of
+insertion delay, a band of 0 ps and a clock-path slew limit of 5 ps from an extra
+constraint file). It passes only if every check fails.
+
+The checks have been run on the global-routed database of run 09 only, with
+parasitics estimated from the global routes, so the timing figures below are
+estimates. They have not yet been run on a detail-routed database.
+
+=================================== ============================== =======
+Check                               Figure                         Verdict
+=================================== ============================== =======
+utilization                         58.23%                         fail
+die                                 154.44 x 231.66 um, 1.5000     pass
+core                                150.12 x 227.34 um, 1.5144     fail
+pins                                108 west, 96 north             pass
+SLVT share                          13,015 of 112,011 (11.6%)      pass
+register sinks                      24 at most, 10,150 registers   pass
+stage slack at SS                   mul_s1 -9.3 ps, rsqrt_s3       fail
+                                    -42.2 ps, others 11.3 to
+                                    119.0 ps
+=================================== ============================== =======
+
+Clock arrival at the register clock pins in ps, as mean and latest (the 350 ps limit
+applies to clk):
+
+=============== ============== ============== ==============
+Clock, mode     SS             TT             FF
+=============== ============== ============== ==============
+clk, func       464.4, 495.3   345.5, 369.0   278.9, 298.2
+clk, shift      469.8, 493.8   350.4, 366.4   283.3, 295.1
+mgmt_clk, func  206.1, 209.9   154.5, 158.3   125.9, 129.4
+mgmt_clk, shift 204.5, 206.7   153.0, 155.0   124.7, 126.6
+=============== ============== ============== ==============
+
+In shift mode the figures cover 5,540 of the 15,336 clk registers and 157 of the 275
+mgmt_clk registers. The other 9,914 sit behind clock gates and have no arrival there.
 
 Not checked
 -----------

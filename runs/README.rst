@@ -20,6 +20,7 @@ Run   Record                           Stage reached  WNS (ps)     TNS (ps)     
 09    09-first-route                   grt            -41.4        -128         +6.5       0        not run  58.2%
 10    10-placement-of-lane-recut       detail         -206.9       -2,951       +7.6       n/a      n/a      53.53%
 11    11-placement-with-registered-starts detail      -22.7        -231         +7.8       n/a      n/a      53.54%
+12    12-tree-within-limit             grt            -9.5         -79          +3.4       0        not run  52.45%
 ===== ================================ ============== ============ ============ ========== ======== ======== ==========
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
