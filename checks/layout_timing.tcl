@@ -7,8 +7,8 @@ source $platform/liberty_suppressions.tcl
 
 # one corner a session, so that every figure below belongs to it
 foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {L SL} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]
+  foreach vt {L SL R} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]] 0]
   }
 }
 

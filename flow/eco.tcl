@@ -1,96 +1,118 @@
 set corners {SS FF}
+set eco_vt 1
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/sinks.tcl
 source $::env(FLOW_DIR)/stage_slack.tcl
 source $::env(FLOW_DIR)/reports.tcl
 set build $::env(BUILD)
 read_db $build/9_route.odb
+read_lef -library $platform/lef/asap7sc7p5t_28_$::env(ECO_VT)_1x_220121a.lef
+unset_dont_use [get_lib_cells *_ASAP7_75t_$::env(ECO_VT)]
 set ::clock_tree_built 1
 prepare_timing
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-extract_routed_parasitics $build/9_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/9_route.spef
+}
 
-set block [ord::get_db_block]
-set slow [sta::find_scene SS]
-set fast [sta::find_scene FF]
-set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-set hold [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
-puts [format "routed database: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup $hold]
+# The last fixes swap threshold voltage flavours only. Their cells share one
+# layout, so no wire moves and the routed parasitics still hold. Repair with
+# new buffers and incremental routing put 1.2 million markers into the first
+# pass of the detailed router on this block and ran out of memory (run 13).
+proc flavour {inst} {
+  regexp {_ASAP7_75t_(\w+)$} [get_property $inst ref_name] -> vt
+  return $vt
+}
 
-# every cell with its master, place and nets, to find what repair touched
-proc cell_snapshot {} {
+proc swap_flavour {inst vt} {
+  set master [get_property $inst ref_name]
+  regsub {_ASAP7_75t_\w+$} $master "_ASAP7_75t_$vt" target
+  set cell [get_lib_cells -quiet */$target]
+  if {[llength $cell] == 0} {
+    return 0
+  }
+  replace_cell $inst [lindex $cell 0]
+  return 1
+}
+
+proc path_cells {path} {
   set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets [$net getName]
-      }
+  foreach point [get_property $path points] {
+    set inst [get_cells -of_objects [get_property $point pin]]
+    if {[llength $inst]} {
+      lappend cells $inst
     }
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
   }
-  return $cells
+  return [lsort -unique $cells]
 }
 
-if {$setup < 0 || $hold < 0} {
-  set before [cell_snapshot]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -max_passes 2 -skip_buffering
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 2
+proc worst {scene side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+}
 
-  # only new and resized cells may move, so that few routed nets are touched
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set after [cell_snapshot]
+set setup_before [worst SS max]
+set hold_before [worst FF min]
+puts [format "routed database: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup_before $hold_before]
 
-  # the wires of every net on a new, resized, moved or removed cell are taken
-  # up, so that the incremental routes join them again
-  set touched {}
-  dict for {name cell} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $cell} {
-      lappend touched {*}[lindex $cell 2]
-      if {[dict exists $before $name]} {
-        lappend touched {*}[lindex [dict get $before $name] 2]
+# setup at SS: LVT cells of the failing paths become SLVT
+set to_slvt 0
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $paths] == 0} break
+  set chosen {}
+  foreach path $paths {
+    foreach inst [path_cells $path] {
+      if {[flavour $inst] eq "L" && ![string match ICG* [get_property $inst ref_name]]} {
+        dict set chosen [get_full_name $inst] $inst
       }
     }
   }
-  dict for {name cell} $before {
-    if {![dict exists $after $name]} {
-      lappend touched {*}[lindex $cell 2]
+
+  # a path found before a swap is stale after it, so the cells are swapped last
+  set swapped 0
+  foreach inst [dict values $chosen] {
+    incr swapped [swap_flavour $inst SL]
+  }
+  incr to_slvt $swapped
+  puts [format "setup round %d: %d paths, %d cells to SLVT, WNS %.1f ps" $round [llength $paths] $swapped [worst SS max]]
+  if {$swapped == 0} break
+}
+
+# hold at FF: the cell that drives a failing register input goes one flavour
+# slower (SLVT to LVT, LVT to RVT) where its setup slack at SS keeps a margin.
+# The pins are read one by one, since the properties of a hold path end crash
+# this OpenSTA after a cell swap.
+set hold_margin $::env(ECO_HOLD_SETUP_MARGIN_PS)
+set slower [dict create SL L L R]
+set to_slower 0
+for {set round 1} {$round <= 3} {incr round} {
+  set chosen {}
+  set failing 0
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack >= 0} continue
+    incr failing
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set vt [flavour $inst]
+      if {![dict exists $slower $vt] || [string match ICG* [get_property $inst ref_name]]} continue
+      set setup_slack [get_property $driver slack_max]
+      if {[string is double -strict $setup_slack] && $setup_slack < $hold_margin} continue
+      dict set chosen [get_full_name $inst] [list $inst [dict get $slower $vt]]
     }
   }
-  set rerouted 0
-  foreach name [lsort -unique $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {$failing == 0} break
+  set swapped 0
+  foreach entry [dict values $chosen] {
+    incr swapped [swap_flavour {*}$entry]
   }
-  puts "$rerouted nets to reroute"
-  global_route -end_incremental
-  global_connect
-  detailed_route \
-    -output_drc $build/reports/eco_drc.rpt \
-    -verbose 1
-  check_antennas -report_file $build/reports/eco_antenna.txt
-
-  # extraction drops the router's patches, so the database is written first
-  write_db $build/10_eco.odb
-  extract_routed_parasitics $build/10_eco.spef
-} else {
-  puts "no setup or hold miss, so the routed database is kept as it is"
-  write_db $build/10_eco.odb
+  incr to_slower $swapped
+  puts [format "hold round %d: %d failing register inputs, %d cells one flavour slower, hold WNS %.1f ps, setup WNS %.1f ps" \
+    $round $failing $swapped [worst FF min] [worst SS max]]
+  if {$swapped == 0} break
 }
+
+puts [format "flavour ECO: %d cells to SLVT, %d cells slower; setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
+  $to_slvt $to_slower $setup_before [worst SS max] $hold_before [worst FF min]]
+
+write_db $build/10_eco.odb
 write_stage_reports $build/reports eco

@@ -1,4 +1,5 @@
 set corners {SS FF}
+set eco_vt 1
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/sinks.tcl
 source $::env(FLOW_DIR)/stage_slack.tcl

@@ -12,8 +12,8 @@ if {[llength $corners] > 1} {
 foreach corner $corners {
   set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach vt $::env(PLACE_VT) {
-      read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]
+    foreach vt [concat $::env(PLACE_VT) [expr {[info exists ::eco_vt] ? $::env(ECO_VT) : {}}]] {
+      read_liberty {*}$corner_option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]] 0]
     }
   }
 

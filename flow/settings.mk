@@ -42,7 +42,11 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_LAYER = M4
 export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_END_ITERATION = 64
-export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# routed ECO: flavour swaps only, RVT for hold where setup keeps this margin
+export ECO_VT = R
+export ECO_HOLD_SETUP_MARGIN_PS = 60
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
 # clock tree
 export CTS_WIRE_LAYER = M5

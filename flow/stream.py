@@ -30,7 +30,7 @@ top_cell = layout.cell(top)
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
-for vt in ("L", "SL"):
+for vt in ("L", "SL", "R"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
 
 streamed = db.Layout()

@@ -1,4 +1,5 @@
 set corners $::env(CORNER)
+set eco_vt 1
 source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(BUILD)
 read_db $build/final.odb

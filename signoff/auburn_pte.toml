@@ -1,5 +1,6 @@
 include = "signoff/auburn_pte.limits.toml"
 design = "design.json"
+patience = 3
 
 [vars]
 flow = "build/flow"
