@@ -77,6 +77,32 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$swapped == 0} break
 }
 
+# slew at SS: the driver of every input over its limit becomes SLVT, whose
+# stronger drive sharpens the edge without a new wire
+set report_file $build/reports/eco_slew_before.txt
+report_check_types -max_slew -violators > $report_file
+set chosen {}
+set over 0
+set channel [open $report_file]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  incr over
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    if {[flavour $inst] eq "L" && ![string match ICG* [get_property $inst ref_name]]} {
+      dict set chosen [get_full_name $inst] $inst
+    }
+  }
+}
+close $channel
+set to_sharper 0
+foreach inst [dict values $chosen] {
+  incr to_sharper [swap_flavour $inst SL]
+}
+puts [format "slew: %d pin entries over the limit, %d drivers to SLVT" $over $to_sharper]
+
 # hold at FF: the cell that drives a failing register input goes one flavour
 # slower (SLVT to LVT, LVT to RVT) where its setup slack at SS keeps a margin.
 # The pins are read one by one, since the properties of a hold path end crash
@@ -111,8 +137,8 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$swapped == 0} break
 }
 
-puts [format "flavour ECO: %d cells to SLVT, %d cells slower; setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
-  $to_slvt $to_slower $setup_before [worst SS max] $hold_before [worst FF min]]
+puts [format "flavour ECO: %d cells to SLVT for setup, %d for slew, %d cells slower; setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
+  $to_slvt $to_sharper $to_slower $setup_before [worst SS max] $hold_before [worst FF min]]
 
 write_db $build/10_eco.odb
 write_stage_reports $build/reports eco

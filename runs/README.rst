@@ -21,7 +21,11 @@ Run   Record                           Stage reached  WNS (ps)     TNS (ps)     
 10    10-placement-of-lane-recut       detail         -206.9       -2,951       +7.6       n/a      n/a      53.53%
 11    11-placement-with-registered-starts detail      -22.7        -231         +7.8       n/a      n/a      53.54%
 12    12-tree-within-limit             grt            -9.5         -79          +3.4       0        not run  52.45%
+13    13-first-routed-block            final          +2.9         0            +0.2       0        0 [2]_   52.45%
 ===== ================================ ============== ============ ============ ========== ======== ======== ==========
+
+.. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
+   runs/14.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.

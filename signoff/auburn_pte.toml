@@ -70,3 +70,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+[[allow]]
+what = "constant_output"
+names = ["tap_data[29]", "tap_data[30]", "tap_data[31]"]
+reason = "bits 31 to 29 of a tap word are reserved and always 0, as the interface specification's tap word format gives them"

@@ -7,35 +7,43 @@ noise predictor by Cholesky, solves for the predictors and sends 128 taps of 14 
 the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, built for
 888 ps (1.126 GHz) at SS, 0.63 V, 100 C.
 
-![layout after the clock tree](runs/layout.png)
+![routed layout, M1 to M7](runs/layout.png)
 
-The design is not signed off. The full-size design has been placed, given its clock
-trees and routed globally without overflow; detailed routing, GDS and a whole sign-off run
-have not been completed yet.
+The design is not signed off. The full-size design has been routed, repaired by a
+scripted ECO and streamed to GDS, and the whole sign-off run on that database (run 14)
+leaves the misses listed in signoff/pending. The RTL is frozen (doc/specification.rst).
 
 ## Targets and results
 
+Figures from the flow come from its own reports on the final database (run 13); figures
+from the sign-off run are marked as such (run 14). SRAM power and IR drop rest on the
+typical-only SRAM views and the 3 mW estimate, so they are estimates.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 888 ps | WNS >= 0 | -41.4 ps after global route and repair, propagated clocks, global-route parasitics | runs/09-first-route.rst |
-| Setup at SS after placement | WNS no worse than -44 ps | -22.7 ps, TNS -231 ps (rsqrt stage 1); stages rsqrt_s1 and rsqrt_s3 below the 0 to 20% band | runs/11-placement-with-registered-starts.rst |
-| Hold at FF | WNS >= 0 | +6.5 ps after global route | runs/09-first-route.rst |
-| Insertion delay at SS | at most 350 ps | 464 ps (not met) | runs/09-first-route.rst |
+| Setup at SS, 888 ps | WNS >= 0 | +2.9 ps after the routed ECO (flow); sign-off: see run 14 | runs/13, runs/14 |
+| Hold at FF | WNS >= 0 | +0.2 ps after the routed ECO (flow); sign-off: see run 14 | runs/13, runs/14 |
+| Insertion delay of clk | at most 350 ps | SS mean 266.2 ps, latest register 304.0 ps; TT 247.3 ps, FF 219.2 ps latest (both modes) | runs/14 (layout checks) |
+| Stage slack band, rsqrt and lane multiplier | 0 to 20% of the period at SS | mul_s1 19.3, mul_s2 10.1, rsqrt_s1 49.1, rsqrt_s2 3.8, rsqrt_s3 37.8, rsqrt_s4 168.3 ps, all in band | runs/14 (layout checks) |
+| Lane array register sinks | at most 24 | 24 at most, 10,352 registers, routed | runs/14 (layout checks) |
 | One solve at eight lanes | at most 2,500 cycles | 2,278 cycles (SOLVE_CYCLES) | bench, run test=workload |
 | Lanes | 8 | 8 (LANES register) | bench, run test=workload |
-| Cells | about 50,000 | 106,867 at the first synthesis, 105,612 after placement | runs/01, runs/11 |
-| SLVT share | at most 28% of cells | 8.2% after placement, 11.6% after global route | runs/11, runs/09 |
-| Utilization | 54% | 53.5% after scan replacement | runs/11 |
-| Lane array registers | at most 24 sinks | 24 at most after placement (not yet on a routed database) | runs/11 |
-| Scan chains | 8, chain 7 on mgmt_clk | 7 x 2,227 or 2,228 clk flops, 273 mgmt_clk flops | runs/10 |
-| Mutants caught | 85% general, 70% control | 28 of 30, 18 of 20 | verification plan |
-| Coverage | 90% of lines and branches | 99.75% of lines, 98.9% of branches | verification plan |
-| Static IR drop | at most 3% per rail | not run yet | |
+| Cells | about 50,000 | 104,878 at synthesis, 109,513 placed (fill, taps and SRAMs aside) | runs/12, runs/14 |
+| SLVT share | at most 28% of cells | 7.03% (7,703 cells) | runs/14 (layout checks) |
+| Utilization | 54% of a 3:2 outline | 52.45% (not met), die 162.00 x 243.00 um | runs/14 (layout checks) |
+| Scan | 8 chains, shift through all | 7 x 2,235 or 2,236 clk flops, 273 mgmt_clk flops, 16,719 bits shifted, none wrong | runs/14 (scan shift) |
+| Mutants caught | 85% general, 70% control | 28 of 30, 18 of 20 | CI on c0c3e79 |
+| Coverage | 90% of lines and branches | 99.76% of lines, 98.91% of branches | CI on c0c3e79 |
+| Static IR drop | at most 3% per rail | sign-off: see run 14 | runs/14 |
 
 The cell count is about twice the plan's estimate, and the design was neither padded nor
 cut. Each lane holds five accumulator slots with their narrowed and scaled values and a
 16-entry register file for the right-hand sides and the solution, which the solve
 schedule needs to stay under 2,500 cycles; the Auburn-PTE engine document gives the sizes.
+
+Areas for locking the outline (run 13): standard cells 15,400.8 um2, taps 124.4 um2,
+SRAMs 4,213.4 um2, 19,738.6 um2 in all. At 54% that gives a core of 36,553 um2, against
+the 37,635.1 um2 (157.68 x 238.68 um) of this layout.
 
 ## Building
 
@@ -46,11 +54,21 @@ kit is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous integration (about 23 minutes): model self-test, case generator check, unit benches, lock, design, bench and mutants by `signoff`, and beside them the flow through placement with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
-| `make function` | `signoff run --only lock,design,bench,mutants` |
+| `make test` | the continuous integration (23.5 min on three cores beside a routing run): model self-test, case generator check, unit benches, lock, design, bench, coverage and mutants by `signoff`, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
-| `make -f flow/Makefile detail` | scan stitching and detailed placement, with the per-stage slack and sink reports |
-| `make -f flow/Makefile cts grt route final` | clock tree, global and detailed routing, the routed ECO and the GDS, LEF and netlist (detailed routing has not yet finished on the full design) |
+| `make -f flow/Makefile final views picture` | every stage to the routed ECO, fill, the final database, netlist, SPEF, LEF abstract, GDS, the Liberty view of each corner with the SDC, and the layout picture |
+| `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run`, then the project's own checks (below); it takes about three hours |
+| `make signoff-checks` | the same without the rebuild, on the layout in build/flow |
+
+The project's own checks run after the sign-off command, each with a target that shows it
+failing on a bad input: the scan shift simulation through every chain of the final
+netlist (`scan-shift`, `scan-shift-fails`), the four-state simulation in Icarus of the RTL
+and of the final netlist (`four-state`, `four-state-fails`), and the layout targets that the
+command does not measure (`layout-checks`, `layout-checks-fails`: utilization, outline, pin
+edges, SLVT share, lane register sinks, and at each corner and mode the insertion delay,
+the clock-path slew where the constraints limit it and the per-stage slack band). The
+design is one flat level, so flat timing across a hierarchy does not apply.
 
 The test command is `make test`; `.ci/run` installs what it needs and calls it.
 build/ holds every generated file and is not committed.
