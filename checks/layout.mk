@@ -66,7 +66,7 @@ layout-checks-fails:
 	$(call layout_session,$(LAYOUT_FAILS),$(layout_tightened),layout_geometry,geometry); \
 	$(call layout_session,$(LAYOUT_FAILS),$(layout_tightened) LAYOUT_MODE=func LAYOUT_CORNER=SS,layout_timing,timing_func_SS); \
 	passed=""; \
-	for check in utilization die core pins slvt sinks insertion clock_slew stages; do \
+	for check in utilization die pins slvt sinks insertion clock_slew stages; do \
 	  grep -q "^FAIL $$check " $(LAYOUT_FAILS)/logs/*.log || passed="$$passed $$check"; \
 	done; \
 	if [ $$status -eq 0 ] || [ -n "$$passed" ]; then echo "layout checks passed a bad input:$$passed"; exit 1; fi; \

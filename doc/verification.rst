@@ -396,39 +396,28 @@ from its own QN and so keeps its unknown start value.
 Results
 ~~~~~~~
 
-The routed ``final.v`` did not exist yet when these results were taken. The checks ran
-on two netlists written by OpenROAD: the present RTL after scan stitching and detailed
-placement (``6_detail.odb``), and an earlier netlist after the clock tree and global
-routing (``8_grt.odb``), whose chains carry hold buffers. Tools were Verilator 5.046 and
-Icarus Verilog 13 on one core. Times are wall-clock seconds and include reading the
-netlist and building the models.
+These results were taken on the routed netlist of run 13 (``build/flow/final.v``, after the
+routed ECO and fill), with Verilator 5.046 and Icarus Verilog 13 on one core, beside the
+sign-off run of run 14. Times are wall-clock seconds and include reading the netlist
+and building the models.
 
 =========================== ================================================================ ======
 Run                         Result                                                           Time
 =========================== ================================================================ ======
-scan shift, detailed        pass, 15,919 of 15,919 scan flops on 8 chains, 2,235 (six        379 s
-placement                   chains) and 2,236 on clk, 273 on mgmt_clk, 4,572 shift cycles,
+scan shift                  pass, 15,919 of 15,919 scan flops on 8 chains, 2,235 (six        518 s
+                            chains) and 2,236 on clk, 273 on mgmt_clk, 4,572 shift cycles,
                             16,719 bits compared, none wrong
-scan shift, global route    pass, 15,607 scan flops, 2,190 or 2,191 on clk with 564 to       417 s
-                            1,325 buffers each, 273 on mgmt_clk, 16,407 bits compared
-SI moved (global route)     fails, 1 of 15,607 scan flops on no chain                        11 s
-SE tied low (global route)  fails, 1,152 of 2,291 bits of chain 3 wrong                      382 s
-four-state, RTL             pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        26 s
-four-state, detailed        pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        79 s
-placement
-four-state, global route    pass, as above                                                   103 s
-tap_last reset removed      fails in the RTL and in the netlist, tap_last unknown at every   20 s,
-                            clk edge from the first one after reset (3,001 edges)            96 s
+SI moved                    fails, one chain fault found by the trace                        15 s
+SE tied low                 fails, 1,190 of 16,719 bits wrong                                506 s
+four-state, RTL             pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        42 s
+four-state, final netlist   pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        138 s
+tap_last reset removed      fails in the RTL and in the netlist, 3,001 unknown edges each    55 s,
+                                                                                             138 s
 =========================== ================================================================ ======
 
-The chain lengths found by the trace equal those that the stitching script reports.
-
-On the earlier netlist as written by OpenROAD, chain 0 fails. Its output port
-``scan_out[0]`` is driven both by the chain's port buffer and by the tie cell that held
-the port low before stitching, whose net kept the port's name. The same net also drives
-tap_data[31:29] and unused SRAM write data bits. The stitching script now renames that
-net, and the detailed placement netlist above is free of it. The global route results
-were taken on a copy with the net renamed.
+The chain lengths found by the trace equal those that the stitching script reports. The
+checks were not run again on the database of the slew ECO (run 14), whose netlist differs
+from run 13's only in the threshold voltage flavour of 22 cells.
 
 Layout target checks
 --------------------
@@ -494,38 +483,39 @@ limit tightened (a utilization tolerance of 0, an SLVT limit of 0%, one sink, 1 
 insertion delay, a band of 0 ps and a clock-path slew limit of 5 ps from an extra
 constraint file). It passes only if every check fails.
 
-The checks have been run on the global-routed database of run 09 only, with
-parasitics estimated from the global routes, so the timing figures below are
-estimates. They have not yet been run on a detail-routed database.
+The checks were run on the final database of run 13 (``build/flow/final.odb``) with its
+extracted parasitics (``build/flow/final.spef``), beside the sign-off run of run 14.
 
-=================================== ============================== =======
-Check                               Figure                         Verdict
-=================================== ============================== =======
-utilization                         58.23%                         fail
-die                                 154.44 x 231.66 um, 1.5000     pass
-core                                150.12 x 227.34 um, 1.5144     fail
-pins                                108 west, 96 north             pass
-SLVT share                          13,015 of 112,011 (11.6%)      pass
-register sinks                      24 at most, 10,150 registers   pass
-stage slack at SS                   mul_s1 -9.3 ps, rsqrt_s3       fail
-                                    -42.2 ps, others 11.3 to
-                                    119.0 ps
-=================================== ============================== =======
+=================================== ============================================== =======
+Check                               Figure                                         Verdict
+=================================== ============================================== =======
+utilization                         52.45% of 37,635.1 um2 (cells 15,400.8, taps   fail
+                                    124.4, SRAMs 4,213.4 um2; 597,173 fill cells
+                                    left out)
+die                                 162.00 x 243.00 um, 1.5000                     pass
+core (reported)                     157.68 x 238.68 um, 1.5137                     note
+pins                                108 west, 96 north, none misplaced             pass
+SLVT share                          7,703 of 109,513 cells (7.03%)                 pass
+register sinks                      10,352 registers, none over 24, most 24        pass
+stage slack at SS                   mul_s1 19.3, mul_s2 10.1, rsqrt_s1 49.1,       pass
+                                    rsqrt_s2 3.8, rsqrt_s3 37.8, rsqrt_s4 168.3 ps
+clock-path slew                     not limited by the constraints, not measured   pass
+=================================== ============================================== =======
 
 Clock arrival at the register clock pins in ps, as mean and latest (the 350 ps limit
-applies to clk):
+applies to clk). Both modes give the same figures, since the tree is the same.
 
 =============== ============== ============== ==============
-Clock, mode     SS             TT             FF
+Clock           SS             TT             FF
 =============== ============== ============== ==============
-clk, func       464.4, 495.3   345.5, 369.0   278.9, 298.2
-clk, shift      469.8, 493.8   350.4, 366.4   283.3, 295.1
-mgmt_clk, func  206.1, 209.9   154.5, 158.3   125.9, 129.4
-mgmt_clk, shift 204.5, 206.7   153.0, 155.0   124.7, 126.6
+clk             266.2, 304.0   214.0, 247.3   187.4, 219.2
+mgmt_clk        165.5, 186.0   132.8, 148.4   116.3, 129.3
 =============== ============== ============== ==============
 
-In shift mode the figures cover 5,540 of the 15,336 clk registers and 157 of the 275
-mgmt_clk registers. The other 9,914 sit behind clock gates and have no arrival there.
+The utilization misses the band by 0.55 points. The core was sized for an 11% growth of
+the cell area from scan replacement, and the routed block grew by 8.1% (14,242 to
+15,400.8 um2), because the new clock tree and hold repair took fewer buffers than
+in run 09. ``layout-checks-fails`` failed every check on its bad input.
 
 Not checked
 -----------

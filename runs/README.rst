@@ -22,13 +22,20 @@ Run   Record                           Stage reached  WNS (ps)     TNS (ps)     
 11    11-placement-with-registered-starts detail      -22.7        -231         +7.8       n/a      n/a      53.54%
 12    12-tree-within-limit             grt            -9.5         -79          +3.4       0        not run  52.45%
 13    13-first-routed-block            final          +2.9         0            +0.2       0        0 [2]_   52.45%
+14    14-first-whole-signoff           signoff        +2.9         0            -18.4 [3]_ 0        0        52.45%
+15    15-slew-eco                      signoff, part  +2.9         0            -18.4 [3]_ 0        not run  52.45%
 ===== ================================ ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
    runs/14.
 
+.. [3] Sign-off's worst over both modes and all corners: rst_n in shift mode at FF.
+   Functional hold at FF is +0.2 ps.
+
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
 
 The area of runs 01 to 06 is the utilization right after scan replacement. From run 07
-on it is taken at the stage reached, with repair buffers and register copies.
+on it is taken at the stage reached, with repair buffers and register copies. From run
+14 on the figures are the sign-off command's, and runs/signoff.csv holds the figures
+that run 14 recorded.

@@ -10,8 +10,11 @@ the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, b
 ![routed layout, M1 to M7](runs/layout.png)
 
 The design is not signed off. The full-size design has been routed, repaired by a
-scripted ECO and streamed to GDS, and the whole sign-off run on that database (run 14)
-leaves the misses listed in signoff/pending. The RTL is frozen (doc/specification.rst).
+scripted ECO and streamed to GDS. The whole sign-off run on that database (run 14) ends
+in SIGNOFF FAIL with 22 checks passed, and every miss stands in signoff/pending with its
+figure: shift-mode hold on rst_n, slew at SS, clock-pin slew at TT, static IR drop, the
+RTL comparison and the utilization. The RTL is frozen (Auburn-PTE specification, RTL
+freeze).
 
 ## Targets and results
 
@@ -21,8 +24,8 @@ typical-only SRAM views and the 3 mW estimate, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 888 ps | WNS >= 0 | +2.9 ps after the routed ECO (flow); sign-off: see run 14 | runs/13, runs/14 |
-| Hold at FF | WNS >= 0 | +0.2 ps after the routed ECO (flow); sign-off: see run 14 | runs/13, runs/14 |
+| Setup, 888 ps | WNS >= 0 at every corner and mode | +2.9 ps at SS, +158.1 ps at TT, +212.9 ps at FF (functional mode, sign-off) | runs/14 |
+| Hold | WNS >= 0 at every corner and mode | functional +0.2 ps at FF; shift mode -18.4 ps at FF on rst_n alone (not met) | runs/14 |
 | Insertion delay of clk | at most 350 ps | SS mean 266.2 ps, latest register 304.0 ps; TT 247.3 ps, FF 219.2 ps latest (both modes) | runs/14 (layout checks) |
 | Stage slack band, rsqrt and lane multiplier | 0 to 20% of the period at SS | mul_s1 19.3, mul_s2 10.1, rsqrt_s1 49.1, rsqrt_s2 3.8, rsqrt_s3 37.8, rsqrt_s4 168.3 ps, all in band | runs/14 (layout checks) |
 | Lane array register sinks | at most 24 | 24 at most, 10,352 registers, routed | runs/14 (layout checks) |
@@ -32,9 +35,14 @@ typical-only SRAM views and the 3 mW estimate, so they are estimates.
 | SLVT share | at most 28% of cells | 7.03% (7,703 cells) | runs/14 (layout checks) |
 | Utilization | 54% of a 3:2 outline | 52.45% (not met), die 162.00 x 243.00 um | runs/14 (layout checks) |
 | Scan | 8 chains, shift through all | 7 x 2,235 or 2,236 clk flops, 273 mgmt_clk flops, 16,719 bits shifted, none wrong | runs/14 (scan shift) |
-| Mutants caught | 85% general, 70% control | 28 of 30, 18 of 20 | CI on c0c3e79 |
-| Coverage | 90% of lines and branches | 99.76% of lines, 98.91% of branches | CI on c0c3e79 |
-| Static IR drop | at most 3% per rail | sign-off: see run 14 | runs/14 |
+| Mutants caught | 85% general, 70% control | 28 of 30, 18 of 20 | runs/14, CI on c0c3e79 |
+| Coverage | 90% of lines and branches | 99.76% of lines, 98.91% of branches | runs/14, CI on c0c3e79 |
+| Static IR drop | at most 3% per rail | VDD 8.33%, VSS 3.70% (not met; SRAM power estimated at 3 mW) | runs/14 |
+| Clock-pin slew | at most 60 ps at TT (sign-off) | 66.2 ps at worst, 14 of 15,923 pins over (not met) | runs/14 |
+| Slew at SS | Liberty's 320 ps | 204 pins over in run 14; 4 pins, worst 322.7 ps, after the slew ECO (not met) | runs/14, runs/15 |
+| Power | reported | 88.87 mW at 888 ps on the workload (SRAMs 36.97 mW, an estimate) | runs/14 |
+| DRC, LVS, routing | clean | no judged DRC marker, LVS and routing pass | runs/14 |
+| RTL against the final netlist | proved | 6,164 registers not matched or differing (not met); equiv with the synthesized netlist and gatesim pass | runs/14 |
 
 The cell count is about twice the plan's estimate, and the design was neither padded nor
 cut. Each lane holds five accumulator slots with their narrowed and scaled values and a
