@@ -67,7 +67,10 @@ rtl
     have no RTL partner, 909 of them register copies made after placement, and 155 RTL
     registers have no netlist partner. equiv (final against synthesized netlist) and
     gatesim of both netlists pass, so the synthesized netlist's relation to the RTL is
-    where the check fails. The cause has not been found.
+    where the check fails. The synthesized netlist holds token_lane[0] as gates rather
+    than flops, and the RTL registers without a partner include constant bits such as
+    rsqrt_s3_sum[1:0]. Whether these unmatched registers alone explain the rest has not
+    been settled.
 
 Own checks
 ----------
