@@ -23,6 +23,7 @@ setup slack, func SS                +2.9 ps        +2.9 ps
 hold slack, func FF                 +0.2 ps        +0.2 ps
 hold slack, shift FF                -18.4 ps       -18.4 ps
 structure                           fail           pass
+clock-pin slew at TT                66.2 ps        66.2 ps
 =================================== ============== ==============
 
 The four pins left are driven by cells that are SLVT already, so only a larger driver
