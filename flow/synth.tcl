@@ -32,18 +32,27 @@ foreach source [dict get $design files] {
 read_slang --threads $::env(THREADS) --top $top -D SYNTHESIS --ignore-assertions {*}$sources
 hierarchy -check -top $top
 
-# the broadcast and lane enable registers are copies of one another by design,
-# so they are kept before opt_merge can fold them into one flop
 yosys proc -noopt
-foreach pattern $::env(SYNTH_KEEP_PATTERNS) {
-  setattr -set keep 1 w:$pattern %ci1 t:\$*dff* %i
-}
+
+# unpacked arrays arrive as memories. They are mapped to flops here with one
+# word per element, because memory_share would otherwise join neighbouring
+# elements into one wide word, and the flops would lose their element index.
+yosys memory -nowiden -nordff
+
+# every RTL register is kept, so that none is merged into an equal one. Run
+# 14's comparison with the RTL lost 155 registers to merging and memory words,
+# and every register that reads one could then not be matched. The broadcast and
+# lane enable copies depend on it too. Bits that are constant are still dropped.
+setattr -set keep 1 t:\$*dff*
 
 # generic synthesis. FSM recoding would rename state registers and change their
 # encoding, and a register merged into a memory read port comes back without its
 # name, so both are turned off.
 synth -top $top -flatten -noabc -nofsm -nordff -booth {*}$::env(SYNTH_EXTRA)
-yosys rename -wire t:\$_*DFF*
+
+# every flop instance takes the name of its register bit (token_lane[1][2])
+splitnets
+yosys rename -wire -move-to-cell t:\$_*DFF*
 opt_clean -purge
 
 # flops

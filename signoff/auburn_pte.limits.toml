@@ -68,3 +68,8 @@ load_ff = 10.0
 figure = "solve_cycles_at_8_lanes"
 value = "bench_solve_cycles * bench_lanes / 8"
 max = 2500
+
+[[goal]]
+figure = "die_area_um2"
+min = 37000
+max = 38400
