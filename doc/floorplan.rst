@@ -117,24 +117,120 @@ Power grid
 ----------
 
 The grid runs from followpin rails on M1 and M2 to the block supply pins, which are the
-VDD and VSS straps on M8 and M9. Straps come in VDD and VSS pairs.
+VDD and VSS straps on M8 and M9. On M5 to M7 the straps come in VDD and VSS pairs. M8
+and M9 carry supply only, so their VDD and VSS straps alternate evenly, 5.4 um apart.
+The offset is measured from the core edge to the centre of the first strap.
 
-======= ==================== ============ ============ ==========================
-Layer   Use                  Width (um)   Pitch (um)   Offset from core (um)
-======= ==================== ============ ============ ==========================
-M1, M2  followpin rails      0.018        0.54         0
-M5      vertical straps      0.12         10.8         2.7
-M6      horizontal straps    0.288        10.8         2.7
-M7      vertical straps      0.544        21.6         5.4
-M8      block pins           1.6          32.4         8.1
-M9      block pins           1.6          32.4         8.1
-======= ==================== ============ ============ ==========================
+======= ========================= ============ ============ ==========================
+Layer   Use                       Width (um)   Pitch (um)   Offset (um)
+======= ========================= ============ ============ ==========================
+M1, M2  followpin rails           0.018        0.54         0
+M5      vertical straps           0.12         5.4          2.7 from the core
+M6      horizontal straps         0.288        10.8         2.7 from the core
+M7      vertical straps           0.544        21.6         5.4 from the core
+M8      block pins, horizontal    1.6          10.8         1.8 from the core
+M9      block pins, vertical      1.6          10.8         1.8 from the core
+M5      straps over each SRAM     0.12         2.16         1.08 from the macro
+M7      straps over each SRAM     0.544        4.32         1.08 from the macro
+======= ========================= ============ ============ ==========================
 
-Over each SRAM, M5 straps of 0.12 um at a 2.16 um pitch cross the macro's M4 supply
-pins and join them to the M6 straps above. The via arrays between M6 and M7 and between
-M7 and M8 use a cut pitch of 0.078 um, and those between M8 and M9 0.114 um, because the
-default arrays break the kit's cut spacing rules. The drop target is 3% per rail with
-3 mW per SRAM.
+Over each SRAM, the M5 straps cross the macro's M4 supply pins and join them to the M6
+straps above. The M7 straps over an SRAM belong to the SRAM grid and replace the core
+M7 straps there, so both nets reach M8 directly above every macro, wherever the core
+pattern ends. The via arrays between M6 and M7 and between M7 and M8 use a cut pitch of
+0.078 um, and those between M8 and M9 0.114 um, because the default arrays break the
+kit's cut spacing rules. M7 is kept at one pair every 21.6 um in the core because it
+also carries signals.
+
+Sizing
+~~~~~~
+
+The limit is the specification's 3% per rail, 21 mV at the 0.7 V of the sign-off
+analysis. The grid is sized for 2.5% (17.5 mV), because the SRAM power is an estimate.
+The instance powers of the sign-off analysis in run 14, on the run 13 block, add up to
+88.9 mW per rail, or 127 mA. Of this, 51.9 mW is in the standard cells and 6.16 mW in
+each SRAM, about twice the 3 mW per SRAM of the specification. The cell current
+density, averaged over squares of 21.6 um, reaches 4.1 uA/um2 (5.5 uA/um2 over squares
+of 10.8 um).
+
+A strap of width W, sheet resistance R and pitch P per net, fed from the layer above at
+points a distance L apart, drops J P (R/W) L^2/8 at mid-span under a uniform current
+density J. A via array drops the current of the area it serves times the cut resistance
+over its number of cuts. The table gives the current that one strap carries between two
+feed points, and the drop of each layer at 4.1 uA/um2 with the resistances of the
+sign-off analysis. The sum counts the worst point of every layer at once, so it bounds
+the drop from above. Sign-off measured about 15 to 20 mV over the cells of run 13.
+
+========================== ================ ================ ================ ================
+Layer                      Strap current,   Drop,            Strap current,   Drop,
+                           run 13 grid      run 13 grid      this grid        this grid
+========================== ================ ================ ================ ================
+M1 and M2 rails            24 uA            0.9 mV           12 uA            0.2 mV
+M2 to M5 vias              24 uA            1.1 mV           12 uA            0.6 mV
+M5                         0.48 mA          2.5 mV           0.24 mA          1.2 mV
+M5 to M6 vias (2 cuts)     0.48 mA          2.8 mV           0.24 mA          1.4 mV
+M6                         0.96 mA          3.4 mV           0.96 mA          3.4 mV
+M6 to M7 vias              0.96 mA          0.3 mV           0.96 mA          0.3 mV
+M7                         2.9 mA           8.6 mV           0.96 mA          1.0 mV
+M7 to M8, M8 to M9 vias    2.9, 4.3 mA      0.3 mV           0.96, 0.48 mA    0.1 mV
+M8                         4.3 mA           4.4 mV           0.48 mA          0.2 mV
+sum                                         24.3 mV                           8.4 mV
+========================== ================ ================ ================ ================
+
+M9 adds no drop of its own, because its straps are the supply pins. The M6 straps are
+now the largest term, and they are fed only where the sparse M7 straps cross them.
+
+The SRAMs draw far more current per area than the cells. The 8.36 um wide
+fakeram7_256x32 (u_tap_ram and u_factor_ram_lo) takes 8.8 mA on 351 um2. Its current
+enters at the M4 supply pins and leaves through four M5 straps per net, 2.2 mA each,
+which drop about 2.9 mV between the M6 straps and 3.2 mV in the two-cut vias to M6. The
+M6 straps run at most about 1 um to an M7 strap of the SRAM grid (0.8 mV), and M7 drops
+about 2.1 mV on its way to M8. With the rest, the SRAM path comes to about 10 mV.
+
+Drop at u_factor_ram_lo in run 14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of run 14 measured 58.3 mV (8.33%) on VDD and 25.9 mV (3.70%) on VSS, both at
+u_factor_ram_lo. The core M7 pairs then started 5.4 um from the west core edge with VSS
+first, and the last pair met the east core edge, where only its VSS strap (158.49 um)
+fitted inside the core. VSS thus had an M7 strap with vias to M8 right over the macro,
+while the SRAM's VDD current ran about 15 um west on four 0.288 um M6 straps, 2.2 mA
+each on about 19 ohm, to the VDD strap at 137.98 um. Neither net had an M9 strap over
+the east column, so VSS too carried its current along M8 to the nearest M9 strap. The
+SRAM grid's own M7 straps and the dense M8 and M9 remove both paths.
+
+Grid trials
+~~~~~~~~~~~
+
+Each grid was tried on a copy of the run 13 routed database, with its supply wiring and
+pins removed, the grid built again by pdngen with the M8 and M9 straps as block pins,
+and ``analyze_power_grid`` run with the sign-off analysis's layer resistances and
+instance powers and the M9 pins of the net as sources over their full length. The
+trials ran on the run 13 die (162 x 243 um), because the placed block does not fit the
+smaller outline. The vertical straps were therefore also shifted by 2.16 um in one
+trial, which puts them where the 159.84 um die places them relative to the east column.
+The run 13 grid gave sign-off's figures again. The floorplan script was also run with
+this grid on the 159.84 x 239.76 um outline, where ``check_power_grid`` finds both nets
+connected and M7 and M9 straps of both nets lie over the east column.
+
+============================================== ==================== ====================
+Grid (run 13 block)                            VDD worst drop       VSS worst drop
+============================================== ==================== ====================
+run 13 grid                                    58.3 mV (8.33%)      25.9 mV (3.70%)
+this grid with M5 at 10.8 um                   16.8 mV (2.40%)      16.9 mV (2.42%)
+this grid                                      9.4 mV (1.35%)       8.9 mV (1.27%)
+this grid, vertical straps shifted 2.16 um     13.1 mV (1.87%)      11.1 mV (1.58%)
+this grid with M6 at 5.4 um                    6.6 mV (0.95%)       7.3 mV (1.04%)
+============================================== ==================== ====================
+
+With this grid the worst point lies in the row pocket east of u_tap_ram and north of
+u_cap_ram1's halo (13.7, 92.1 um), where pdngen leaves out one M5 to M6 via for lack of
+overlap (PDN-0110). The shift moves the straps around this pocket too, and it
+holds the worst point of the shifted trial, where u_factor_ram_lo drops 6.8 mV on VDD.
+Without the shift the SRAMs drop at most 7.9 mV (u_factor_ram_lo) on VDD. Doubling M6
+would take another 2.8 mV off but would double the M6 straps that the west pins and the
+signals across the west column must pass. No trial was run on the new outline with a
+new placement, so sign-off of the rebuilt block decides the final figure.
 
 Routing layers
 --------------

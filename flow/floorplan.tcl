@@ -37,35 +37,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# taps are estimated as one per row end and one every tap distance along a row.
-# The target holds for the routed block, so the cells are counted with the growth
-# that repair, hold buffers and the clock tree bring after scan replacement.
+# the outline is locked by the specification. The growth factor that repair,
+# hold buffers and the clock tree bring after scan replacement only predicts the
+# routed utilization here.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set growth $::env(CELL_AREA_GROWTH)
 set margin $::env(DIE_MARGIN)
 set row_height 0.27
 set site_width 0.054
 set tap_area [expr {0.108 * $row_height}]
-
-# the die grows in steps of 1.08 um across and 1.62 um up, which keeps it an
-# exact 2:3 rectangle with both sides on the site grid and the core on an even
-# number of rows, and the step nearest the target utilization is taken
-set width_step 1.08
-set height_step [expr {$width_step * $::env(DIE_ASPECT)}]
-set best {}
-for {set step 60} {$step < 400} {incr step} {
-  set width [expr {$step * $width_step - 2 * $margin}]
-  set height [expr {$step * $height_step - 2 * $margin}]
-  set taps [expr {$height / $row_height * (2 + $width / $::env(TAP_DISTANCE))}]
-  set estimate [expr {($cell_area * $growth + $macro_area + $taps * $tap_area) / ($width * $height)}]
-  set error [expr {abs($estimate - $utilization)}]
-  if {$best eq "" || $error < [lindex $best 0]} {
-    set best [list $error $step]
-  }
-}
-set step [lindex $best 1]
-set die_width [expr {$step * $width_step}]
-set die_height [expr {$step * $height_step}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set width [expr {$die_width - 2 * $margin}]
 set height [expr {$die_height - 2 * $margin}]
 initialize_floorplan \
@@ -142,11 +124,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYERS)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 32.4 -offset 8.1
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 32.4 -offset 8.1
+
+# M8 and M9 carry supply only, so their VDD and VSS straps alternate every 5.4 um
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.8
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -162,6 +146,12 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -ha
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# M7 straps of both nets over every SRAM, placed from the macro and not from the
+# core, because a core strap pair at the east core edge loses its VDD strap
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.078 0.078}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -1,6 +1,9 @@
 # machine
 export THREADS ?= 8
 export CPUS ?= 0-7
+# the detailed router took 57.6 min on 12 threads and 36.6 GB in run 13
+export ROUTE_THREADS ?= 12
+export ROUTE_CPUS ?= 0-11
 
 # design
 export TOP = auburn_pte
@@ -16,14 +19,15 @@ export SYNTH_DELAY_TARGET_PS = 700
 export SYNTH_EXTRA ?= -extra-map +/choices/kogge-stone.v
 export SYNTH_DRIVER = BUFx2_ASAP7_75t_L
 export SYNTH_LOAD_FF = 3.9
-export SYNTH_KEEP_PATTERNS = *bcast_* *lane_en_*
 
 # floorplan
 export CORE_UTILIZATION = 54
 export UTILIZATION_TOLERANCE = 1.0
-# cell area grows by about 11% from scan replacement to the routed block (run 09)
-export CELL_AREA_GROWTH = 1.11
+# cell area grew 8.1% from scan replacement to the routed block (run 13)
+export CELL_AREA_GROWTH = 1.081
 export DIE_ASPECT = 1.5
+export DIE_WIDTH = 159.84
+export DIE_HEIGHT = 239.76
 export DIE_MARGIN = 2.16
 export MACRO_HALO = 2.16
 export CORR_RAM_CHANNEL = 21.6
@@ -52,7 +56,8 @@ export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 80
+export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 50
+export CTS_SLEW_SS_PS = 70
 export SETUP_MARGIN_PS = 0
 export HOLD_MARGIN_PS = 10
 
@@ -64,6 +69,11 @@ export SCAN_MGMT_CHAIN = 7
 export PLACE_VT = L SL
 export SLVT_PLACE_BUDGET_PCT = 20
 export PLACE_DENSITY = 0.62
+
+# repair keeps slew and load this far (%) under their limits, because routed
+# parasitics added 126 slew misses to global route's 78 in run 13
+export SLEW_MARGIN_PCT = 20
+export CAP_MARGIN_PCT = 20
 export CLONE_MAX_SINKS = 24
 export HIGH_FANOUT = 64
 export BUFFER_TREE_FANOUT = 24
