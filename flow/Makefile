@@ -8,6 +8,8 @@ export TMPDIR = /tmp
 PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
 OPENROAD = taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -exit
+REPORT_CPUS ?= $(CPUS)
+REPORT_OPENROAD = taskset -c $(REPORT_CPUS) openroad -threads 2 -no_init -exit
 OPENROAD_PYTHON = taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -exit -python
 YOSYS = taskset -c $(CPUS) yosys
 
@@ -35,7 +37,7 @@ run = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
 # the checksum files are kept between runs
 .PRECIOUS: $(HASH)/%.md5
 
-.PHONY: FORCE synth floorplan scan place stitch detail cts grt route eco final views picture check check-fails clean
+.PHONY: FORCE mode-reports synth floorplan scan place stitch detail cts grt route eco final views picture check check-fails clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -97,7 +99,7 @@ $(BUILD)/8_grt.odb: $(BUILD)/7_cts.odb $(call hash,$(FLOW_DIR)/grt.tcl) $(call h
 	cat $(BUILD)/reports/grt_summary.txt
 
 $(BUILD)/9_route.odb: $(BUILD)/8_grt.odb $(call hash,$(FLOW_DIR)/route.tcl) $(call hash,$(TIMING_SCRIPTS))
-	$(call run,$(OPENROAD) $(FLOW_DIR)/route.tcl,9_route)
+	$(call run,THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) openroad -threads $(ROUTE_THREADS) -no_init -exit $(FLOW_DIR)/route.tcl,9_route)
 	cat $(BUILD)/reports/route_summary.txt
 
 $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(call hash,$(FLOW_DIR)/eco.tcl) $(call hash,$(TIMING_SCRIPTS))
@@ -111,15 +113,33 @@ $(BUILD)/final.odb: $(BUILD)/10_eco.odb $(call hash,$(FLOW_DIR)/final.tcl) $(cal
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call hash,$(FLOW_DIR)/stream.py)
 	$(call run,taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/stream.py,12_stream)
 
+# both modes at SS, TT and FF after each stage from the tree on, in sessions of
+# their own beside the flow (make -j)
+MODE_STAGES := cts:7_cts.odb: grt:8_grt.odb: route:9_route.odb:9_route.spef eco:10_eco.odb:9_route.spef final:final.odb:final.spef
+MODE_REPORTS := $(foreach entry,$(MODE_STAGES),$(foreach mode,func shift,$(BUILD)/reports/$(word 1,$(subst :, ,$(entry)))_$(mode)_summary.txt))
+
+mode-reports: $(MODE_REPORTS)
+
+define mode_report_rule
+$(BUILD)/reports/$(1)_%_summary.txt: $(BUILD)/$(2) $(call hash,$(FLOW_DIR)/mode_reports.tcl) $(HASH)/constraints/%.sdc.md5
+	$$(call run,STAGE=$(1) STAGE_DB=$(2) STAGE_SPEF=$(3) MODE=$$* $(REPORT_OPENROAD) $(FLOW_DIR)/mode_reports.tcl,mode_$(1)_$$*)
+	cat $$@
+endef
+$(foreach entry,$(MODE_STAGES),$(eval $(call mode_report_rule,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))))))
+
 # timing views for integration, one session a corner
 views: $(BUILD)/auburn_pte_SS.lib $(BUILD)/auburn_pte_FF.lib
 
 $(BUILD)/auburn_pte_%.lib: $(BUILD)/final.odb $(call hash,$(FLOW_DIR)/views.tcl) $(call hash,$(SETTINGS)) $(call hash,$(ROOT)/constraints/func.sdc)
 	$(call run,CORNER=$* $(OPENROAD) $(FLOW_DIR)/views.tcl,13_views_$*)
 
-# the routed layout without the supply layers, for the documents
-picture: $(BUILD)/final.gds $(FLOW_DIR)/picture.py
-	QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/picture.py $(BUILD)/final.gds $(ROOT)/runs/layout.png
+# the placed cells by unit, with the SRAMs and pins, for the documents; the
+# units are found in OpenROAD and drawn by KLayout, which OpenROAD's Python lacks
+PICTURE ?= $(ROOT)/runs/layout.png
+
+picture: $(BUILD)/final.odb $(FLOW_DIR)/picture.py
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/picture.py collect $(BUILD)/final.odb $(BUILD)/picture.json
+	QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/picture.py draw $(BUILD)/picture.json $(PICTURE)
 
 # floorplan and scan targets on the stitched placement; CI checks 5_stitch, which
 # holds the chains but has not been through detailed placement

@@ -32,7 +32,7 @@ global_connect
 
 # repair, then place every cell on its site
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 detailed_placement
 optimize_mirroring
 global_connect
