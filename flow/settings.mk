@@ -57,7 +57,10 @@ export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 50
-export CTS_SLEW_SS_PS = 70
+# clock slews are mostly wire and hardly change with the corner (run 13 routed:
+# 69.6 ps at SS, 66.2 at TT, 67.1 at FF), so the target at SS keeps 10 ps under
+# sign-off's 60 ps at TT
+export CTS_SLEW_SS_PS = 50
 export SETUP_MARGIN_PS = 0
 export HOLD_MARGIN_PS = 10
 
