@@ -182,7 +182,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set output [get_pins -of_objects $inst -filter "direction == output"]
     set slew 0.0
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-      set load_slew [sta::time_sta_ui [get_property $load slew_max]]
+      set load_slew [get_property $load slew_max]
 
       # pins that the timer leaves without a slew read as infinite
       if {$load_slew < 1000.0} {
