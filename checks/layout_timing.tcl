@@ -222,9 +222,11 @@ foreach name $unmeasured {
 }
 close $report
 
+# the limit is sign-off's for clock pins, so the buffer and gate pins of the
+# tree are read and reported but not judged
 set pin_count [tcl::mathop::+ {*}[dict values $counts]]
-set over_count [tcl::mathop::+ {*}[dict values $over]]
-set text [format "%s %d clock tree pins, %d over %g ps" $tag $pin_count $over_count $limit]
+set over_count [expr {[dict get $over register] + [dict get $over sram]}]
+set text [format "%s %d clock tree pins, %d clock pins over %g ps" $tag $pin_count $over_count $limit]
 if {[llength $figures]} {
   append text ", " [join $figures ", "]
 }

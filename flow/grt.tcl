@@ -10,6 +10,59 @@ prepare_timing
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# clock buffers of the largest size whose loads still see more than the slew
+# target at SS get a twin beside them that takes the far half of their loads.
+# The tree step can only size them up, and run 16's tree left 66.9 ps at SS there.
+set block [ord::get_db_block]
+set largest [lindex $::env(CTS_BUFFERS) end]
+estimate_parasitics -placement
+for {set round 1} {$round <= 2} {incr round} {
+  set split 0
+  set worst 0.0
+  foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst ref_name] ne $largest} continue
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set slew 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set load_slew [get_property $load slew_max]
+      if {$load_slew < 1000.0} {
+        set slew [expr {max($slew, $load_slew)}]
+      }
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $::env(CTS_SLEW_SS_PS)} continue
+
+    set buffer [sta::sta_to_db_inst $inst]
+    set net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [list $iterm 0]
+      }
+    }
+    if {[llength $loads] < 2} continue
+    lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}]] near far
+    set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split$round"]
+    set branch [odb::dbNet_create $block "[$net getName]_split$round"]
+    $branch setSigType CLOCK
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    [$twin findITerm Y] connect $branch
+    foreach load $far {
+      set object [lindex $load 0]
+      $object disconnect
+      $object connect $branch
+    }
+    $twin setLocation {*}[centroid $far]
+    $twin setPlacementStatus PLACED
+    incr split
+  }
+  puts [format "clock split round %d: worst %.1f ps at SS before, %d buffers split" $round $worst $split]
+  if {$split == 0} break
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
+
 # capacity kept back for the detailed router, more on the crowded lower layers
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
