@@ -11,34 +11,29 @@ the synthesized netlist and ``flow/settings.mk``.
 Outline
 -------
 
-The die is a 2:3 rectangle, taller than wide. The core is inset by 2.16 um on every
-side (eight rows and 40 sites), which keeps the followpin rails of the outer rows
-inside the die and the pins at the die edge clear of the rows. The target of 54%
-utilization holds for the routed block, so the core is sized for the standard-cell area
-after scan replacement times 1.11, plus the taps and the macros. The factor is the growth
-from scan replacement to global routing in run 09 (clock tree, repair and hold
-buffers). The die then grows in steps of 1.08 um across and 1.62 um up, which keeps it
-an exact 2:3 rectangle with both sides on the site grid and the core on an even number
-of rows, and the step nearest the target is taken. With equal margins the core itself
-is 1.514 times as tall as wide.
+The die is 159.84 x 239.76 um, a 2:3 rectangle, taller than wide, and locked with the
+RTL (the specification's die area of 37,000 to 38,400 um2). The core is inset by 2.16 um
+on every side (eight rows and 40 sites), which keeps the followpin rails of the outer
+rows inside the die and the pins at the die edge clear of the rows. The core is then
+155.52 x 235.44 um, 2,880 sites across and 872 rows up.
 
-The first synthesis of the complete RTL gave 106,867 cells (run 01), about twice the
-50,000 of the plan. The outline is sized afresh from every synthesis until it is locked
-with the RTL. The figures below come from run 12.
+The outline was sized on the areas of the first routed block (run 13): standard cells
+15,400.8 um2, taps 124.4 um2 and SRAMs 4,213.4 um2, 19,738.6 um2 in all, which fill
+53.9% of this core. The cell area grew by 8.1% from scan replacement to the routed
+block in that run, and the floorplan reports the expected routed utilization with that
+factor.
 
 =========================================== ===================
-Quantity                                    Value
+Quantity (run 16)                           Value
 =========================================== ===================
-cells at synthesis                          104,878
-cell area at synthesis                      13,100 um2
-scan flops after replacement                15,031
-cell area after scan replacement            14,242 um2
+cells at synthesis                          104,917
+scan flops after replacement                15,124
+cell area after scan replacement            14,270 um2
 SRAM area (six macros)                      4,213.4 um2
-die                                         162.00 x 243.00 um
-core                                        157.68 x 238.68 um
-utilization after scan replacement          49.37%
-expected utilization when routed            53.53%
-utilization after global routing            52.45%
+die                                         159.84 x 239.76 um
+core                                        155.52 x 235.44 um
+utilization after scan replacement          50.82%
+expected utilization when routed            53.97%
 =========================================== ===================
 
 The floorplan check holds the expected utilization to 54% +- 1 point on the database
@@ -56,7 +51,7 @@ south, unmirrored (R0) so that their pins face west toward the lanes. u_corr_ram
 against the south core edge, mirrored with its pins facing east toward the lanes, and is
 kept a channel away from the capture SRAMs' pin face. The scripts find each macro by
 its instance name (``u_cap_ram0`` and so on, with ``u_macro`` inside the wrapper). The
-positions below are those of run 12.
+positions below are those of run 16.
 
 ================= ================ =============== ===================== ============ =========
 Instance          Macro            Size (um)       Lower left (um)       Orientation  Pins face
@@ -65,11 +60,11 @@ u_cap_ram0        fakeram_256x64   16.72 x 42.00   2.16, 2.16            MY     
 u_cap_ram1        fakeram_256x64   16.72 x 42.00   2.16, 47.52           MY           east
 u_tap_ram         fakeram7_256x32  8.36 x 42.00    2.16, 92.88           MY           east
 u_corr_ram        fakeram_256x64   16.72 x 42.00   40.50, 2.16           MY           east
-u_factor_ram_lo   fakeram7_256x32  8.36 x 42.00    151.48, 2.16          R0           west
-u_factor_ram_hi   fakeram_256x128  16.72 x 84.00   143.12, 47.52         R0           west
+u_factor_ram_lo   fakeram7_256x32  8.36 x 42.00    149.32, 2.16          R0           west
+u_factor_ram_hi   fakeram_256x128  16.72 x 84.00   140.96, 47.52         R0           west
 ================= ================ =============== ===================== ============ =========
 
-Each macro starts on a multiple of 2.16 um from the die origin. That is the common
+The lower edge of each macro lies on a multiple of 2.16 um from the die origin. That is the common
 period of the rows (0.27 um) and of the M4 tracks (0.048 um), so the macro pins lie on
 the M4 tracks and the macro edges on row boundaries. Stacked macros are one halo apart,
 rounded up to that period, which makes each column 132.7 um (west) and 129.4 um (east)

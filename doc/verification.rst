@@ -42,6 +42,8 @@ reset is therefore in effect from the third rising edge after the pin falls to t
 rising edge after it rises. The capture and tap checks use exactly that window, and the
 register port checks allow one cycle more, because its flip-flops reset synchronously
 behind the synchronizer.
+In test mode the synchronizers are bypassed, so the monitors take the core reset to be in
+effect exactly while rst_n is low.
 
 A run prints ``BENCH PASS`` as its last line when no check failed, else ``BENCH FAIL``
 with the error count. It stops after 20 errors.
@@ -117,11 +119,14 @@ abort      ABORT with no job, START and ABORT in one write, ABORT    Requests th
            factorization and during the back substitution, ABORT as
            the job ends, then new jobs on both ports that pass
 resets     every register's reset value and field widths, rst_n      Resets, Registers
-           alone, mgmt_rst_n alone and both in the middle of both
-           links at 32 ns, a long core reset with START refused, an
+           alone, mgmt_rst_n alone and both in the middle of both    Clocks, resets and modes
+           links at 32 ns, a long core reset with START refused, an  (specification)
            access in the first cycle after each reset, a request
            held through a reset, rst_n alone in the middle of the
-           solve, then a job that passes
+           solve, then a job that passes. Then rst_n in test mode
+           after that job: cap_ready and tap_valid 0 as soon as the
+           pin falls, SOLVE_CYCLES, STATUS, EVENTS and FRAME_ERRORS
+           after it, and a second job that passes
 sweep      each reset alone and both at 32 ns, asserted at 80        Resets, Requests that meet
            times 0.6 ns apart over a START handshake and at 80
            times 0.55 ns apart after a framing error, each
@@ -285,26 +290,72 @@ on port 2 are now caught, by ``tiny_pulses``, ``saturate_persistent_4_blocks`` a
 pivot run. The equality masks of the expansion for each shift are caught by the graded
 cases. The left shifts of 16 and 17 and the negative saturations of the earlier lane
 arithmetic were rewritten before the last draw, and the range cases now exercise both.
-The survivors of the last draw are the following.
+The survivors of the last draw were a rounding constant of lane 2, the tap buffer's write
+enable, the load strobe of the expansion shift and the core reset in test mode. The RTL has
+not changed since, so the draw is the same, and the numbers below are the tool's.
 
-- The tap buffer's write enable stuck at 1. Every read then also writes the quantizer's
-  last word into the word being read, and the read returns the old word. A word is read
-  once per set, and the whole region is written again before the next set of the port is
-  sent, so no port can show it.
-- One rounding constant of the scaling bias in lane 2. Such a constant changes a result
-  at one scaling shift only, and then by one unit. A bit-level model of the 324 constants
-  of this kind (eight lanes and the scaler) finds 162 caught by the cases, against 83
-  before the range cases. The rest act at shifts of 11 and less, that is at reciprocal
-  exponents of 8 and more, where the diagonal sums are small and a one-unit change seldom
-  reaches a 14-bit tap.
-- The shift register of the expansion loaded in every cycle but the one of its load
-  strobe. It then holds the shift of the first three diagonals for one cycle, and the only
-  entry rounded in that cycle is the first of the stream, at lag -7. ``graded_shift_11``
-  makes that entry round differently and still passes, so it does not reach T.
-- The solver's reset held off. After rst_n in the middle of the solve the solver finishes
-  or drops the old solve on its own before the next job needs it. The new check of the
-  reset run (STATUS, SOLVE_CYCLES, EVENTS, no tap word, then a job that passes) passes
-  with it.
+================ ============================================ ======================================
+Mutant           Change                                       Answer
+================ ============================================ ======================================
+107 (control)    rst_n stuck inactive on the test-mode path   caught by the reset run
+                 of the core reset, which the tool names
+                 after the solver's reset input
+29 (all)         write enable of the tap buffer macro stuck   proof ``tests/formal/tap_buffer.sby``
+                 at 1
+98 (control)     expansion shift and masks loaded in every    proof
+                 cycle but the strobe's                       ``tests/formal/expander_shift.sby``
+22 (all)         bit 1 of the rounding bias of lane 2's       survives, no case found
+                 scaling cleared for a negative product at
+                 a scaling shift of 3
+================ ============================================ ======================================
+
+The specification bypasses the reset synchronizers in test mode, so the pins drive the
+internal resets. The reset run therefore ends with rst_n asserted for 32 ns while
+test_mode is 1, after a job that leaves SOLVE_CYCLES at 2,278. cap_ready and tap_valid
+must be 0 as soon as the pin falls, and afterwards SOLVE_CYCLES and FRAME_ERRORS must
+read 0, STATUS must be idle and EVENTS must hold CORE_RESET. A second job must then pass.
+Mutant 107 fails the first of these checks in both reset runs.
+
+Mutants 29 and 98 change nothing that the design uses, and each has a proof in
+``tests/formal`` that ``make formal`` runs with SymbiYosys on smtbmc and z3, reading the
+RTL with the slang front end. ``make test`` runs it. Each proof is by k-induction at
+depth 4, with invariants on the state of the unit that it covers, and each has a second
+task that must fail, so that the proof is seen to fail when what it rests on is taken
+away. Both proofs together took 53 s on one core (``make formal`` beside the mutant run
+below).
+
+- ``tap_buffer.sby`` holds the tap output (``pte_tap_out``) with two tap buffer macros
+  behind it, the design's and one with its write enable stuck at 1. The engine's writes,
+  START, ABORT, the core reset and tap_ready are free inputs. It proves that every word
+  that the tap output takes from a read is the same from both macros. The mutant writes
+  the quantizer's last word into every word that is read, and the proof shows that such
+  a word is never read again before the quantizer writes it. It assumes the order that the
+  sequencer keeps: one tap set at a time, and a set of a port started only when every word
+  of the port's region has been written since it was last read. That order is not part of
+  the proof. It holds because the sequencer starts the set only in the tap phase of a job,
+  after the quantizer has written all 64 words of the region, and the bench checks every
+  word of every set against the model. The task ``unconstrained`` drops the two
+  assumptions and fails on a word read before it was written.
+- ``expander_shift.sby`` holds two expanders (``pte_expander``), the design's and one
+  whose shift load strobe is inverted, fed with free correlation entries and RIDGE and
+  with the solver's expansion timing: the four lag-0 diagonals reach the expander 5 to 8
+  cycles after the solver takes the start, the strobe comes at 9 and the stream at 12. It
+  proves that every stream entry after the first is the same in both. The task ``first``
+  also compares the first entry and fails. The first entry is u(-7) of pair (0, 0), which
+  lane 0 writes into column 7 above the diagonal, and no later step reads it
+  (``graded_shift_11`` rounds it differently with the mutant and passes). The timing in the
+  proof and the place of the first entry are taken from the solver's issue rules in the
+  engine document, and are not proved.
+
+Mutant 22 changes a factor entry of rows 2, 10, 18 or 26, or the forward solution of
+pair 2, by one unit, and only where the reciprocal exponent is 16, that is for a diagonal
+sum from 64 to 255 in units of 2^-38. A diagonal sum that small is the rounding residue of
+a column that depends on the ones before it, since T itself has a step of 2^19 such units.
+The numerators of that column are residue as well and mostly round to zero, and a nonzero
+forward solution there saturates the predictor of pair 2 anyway. Model searches over
+signals with one pair copied seven samples ahead of another found 7 columns at exponent
+16 in 12,000 signals, and no lane-2 numerator in them that was not zero. No case kills the
+mutant, and it stays a survivor within the bar.
 
 Draws in between left two more control survivors, which the new aborts and resets during
 the solve do not catch either. By reading of the RTL, the scaler not reset by ABORT
@@ -448,9 +499,10 @@ SLVT share      SLVT cells among all instances except     28% of the cells
                 fill, taps and SRAMs
 insertion delay clk at the register clock pins, at every  350 ps for the latest
                 corner and mode (mgmt_clk is reported)    register
-clock-path slew every pin of the clock trees, at every    the SDC's
-                corner and mode                           ``set_max_transition
-                                                          -clock_path``
+clock slew      every pin of the clock trees, at every    60 ps at TT for register and
+                corner and mode (buffer and gate pins     SRAM clock pins, the
+                reported)                                 specification's clock-pin
+                                                          limit
 stage slack     worst setup slack of rsqrt_s1 to          0 to 20% of the period
                 rsqrt_s4, mul_s1 and mul_s2 at SS in      (0 to 177.6 ps)
                 functional mode
@@ -466,9 +518,10 @@ test_mode, scan_en, scan_in and scan_out. A port on neither list fails the check
 The SLVT share counts clock buffers, repair buffers and tie cells as cells. The
 insertion delay of a register is taken midway between its early and late arrival, so
 that the 5% OCV derates drop out, and clock gates and SRAM clock pins are not counted as
-registers. The clock-path slew is measured only where a constraint file sets
-``set_max_transition -clock_path``. The constraints set none, so the check passes with
-that note, and the figure is not measured. The stage and sink figures come from the
+registers. The clock slew is read at every pin of the trees, from the pin buffers to
+the register and SRAM clock pins, in every session. The register and SRAM clock pins
+are held to the specification's 60 ps at TT; the buffer and gate pins and the other
+corners are reported. The stage and sink figures come from the
 flow's own reports (``write_stage_report`` and ``write_sink_report``), run again on the
 final database.
 
@@ -480,8 +533,8 @@ still differs in its constraints on the ports.
 ``make -f checks/layout.mk layout-checks-fails`` runs the geometry session and the
 functional SS session again with the port edges swapped, an aspect of 1.4, and every
 limit tightened (a utilization tolerance of 0, an SLVT limit of 0%, one sink, 1 ps of
-insertion delay, a band of 0 ps and a clock-path slew limit of 5 ps from an extra
-constraint file). It passes only if every check fails.
+insertion delay, a band of 0 ps and a clock slew limit of 5 ps, with the functional TT
+session added for the clock slew). It passes only if every check fails.
 
 The checks were run on the final database of run 13 (``build/flow/final.odb``) with its
 extracted parasitics (``build/flow/final.spef``), beside the sign-off run of run 14.
