@@ -103,19 +103,24 @@ foreach inst [dict values $chosen] {
 }
 puts [format "slew: %d pin entries over the limit, %d drivers to SLVT" $over $to_sharper]
 
-# hold at FF: the cell that drives a failing register input goes one flavour
+# hold at FF: the cell that drives a register input short of hold goes one flavour
 # slower (SLVT to LVT, LVT to RVT) where its setup slack at SS keeps a margin.
 # The pins are read one by one, since the properties of a hold path end crash
 # this OpenSTA after a cell swap.
 set hold_margin $::env(ECO_HOLD_SETUP_MARGIN_PS)
 set slower [dict create SL L L R]
+
+# hold is held to 5 ps here, because shift mode counts its port budgets from a
+# mean clock arrival a few picoseconds from the functional one (scan_in and
+# cap_data missed by up to 3.5 ps at FF in shift mode after the tree of run 16)
+set hold_target 5.0
 set to_slower 0
 for {set round 1} {$round <= 3} {incr round} {
   set chosen {}
   set failing 0
   foreach pin [all_registers -data_pins] {
     set slack [get_property $pin slack_min]
-    if {![string is double -strict $slack] || $slack >= 0} continue
+    if {![string is double -strict $slack] || $slack >= $hold_target} continue
     incr failing
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
       set inst [get_cells -of_objects $driver]
@@ -132,7 +137,7 @@ for {set round 1} {$round <= 3} {incr round} {
     incr swapped [swap_flavour {*}$entry]
   }
   incr to_slower $swapped
-  puts [format "hold round %d: %d failing register inputs, %d cells one flavour slower, hold WNS %.1f ps, setup WNS %.1f ps" \
+  puts [format "hold round %d: %d register inputs under the target, %d cells one flavour slower, hold WNS %.1f ps, setup WNS %.1f ps" \
     $round $failing $swapped [worst FF min] [worst SS max]]
   if {$swapped == 0} break
 }
