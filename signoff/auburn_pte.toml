@@ -65,10 +65,6 @@ scheme = "qualified"
 from = ["u_status_cdc.hold"]
 reason = "the status snapshot is held in the core's register while the acknowledge is high, and the register side copies it when the synchronized acknowledge rises"
 
-[[retimed]]
-registers = ["u_engine.bcast_mantissa[18]", "u_engine.bcast_mantissa[38]", "u_engine.bcast_mantissa[58]", "u_engine.bcast_mantissa[78]", "u_engine.bcast_mantissa[98]", "u_engine.bcast_mantissa[118]", "u_engine.bcast_mantissa[138]", "u_engine.bcast_mantissa[158]", "u_engine.u_solver.recip_m_saved[0][18]", "u_engine.u_solver.recip_m_saved[1][18]"]
-reason = "bit 18 of every broadcast mantissa copy and of both saved reciprocal mantissas loads a constant 1, since the mantissa lies in [2^18, 2^19) (Auburn-PTE algorithm, reciprocal square root); the registers have no reset, so synthesis replaces each by the constant, which differs from the RTL only before the first load"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
