@@ -2,12 +2,12 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/auburn_pte.toml
 SIGNOFF_JOBS ?= 7
 
-.PHONY: test model-test cases-check unit bench function flow-ci place early floorplan-check signoff signoff-checks own-checks clean
+.PHONY: test model-test cases-check unit formal bench function flow-ci place early floorplan-check signoff signoff-checks own-checks clean
 
 # continuous integration: every check that runs on a landing. The sign-off function
 # checks run beside the flow (which is pinned to its own cores), and after placement
 # the early sign-off runs beside the floorplan check.
-test: model-test cases-check unit
+test: model-test cases-check unit formal
 	$(MAKE) -j4 function flow-ci
 
 flow-ci: early floorplan-check
@@ -27,6 +27,18 @@ cases-check:
 unit:
 	$(MAKE) -C tests/unit/rsqrt
 	$(MAKE) -C tests/unit/engine
+
+# proofs for mutants that change nothing the design uses; each second task
+# must fail, since it drops what the proof rests on
+FORMAL_BUILD ?= build/formal
+
+formal:
+	rm -rf $(FORMAL_BUILD)
+	mkdir -p $(FORMAL_BUILD)
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/tap_buffer tap_buffer.sby prove
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/tap_buffer_unconstrained tap_buffer.sby unconstrained
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/expander_shift expander_shift.sby prove
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/expander_shift_first expander_shift.sby first
 
 # lock, design, bench, coverage and mutants by the sign-off command
 function:
@@ -49,12 +61,13 @@ floorplan-check: place
 # the whole sign-off: the layout rebuilt from an empty build folder to GDS and the
 # hand-off views, then the sign-off command and the project's own checks
 signoff:
-	rm -rf build/flow build/signoff/full $(LAYOUT_BUILD) $(SIM_BUILD)
-	$(MAKE) -f flow/Makefile final views picture
+	rm -rf build/flow build/signoff/full $(LAYOUT_BUILD) $(SIM_BUILD) $(HANDOFF) $(HANDOFF_FAILS)
+	$(MAKE) -f flow/Makefile -j2 final views picture mode-reports REPORT_CPUS=12-14
 	$(MAKE) signoff-checks
 
 # every part runs, and the target fails if one does
-OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails layout-checks layout-checks-fails
+OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails layout-checks layout-checks-fails \
+  stage-balance stage-balance-fails lane-sinks lane-sinks-fails
 
 signoff-checks:
 	@status=0; \
@@ -67,5 +80,7 @@ own-checks: $(OWN_CHECKS)
 clean:
 	rm -rf build/flow build/signoff
 
+# handoff.mk sets BUILD, ODB and SPEF, so it comes before layout.mk, which takes them over
 include checks/simulation.mk
+include checks/handoff.mk
 include checks/layout.mk

@@ -81,6 +81,30 @@ design is one flat level, so flat timing across a hierarchy does not apply.
 The test command is `make test`; `.ci/run` installs what it needs and calls it.
 build/ holds every generated file and is not committed.
 
+## Hand-off views
+
+`make handoff` writes the views for chip integration from the final database that
+`make -f flow/Makefile final` leaves in build/flow (final.odb, final.spef, final.def and
+final.gds), and then runs the stage balance and lane array sink reports, which
+`make signoff` runs too. `BUILD`, `ODB`, `SPEF` and `HANDOFF` point it at another build or
+output folder. Each Liberty view and each timing corner is written in a session of its
+own. The Liberty views are written without the port driving cells, because
+write_timing_model would count the clock port's driving cell into every arc. Each report
+exits non-zero when its rule is broken, and its -fails target shows it failing on a
+tightened limit.
+
+| View | Command | Where it lands |
+|---|---|---|
+| GDS, with the library cells kept as instances and the SRAMs as empty cells | `make handoff` | build/handoff/auburn_pte.gds |
+| LEF abstract: size, signal pins, obstructions on M1 to M7, supply pins on M8 and M9 | `make handoff` | build/handoff/auburn_pte.lef |
+| Netlist without supply pins and fill cells, and with both | `make handoff` | build/handoff/auburn_pte.v, auburn_pte_pg.v |
+| Liberty at SS, TT and FF, functional mode | `make handoff` | build/handoff/auburn_pte_SS.lib, _TT.lib, _FF.lib |
+| SPEF, one extraction copied under each corner's name, since the kit has a single set of extraction rules | `make handoff` | build/handoff/auburn_pte_SS.spef, _TT.spef, _FF.spef |
+| SDC of each mode as signed off, and as OpenSTA writes it back at SS with the reference pins resolved | `make handoff` | build/handoff/auburn_pte_func.sdc, _shift.sdc, _func_written.sdc, _shift_written.sdc |
+| Timing at SS and FF in both modes: worst setup and hold path of each path group, every port, the clock gates and the insertion delay | `make handoff` | build/handoff/timing/ |
+| Stage balance of rsqrt_s1 to rsqrt_s4 and of the lanes' mul_s1 and mul_s2, at SS on the extracted database | `make stage-balance`, `make stage-balance-fails` | build/handoff/reports/stage_balance.txt |
+| Sinks of every lane array register, through buffers and inverters | `make lane-sinks`, `make lane-sinks-fails` | build/handoff/reports/lane_sinks.txt |
+
 ## Documents
 
 The specification is in doc/: the overview and clocking (doc/specification.rst), the
@@ -89,3 +113,4 @@ number formats (doc/algorithm.rst), the engine with its schedule (doc/engine.rst
 floorplan and clocking (doc/floorplan.rst), verification (doc/verification.rst) and the
 design review (doc/design_review.rst). runs/ keeps the run table and the records of the
 runs that decided something.
+The integration notes for placing the macro are in doc/integration.rst.
