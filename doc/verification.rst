@@ -140,9 +140,12 @@ other cases, every value from 1 to 21, so each left shift of 16 and more and eac
 rounding position of the expansion is used. In ``graded_shift_11`` the last lag-0
 diagonal read (pair 3) is the largest, so the shift changes with the last diagonal. The
 diagonal sums reach down to 16 in units of 2^-38, so the reciprocal exponents take every
-value from 1 to 11 and 17, and both signs reach the scaling at each exponent up to 10.
+value from 1 to 11, 16 and 17, and both signs reach the scaling at each exponent up to 10.
 Several predictors saturate at either end of the tap range. In ``tiny_pulses`` one
-reciprocal depends on the lowest bits of the reciprocal square root's product.
+reciprocal depends on the lowest bits of the reciprocal square root's product. In
+``residue_exponent_16`` the residue on column 15 is 119, and lane 2 scales a sum of -1 in
+that column at a shift of 3, where rounding a negative value needs bits 0 and 1 of the
+rounding bias.
 
 The pivot cases added with the range cases fail in other ways. In
 ``saturate_persistent_4_blocks`` the clipped correlation is not positive definite, so
@@ -172,30 +175,32 @@ Results
 -------
 
 These results were observed on the RTL with Verilator 5.046, under
-``signoff run signoff/auburn_pte.toml --only lock,design,bench,coverage,mutants`` with the
-twelve runs below. Times are the CPU seconds of each run, 9.0 s for all twelve.
+``signoff run signoff/auburn_pte.toml --only bench,mutants -j 2 --out
+build/signoff/mutants_dev`` on one core, with the twelve runs below and the case
+``residue_exponent_16`` in the saturation run. Times are the CPU seconds of each run,
+7.3 s for all twelve.
 
 =================================================== ======= ======= ==============================
 Run                                                 Result  Time    Figures and notes
 =================================================== ======= ======= ==============================
-test=workload,seed=1                                pass    0.37 s  solve_cycles 2278, lanes 8,
+test=workload,seed=1                                pass    0.40 s  solve_cycles 2278, lanes 8,
                                                                     cycles 53775
-test=stalls,seed=2                                  pass    0.23 s
-test=framing,seed=3                                 pass    0.38 s
-test=pivot,seed=4                                   pass    1.68 s
-test=saturation,seed=5                              pass    1.86 s
-test=config,seed=6                                  pass    0.15 s
-test=abort,seed=7                                   pass    0.71 s
-test=resets,seed=8,verilator+rand+reset+2,...       pass    0.30 s  random start state
-test=sweep,seed=9                                   pass    2.07 s
-test=resets,seed=10                                 pass    0.31 s
-test=stalls,seed=11                                 pass    0.24 s
-test=abort,seed=12                                  pass    0.70 s
+test=stalls,seed=2                                  pass    0.22 s
+test=framing,seed=3                                 pass    0.36 s
+test=pivot,seed=4                                   pass    1.27 s
+test=saturation,seed=5                              pass    1.84 s
+test=config,seed=6                                  pass    0.14 s
+test=abort,seed=7                                   pass    0.45 s
+test=resets,seed=8,verilator+rand+reset+2,...       pass    0.34 s  random start state
+test=sweep,seed=9                                   pass    1.27 s
+test=resets,seed=10                                 pass    0.35 s
+test=stalls,seed=11                                 pass    0.20 s
+test=abort,seed=12                                  pass    0.49 s
 =================================================== ======= ======= ==============================
 
 Every job that sent taps read SOLVE_CYCLES 2278 at eight lanes, inside the 2,500 cycle
-limit. From a job's last capture word to its first tap word the bench counted 7,296
-cycles for one block and up to 12,047 for several, so the solve accounts for less than a
+limit. From a job's last capture word to its first tap word the bench counted 7,298
+cycles for one block and up to 12,050 for several, so the solve accounts for less than a
 third of that time and correlation for the rest.
 
 Runs that start from a random state (``+verilator+rand+reset+2``) or from all ones
@@ -236,7 +241,8 @@ branches    545 of 551       98.91%
 =========== ================ =======
 
 The figures were taken with ``signoff run signoff/auburn_pte.toml --only coverage`` on
-one core, where the check took 126 s. No point is excluded, and no pragma switches
+one core, where the check took 126 s. They predate the core reset in test mode and the case
+``residue_exponent_16``, and coverage was not measured again after them. No point is excluded, and no pragma switches
 coverage off. The tool does not count 11 points in constant functions and in code that
 parameters switch off.
 
@@ -259,8 +265,8 @@ lower tap limit             the lower limit is never passed. The upper limit is 
 default item of the         write to one of its four addresses and during the register
 configuration write         port reset, which the branch above handles. scan_en also opens
                             it, and scan_en is 0 in functional operation.
-``pte_reset_sync.sv`` 19,   test_mode is 0 in functional operation and in every run of the
-reset bypass in test mode   bench. The bypass serves scan only.
+``pte_reset_sync.sv`` 19,   test_mode was 0 in every run of the bench when the figures were
+reset bypass in test mode   taken. The reset run now asserts rst_n once in test mode.
 ``pte_solver.sv`` 509,      The expansion issues the same sequence in every job,
 right-hand-side write       whatever the data, and in it no right-hand-side write meets a
 waiting for a table write   factor table write. The wait is kept as an interlock.
@@ -275,13 +281,18 @@ Mutants
 The sign-off tool draws 30 mutants over all modules and 20 more in control logic, and
 the runs must catch 85% and 70% of them. The draw follows the text of the RTL, so it
 changed as the engine was re-cut for timing. The table gives the runs before and after
-the range cases, the pivot cases and the new checks of the pivot, abort and reset runs.
+the range cases, the pivot cases and the new checks of the pivot, abort and reset runs,
+then two runs of ``signoff run signoff/auburn_pte.toml --only bench,mutants -j 2 --out
+build/signoff/mutants_dev`` on one core, the first with the core reset in test mode and the
+second with ``residue_exponent_16`` as well.
 
 ===================================== =============== =============== ===========================
 Bench                                 All modules     Control logic   Survivors
 ===================================== =============== =============== ===========================
 before                                24 of 30 (80%)  18 of 20 (90%)  6 and 2
 after                                 28 of 30 (93%)  18 of 20 (90%)  2 and 2
+test-mode reset (mutants_dev, first)  28 of 30 (93%)  19 of 20 (95%)  2 and 1
+residue_exponent_16 (mutants_dev)     29 of 30 (97%)  19 of 20 (95%)  1 and 1
 ===================================== =============== =============== ===========================
 
 Of the earlier survivors, the last carry-save bits of the reciprocal square root, the
@@ -304,8 +315,8 @@ Mutant           Change                                       Answer
                  at 1
 98 (control)     expansion shift and masks loaded in every    proof
                  cycle but the strobe's                       ``tests/formal/expander_shift.sby``
-22 (all)         bit 1 of the rounding bias of lane 2's       survives, no case found
-                 scaling cleared for a negative product at
+22 (all)         bit 1 of the rounding bias of lane 2's       caught by ``residue_exponent_16`` in
+                 scaling cleared for a negative product at    the saturation run
                  a scaling shift of 3
 ================ ============================================ ======================================
 
@@ -316,26 +327,26 @@ must be 0 as soon as the pin falls, and afterwards SOLVE_CYCLES and FRAME_ERRORS
 read 0, STATUS must be idle and EVENTS must hold CORE_RESET. A second job must then pass.
 Mutant 107 fails the first of these checks in both reset runs.
 
-Mutants 29 and 98 change nothing that the design uses, and each has a proof in
+Mutants 29 and 98 change nothing that the design uses. The tool still counts them as
+survivors, because its own analysis does not decide them, and each has a proof in
 ``tests/formal`` that ``make formal`` runs with SymbiYosys on smtbmc and z3, reading the
 RTL with the slang front end. ``make test`` runs it. Each proof is by k-induction at
 depth 4, with invariants on the state of the unit that it covers, and each has a second
-task that must fail, so that the proof is seen to fail when what it rests on is taken
-away. Both proofs together took 53 s on one core (``make formal`` beside the mutant run
-below).
+task that must fail, so that the check is seen to fail on a bad input. ``make formal``
+took 13 s on one core for all four tasks.
 
 - ``tap_buffer.sby`` holds the tap output (``pte_tap_out``) with two tap buffer macros
   behind it, the design's and one with its write enable stuck at 1. The engine's writes,
-  START, ABORT, the core reset and tap_ready are free inputs. It proves that every word
-  that the tap output takes from a read is the same from both macros. The mutant writes
-  the quantizer's last word into every word that is read, and the proof shows that such
-  a word is never read again before the quantizer writes it. It assumes the order that the
-  sequencer keeps: one tap set at a time, and a set of a port started only when every word
-  of the port's region has been written since it was last read. That order is not part of
-  the proof. It holds because the sequencer starts the set only in the tap phase of a job,
-  after the quantizer has written all 64 words of the region, and the bench checks every
-  word of every set against the model. The task ``unconstrained`` drops the two
-  assumptions and fails on a word read before it was written.
+  the start and abort of a set, the core reset and tap_ready are free inputs. It proves
+  that every word that the tap output takes from a read is the same from both macros. The
+  mutant writes the quantizer's last word into every word that is read, and the proof
+  shows that such a word is never read again before the quantizer writes it. It assumes the
+  order that the sequencer keeps: one tap set at a time, and a set of a port started only
+  when every word of the port's region has been written since it was last read. That order
+  is not part of the proof. It holds because the sequencer starts the set only in the tap
+  phase of a job, after the quantizer has written all 64 words of the region, and the bench
+  checks every word of every set against the model. The task ``unconstrained`` drops the
+  two assumptions and fails on a word read before it was written.
 - ``expander_shift.sby`` holds two expanders (``pte_expander``), the design's and one
   whose shift load strobe is inverted, fed with free correlation entries and RIDGE and
   with the solver's expansion timing: the four lag-0 diagonals reach the expander 5 to 8
@@ -344,18 +355,24 @@ below).
   also compares the first entry and fails. The first entry is u(-7) of pair (0, 0), which
   lane 0 writes into column 7 above the diagonal, and no later step reads it
   (``graded_shift_11`` rounds it differently with the mutant and passes). The timing in the
-  proof and the place of the first entry are taken from the solver's issue rules in the
-  engine document, and are not proved.
+  proof and the place of the first entry are read from the solver's RTL (the issue
+  pipeline stages of the diagonal, strobe and stream) and the engine document, and are not
+  proved. A bounded check of the solver against that timing, 30 cycles from reset, did not
+  finish in 25 minutes on one core and is not kept.
 
 Mutant 22 changes a factor entry of rows 2, 10, 18 or 26, or the forward solution of
 pair 2, by one unit, and only where the reciprocal exponent is 16, that is for a diagonal
 sum from 64 to 255 in units of 2^-38. A diagonal sum that small is the rounding residue of
-a column that depends on the ones before it, since T itself has a step of 2^19 such units.
-The numerators of that column are residue as well and mostly round to zero, and a nonzero
-forward solution there saturates the predictor of pair 2 anyway. Model searches over
-signals with one pair copied seven samples ahead of another found 7 columns at exponent
-16 in 12,000 signals, and no lane-2 numerator in them that was not zero. No case kills the
-mutant, and it stays a survivor within the bar.
+a column that depends on the ones before it, since T itself has a step of 2^19 such units,
+and the other sums of such a column are residue as well and mostly round to 0. The case
+``residue_exponent_16`` was built for it. Pair 1 repeats pair 0 ahead, so column 15 is
+dependent, and with column 15 equal to column 0 its residue and the sum of row 18 follow
+from two entries of T alone, the diagonal of pair 0 and its entry in row 18. A scan of
+these two over the reference model's arithmetic gave the diagonal 226,713, with a
+residue of 119, and a range of row 18 entries near -226,000 whose sum rounds to -1. Pair 2
+is pair 0 two samples ahead, inverted, which puts row 18 in that range, and single samples
+of pairs 0 and 2 set both entries exactly. With the mutant the model gives taps 50 and 64
+one unit higher, and the saturation run fails on them.
 
 Draws in between left two more control survivors, which the new aborts and resets during
 the solve do not catch either. By reading of the RTL, the scaler not reset by ABORT

@@ -207,6 +207,25 @@ def case_small_pivot():
     return ahead(graded(1147, (3000, 2500, 2000, 1500), (60, -40, 20, 0)), 3, 2)
 
 
+def case_residue_exponent_16():
+    # pair 1 repeats pair 0 ahead, so the diagonal of column 15 is residue, and pair 2
+    # is pair 0 two samples ahead, inverted, plus noise. Samples 100 and 120 put the
+    # diagonal of pair 0 at 226,713 after the shift, which leaves 119 on column 15
+    # (exponent 16), and noise sample 60 rounds row 18 of that column to -1.
+    rng = random.Random(267459)
+    first = [0] * 8 + [uniform_noise(rng, 800) for _ in range(248)]
+    first[100] = 5593
+    first[120] = 97
+    noise = [uniform_noise(rng, 150) for _ in range(model.BLOCK_WORDS)]
+    noise[60] -= 27
+    fourth = [uniform_noise(rng, 50) for _ in range(model.BLOCK_WORDS)]
+    block = []
+    for n in range(model.BLOCK_WORDS):
+        lead = first[n + 2] if n + 2 < model.BLOCK_WORDS else 0
+        block.append([first[n], 0, noise[n] - lead, fourth[n]])
+    return ahead([block], 1, 0)
+
+
 def workload(seed, port):
     rng = random.Random(seed)
     sources = [
@@ -238,6 +257,7 @@ CASES = [
     ("fail_pair3_ahead", 0, case_fail_pair3_ahead, 0, 0),
     ("fail_floor_pair1_ahead", 2, case_fail_floor_pair1_ahead, 0, 1 << 20),
     ("small_pivot_pair3_ahead", 2, case_small_pivot, 0, 0),
+    ("residue_exponent_16", 1, case_residue_exponent_16, 0, 0),
     ("saturate_persistent_4_blocks", 3, case_saturate_persistent_4_blocks, 0, 0),
 ] + [("graded_shift_%d" % shift, index % 4, (lambda shift=shift: case_graded(shift)), GRADED[shift][4], 0)
      for index, shift in enumerate(sorted(GRADED))]

@@ -9,10 +9,10 @@ module auburn_pte_tb;
   string pivot_cases [$] = '{"fail_silent_pair0", "fail_floor_pair3_copy", "fail_silent_pair2", "saturate_lags_16_blocks",
                              "saturate_persistent_4_blocks", "fail_pair3_ahead", "fail_floor_pair1_ahead"};
   string saturation_cases [$] = '{"ridge_max_full_diagonal", "ar2_pair0", "crosstalk_gain", "four_blocks_mixed", "saturate_16_blocks"};
-  string range_cases [$] = '{"tiny_impulses", "tiny_pulses", "small_pivot_pair3_ahead", "graded_shift_1", "graded_shift_2",
-                             "graded_shift_3", "graded_shift_4", "graded_shift_5", "graded_shift_6", "graded_shift_7",
-                             "graded_shift_8", "graded_shift_9", "graded_shift_10", "graded_shift_11", "graded_shift_12",
-                             "graded_shift_13", "graded_shift_18", "graded_shift_19"};
+  string range_cases [$] = '{"tiny_impulses", "tiny_pulses", "small_pivot_pair3_ahead", "residue_exponent_16",
+                             "graded_shift_1", "graded_shift_2", "graded_shift_3", "graded_shift_4", "graded_shift_5",
+                             "graded_shift_6", "graded_shift_7", "graded_shift_8", "graded_shift_9", "graded_shift_10",
+                             "graded_shift_11", "graded_shift_12", "graded_shift_13", "graded_shift_18", "graded_shift_19"};
   string config_cases [$] = '{"white_port2", "white_port0"};
   string short_case = "white_port0";
   string column_case = "fail_floor_pair1_ahead";
@@ -413,7 +413,11 @@ module auburn_pte_tb;
     held_port = tap_port;
     held_last = tap_last;
 
-    core_sync = {core_sync[0], rst_n};
+    // test mode bypasses the synchronizer, so the pin is the reset
+    if (test_mode)
+      core_sync = {rst_n, rst_n};
+    else
+      core_sync = {core_sync[0], rst_n};
   end
 
   // register port monitor
@@ -1462,6 +1466,30 @@ module auburn_pte_tb;
     tap_stall_permille = 50;
     run_case(short_case, 1, 1);
     check_frame_errors("after the reset run");
+
+    // core reset in test mode, where rst_n drives the internal reset directly
+    between_clk_edges();
+    test_mode = 1'b1;
+    wait_clk(2);
+    note("rst_n asserted in test mode");
+    between_clk_edges();
+    rst_n = 1'b0;
+    #0.05;
+    if (cap_ready || tap_valid)
+      fail("cap_ready or tap_valid is 1 while rst_n is low in test mode");
+    #32.0;
+    avoid_edges();
+    rst_n = 1'b1;
+    wait_clk(4);
+    between_clk_edges();
+    test_mode = 1'b0;
+    settle();
+    check_register(ADDR_STATUS, 32'h1F, 32'h0, "STATUS after a core reset in test mode");
+    check_register(ADDR_SOLVE_CYCLES, 32'hFFFF_FFFF, 32'h0, "SOLVE_CYCLES after a core reset in test mode");
+    check_register(ADDR_EVENTS, EVENT_CORE_RESET | EVENT_JOB_END, EVENT_CORE_RESET, "EVENTS after a core reset in test mode");
+    check_frame_errors("FRAME_ERRORS after a core reset in test mode");
+    clear_events();
+    run_case(short_case, 0, 1);
   endtask
 
   // resets swept over the clock domain crossings
