@@ -52,14 +52,14 @@ First review
      - resets runs (seed 8 from a random start) reading every register's default; the
        sign-off mutant runs from all-ones starts; gate simulation of both netlists from
        three random starts and from all ones, and the four-state run of the RTL and the
-       final netlist, both passing in run 14.
+       final netlist, both passing in run 16.
    * - R5
      - high
      - Thirteen rsqrt stages cannot each be filled to the slack band.
      - About six rsqrt stages and a return path of about ten cycles, asserted at 16 or
        fewer; the accumulate shares the multiplier's second stage.
      - Elaboration check and simulation assertion on the return path (7 cycles);
-       per-stage slack on the routed block, every stage in the band (run 14).
+       per-stage slack on the routed block, every stage in the band (run 16).
    * - R6
      - medium
      - Three macros in one column make 168 um in a core that may be about 168 um tall.
@@ -83,7 +83,7 @@ First review
        the core copies only the shadow, qualified by the request.
      - config run rewriting CONFIG, RIDGE and PIVOT_FLOOR while START is pending and
        during the job; the shadow listed as a qualified crossing, which the sign-off
-       crossing check passes on the final netlist (run 14).
+       crossing check passes on the final netlist (run 16).
    * - R9
      - medium
      - rst_n falls between edges while a transfer is on, and a word moves into a core in
@@ -136,7 +136,7 @@ Second review
        internal reset and the gating of cap_ready and tap_valid come from its register and
        are timed normally, so no set_max_delay exception remains on those outputs.
      - cap_ready and tap_valid output paths timed without exception, and met at every
-       corner on the routed block (run 14); resets and sweep runs.
+       corner on the routed block (run 16); resets and sweep runs.
    * - S4
      - medium
      - A START while another start or job is active has no defined outcome, and one

@@ -254,7 +254,7 @@ The SRAMs are found by query and their clock pins disconnected. A BUFx24 root bu
 placed at the centre of the clk registers, and a second one beside the clk pin drives
 the wire to it, which the port's own driver would otherwise charge. Then
 ``clock_tree_synthesis`` builds the trees for clk and mgmt_clk with sink clustering
-(30 sinks within 80 um). The tree builder treats the ten clock gates as macro sinks and
+(20 sinks within 50 um). The tree builder treats the ten clock gates as macro sinks and
 pads every branch with delay buffers, the slowest one too, so these are removed again
 and their loads joined to their input nets. Each SRAM clock pin is then connected to
 the leaf net of the register tree that clocks most of its read data registers, or else
@@ -262,14 +262,23 @@ to that of the nearest register of its clock. The constraints are read again wit
 tree built, so that the port budgets count from the mean arrival, and timing is
 repaired for setup at SS and for hold at FF with a margin of 10 ps.
 
+Sign-off holds every clock pin to 60 ps of slew at TT, and the slew of the tree is
+mostly the wire's, so it barely changes with the corner. Each clock buffer whose loads
+see more than 50 ps at SS (placement parasitics) therefore goes one size up after the
+tree, and before global routing a BUFx24 that still does gets a twin beside it, which
+takes the far half of its loads.
+
 ============================== ================== ==================
-Figure (run 12, global route)  SS                 FF
+Figure (run 16, global route)  SS                 FF
 ============================== ================== ==================
-clk insertion, mean            291.7 ps           204.5 ps
-clk insertion, latest register 333.8 ps           234.0 ps
-clk spread at the registers    78.7 ps            53.2 ps
-mgmt_clk insertion, mean       198.0 ps           138.5 ps
+clk insertion, mean            309.5 ps           217.2 ps
+clk insertion, latest register 365.6 ps           254.8 ps
+clk spread at the registers    95.6 ps            67.0 ps
+mgmt_clk insertion, mean       227.8 ps           159.4 ps
 ============================== ================== ==================
+
+The routed block of run 16 has clk at 289.0 ps mean and 338.3 ps latest at SS, within
+the limit; the global route's estimate is pessimistic.
 
 Scan
 ----

@@ -464,28 +464,27 @@ from its own QN and so keeps its unknown start value.
 Results
 ~~~~~~~
 
-These results were taken on the routed netlist of run 13 (``build/flow/final.v``, after the
-routed ECO and fill), with Verilator 5.046 and Icarus Verilog 13 on one core, beside the
-sign-off run of run 14. Times are wall-clock seconds and include reading the netlist
-and building the models.
+The passing rows were taken on the routed netlist of run 16 (``build/flow/final.v``,
+after the routed ECO and fill), with Verilator 5.046 and Icarus Verilog 13 on one core,
+beside the sign-off run of run 16. The failing demonstrations failed again there; their
+figures are those of run 13. Times are wall-clock seconds and include reading the
+netlist and building the models.
 
 =========================== ================================================================ ======
 Run                         Result                                                           Time
 =========================== ================================================================ ======
-scan shift                  pass, 15,919 of 15,919 scan flops on 8 chains, 2,235 (six        518 s
-                            chains) and 2,236 on clk, 273 on mgmt_clk, 4,572 shift cycles,
-                            16,719 bits compared, none wrong
+scan shift                  pass, 16,010 of 16,010 scan flops on 8 chains, 2,248 (six        1452 s
+                            chains) and 2,249 on clk, 273 on mgmt_clk, 4,598 shift cycles,
+                            16,810 bits compared, none wrong
 SI moved                    fails, one chain fault found by the trace                        15 s
 SE tied low                 fails, 1,190 of 16,719 bits wrong                                506 s
-four-state, RTL             pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        42 s
-four-state, final netlist   pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        138 s
+four-state, RTL             pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        87 s
+four-state, final netlist   pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        355 s
 tap_last reset removed      fails in the RTL and in the netlist, 3,001 unknown edges each    55 s,
                                                                                              138 s
 =========================== ================================================================ ======
 
-The chain lengths found by the trace equal those that the stitching script reports. The
-checks were not run again on the database of the slew ECO (run 14), whose netlist differs
-from run 13's only in the threshold voltage flavour of 22 cells.
+The chain lengths found by the trace equal those that the stitching script reports.
 
 Layout target checks
 --------------------
@@ -553,23 +552,25 @@ limit tightened (a utilization tolerance of 0, an SLVT limit of 0%, one sink, 1 
 insertion delay, a band of 0 ps and a clock slew limit of 5 ps, with the functional TT
 session added for the clock slew). It passes only if every check fails.
 
-The checks were run on the final database of run 13 (``build/flow/final.odb``) with its
-extracted parasitics (``build/flow/final.spef``), beside the sign-off run of run 14.
+The checks were run on the final database of run 16 (``build/flow/final.odb``) with its
+extracted parasitics (``build/flow/final.spef``), beside the sign-off run of run 16.
 
 =================================== ============================================== =======
 Check                               Figure                                         Verdict
 =================================== ============================================== =======
-utilization                         52.45% of 37,635.1 um2 (cells 15,400.8, taps   fail
-                                    124.4, SRAMs 4,213.4 um2; 597,173 fill cells
+utilization                         55.16% of 36,615.6 um2 (cells 15,860.6, taps   fail
+                                    122.6, SRAMs 4,213.4 um2; 546,590 fill cells
                                     left out)
-die                                 162.00 x 243.00 um, 1.5000                     pass
-core (reported)                     157.68 x 238.68 um, 1.5137                     note
+die                                 159.84 x 239.76 um, 1.5000                     pass
+core (reported)                     155.52 x 235.44 um, 1.5139                     note
 pins                                108 west, 96 north, none misplaced             pass
-SLVT share                          7,703 of 109,513 cells (7.03%)                 pass
-register sinks                      10,352 registers, none over 24, most 24        pass
-stage slack at SS                   mul_s1 19.3, mul_s2 10.1, rsqrt_s1 49.1,       pass
-                                    rsqrt_s2 3.8, rsqrt_s3 37.8, rsqrt_s4 168.3 ps
-clock-path slew                     not limited by the constraints, not measured   pass
+SLVT share                          7,774 of 111,997 cells (6.94%)                 pass
+register sinks                      10,390 registers, none over 24, most 24        pass
+stage slack at SS                   mul_s1 6.9, mul_s2 11.1, rsqrt_s1 76.2,        pass
+                                    rsqrt_s2 5.6, rsqrt_s3 24.0, rsqrt_s4 60.2 ps
+clock slew at TT, clock pins        60.3 ps at u_engine.u_rsqrt.rsqrt_s4_valid,    fail
+                                    3 of 16,014 register clock pins over 60 ps;
+                                    buffer and gate pins up to 121.4 ps (reported)
 =================================== ============================================== =======
 
 Clock arrival at the register clock pins in ps, as mean and latest (the 350 ps limit
@@ -578,14 +579,14 @@ applies to clk). Both modes give the same figures, since the tree is the same.
 =============== ============== ============== ==============
 Clock           SS             TT             FF
 =============== ============== ============== ==============
-clk             266.2, 304.0   214.0, 247.3   187.4, 219.2
-mgmt_clk        165.5, 186.0   132.8, 148.4   116.3, 129.3
+clk             289.0, 338.3   232.7, 271.6   203.6, 237.2
+mgmt_clk        188.4, 205.8   150.7, 163.4   131.9, 142.0
 =============== ============== ============== ==============
 
-The utilization misses the band by 0.55 points. The core was sized for an 11% growth of
-the cell area from scan replacement, and the routed block grew by 8.1% (14,242 to
-15,400.8 um2), because the new clock tree and hold repair took fewer buffers than
-in run 09. ``layout-checks-fails`` failed every check on its bad input.
+The utilization misses the band by 0.16 points. The outline is locked, and the cell
+area grew by 11.1% from scan replacement (14,270 to 15,860.6 um2), against 8.1% in run
+13, with the slew and load margins of repair and the hold buffers of the tree.
+``layout-checks-fails`` failed every check on its bad input.
 
 Not checked
 -----------

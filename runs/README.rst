@@ -6,25 +6,32 @@ figures are at SS and hold figures at FF once the clock tree is built. Before th
 are at SS with ideal clocks. Area is the utilization of the core by cells, taps and
 macros.
 
-===== ================================ ============== ============ ============ ========== ======== ======== ==========
-Run   Record                           Stage reached  WNS (ps)     TNS (ps)     Hold (ps)  Overflow DRC      Area
-===== ================================ ============== ============ ============ ========== ======== ======== ==========
-01    01-first-placement               detail         -1,430       -3,303,298   -10        n/a      n/a      54.06%
-02    02-adder-map-and-slvt            detail         -75          -35,544      not timed  n/a      n/a      n/a
-03    03-placement-with-swap           detail         -122.4 [1]_  -101,815     -13.6      n/a      n/a      53.90%
-04    04-lane-register-copies          detail         -214.5 [1]_  -70,443      -10.3      n/a      n/a      n/a
-05    05-register-names-and-closure    detail         +24.0 [1]_   0            -13.6      n/a      n/a      53.82%
-06    06-scan-port-buffers             detail         +2.9 [1]_    0            +6.5       n/a      n/a      53.86%
-07    07-swap-with-parasitics          detail         -298.4       -63,950      +8.5       n/a      n/a      55%
-08    08-clock-tree                    cts            -45.6        -242         +8.3       n/a      n/a      58.1%
-09    09-first-route                   grt            -41.4        -128         +6.5       0        not run  58.2%
-10    10-placement-of-lane-recut       detail         -206.9       -2,951       +7.6       n/a      n/a      53.53%
-11    11-placement-with-registered-starts detail      -22.7        -231         +7.8       n/a      n/a      53.54%
-12    12-tree-within-limit             grt            -9.5         -79          +3.4       0        not run  52.45%
-13    13-first-routed-block            final          +2.9         0            +0.2       0        0 [2]_   52.45%
-14    14-first-whole-signoff           signoff        +2.9         0            -18.4 [3]_ 0        0        52.45%
-15    15-slew-eco                      signoff, part  +2.9         0            -18.4 [3]_ 0        not run  52.45%
-===== ================================ ============== ============ ============ ========== ======== ======== ==========
+===== ====================================== ============== ============ ============ ========== ======== ======== ==========
+Run   Record                                 Stage reached  WNS (ps)     TNS (ps)     Hold (ps)  Overflow DRC      Area
+===== ====================================== ============== ============ ============ ========== ======== ======== ==========
+01    01-first-placement                     detail         -1,430       -3,303,298   -10        n/a      n/a      54.06%
+02    02-adder-map-and-slvt                  detail         -75          -35,544      not timed  n/a      n/a      n/a
+03    03-placement-with-swap                 detail         -122.4 [1]_  -101,815     -13.6      n/a      n/a      53.90%
+04    04-lane-register-copies                detail         -214.5 [1]_  -70,443      -10.3      n/a      n/a      n/a
+05    05-register-names-and-closure          detail         +24.0 [1]_   0            -13.6      n/a      n/a      53.82%
+06    06-scan-port-buffers                   detail         +2.9 [1]_    0            +6.5       n/a      n/a      53.86%
+07    07-swap-with-parasitics                detail         -298.4       -63,950      +8.5       n/a      n/a      55%
+08    08-clock-tree                          cts            -45.6        -242         +8.3       n/a      n/a      58.1%
+09    09-first-route                         grt            -41.4        -128         +6.5       0        not run  58.2%
+10    10-placement-of-lane-recut             detail         -206.9       -2,951       +7.6       n/a      n/a      53.53%
+11    11-placement-with-registered-starts    detail         -22.7        -231         +7.8       n/a      n/a      53.54%
+12    12-tree-within-limit                   grt            -9.5         -79          +3.4       0        not run  52.45%
+13    13-first-routed-block                  final          +2.9         0            +0.2       0        0 [2]_   52.45%
+14    14-first-whole-signoff                 signoff        +2.9         0            -18.4 [3]_ 0        0        52.45%
+15    15-slew-eco                            signoff, part  +2.9         0            -18.4 [3]_ 0        not run  52.45%
+16    16-locked-outline-rebuild              signoff        +1.7         0            +3.4       0        0 [2]_   55.16%
+17    17-static-ir-drop                      trial [4]_     n/a          n/a          n/a        n/a      n/a      n/a
+18    18-shift-mode-reset-hold               trial [4]_     n/a          n/a          n/a        n/a      n/a      n/a
+19    19-slew-at-ss                          see run 16     n/a          n/a          n/a        n/a      n/a      n/a
+20    20-clock-pin-slew                      see run 16     n/a          n/a          n/a        n/a      n/a      n/a
+21    21-register-names                      rtl check      n/a          n/a          n/a        n/a      n/a      n/a
+22    22-routed-eco                          not run        n/a          n/a          n/a        n/a      n/a      n/a
+===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
    runs/14.
@@ -32,10 +39,14 @@ Run   Record                           Stage reached  WNS (ps)     TNS (ps)     
 .. [3] Sign-off's worst over both modes and all corners: rst_n in shift mode at FF.
    Functional hold at FF is +0.2 ps.
 
+.. [4] Records 17 to 22 each follow one class of sign-off miss of run 14 through its
+   diagnosis, trials and fix; the fixes were built together in run 16, whose figures
+   they quote.
+
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
 
 The area of runs 01 to 06 is the utilization right after scan replacement. From run 07
 on it is taken at the stage reached, with repair buffers and register copies. From run
 14 on the figures are the sign-off command's, and runs/signoff.csv holds the figures
-that run 14 recorded.
+that the last whole sign-off run recorded (run 16).
