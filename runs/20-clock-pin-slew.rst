@@ -54,9 +54,12 @@ register clock pins over 60 ps       14 of 15,923      3 of 16,014
 worst buffer or gate pin (reported)  100.4 ps          121.4 ps
 ==================================== ================= =================
 
-The three pins share one leaf in the reciprocal square root branch. The worst buffer
-pin is the input of a long-wire buffer of the tree (wire3888_split1), which the split
-step duplicated; its input net is the slowest in the tree. The clock reaches the
+The three pins (rsqrt_s2_valid, s3_valid and s4_valid; s1_valid reads 60.0 ps) hang
+on leaf 10 of the rsqrt unit's gated clock, a BUFx24 whose loads the split step halved
+in both of its rounds (clkbuf_leaf_10_..._split1 and _split2), and which still measures
+60.3 ps on the routed wires. The step stops after two rounds, and it reads placement
+parasitics. The worst buffer pin is the input of a long-wire buffer of the tree
+(wire3888_split1), which the split step also duplicated. The clock reaches the
 registers at SS with a mean of 289.0 ps and at most 338.3 ps, within the 350 ps limit.
-The next step is a lower target for that branch, or a size and split step that reads
-the global-route parasitics instead of the placement estimate.
+The next step is a target of 45 ps at SS with the split step repeated until no buffer
+is over it.
