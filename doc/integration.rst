@@ -8,44 +8,60 @@ clocks, clk at 888 ps and mgmt_clk at 8 ns, each with its own active-low reset, 
 supply pair, VDD and VSS, whose pins are the block's M8 and M9 straps. Its signals route
 on M1 to M7.
 
-The block is not signed off. Every figure below names its run: run 13 made the final
-database and its views, and run 14 is the sign-off run on that database. The layout is
-being rebuilt on the locked outline with a new power grid, so pin positions, clock
-arrivals and drop figures will change with it. The pin and supply tables are printed by
-``flow/pin_table.py`` from the routed DEF and are replaced by its output on each new
-database.
+The block is not signed off. Every figure below names its run. Run 16 built the final
+database and its views on the locked outline, and the sign-off run on that database is
+also called run 16. The pin and supply tables are printed by ``flow/pin_table.py`` from
+the routed DEF and are replaced by its output on each new database.
 
 Views
 -----
 
-``make -f flow/Makefile final views`` wrote these views of run 13 into ``build/flow``.
+``make handoff-views`` wrote these views of run 16 into ``build/handoff``, from the final
+database and parasitics that ``make -f flow/Makefile final views`` wrote into
+``build/flow``.
 
-======================== =================================================================
-View                     Contents
-======================== =================================================================
-final.gds                layout, with each SRAM as an empty cell named after its macro
-final.lef                abstract: outline, signal and supply pins, obstructions
-final.v                  netlist of the final database, with the SRAMs as macro instances
-final.spef               parasitics extracted from the routed layout
-auburn_pte_SS.lib        timing model at SS, functional mode, propagated clocks
-auburn_pte_FF.lib        timing model at FF, functional mode, propagated clocks
-auburn_pte.sdc           functional constraints as the timer holds them at SS
-======================== =================================================================
+============================ ==============================================================
+View                         Contents
+============================ ==============================================================
+auburn_pte.gds               layout, with each SRAM as an empty cell named after its macro
+auburn_pte.lef               abstract: outline, signal pins, supply pins on M8 and M9,
+                             obstructions on M1 to M7
+auburn_pte.v                 netlist of the final database, with the SRAMs as macro
+                             instances, without supply pins and fill cells
+auburn_pte_pg.v              the same netlist with supply pins and fill cells
+auburn_pte_SS.lib            timing model at SS, functional mode, propagated clocks
+auburn_pte_TT.lib            timing model at TT, functional mode, propagated clocks
+auburn_pte_FF.lib            timing model at FF, functional mode, propagated clocks
+auburn_pte_SS.spef           parasitics extracted from the routed layout
+auburn_pte_TT.spef           the same extraction, since the kit has one set of rules
+auburn_pte_FF.spef           the same extraction
+auburn_pte_func.sdc          functional constraints as signed off
+auburn_pte_shift.sdc         shift-mode constraints as signed off
+auburn_pte_func_written.sdc  functional constraints as the timer holds them at SS
+auburn_pte_shift_written.sdc shift-mode constraints as the timer holds them at SS
+timing/                      setup, hold, port, clock gating and clock insertion reports
+                             of each mode at SS and FF
+reports/                     stage balance and lane array sink reports
+============================ ==============================================================
 
-Run 13 has no TT timing model and no model of the shift mode. In ``auburn_pte.sdc`` every
-port delay refers to the clock pin of one register, the one whose arrival lies nearest
-the mean of all registers at every corner (in run 13,
-``u_engine.u_lane_array.g_lane[0].u_lane.scale_result[5]``). The Port timing section
-below gives the reason.
+The timing models cover the functional mode only. ``auburn_pte_func.sdc`` and
+``auburn_pte_shift.sdc`` count every port budget from the mean clock arrival at the
+block's registers, which they compute when they are read (the Port timing section gives
+the reason), so they need the sign-off command's SDC procedures (``at_mean_arrival``).
+In the written constraints every port delay refers instead to the clock pin of one
+register, the one whose arrival lies nearest the mean at every corner. In run 16 these
+are ``u_engine.u_broadcast.g_lane[5].lane_en_command_copy[6]_clone5`` for clk and
+``u_regs.seen_frame_errors[8]`` for mgmt_clk in the functional mode, and
+``u_engine.u_scaler.scaled_value[10]`` and ``u_regs.port_outcome[2][1]`` in the shift
+mode.
 
 Outline
 -------
 
-The die of run 13 is 162.00 x 243.00 um, with its origin at the lower left corner and a
-core inset by 2.16 um on every side. The outline is locked at 159.84 x 239.76 um for the
-next layout, again 2:3 and taller than wide, with the pins on the same edges and layers.
-The abstract is a ``CLASS BLOCK`` macro with its origin at (0, 0) and no ``SYMMETRY``
-statement.
+The die of run 16 is the locked outline, 159.84 x 239.76 um, 2:3 and taller than wide,
+with its origin at the lower left corner and a core of 155.52 x 235.44 um inset by
+2.16 um on every side. The abstract is a ``CLASS BLOCK`` macro with its origin at (0, 0)
+and no ``SYMMETRY`` statement.
 
 Pins
 ----
@@ -58,7 +74,7 @@ the edge is one row, with the position of its first and last bit. The pins skip 
 tracks next to the supply straps of their layer, so their pitch varies.
 
 The tables below are the output of ``python3 flow/pin_table.py build/flow/final.def`` on
-the final database of run 13 (die 162.00 x 243.00 um). The script fails on a DEF without
+the final database of run 16 (die 159.84 x 239.76 um). The script fails on a DEF without
 a complete ``PINS`` section, a pin that lies on no die edge or on two, and a pin shape
 that it cannot read (a polygon, a via or a rotated pin).
 
@@ -66,7 +82,7 @@ that it cannot read (a polygon, a via or a rotated pin).
 Edge  Layer Pins Shape (um)    Span (um)        Least pitch (um)
 ===== ===== ==== ============= ================ ================
 west  M6    108  0.288 x 0.032 2.768 to 132.688 1.024
-north M5    96   0.024 x 0.288 5.868 to 151.068 1.392
+north M5    96   0.024 x 0.288 5.868 to 152.220 1.344
 ===== ===== ==== ============= ================ ================
 
 ================ === ===== ===== ============================ ==============
@@ -85,38 +101,38 @@ tap_last         out west  M6    95.440
 tap_port[1:0]    out west  M6    96.464 [0] to 97.488 [1]     1.024
 tap_data[31:0]   out west  M6    98.512 [0] to 132.688 [31]   1.024 to 1.856
 mgmt_clk         in  north M5    5.868
-mgmt_rst_n       in  north M5    7.260
-scan_in[7]       in  north M5    9.084
-scan_out[7]      out north M5    10.908
-reg_req          in  north M5    12.732
-reg_write        in  north M5    14.556
-scan_in[0]       in  north M5    16.812
-scan_out[0]      out north M5    18.204
-reg_addr[7:0]    in  north M5    20.028 [0] to 30.204 [7]     1.392 to 1.824
-reg_wdata[3:0]   in  north M5    31.596 [0] to 35.772 [3]     1.392
-scan_in[1]       in  north M5    37.596
-scan_out[1]      out north M5    38.988
-reg_wdata[14:4]  in  north M5    40.380 [4] to 57.756 [14]    1.392 to 1.824
-scan_in[2]       in  north M5    59.580
-scan_out[2]      out north M5    60.972
-reg_wdata[26:15] in  north M5    62.364 [15] to 78.108 [26]   1.392 to 1.824
-scan_in[3]       in  north M5    79.500
-scan_out[3]      out north M5    81.324
-reg_wdata[31:27] in  north M5    82.716 [27] to 88.284 [31]   1.392
-reg_ack          out north M5    89.676
-reg_rdata[5:0]   out north M5    91.068 [0] to 98.460 [5]     1.392 to 1.824
-scan_in[4]       in  north M5    99.852
-scan_out[4]      out north M5    101.244
-reg_rdata[16:6]  out north M5    103.068 [6] to 117.420 [16]  1.392 to 1.824
-scan_in[5]       in  north M5    118.812
-scan_out[5]      out north M5    120.204
-reg_rdata[28:17] out north M5    121.596 [17] to 137.772 [28] 1.392 to 1.824
-scan_in[6]       in  north M5    139.164
-scan_out[6]      out north M5    140.556
-reg_rdata[31:29] out north M5    141.948 [29] to 145.596 [31] 1.392 to 2.256
-reg_irq          out north M5    147.420
-test_mode        in  north M5    149.244
-scan_en          in  north M5    151.068
+mgmt_rst_n       in  north M5    7.212
+scan_in[7]       in  north M5    8.988
+scan_out[7]      out north M5    11.148
+reg_req          in  north M5    12.924
+reg_write        in  north M5    14.700
+scan_in[0]       in  north M5    16.908
+scan_out[0]      out north M5    18.684
+reg_addr[7:0]    in  north M5    20.028 [0] to 30.252 [7]     1.344 to 1.776
+reg_wdata[3:0]   in  north M5    31.596 [0] to 36.012 [3]     1.344 to 1.728
+scan_in[1]       in  north M5    37.788
+scan_out[1]      out north M5    39.132
+reg_wdata[14:4]  in  north M5    40.476 [4] to 58.140 [14]    1.344 to 2.160
+scan_in[2]       in  north M5    59.916
+scan_out[2]      out north M5    61.260
+reg_wdata[26:15] in  north M5    62.604 [15] to 78.588 [26]   1.344 to 1.776
+scan_in[3]       in  north M5    79.932
+scan_out[3]      out north M5    81.708
+reg_wdata[31:27] in  north M5    83.052 [27] to 88.812 [31]   1.344 to 1.728
+reg_ack          out north M5    90.156
+reg_rdata[5:0]   out north M5    91.932 [0] to 99.036 [5]     1.344 to 1.728
+scan_in[4]       in  north M5    100.380
+scan_out[4]      out north M5    101.724
+reg_rdata[16:6]  out north M5    103.500 [6] to 117.756 [16]  1.344 to 1.776
+scan_in[5]       in  north M5    119.484
+scan_out[5]      out north M5    120.828
+reg_rdata[28:17] out north M5    122.172 [17] to 138.204 [28] 1.344 to 1.776
+scan_in[6]       in  north M5    139.548
+scan_out[6]      out north M5    141.276
+reg_rdata[31:29] out north M5    143.052 [29] to 147.036 [31] 1.776 to 2.208
+reg_irq          out north M5    148.380
+test_mode        in  north M5    150.156
+scan_en          in  north M5    152.220
 ================ === ===== ===== ============================ ==============
 
 The register port pins are spread along the whole north edge, and the scan pins of
@@ -126,63 +142,74 @@ chain i. mgmt_clk, mgmt_rst_n and chain 7 are at the west end of the north edge.
 Supply pins
 -----------
 
-VDD and VSS each have one pin, made of the block's top straps. Each strap is 1.6 um wide,
-on a pitch of 32.4 um, and is a pin shape over its whole length, so the top's grid may
-join it at any point along it (run 13, same script):
+VDD and VSS each have one pin, made of the block's top straps. Each strap is 1.6 um wide
+and is a pin shape over its whole length, so the top's grid may join it at any point
+along it. The straps of each net are 10.8 um apart, and those of VDD and VSS alternate,
+5.4 um apart (run 16, same script):
 
-=== ===== ========== ===== ========== ===================================================================== ==================
-Net Layer Straps     Count Width (um) Centres (um)                                                          Extent (um)
-=== ===== ========== ===== ========== ===================================================================== ==================
-VDD M8    horizontal 8     1.600      y 13.460, 45.860, 78.260, 110.660, 143.060, 175.460, 207.860, 240.260 x 2.160 to 159.840
-VDD M9    vertical   5     1.600      x 13.460, 45.860, 78.260, 110.660, 143.060                            y 2.151 to 241.060
-VSS M8    horizontal 8     1.600      y 10.260, 42.660, 75.060, 107.460, 139.860, 172.260, 204.660, 237.060 x 2.160 to 159.840
-VSS M9    vertical   5     1.600      x 10.260, 42.660, 75.060, 107.460, 139.860                            y 2.151 to 240.849
-=== ===== ========== ===== ========== ===================================================================== ==================
+=== ===== ========== ===== ========== ============================================================================================================================================================================================ ==================
+Net Layer Straps     Count Width (um) Centres (um)                                                                                                                                                                                 Extent (um)
+=== ===== ========== ===== ========== ============================================================================================================================================================================================ ==================
+VDD M8    horizontal 22    1.600      y 9.360, 20.160, 30.960, 41.760, 52.560, 63.360, 74.160, 84.960, 95.760, 106.560, 117.360, 128.160, 138.960, 149.760, 160.560, 171.360, 182.160, 192.960, 203.760, 214.560, 225.360, 236.160 x 2.160 to 157.680
+VDD M9    vertical   14    1.600      x 9.360, 20.160, 30.960, 41.760, 52.560, 63.360, 74.160, 84.960, 95.760, 106.560, 117.360, 128.160, 138.960, 149.760                                                                         y 2.151 to 237.609
+VSS M8    horizontal 22    1.600      y 3.960, 14.760, 25.560, 36.360, 47.160, 57.960, 68.760, 79.560, 90.360, 101.160, 111.960, 122.760, 133.560, 144.360, 155.160, 165.960, 176.760, 187.560, 198.360, 209.160, 219.960, 230.760 x 2.160 to 157.680
+VSS M9    vertical   15    1.600      x 3.960, 14.760, 25.560, 36.360, 47.160, 57.960, 68.760, 79.560, 90.360, 101.160, 111.960, 122.760, 133.560, 144.360, 155.160                                                                y 2.151 to 237.609
+=== ===== ========== ===== ========== ============================================================================================================================================================================================ ==================
 
-Inside the block, every M8 and M9 crossing of one net has a via array, M7 straps at a
-pitch of 21.6 um and M6 and M5 straps at 10.8 um carry the supply down to the followpin
-rails on M1 and M2, and M5 straps over each SRAM join its M4 supply pins (Auburn-PTE
-floorplan and clocking, Power grid).
+Inside the block, every M8 and M9 crossing of one net has a via array. M7 straps at a
+pitch of 21.6 um, M6 straps at 10.8 um and M5 straps at 5.4 um carry the supply down to
+the followpin rails on M1 and M2. Over each SRAM, M5 straps every 2.16 um join its M4
+supply pins, and M7 straps of both nets every 4.32 um take its current up to M8
+(Auburn-PTE floorplan and clocking, Power grid).
 
-The block's M8 and M9 straps are metal across the whole block, so a strap of the top on
-M8 or M9 over the block must lie exactly on a block strap of its own net. The abstract of
-run 13 also obstructs every layer over the block (see Halos and blockages). The top
-joins the block in one of two ways:
+The block's M8 and M9 straps are metal across the whole block. The hand-off abstract
+obstructs M1 to M7 over the block and leaves M8 and M9 to these pins, so a strap of the
+top on M8 or M9 over the block must lie exactly on a block strap of its own net or keep
+the layer's spacing to every block strap. The abstract that the flow writes
+(``build/flow/final.lef``) obstructs M8 and M9 as well (see Halos and blockages). The
+top joins the block in one of two ways:
 
 - Its own M9 (or M8) straps run over the block exactly on the block's straps, same net,
   width and centre. The top then holds each strap over its whole length, which is what
   the drop figures below assume.
-- Its straps meet the block's straps at their ends. The M9 straps end 2.15 um inside the
-  south edge and 1.94 um (VDD) or 2.15 um (VSS) inside the north edge, and the M8 straps
-  end 2.16 um inside the west and east edges, so a strap of the top must reach that far
-  into the outline to land on the pin. Fed only at their ends, the straps add the drop
-  along their length to the figures below.
+- Its straps meet the block's straps at their ends. The M9 straps end 2.151 um inside
+  the south and north edges, and the M8 straps end 2.16 um inside the west and east
+  edges, so a strap of the top must reach that far into the outline to land on the pin.
+  Fed only at their ends, the straps add the drop along their length to the figures
+  below.
 
 Static IR drop
 --------------
 
-The drop was taken by the sign-off run (run 14) on the grid of run 13. It misses the
-specification's 3% per rail, and the grid is to be reworked, so these figures hold for
-that grid only. The SRAM power in them is an estimate.
+The drop was taken by the sign-off run of run 16 on the grid of the locked outline
+(Auburn-PTE floorplan and clocking, Power grid). Both rails meet the specification's 3%.
+The SRAM power in these figures is an estimate.
 
 ======= ================== ================ ==========================================
 Rail    Worst drop         Average drop     Worst point
 ======= ================== ================ ==========================================
-VDD     8.33% (58.3 mV)    11.1 mV          u_factor_ram_lo, at (155.66, 23.33) um
-VSS     3.70% (25.9 mV)    9.9 mV           u_factor_ram_lo, at (155.66, 22.94) um
+VDD     1.36% (9.51 mV)    3.59 mV          clkbuf_leaf_212_clk_root_net_regs, at
+                                            (137.86, 132.03) um
+VSS     1.37% (9.60 mV)    3.05 mV          clkbuf_leaf_212_clk_root_net_regs, at
+                                            (137.86, 132.30) um
 ======= ================== ================ ==========================================
 
+The worst point on both rails is a clock leaf buffer next to the north-west corner of
+u_factor_ram_hi. In run 14, on the grid of run 13, the drop was 8.33% (58.3 mV) on VDD
+and 3.70% (25.9 mV) on VSS, both at u_factor_ram_lo.
+
 =================================== ==================================================
-Assumption (run 14)                 Value
+Assumption (run 16)                 Value
 =================================== ==================================================
 supply                              0.7 V (TT)
-block power                         88.87 mW at TT on the workload bench run at
-                                    888 ps, so about 127 mA through each rail
+block power                         95.79 mW at TT on the workload bench run at
+                                    888 ps, so about 137 mA through each rail
 SRAM share of it                    36.97 mW: 18.97 mW from the macros' Liberty
                                     views on the workload, and 3 mW per SRAM
                                     (18.00 mW) added as the estimate
-supply sources                      the five M9 straps of each rail, held ideal over
-                                    their whole length (the M8 straps are no sources)
+supply sources                      the M9 straps of each rail (14 of VDD, 15 of
+                                    VSS), held ideal over their whole length (the
+                                    M8 straps are no sources)
 =================================== ==================================================
 
 The drop of the top's grid up to the block's straps adds to these figures, so the 3%
@@ -193,22 +220,22 @@ Clocks
 
 The clk tree is rooted at the centre of the clk registers, and a BUFx24 next to the clk
 pin drives the wire to the root. The SRAM clock pins hang on the leaves of the register
-tree. mgmt_clk has a tree of its own from the north edge. The table gives
-the arrival at the register clock pins, midway between early and late so that the 5%
-OCV derates drop out. Clock gates and SRAM clock pins are not counted as registers. The
-figures are those of the final database of run 13: the flow's own report at SS and FF,
-and the layout checks at all three corners beside run 14. The mean arrivals of the
-sign-off run agree with them to 0.1 ps.
+tree. mgmt_clk has a tree of its own from the north edge. The table gives the arrival at
+the register clock pins, midway between early and late so that the 5% OCV derates drop
+out. Clock gates and SRAM clock pins are not counted as registers. The figures are
+those of the final database of run 16 from the layout checks at all three corners, which
+give the same figures in both modes and agree with the flow's own report at SS and FF.
+The mean arrivals of the sign-off run of run 16 agree with them to 0.1 ps.
 
 ========= ====== ========= ============= =========== ===========
 Clock     Corner Registers Mean (ps)     Earliest    Latest
 ========= ====== ========= ============= =========== ===========
-clk       SS     15,648    266.2         237.9       304.0
-clk       TT     15,648    214.0         191.2       247.3
-clk       FF     15,648    187.4         167.6       219.2
-mgmt_clk  SS     275       165.5         148.9       186.0
-mgmt_clk  TT     275       132.8         119.9       148.4
-mgmt_clk  FF     275       116.3         105.3       129.3
+clk       SS     15,739    289.0         248.5       338.3
+clk       TT     15,739    232.7         199.7       271.6
+clk       FF     15,739    203.6         174.2       237.2
+mgmt_clk  SS     275       188.4         174.8       205.8
+mgmt_clk  TT     275       150.7         140.3       163.4
+mgmt_clk  FF     275       131.9         123.3       142.0
 ========= ====== ========= ============= =========== ===========
 
 The specification limits the latest clk arrival at SS to 350 ps. The top balances the
@@ -216,20 +243,30 @@ DSP slices to the mean arrival, so its tree reaches the block's clk pin earlier 
 DSP slice registers by the mean figure of each corner. The register port's budgets
 count from the mean mgmt_clk arrival in the same way.
 
-The port registers lie close to the mean. In the sign-off run (run 14, functional mode)
-the largest distance of a port register from the mean arrival was:
+The port registers lie close to the mean. In the sign-off run of run 16 (functional
+mode) the largest distance of a port register from the mean arrival was:
 
 ========= ================ =========== =========== ===========
 Clock     Port registers   SS (ps)     TT (ps)     FF (ps)
 ========= ================ =========== =========== ===========
-clk       223              23.4        18.9        16.7
-mgmt_clk  109              20.1        15.0        12.3
+clk       223              16.3        13.6        12.7
+mgmt_clk  110              17.4        12.7        10.1
 ========= ================ =========== =========== ===========
 
-The Liberty views of run 13 carry the trees as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on the clock pins (rising edge, clk 232.9 and 311.9 ps at SS,
-164.3 and 224.8 ps at FF, mgmt_clk 144.6 and 190.3 ps at SS, 102.5 and 132.2 ps at FF).
-The clk pin presents 3.45 fF and mgmt_clk 11.50 fF in the SS view.
+The hand-off Liberty views of run 16 carry the trees as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on the clock pins (rising edge):
+
+========= ============= ============= =============
+Clock     SS (ps)       TT (ps)       FF (ps)
+========= ============= ============= =============
+clk       231.2, 332.4  187.5, 268.2  165.0, 235.7
+mgmt_clk  144.4, 183.3  121.7, 150.6  110.3, 133.9
+========= ============= ============= =============
+
+The views are written without the BUFx4_ASAP7_75t_L that the constraints put on every
+input, because the top's own driver takes its place, so the arcs lie below the
+arrivals above, which count that driver. The clk pin presents 4.64 fF and mgmt_clk
+21.68 fF in the SS view.
 
 Port timing
 -----------
@@ -266,20 +303,24 @@ period of their clock (888 ps for rst_n, 8 ns for mgmt_rst_n), and they have no 
 requirement in the functional mode. clk and mgmt_clk are asynchronous to each other, and
 every crossing between them is inside the block.
 
-Port paths in the sign-off run (run 14, functional mode):
+Port paths in the sign-off run of run 16 (functional mode):
 
 ================================= ============= ============= =============
 Worst slack                       SS (ps)       TT (ps)       FF (ps)
 ================================= ============= ============= =============
-setup to an output (tap_valid)    +63.3         +159.4        +212.9
-hold to an output (tap_data[2])   +103.2        +71.8         +53.7
-setup, every endpoint             +2.9          +158.1        +212.9
-hold, every endpoint              +20.5         +9.5          +0.2
+setup to an output (tap_valid)    +87.0         +175.2        +224.0
+hold to an output                 +105.2        +72.4         +51.6
+setup, every endpoint             +1.7          +135.8        +198.2
+hold, every endpoint              +19.4         +13.7         +3.4
 ================================= ============= ============= =============
 
-The input paths are not reported apart. At TT the worst setup path starts at tap_ready
-and the worst hold path at cap_last, so the last two rows bound the inputs at every
-corner.
+The worst output hold path ends at tap_data[3] at SS and TT and at scan_out[3] at FF.
+The sign-off run does not report the input paths apart. At TT its worst setup path
+starts at tap_ready and its worst hold path at scan_in[7], so the last two rows are the
+input figures there. The hand-off port reports of run 16 (``timing/func_SS_ports.txt``
+and ``timing/func_FF_ports.txt``) give every port at SS and FF. The worst input setup
+slack is +18.8 ps at SS and +198.2 ps at FF, both at tap_ready, and the worst input hold
+slack is +19.4 ps at SS and +10.2 ps at FF, both at scan_in[7].
 
 Resets
 ------
@@ -330,26 +371,27 @@ shift     1           1        clk and mgmt_clk 10 ns (100 MHz)
 ========= =========== ======== ==========================================
 
 The top ties test_mode and scan_en to 0 in functional operation, or drives them from its
-test controller. The chains as stitched in run 13:
+test controller. The chains as stitched in run 16:
 
 ====== ======================= ========= ======== ============================
 Chain  Ports                   Clock     Length   scan_out against scan_in
 ====== ======================= ========= ======== ============================
-0 to 5 scan_in[i], scan_out[i] clk       2,235    inverted
-6      scan_in[6], scan_out[6] clk       2,236    same polarity
+0 to 5 scan_in[i], scan_out[i] clk       2,248    same polarity
+6      scan_in[6], scan_out[6] clk       2,249    inverted
 7      scan_in[7], scan_out[7] mgmt_clk  273      inverted
 ====== ======================= ========= ======== ============================
 
 The scan flip-flop (SDFH) has only a QN output, which feeds the next one, so a chain of
 odd length returns its stream inverted. A shift takes as many cycles as the longest
-chain, 2,236. The scan shift simulation of run 14 shifted 16,719 bits through all eight
-chains of the run 13 netlist at 10 ns, with both resets released, and none came out
-wrong.
+chain, 2,249. The scan shift simulation of run 16 shifted through all eight chains of the
+final netlist at 10 ns, with both resets released, and compared 16,810 bits in 4,598
+shift cycles. None came out wrong.
 
 Only the shift mode is constrained. Capture cycles (test_mode 1, scan_en 0) are timed by
-no constraint file. The scan shift simulation held both resets high throughout, and
-rst_n misses hold in the shift mode (see Open items), so the tester must not change
-rst_n while it shifts.
+no constraint file. The scan shift simulation held both resets high throughout, so
+a reset during a shift is not simulated. In the shift mode rst_n meets hold in run 16
+(+54.9 ps at SS and +17.8 ps at FF in the hand-off port reports, against -18.4 ps at FF
+in run 14), and the sign-off run finds no hold miss in that mode.
 
 Halos and blockages
 -------------------
@@ -359,10 +401,13 @@ every SRAM has a halo of 2.16 um in which no row is made. A channel of 21.6 um s
 the pin face of the capture SRAMs from u_corr_ram (Auburn-PTE floorplan and clocking,
 Halos and channels). These lie inside the outline and ask nothing of the top.
 
-The abstract of run 13 obstructs M1 to M9 from x = 0 to 159.84 um and y = 1.669 to
-243.00 um. Only the signal pins at the west and north edges and the supply straps are
-open to the top. With that abstract the top routes nothing across the block, and it
-reaches the 108 west pins on M6 and the 96 north pins on M5 from outside the outline.
+The hand-off abstract of run 16 obstructs M1 to M7 from x = 0 to 157.68 um and
+y = 1.621 to 239.76 um, and the abstract that the flow writes obstructs M1 to M9 over the
+same area. Only the signal pins at the west and north edges and the supply straps are
+open to the top, apart from a strip of 2.16 um along the east edge and of 1.621 um along
+the south edge, which hold no pin. With either abstract the top routes no signal across
+the block, and it reaches the 108 west pins on M6 and the 96 north pins on M5 from
+outside the outline.
 
 SRAM views and estimates
 ------------------------
@@ -372,41 +417,44 @@ layout. The following rest on that:
 
 - Every timing path that starts or ends at an SRAM is timed with the typical view at SS
   and at FF, with a 10% derate in place of the 5% OCV, and its slack is an estimate. The
-  worst functional hold slack of run 14, +0.2 ps at FF, ends at an SRAM address pin
-  (u_tap_ram, addr_in[6]). The port paths do not pass through an SRAM, because every
-  read is registered next to the macro.
+  worst functional hold slack of run 16, +3.4 ps at FF, lies between two registers
+  (``u_engine.u_corr_front.token_lane``), and no SRAM pin is among the ten worst hold
+  endpoints at FF in the sign-off run. The port paths do not pass through an SRAM,
+  because every read is registered next to the macro.
 - The SRAM power is the macros' Liberty power on the workload plus the estimate of 3 mW
-  per SRAM. In run 14 that gave 36.97 mW of the block's 88.87 mW, and the static IR drop
+  per SRAM. In run 16 that gave 36.97 mW of the block's 95.79 mW, and the static IR drop
   rests on it.
-- The GDS holds each SRAM as an empty cell. The DRC and the connectivity check of run 14
-  took the SRAMs as their LEF pins, and the DRC deck ran on 85 of the 425 windows of the
+- The GDS holds each SRAM as an empty cell. The DRC and the connectivity check of run 16
+  took the SRAMs as their LEF pins, and the DRC deck ran on 77 of the 384 windows of the
   die.
 
 Open items
 ----------
 
-The sign-off run (run 14) ended in SIGNOFF FAIL, and the layout checks beside it missed
-the utilization. Each miss stands in the pending list of the sign-off configuration with
-its figure:
+The sign-off run of run 16 ended in SIGNOFF OPEN, with 26 checks passed. The two that
+missed, rtl and clocks, stand in the pending list of the sign-off configuration with
+their figures. The layout checks beside it missed the utilization and the clock-pin
+slew at TT, which stand in the same list:
 
 ==================== ==================================================== ========
 Miss                 Figure                                               Run
 ==================== ==================================================== ========
-static IR drop       VDD 8.33% (58.3 mV) and VSS 3.70% (25.9 mV) at       14
-                     u_factor_ram_lo, against 3%
-shift-mode hold      -12.9 ps at SS, -14.9 ps at TT, -18.4 ps at FF,      14
-                     rst_n to the first stage of the core reset
-                     synchronizer
-clock-pin slew       66.2 ps at TT at worst, against 60 ps, on 14 of      14
-                     15,923 clock pins in the rsqrt and lane branches
-slew at SS           204 pins over 320 ps (worst 353.5 ps), then 4 pins   14, 15
-                     (worst 322.7 ps) after the slew ECO
-RTL comparison       6,163 registers of the final netlist not matched     14
-                     to the RTL and one differing, while the final
-                     netlist matches the synthesized one and both pass
-                     the gate-level simulations
-utilization          52.45% of the core against 54% +- 1 point            14
+clock-pin slew       60.3 ps at TT at worst, against 60 ps, on 3 of       16
+                     16,014 register clock pins (the valid registers of
+                     rsqrt_s2 to rsqrt_s4, on one leaf of the rsqrt
+                     gated clock), in both modes
+RTL comparison       25 registers' next states differ from the RTL, all   16
+                     through 10 RTL registers without a partner (bit 18
+                     of every broadcast mantissa copy and of both saved
+                     reciprocal mantissas, which load a constant 1 and
+                     have no reset, so synthesis replaces them by the
+                     constant), while the final netlist matches the
+                     synthesized one and both pass the gate-level
+                     simulations
+utilization          55.16% of the core against 54% +- 1 point (cells     16
+                     15,860.6 um2, taps 122.6 um2 and SRAMs 4,213.4 um2
+                     on 36,615.6 um2)
 ==================== ==================================================== ========
 
-The pin table, the supply table, the clock arrivals and the drop must be taken again on
-the database of the locked outline.
+The static IR drop, the shift-mode hold on rst_n and the slew at SS, which missed in
+run 14, pass in run 16.
