@@ -29,3 +29,26 @@ with -save_guide_updates, which flow/route.tcl does, and read them back instead 
 routing globally again); then route. Until it has been tried, the routed ECO swaps
 threshold voltage flavours only, which moves no wire, and in run 16 it also holds hold
 at FF to 5 ps.
+
+Trial on run 16
+---------------
+
+A first trial of that sequence ran on a copy of run 16's routed ECO database (outside the
+flow, by hand): every placed cell LOCKED, the BUFx24 of leaf 10 of the rsqrt gated clock
+(5 loads, the 60.3 ps pins of runs/20) split in two with a twin at the centroid of its far
+loads, detailed_placement, the cells PLACED again, the wires of the three changed nets
+taken up between ``global_route -start_incremental`` and ``-end_incremental``, then
+detailed_route on twelve threads::
+
+    split clkbuf_leaf_10_u_engine.u_rsqrt.gated_clk: 3 loads kept, 2 to clkbuf_leaf_10_u_engine.u_rsqrt.gated_clk_eco
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 113.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 30% with 106 violations.
+        elapsed time = 00:04:23, memory = 38742.77 (MB).
+
+The first pass left 113 markers against run 13's 1,225,343 at 30%, so locking the cells
+and rerouting only the changed nets keeps the router's work small. Each pass still
+walks the whole die, about 13 minutes and 38 GB on twelve threads. The trial was stopped
+at the end of the working session during its second pass, before it converged, so the
+routed result and its clock slew were not measured.

@@ -30,7 +30,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 19    19-slew-at-ss                          see run 16     n/a          n/a          n/a        n/a      n/a      n/a
 20    20-clock-pin-slew                      see run 16     n/a          n/a          n/a        n/a      n/a      n/a
 21    21-register-names                      rtl check      n/a          n/a          n/a        n/a      n/a      n/a
-22    22-routed-eco                          not run        n/a          n/a          n/a        n/a      n/a      n/a
+22    22-routed-eco                          trial, stopped n/a          n/a          n/a        n/a      113 [5]_ n/a
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -42,6 +42,9 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 .. [4] Records 17 to 22 each follow one class of sign-off miss of run 14 through its
    diagnosis, trials and fix; the fixes were built together in run 16, whose figures
    they quote.
+
+.. [5] Markers after the first pass of the incremental detailed route; the trial was
+   stopped in its second pass.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
