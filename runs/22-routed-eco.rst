@@ -49,6 +49,6 @@ detailed_route on twelve threads::
 
 The first pass left 113 markers against run 13's 1,225,343 at 30%, so locking the cells
 and rerouting only the changed nets keeps the router's work small. Each pass still
-walks the whole die, about 13 minutes and 38 GB on twelve threads. The trial was stopped
-at the end of the working session during its second pass, before it converged, so the
-routed result and its clock slew were not measured.
+walks the whole die, about 13 minutes and 38 GB on twelve threads, and the second pass still had 103 markers at
+80%. The trial was stopped there at the end of the working session, before it
+converged, so the routed result and its clock slew were not measured.
