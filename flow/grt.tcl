@@ -10,27 +10,34 @@ prepare_timing
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# clock buffers of the largest size whose loads still see more than the slew
-# target at SS get a twin beside them that takes the far half of their loads.
-# The tree step can only size them up, and run 16's tree left 66.9 ps at SS there.
+# clock buffers whose loads still see more than the split target at SS get a
+# twin that drives one half of their loads, the halves cut across the wider
+# side of the loads' spread, and each of the two goes to the middle of its
+# half. The tree step can only size buffers up. In run 16 the step moved only
+# the twin: the original kept its place, 74 um from the four rsqrt valid
+# registers that stayed with it, and those read 60.3 ps at TT after routing.
 set block [ord::get_db_block]
-set largest [lindex $::env(CTS_BUFFERS) end]
+set clock_buffers $::env(CTS_BUFFERS)
 estimate_parasitics -placement
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
   set split 0
   set worst 0.0
   foreach inst [get_cells -hierarchical *] {
-    if {[get_property $inst ref_name] ne $largest} continue
+    if {[lsearch -exact $clock_buffers [get_property $inst ref_name]] < 0} continue
     set output [get_pins -of_objects $inst -filter "direction == output"]
+    set output_net [get_nets -quiet -of_objects $output]
+
+    # the tree's dummy loads drive nothing
+    if {$output_net eq ""} continue
     set slew 0.0
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    foreach load [get_pins -quiet -of_objects $output_net -filter "direction == input"] {
       set load_slew [get_property $load slew_max]
       if {$load_slew < 1000.0} {
         set slew [expr {max($slew, $load_slew)}]
       }
     }
     set worst [expr {max($worst, $slew)}]
-    if {$slew <= $::env(CTS_SLEW_SS_PS)} continue
+    if {$slew <= $::env(CLOCK_SPLIT_SS_PS)} continue
 
     set buffer [sta::sta_to_db_inst $inst]
     set net [[$buffer findITerm Y] getNet]
@@ -54,6 +61,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     $twin setLocation {*}[centroid $far]
     $twin setPlacementStatus PLACED
+    $buffer setLocation {*}[centroid $near]
     incr split
   }
   puts [format "clock split round %d: worst %.1f ps at SS before, %d buffers split" $round $worst $split]

@@ -17,6 +17,10 @@ export SYNTH_CORNER = SS
 export SYNTH_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* ASYNC_DFF* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 export SYNTH_DELAY_TARGET_PS = 700
 export SYNTH_EXTRA ?= -extra-map +/choices/kogge-stone.v
+# registers with no reset that load a constant and stay flops (flow/synth.tcl):
+# bit 18 of the reciprocal mantissa is always 1, and sign-off compares these
+# registers with the RTL by name
+export SYNTH_CONSTANT_REGISTERS = *bcast_mantissa_copy *recip_m_saved*
 export SYNTH_DRIVER = BUFx2_ASAP7_75t_L
 export SYNTH_LOAD_FF = 3.9
 
@@ -61,6 +65,10 @@ export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 50
 # 69.6 ps at SS, 66.2 at TT, 67.1 at FF), so the target at SS keeps 10 ps under
 # sign-off's 60 ps at TT
 export CTS_SLEW_SS_PS = 50
+# before global routing, clock buffers whose loads see more than this at SS are
+# split in two, for at most this many rounds (flow/grt.tcl)
+export CLOCK_SPLIT_SS_PS = 45
+export CLOCK_SPLIT_ROUNDS = 4
 export SETUP_MARGIN_PS = 0
 export HOLD_MARGIN_PS = 10
 

@@ -42,13 +42,45 @@ yosys memory -nowiden -nordff
 # every RTL register is kept, so that none is merged into an equal one. Run
 # 14's comparison with the RTL lost 155 registers to merging and memory words,
 # and every register that reads one could then not be matched. The broadcast and
-# lane enable copies depend on it too. Bits that are constant are still dropped.
+# lane enable copies depend on it too.
 setattr -set keep 1 t:\$*dff*
+
+# registers with no reset whose input is constant become constants in opt_dff,
+# keep or not, since their start value is free. Those named in
+# SYNTH_CONSTANT_REGISTERS stay flops: they get a start value of 0 here, which
+# differs from the constant 1 that they load, and lose it again before mapping.
+# Run 16's comparison with the RTL found no partner for the ten copies of
+# mantissa bit 18, which always load 1 and were dropped. Keeping every such
+# register instead (opt_dff -keepdc) kept 431 flops and added 1.9% of cell area.
+foreach pattern $::env(SYNTH_CONSTANT_REGISTERS) {
+  set dump [file join $build reports constant_registers.il]
+  yosys tee -q -o $dump dump w:$pattern
+  set file [open $dump]
+  set widths {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*wire\s+(.*)\s+\S+$} $line -> options]} {
+      set width 1
+      regexp {width (\d+)} $options -> width
+      lappend widths $width
+    }
+  }
+  close $file
+  file delete $dump
+  set widths [lsort -unique $widths]
+  if {[llength $widths] != 1} {
+    error "SYNTH_CONSTANT_REGISTERS: $pattern matches no register or registers of several widths ($widths)"
+  }
+  setattr -set init "${widths}'b[string repeat 0 $widths]" w:$pattern
+  puts "constant registers kept: $pattern, width $widths"
+}
 
 # generic synthesis. FSM recoding would rename state registers and change their
 # encoding, and a register merged into a memory read port comes back without its
 # name, so both are turned off.
 synth -top $top -flatten -noabc -nofsm -nordff -booth {*}$::env(SYNTH_EXTRA)
+
+# the start values set above go before mapping
+setattr -unset init w:*
 
 # every flop instance takes the name of its register bit (token_lane[1][2])
 splitnets
