@@ -75,6 +75,9 @@ export HOLD_MARGIN_PS = 10
 # scan
 export SCAN_CHAINS = 8
 export SCAN_MGMT_CHAIN = 7
+# chains run in bands this high, one clock gate after another within a band
+# (flow/stitch.tcl)
+export SCAN_BAND_UM = 40
 
 # placement
 export PLACE_VT = L SL

@@ -104,8 +104,36 @@ proc flop_output_net {inst} {
   return [$qn getNet]
 }
 
+# the clock gate, or the clock port, that clocks a register
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set gate [$driver getInst]
+    if {![is_repeater $gate]} {
+      return [$gate getName]
+    }
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
 # order a group down its west half and back up its east half, so that both
-# ends of the chain lie toward the scan pins on the north edge
+# ends of the chain lie toward the scan pins on the north edge. Each half goes
+# in bands of SCAN_BAND_UM, and within a band one clock gate's registers after
+# another, each in a sweep that turns at the band's edge. The tree reaches the
+# registers of different clock gates up to 82 ps apart at SS (run 16), and a
+# shift link between two of them needed hold buffers in 35% of cases, against
+# 5% within one gate: 2,898 and 380 of run 16's 15,903 links.
 proc serpentine {flops} {
   set keyed {}
   foreach inst $flops {
@@ -113,12 +141,29 @@ proc serpentine {flops} {
   }
   set keyed [lsort -integer -index 0 $keyed]
   set half [expr {[llength $keyed] / 2}]
+  set band [expr {round($::env(SCAN_BAND_UM) * 1000)}]
   set order {}
-  foreach entry [lsort -integer -decreasing -index 1 [lrange $keyed 0 [expr {$half - 1}]]] {
-    lappend order [lindex $entry 2]
-  }
-  foreach entry [lsort -integer -index 1 [lrange $keyed $half end]] {
-    lappend order [lindex $entry 2]
+  foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] direction {-decreasing -increasing} {
+    # bands, then clock gates in the order in which the sweep meets them
+    set bands [dict create]
+    foreach entry [lsort -integer $direction -index 1 $part] {
+      set inst [lindex $entry 2]
+      dict lappend bands [expr {[lindex $entry 1] / $band}] [list [lindex $entry 1] [clock_domain $inst] $inst]
+    }
+    set up [expr {$direction eq "-increasing"}]
+    dict for {index members} $bands {
+      set domains [dict create]
+      foreach member $members {
+        dict lappend domains [lindex $member 1] $member
+      }
+      dict for {domain entries} $domains {
+        set sweep [lsort -integer [expr {$up ? "-increasing" : "-decreasing"}] -index 0 $entries]
+        foreach entry $sweep {
+          lappend order [lindex $entry 2]
+        }
+        set up [expr {!$up}]
+      }
+    }
   }
   return $order
 }
