@@ -1,6 +1,8 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/auburn_pte.toml
 SIGNOFF_JOBS ?= 7
+# the whole sign-off writes its figures to runs/signoff.csv
+SIGNOFF_RECORD ?= --record
 
 .PHONY: test model-test cases-check unit formal bench function flow-ci place early floorplan-check signoff signoff-checks own-checks clean
 
@@ -71,7 +73,7 @@ OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails layout-chec
 
 signoff-checks:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
