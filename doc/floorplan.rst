@@ -288,8 +288,13 @@ twin (SDFHx1 for DFFHQNx1) right after the floorplan. SE is driven by scan_en, a
 is tied low until the chains are stitched after placement. The clk flops are cut into
 seven strips of equal length from west to east. Each strip is one chain, which runs
 south down the strip's west half and back north up its east half, so that both ends lie
-near the scan pins above it. Chain 7 holds every flop clocked from mgmt_clk, directly or
-through a clock gate. A chain never ends on the first stage of a synchronizer.
+near the scan pins above it. Each half runs in bands of 40 um (``SCAN_BAND_UM``), and
+within a band it takes the flops of one clock gate after another, each gate's in one
+sweep. Registers behind different clock gates reach the tree's arrivals up to 82 ps
+apart at SS, and on run 16's block, stitched by height alone, a shift link between two
+gates needed hold buffers in 35% of cases against 5% within one gate. Chain 7 holds every
+flop clocked from mgmt_clk, directly or through a clock gate. A chain never ends on the
+first stage of a synchronizer.
 
 SDFH has only a QN output, so every flop of a chain inverts. The stitching writes each
 chain's order and inversion count to ``build/flow/reports/scan_chains.txt`` for the
