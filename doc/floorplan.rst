@@ -265,8 +265,11 @@ repaired for setup at SS and for hold at FF with a margin of 10 ps.
 Sign-off holds every clock pin to 60 ps of slew at TT, and the slew of the tree is
 mostly the wire's, so it barely changes with the corner. Each clock buffer whose loads
 see more than 50 ps at SS (placement parasitics) therefore goes one size up after the
-tree, and before global routing a BUFx24 that still does gets a twin beside it, which
-takes the far half of its loads.
+tree. Before global routing, each tree buffer whose loads still see more than 45 ps at
+SS gets a twin, for up to four rounds. The loads are cut in two across the wider side of
+their spread, and each buffer goes to the middle of its half. A twin placed beside the
+original, with the original left where it was, kept four rsqrt valid registers 74 um
+from their leaf buffer in run 16, at 60.3 ps at TT.
 
 ============================== ================== ==================
 Figure (run 16, global route)  SS                 FF
