@@ -142,6 +142,44 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$swapped == 0} break
 }
 
+# a register input that is still short of hold and whose driver can go no
+# slower is clocked earlier instead: the clock gate ahead of its register goes
+# to SLVT. Every register behind the gate is clocked earlier with it, so the
+# swap is undone if the worst setup at SS or the worst hold at FF gets worse.
+# Run 23 left scan_in[7] 0.1 ps short of hold at sign-off into chain 7's first
+# register, 39 ps behind the mean mgmt_clk arrival through the shadow clock gate.
+set gates_faster 0
+set gates {}
+foreach pin [all_registers -data_pins] {
+  set slack [get_property $pin slack_min]
+  if {![string is double -strict $slack] || $slack >= $hold_target} continue
+  set clock_net [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]]
+  while {[llength $clock_net]} {
+    set driver [get_pins -quiet -of_objects $clock_net -filter "direction == output"]
+    if {[llength $driver] == 0} break
+    set inst [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $inst ref_name]]} {
+      if {[flavour $inst] eq "L"} {
+        dict set gates [get_full_name $inst] $inst
+      }
+      break
+    }
+    set clock_net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $inst -filter "direction == input"]]
+  }
+}
+foreach gate [dict values $gates] {
+  set setup_now [worst SS max]
+  set hold_now [worst FF min]
+  if {![swap_flavour $gate SL]} continue
+  if {[worst SS max] < $setup_now || [worst FF min] < $hold_now} {
+    swap_flavour $gate L
+    continue
+  }
+  incr gates_faster
+}
+puts [format "clock gates to SLVT: %d of %d, hold WNS %.1f ps, setup WNS %.1f ps" \
+  $gates_faster [dict size $gates] [worst FF min] [worst SS max]]
+
 puts [format "flavour ECO: %d cells to SLVT for setup, %d for slew, %d cells slower; setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
   $to_slvt $to_sharper $to_slower $setup_before [worst SS max] $hold_before [worst FF min]]
 
