@@ -24,16 +24,16 @@ block in that run, and the floorplan reports the expected routed utilization wit
 factor.
 
 =========================================== ===================
-Quantity (run 16)                           Value
+Quantity (run 23)                           Value
 =========================================== ===================
-cells at synthesis                          104,917
-scan flops after replacement                15,124
-cell area after scan replacement            14,270 um2
+cells at synthesis                          104,761
+scan flops after replacement                15,134
+cell area after scan replacement            14,261 um2
 SRAM area (six macros)                      4,213.4 um2
 die                                         159.84 x 239.76 um
 core                                        155.52 x 235.44 um
-utilization after scan replacement          50.82%
-expected utilization when routed            53.97%
+utilization after scan replacement          50.79%
+expected utilization when routed            53.94%
 =========================================== ===================
 
 The floorplan check holds the expected utilization to 54% +- 1 point on the database
@@ -51,7 +51,7 @@ south, unmirrored (R0) so that their pins face west toward the lanes. u_corr_ram
 against the south core edge, mirrored with its pins facing east toward the lanes, and is
 kept a channel away from the capture SRAMs' pin face. The scripts find each macro by
 its instance name (``u_cap_ram0`` and so on, with ``u_macro`` inside the wrapper). The
-positions below are those of run 16.
+positions below are those of run 23.
 
 ================= ================ =============== ===================== ============ =========
 Instance          Macro            Size (um)       Lower left (um)       Orientation  Pins face
@@ -272,15 +272,15 @@ original, with the original left where it was, kept four rsqrt valid registers 7
 from their leaf buffer in run 16, at 60.3 ps at TT.
 
 ============================== ================== ==================
-Figure (run 16, global route)  SS                 FF
+Figure (run 23, global route)  SS                 FF
 ============================== ================== ==================
-clk insertion, mean            309.5 ps           217.2 ps
-clk insertion, latest register 365.6 ps           254.8 ps
-clk spread at the registers    95.6 ps            67.0 ps
-mgmt_clk insertion, mean       227.8 ps           159.4 ps
+clk insertion, mean            310.4 ps           217.3 ps
+clk insertion, latest register 344.1 ps           236.2 ps
+clk spread at the registers    58.2 ps            39.7 ps
+mgmt_clk insertion, mean       230.0 ps           163.0 ps
 ============================== ================== ==================
 
-The routed block of run 16 has clk at 289.0 ps mean and 338.3 ps latest at SS, within
+The routed block of run 23 has clk at 286.7 ps mean and 318.7 ps latest at SS, within
 the limit; the global route's estimate is pessimistic.
 
 Scan
@@ -338,17 +338,20 @@ floorplan   2_floorplan.odb        outline, macros, taps, power grid, pins
 scan        3_scan.odb             scan replacement by odb
 place       4_1_global.odb,        timing-driven global placement, port buffers,
             4_place.odb            register copies, and the checks below
-stitch      5_stitch.odb           eight scan chains by location
+stitch      5_stitch.odb           eight scan chains by location and clock gate
 detail      6_detail.odb           buffer trees, repair_design, detailed placement,
                                    SLVT swap, timing and fanout reports
 cts         7_cts.odb              SRAM clocks off, root buffer, clock trees, SRAM
                                    clocks on the leaves, constraints again, repair
                                    at SS and FF
-grt         8_grt.odb              global routing, repair on the global routes
+grt         8_grt.odb              clock buffer split, global routing, repair on
+                                   the global routes
 route       9_route.odb            detailed routing, antenna check
-eco         10_eco.odb             repair of the routed database with incremental
-                                   routing, when setup or hold fails; cells that
-                                   are not changed stay locked
+eco         10_eco.odb             flavour swaps on the routed database: SLVT on
+                                   failing setup paths and slew drivers, one
+                                   flavour slower on drivers short of hold, SLVT
+                                   for the clock gate of a register still short
+                                   of hold; no wire moves
 final       final.odb, final.gds,  fill, netlist (final.v), LEF abstract
             final.lef              (final.lef), SPEF, GDS streamed by KLayout
 views       auburn_pte_SS.lib,     Liberty view of each corner, each in a session

@@ -8,17 +8,19 @@ clocks, clk at 888 ps and mgmt_clk at 8 ns, each with its own active-low reset, 
 supply pair, VDD and VSS, whose pins are the block's M8 and M9 straps. Its signals route
 on M1 to M7.
 
-The block is not signed off. Every figure below names its run. Run 16 built the final
-database and its views on the locked outline, and the sign-off run on that database is
-also called run 16. The pin and supply tables are printed by ``flow/pin_table.py`` from
-the routed DEF and are replaced by its output on each new database.
+The block is not signed off. Every figure below names its run. Run 23 rebuilt the final
+database on the locked outline from a clean checkout, and the sign-off run on that
+database is also called run 23. Where a figure of run 23 is not in yet, the figure of
+run 16, the build before it, is given and marked as such. The pin and supply tables are
+printed by ``flow/pin_table.py`` from the routed DEF and are replaced by its output on
+each new database.
 
 Views
 -----
 
-``make handoff-views`` wrote these views of run 16 into ``build/handoff``, from the final
+``make handoff-views`` writes these views into ``build/handoff``, from the final
 database and parasitics that ``make -f flow/Makefile final views`` wrote into
-``build/flow``.
+``build/flow``. The views of run 23 are not in yet.
 
 ============================ ==============================================================
 View                         Contents
@@ -53,12 +55,12 @@ register, the one whose arrival lies nearest the mean at every corner. In run 16
 are ``u_engine.u_broadcast.g_lane[5].lane_en_command_copy[6]_clone5`` for clk and
 ``u_regs.seen_frame_errors[8]`` for mgmt_clk in the functional mode, and
 ``u_engine.u_scaler.scaled_value[10]`` and ``u_regs.port_outcome[2][1]`` in the shift
-mode.
+mode. Those of run 23 are not in yet.
 
 Outline
 -------
 
-The die of run 16 is the locked outline, 159.84 x 239.76 um, 2:3 and taller than wide,
+The die of run 23 is the locked outline, 159.84 x 239.76 um, 2:3 and taller than wide,
 with its origin at the lower left corner and a core of 155.52 x 235.44 um inset by
 2.16 um on every side. The abstract is a ``CLASS BLOCK`` macro with its origin at (0, 0)
 and no ``SYMMETRY`` statement.
@@ -74,9 +76,10 @@ the edge is one row, with the position of its first and last bit. The pins skip 
 tracks next to the supply straps of their layer, so their pitch varies.
 
 The tables below are the output of ``python3 flow/pin_table.py build/flow/final.def`` on
-the final database of run 16 (die 159.84 x 239.76 um). The script fails on a DEF without
-a complete ``PINS`` section, a pin that lies on no die edge or on two, and a pin shape
-that it cannot read (a polygon, a via or a rotated pin).
+the final database of run 23 (die 159.84 x 239.76 um), in which no pin or strap moved
+from run 16. The script fails on a DEF without a complete ``PINS`` section, a pin that
+lies on no die edge or on two, and a pin shape that it cannot read (a polygon, a via or
+a rotated pin).
 
 ===== ===== ==== ============= ================ ================
 Edge  Layer Pins Shape (um)    Span (um)        Least pitch (um)
@@ -145,7 +148,7 @@ Supply pins
 VDD and VSS each have one pin, made of the block's top straps. Each strap is 1.6 um wide
 and is a pin shape over its whole length, so the top's grid may join it at any point
 along it. The straps of each net are 10.8 um apart, and those of VDD and VSS alternate,
-5.4 um apart (run 16, same script):
+5.4 um apart (run 23, same script):
 
 === ===== ========== ===== ========== ============================================================================================================================================================================================ ==================
 Net Layer Straps     Count Width (um) Centres (um)                                                                                                                                                                                 Extent (um)
@@ -181,28 +184,28 @@ top joins the block in one of two ways:
 Static IR drop
 --------------
 
-The drop was taken by the sign-off run of run 16 on the grid of the locked outline
+The drop was taken by the sign-off run of run 23 on the grid of the locked outline
 (Auburn-PTE floorplan and clocking, Power grid). Both rails meet the specification's 3%.
 The SRAM power in these figures is an estimate.
 
 ======= ================== ================ ==========================================
 Rail    Worst drop         Average drop     Worst point
 ======= ================== ================ ==========================================
-VDD     1.36% (9.51 mV)    3.59 mV          clkbuf_leaf_212_clk_root_net_regs, at
-                                            (137.86, 132.03) um
-VSS     1.37% (9.60 mV)    3.05 mV          clkbuf_leaf_212_clk_root_net_regs, at
-                                            (137.86, 132.30) um
+VDD     1.78% (12.4 mV)    3.61 mV          clkload38, at (59.83, 20.25) um
+VSS     1.31% (9.16 mV)    3.07 mV          clkbuf_leaf_283_clk_root_net_regs, at
+                                            (60.32, 20.52) um
 ======= ================== ================ ==========================================
 
-The worst point on both rails is a clock leaf buffer next to the north-west corner of
-u_factor_ram_hi. In run 14, on the grid of run 13, the drop was 8.33% (58.3 mV) on VDD
-and 3.70% (25.9 mV) on VSS, both at u_factor_ram_lo.
+Both worst points lie just east of u_corr_ram, where a clock leaf buffer and a BUFx8
+that the clock tree step put on the same leaf as a dummy load sit side by side. In
+run 16 the worst drop was 1.36% (9.51 mV) on VDD and 1.37% (9.60 mV) on VSS, both at a
+clock leaf buffer next to the north-west corner of u_factor_ram_hi.
 
 =================================== ==================================================
-Assumption (run 16)                 Value
+Assumption (run 23)                 Value
 =================================== ==================================================
 supply                              0.7 V (TT)
-block power                         95.79 mW at TT on the workload bench run at
+block power                         95.90 mW at TT on the workload bench run at
                                     888 ps, so about 137 mA through each rail
 SRAM share of it                    36.97 mW: 18.97 mW from the macros' Liberty
                                     views on the workload, and 3 mW per SRAM
@@ -223,19 +226,19 @@ pin drives the wire to the root. The SRAM clock pins hang on the leaves of the r
 tree. mgmt_clk has a tree of its own from the north edge. The table gives the arrival at
 the register clock pins, midway between early and late so that the 5% OCV derates drop
 out. Clock gates and SRAM clock pins are not counted as registers. The figures are
-those of the final database of run 16 from the layout checks at all three corners, which
+those of the final database of run 23 from the layout checks at all three corners, which
 give the same figures in both modes and agree with the flow's own report at SS and FF.
-The mean arrivals of the sign-off run of run 16 agree with them to 0.1 ps.
+The mean arrivals of the sign-off run of run 23 agree with them to 0.1 ps.
 
 ========= ====== ========= ============= =========== ===========
 Clock     Corner Registers Mean (ps)     Earliest    Latest
 ========= ====== ========= ============= =========== ===========
-clk       SS     15,739    289.0         248.5       338.3
-clk       TT     15,739    232.7         199.7       271.6
-clk       FF     15,739    203.6         174.2       237.2
-mgmt_clk  SS     275       188.4         174.8       205.8
-mgmt_clk  TT     275       150.7         140.3       163.4
-mgmt_clk  FF     275       131.9         123.3       142.0
+clk       SS     15,755    286.7         262.4       318.7
+clk       TT     15,755    230.8         209.1       253.4
+clk       FF     15,755    202.1         181.8       221.7
+mgmt_clk  SS     275       190.3         173.3       211.9
+mgmt_clk  TT     275       153.2         139.9       169.6
+mgmt_clk  FF     275       135.0         123.5       148.4
 ========= ====== ========= ============= =========== ===========
 
 The specification limits the latest clk arrival at SS to 350 ps. The top balances the
@@ -243,18 +246,21 @@ DSP slices to the mean arrival, so its tree reaches the block's clk pin earlier 
 DSP slice registers by the mean figure of each corner. The register port's budgets
 count from the mean mgmt_clk arrival in the same way.
 
-The port registers lie close to the mean. In the sign-off run of run 16 (functional
+The port registers lie close to the mean. In the sign-off run of run 23 (functional
 mode) the largest distance of a port register from the mean arrival was:
 
 ========= ================ =========== =========== ===========
 Clock     Port registers   SS (ps)     TT (ps)     FF (ps)
 ========= ================ =========== =========== ===========
-clk       223              16.3        13.6        12.7
-mgmt_clk  110              17.4        12.7        10.1
+clk       223              17.3        12.4        10.7
+mgmt_clk  110              21.6        16.3        13.4
 ========= ================ =========== =========== ===========
 
-The hand-off Liberty views of run 16 carry the trees as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on the clock pins (rising edge):
+The hand-off Liberty views carry the trees as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on the clock pins (rising edge). The views of run 23 are
+not in yet. Those of run 16 gave the arcs below. They describe run 16's tree, whose
+latest clk arrival at SS was 338.3 ps against 318.7 ps in run 23, so they do not hold
+for run 23:
 
 ========= ============= ============= =============
 Clock     SS (ps)       TT (ps)       FF (ps)
@@ -266,7 +272,7 @@ mgmt_clk  144.4, 183.3  121.7, 150.6  110.3, 133.9
 The views are written without the BUFx4_ASAP7_75t_L that the constraints put on every
 input, because the top's own driver takes its place, so the arcs lie below the
 arrivals above, which count that driver. The clk pin presents 4.64 fF and mgmt_clk
-21.68 fF in the SS view.
+21.68 fF in the SS view of run 16.
 
 Port timing
 -----------
@@ -303,24 +309,31 @@ period of their clock (888 ps for rst_n, 8 ns for mgmt_rst_n), and they have no 
 requirement in the functional mode. clk and mgmt_clk are asynchronous to each other, and
 every crossing between them is inside the block.
 
-Port paths in the sign-off run of run 16 (functional mode):
+Port paths in the sign-off run of run 23 (functional mode):
 
 ================================= ============= ============= =============
 Worst slack                       SS (ps)       TT (ps)       FF (ps)
 ================================= ============= ============= =============
-setup to an output (tap_valid)    +87.0         +175.2        +224.0
-hold to an output                 +105.2        +72.4         +51.6
-setup, every endpoint             +1.7          +135.8        +198.2
-hold, every endpoint              +19.4         +13.7         +3.4
+setup to an output (tap_valid)    +74.0         +162.8        +211.9
+hold to an output                 +106.9        +74.8         +56.3
+setup, every endpoint             +1.6          +157.4        +215.5
+hold, every endpoint              +6.0          +2.9          -0.1
 ================================= ============= ============= =============
 
-The worst output hold path ends at tap_data[3] at SS and TT and at scan_out[3] at FF.
-The sign-off run does not report the input paths apart. At TT its worst setup path
-starts at tap_ready and its worst hold path at scan_in[7], so the last two rows are the
-input figures there. The hand-off port reports of run 16 (``timing/func_SS_ports.txt``
-and ``timing/func_FF_ports.txt``) give every port at SS and FF. The worst input setup
-slack is +18.8 ps at SS and +198.2 ps at FF, both at tap_ready, and the worst input hold
-slack is +19.4 ps at SS and +10.2 ps at FF, both at scan_in[7].
+The worst output hold path ends at tap_data[4] at every corner. The sign-off run does
+not report the input paths apart. At TT and FF its worst setup path starts at tap_ready,
+and at every corner its worst hold path starts at scan_in[7] and ends at
+u_regs.shadow_pivot_floor[26], the first register of chain 7, so these are input
+figures. At FF that path missed hold by 0.109 ps in run 23. Run 24, the same routed
+block with the shadow clock gate in SLVT, gives +10.5, +5.5 and +0.6 ps of hold at SS,
+TT and FF in both modes, the last from scan_in[1] into the first register of chain 1,
+so a top that clocks the block later than the mean arrival has 0.6 ps of hold to spare
+at the scan inputs at FF.
+
+The hand-off port reports (``timing/func_SS_ports.txt`` and ``timing/func_FF_ports.txt``)
+give every port at SS and FF. Those of run 23 are not in yet. In run 16 the worst input
+setup slack was +18.8 ps at SS and +198.2 ps at FF, both at tap_ready, and the worst
+input hold slack +19.4 ps at SS and +10.2 ps at FF, both at scan_in[7].
 
 Resets
 ------
@@ -371,27 +384,29 @@ shift     1           1        clk and mgmt_clk 10 ns (100 MHz)
 ========= =========== ======== ==========================================
 
 The top ties test_mode and scan_en to 0 in functional operation, or drives them from its
-test controller. The chains as stitched in run 16:
+test controller. The chains as stitched in run 23:
 
-====== ======================= ========= ======== ============================
-Chain  Ports                   Clock     Length   scan_out against scan_in
-====== ======================= ========= ======== ============================
-0 to 5 scan_in[i], scan_out[i] clk       2,248    same polarity
-6      scan_in[6], scan_out[6] clk       2,249    inverted
-7      scan_in[7], scan_out[7] mgmt_clk  273      inverted
-====== ======================= ========= ======== ============================
+========== ======================= ========= ======== ============================
+Chain      Ports                   Clock     Length   scan_out against scan_in
+========== ======================= ========= ======== ============================
+0, 1, 3, 5 scan_in[i], scan_out[i] clk       2,250    same polarity
+2, 4, 6    scan_in[i], scan_out[i] clk       2,251    inverted
+7          scan_in[7], scan_out[7] mgmt_clk  273      inverted
+========== ======================= ========= ======== ============================
 
 The scan flip-flop (SDFH) has only a QN output, which feeds the next one, so a chain of
 odd length returns its stream inverted. A shift takes as many cycles as the longest
-chain, 2,249. The scan shift simulation of run 16 shifted through all eight chains of the
-final netlist at 10 ns, with both resets released, and compared 16,810 bits in 4,598
+chain, 2,251. The scan shift simulation of run 23 shifted through all eight chains of the
+final netlist at 10 ns, with both resets released, and compared 16,826 bits in 4,602
 shift cycles. None came out wrong.
 
 Only the shift mode is constrained. Capture cycles (test_mode 1, scan_en 0) are timed by
 no constraint file. The scan shift simulation held both resets high throughout, so
-a reset during a shift is not simulated. In the shift mode rst_n meets hold in run 16
+a reset during a shift is not simulated. In the shift mode rst_n met hold in run 16
 (+54.9 ps at SS and +17.8 ps at FF in the hand-off port reports, against -18.4 ps at FF
-in run 14), and the sign-off run finds no hold miss in that mode.
+in run 14). The hand-off port reports of run 23 are not in yet. The sign-off run of run
+23 finds one hold miss in the shift mode, the same path from scan_in[7] as in the
+functional mode, which run 24 closes (see Open items).
 
 Halos and blockages
 -------------------
@@ -402,12 +417,12 @@ the pin face of the capture SRAMs from u_corr_ram (Auburn-PTE floorplan and cloc
 Halos and channels). These lie inside the outline and ask nothing of the top.
 
 The hand-off abstract of run 16 obstructs M1 to M7 from x = 0 to 157.68 um and
-y = 1.621 to 239.76 um, and the abstract that the flow writes obstructs M1 to M9 over the
-same area. Only the signal pins at the west and north edges and the supply straps are
-open to the top, apart from a strip of 2.16 um along the east edge and of 1.621 um along
-the south edge, which hold no pin. With either abstract the top routes no signal across
-the block, and it reaches the 108 west pins on M6 and the 96 north pins on M5 from
-outside the outline.
+y = 1.621 to 239.76 um (that of run 23 is not in yet), and the abstract that the flow
+wrote in run 23 obstructs M1 to M9 over the same area. Only the signal pins at the west
+and north edges and the supply straps are open to the top, apart from a strip of 2.16 um
+along the east edge and of 1.621 um along the south edge, which hold no pin. With either
+abstract the top routes no signal across the block, and it reaches the 108 west pins on
+M6 and the 96 north pins on M5 from outside the outline.
 
 SRAM views and estimates
 ------------------------
@@ -416,45 +431,45 @@ The SRAMs are the kit's fakeram macros, which have a typical Liberty view only a
 layout. The following rest on that:
 
 - Every timing path that starts or ends at an SRAM is timed with the typical view at SS
-  and at FF, with a 10% derate in place of the 5% OCV, and its slack is an estimate. The
-  worst functional hold slack of run 16, +3.4 ps at FF, lies between two registers
-  (``u_engine.u_corr_front.token_lane``), and no SRAM pin is among the ten worst hold
-  endpoints at FF in the sign-off run. The port paths do not pass through an SRAM,
-  because every read is registered next to the macro.
+  and at FF, with a 10% derate in place of the 5% OCV, and its slack is an estimate. No
+  SRAM pin is among the ten worst hold endpoints at FF in the sign-off run of run 23,
+  whose worst hold paths start at input ports (see Port timing). The port paths do not
+  pass through an SRAM, because every read is registered next to the macro.
 - The SRAM power is the macros' Liberty power on the workload plus the estimate of 3 mW
-  per SRAM. In run 16 that gave 36.97 mW of the block's 95.79 mW, and the static IR drop
+  per SRAM. In run 23 that gave 36.97 mW of the block's 95.90 mW, and the static IR drop
   rests on it.
-- The GDS holds each SRAM as an empty cell. The DRC and the connectivity check of run 16
+- The GDS holds each SRAM as an empty cell. The DRC and the connectivity check of run 23
   took the SRAMs as their LEF pins, and the DRC deck ran on 77 of the 384 windows of the
   die.
 
 Open items
 ----------
 
-The sign-off run of run 16 ended in SIGNOFF OPEN, with 26 checks passed. The two that
-missed, rtl and clocks, stand in the pending list of the sign-off configuration with
-their figures. The layout checks beside it missed the utilization and the clock-pin
-slew at TT, which stand in the same list:
+The sign-off run of run 23 ended in SIGNOFF OPEN, with 27 checks passed. The one that
+missed, slack, stood with its figure in the pending list of the sign-off configuration
+from which run 23 was built:
 
 ==================== ==================================================== ========
 Miss                 Figure                                               Run
 ==================== ==================================================== ========
-clock-pin slew       60.3 ps at TT at worst, against 60 ps, on 3 of       16
-                     16,014 register clock pins (the valid registers of
-                     rsqrt_s2 to rsqrt_s4, on one leaf of the rsqrt
-                     gated clock), in both modes
-RTL comparison       25 registers' next states differ from the RTL, all   16
-                     through 10 RTL registers without a partner (bit 18
-                     of every broadcast mantissa copy and of both saved
-                     reciprocal mantissas, which load a constant 1 and
-                     have no reset, so synthesis replaces them by the
-                     constant), while the final netlist matches the
-                     synthesized one and both pass the gate-level
-                     simulations
-utilization          55.16% of the core against 54% +- 1 point (cells     16
-                     15,860.6 um2, taps 122.6 um2 and SRAMs 4,213.4 um2
-                     on 36,615.6 um2)
+hold at FF           -0.109 ps in both modes on one endpoint, from        23
+                     scan_in[7] to u_regs.shadow_pivot_floor[26], the
+                     first register of chain 7, which sits behind the
+                     shadow clock gate, 39 ps after the mean mgmt_clk
+                     arrival from which the port budget counts
 ==================== ==================================================== ========
 
-The static IR drop, the shift-mode hold on rst_n and the slew at SS, which missed in
-run 14, pass in run 16.
+The routed ECO of the flow now also swaps the clock gate ahead of a register input that
+is still short of hold to SLVT, and the row left the pending list with that change. Run
+24 took run 23's routed database through that ECO and the final stages, and its whole
+sign-off run ended in SIGNOFF PASS with 28 checks passed (hold +0.6 ps at FF). Run 24 was
+not built by one make signoff from an empty build folder, and release 1.0 has not been
+made, so the hand-off views above are still those of run 16 where marked.
+
+The clock-pin slew at TT, the RTL comparison and the utilization, which missed in run
+16, pass in run 23. The register clock pins reach 47.4 ps at TT at worst (limit 60 ps)
+in the sign-off run and in the layout check. The RTL comparison proves 16,614 of 16,654
+registers' next states, and the other 40 showed no difference in 64 random runs of
+20,000 cycles. The layout check gives a utilization of 54.30% of the core against 54%
++- 1 point (cells 15,544.8 um2, taps 122.6 um2 and SRAMs 4,213.4 um2 on
+36,615.6 um2).
