@@ -31,6 +31,8 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 20    20-clock-pin-slew                      see run 16     n/a          n/a          n/a        n/a      n/a      n/a
 21    21-register-names                      rtl check      n/a          n/a          n/a        n/a      n/a      n/a
 22    22-routed-eco                          trial, stopped n/a          n/a          n/a        n/a      113 [5]_ n/a
+23    23-closure-rebuild                     signoff        +1.6         0            -0.1 [6]_  0        0        54.30%
+24    24-clock-gate-eco                      signoff [7]_   +1.6         0            +0.6       0        0        54.30%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -46,10 +48,16 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 .. [5] Markers after the first pass of the incremental detailed route; the trial was
    stopped in its second pass.
 
+.. [6] Sign-off's worst, scan_in[7] into the first register of chain 7 at FF in both
+   modes; SIGNOFF OPEN.
+
+.. [7] Run 23's routed database through the ECO, final and stream stages of d5cdf06;
+   SIGNOFF PASS.
+
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
 
 The area of runs 01 to 06 is the utilization right after scan replacement. From run 07
 on it is taken at the stage reached, with repair buffers and register copies. From run
 14 on the figures are the sign-off command's, and runs/signoff.csv holds the figures
-that the last whole sign-off run recorded (run 16).
+that the last whole sign-off run recorded (run 24).
