@@ -22,7 +22,7 @@ frozen (Auburn-PTE specification, RTL freeze).
 ## Targets and results
 
 Figures come from the sign-off run of run 24 and from the project's own checks on
-run 23's database, which differs from run 24's only in the flavour of the shadow clock gate;
+runs 23 and 24, whose databases differ only in the flavour of the shadow clock gate.
 runs/signoff.csv holds what run 24's sign-off recorded. SRAM power and IR drop rest on
 the typical-only SRAM views and sign-off's SRAM power estimate, so they are estimates.
 
@@ -68,7 +68,7 @@ kit is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous integration (13.8 min on a clean clone of 3944cb6): model self-test, case generator check, unit benches, the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff`, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
+| `make test` | the continuous integration (12.1 min on a clean clone of fac9f4c): model self-test, case generator check, unit benches, the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff`, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
 | `make -f flow/Makefile final views picture` | every stage to the routed ECO, fill, the final database, netlist, SPEF, LEF abstract, GDS, the Liberty view of each corner with the SDC, and the layout picture |
