@@ -464,24 +464,23 @@ from its own QN and so keeps its unknown start value.
 Results
 ~~~~~~~
 
-The passing rows were taken on the routed netlist of run 16 (``build/flow/final.v``,
-after the routed ECO and fill), with Verilator 5.046 and Icarus Verilog 13 on one core,
-beside the sign-off run of run 16. The failing demonstrations failed again there; their
-figures are those of run 13. Times are wall-clock seconds and include reading the
-netlist and building the models.
+The rows were taken in run 25, the ``make signoff`` at 39ca042, on its routed netlist
+(``build/flow/final.v``, after the routed ECO and fill), with Verilator 5.046 and Icarus
+Verilog 13 on one core, after the sign-off command. Times are wall-clock seconds and
+include reading the netlist and building the models.
 
 =========================== ================================================================ ======
 Run                         Result                                                           Time
 =========================== ================================================================ ======
-scan shift                  pass, 16,010 of 16,010 scan flops on 8 chains, 2,248 (six        1452 s
-                            chains) and 2,249 on clk, 273 on mgmt_clk, 4,598 shift cycles,
-                            16,810 bits compared, none wrong
-SI moved                    fails, one chain fault found by the trace                        15 s
-SE tied low                 fails, 1,190 of 16,719 bits wrong                                506 s
-four-state, RTL             pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        87 s
-four-state, final netlist   pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        355 s
-tap_last reset removed      fails in the RTL and in the netlist, 3,001 unknown edges each    55 s,
-                                                                                             138 s
+scan shift                  pass, 16,026 of 16,026 scan flops on 8 chains, 2,250 (four       450 s
+                            chains) and 2,251 (three) on clk, 273 on mgmt_clk, 4,602 shift
+                            cycles, 16,826 bits compared, none wrong
+SI moved                    fails, one chain fault found by the trace                        12 s
+SE tied low                 fails, 1,217 of 16,826 bits wrong                                433 s
+four-state, RTL             pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        28 s
+four-state, final netlist   pass, 2,701 clk and 300 mgmt_clk edges, no unknown output        113 s
+tap_last reset removed      fails in the RTL and in the netlist, 3,001 unknown edges each    29 s,
+                                                                                             106 s
 =========================== ================================================================ ======
 
 The chain lengths found by the trace equal those that the stitching script reports.
@@ -552,25 +551,27 @@ limit tightened (a utilization tolerance of 0, an SLVT limit of 0%, one sink, 1 
 insertion delay, a band of 0 ps and a clock slew limit of 5 ps, with the functional TT
 session added for the clock slew). It passes only if every check fails.
 
-The checks were run on the final database of run 16 (``build/flow/final.odb``) with its
-extracted parasitics (``build/flow/final.spef``), beside the sign-off run of run 16.
+The checks were run in run 25, the ``make signoff`` at 39ca042, on its final database
+(``build/flow/final.odb``) with its extracted parasitics (``build/flow/final.spef``),
+after the sign-off command.
 
 =================================== ============================================== =======
 Check                               Figure                                         Verdict
 =================================== ============================================== =======
-utilization                         55.16% of 36,615.6 um2 (cells 15,860.6, taps   fail
-                                    122.6, SRAMs 4,213.4 um2; 546,590 fill cells
+utilization                         54.30% of 36,615.6 um2 (cells 15,544.8, taps   pass
+                                    122.6, SRAMs 4,213.4 um2; 557,001 fill cells
                                     left out)
 die                                 159.84 x 239.76 um, 1.5000                     pass
 core (reported)                     155.52 x 235.44 um, 1.5139                     note
 pins                                108 west, 96 north, none misplaced             pass
-SLVT share                          7,774 of 111,997 cells (6.94%)                 pass
-register sinks                      10,390 registers, none over 24, most 24        pass
-stage slack at SS                   mul_s1 6.9, mul_s2 11.1, rsqrt_s1 76.2,        pass
-                                    rsqrt_s2 5.6, rsqrt_s3 24.0, rsqrt_s4 60.2 ps
-clock slew at TT, clock pins        60.3 ps at u_engine.u_rsqrt.rsqrt_s4_valid,    fail
-                                    3 of 16,014 register clock pins over 60 ps;
-                                    buffer and gate pins up to 121.4 ps (reported)
+SLVT share                          7,036 of 107,492 cells (6.55%)                 pass
+register sinks                      10,404 registers, none over 24, most 24        pass
+stage slack at SS                   mul_s1 29.7, mul_s2 9.6, rsqrt_s1 15.6,        pass
+                                    rsqrt_s2 16.1, rsqrt_s3 31.5, rsqrt_s4 103.7 ps
+clock slew at TT, clock pins        47.4 ps at u_engine.factor_ram_wdata[70],      pass
+                                    none of 16,030 register clock pins over 60 ps;
+                                    buffer and gate pins up to 135.6 ps at the
+                                    input of a mgmt_clk pin buffer (reported)
 =================================== ============================================== =======
 
 Clock arrival at the register clock pins in ps, as mean and latest (the 350 ps limit
@@ -579,14 +580,13 @@ applies to clk). Both modes give the same figures, since the tree is the same.
 =============== ============== ============== ==============
 Clock           SS             TT             FF
 =============== ============== ============== ==============
-clk             289.0, 338.3   232.7, 271.6   203.6, 237.2
-mgmt_clk        188.4, 205.8   150.7, 163.4   131.9, 142.0
+clk             286.7, 318.7   230.8, 253.4   202.1, 221.7
+mgmt_clk        189.4, 211.9   152.7, 169.6   134.7, 148.4
 =============== ============== ============== ==============
 
-The utilization misses the band by 0.16 points. The outline is locked, and the cell
-area grew by 11.1% from scan replacement (14,270 to 15,860.6 um2), against 8.1% in run
-13, with the slew and load margins of repair and the hold buffers of the tree.
-``layout-checks-fails`` failed every check on its bad input.
+The cell area grew by 9.0% from scan replacement (14,260.9 to 15,544.8 um2), against
+11.1% in run 16, since the scan chains now run one clock gate after another and need
+fewer hold buffers. ``layout-checks-fails`` failed every check on its bad input.
 
 Not checked
 -----------

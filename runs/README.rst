@@ -33,6 +33,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 22    22-routed-eco                          trial, stopped n/a          n/a          n/a        n/a      113 [5]_ n/a
 23    23-closure-rebuild                     signoff        +1.6         0            -0.1 [6]_  0        0        54.30%
 24    24-clock-gate-eco                      signoff [7]_   +1.6         0            +0.6       0        0        54.30%
+25    25-clean-signoff                       signoff [8]_   +1.6         0            +0.6       0        0        54.30%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -54,10 +55,13 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 .. [7] Run 23's routed database through the ECO, final and stream stages of d5cdf06;
    SIGNOFF PASS.
 
+.. [8] One make signoff from an empty build folder in a clean clone of 39ca042; SIGNOFF
+   PASS, and its database equals run 24's.
+
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
 
 The area of runs 01 to 06 is the utilization right after scan replacement. From run 07
 on it is taken at the stage reached, with repair buffers and register copies. From run
 14 on the figures are the sign-off command's, and runs/signoff.csv holds the figures
-that the last whole sign-off run recorded (run 24).
+that the last whole sign-off run recorded (run 25).
