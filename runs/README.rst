@@ -34,6 +34,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 23    23-closure-rebuild                     signoff        +1.6         0            -0.1 [6]_  0        0        54.30%
 24    24-clock-gate-eco                      signoff [7]_   +1.6         0            +0.6       0        0        54.30%
 25    25-clean-signoff                       signoff [8]_   +1.6         0            +0.6       0        0        54.30%
+26    26-release-1.0                         release [9]_   +1.6         0            +0.6       0        0        54.30%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -57,6 +58,8 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 
 .. [8] One make signoff from an empty build folder in a clean clone of 39ca042; SIGNOFF
    PASS, and its database equals run 24's.
+
+.. [9] signoff run --release on run 25's database; SIGNOFF PASS with 29 checks passed.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.

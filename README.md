@@ -7,47 +7,46 @@ noise predictor by Cholesky, solves for the predictors and sends 128 taps of 14 
 the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, built for
 888 ps (1.126 GHz) at SS, 0.63 V, 100 C.
 
-![routed layout of runs 23 and 24: SRAMs, standard cells shaded by unit, pins](runs/layout.png)
+![routed layout of run 25: SRAMs, standard cells shaded by unit, pins](runs/layout.png)
 
-The block is signed off on run 24: one whole `signoff run` gives SIGNOFF PASS with 28
-checks passed, and the project's own checks pass on the same database (run 24). Run 24 is not
-one `make signoff` from an empty build folder. `make signoff` in a clean clone at
-836c163 built the block from an empty build folder to the final database (run 23), and
-its sign-off ended in SIGNOFF OPEN on one hold miss of 0.109 ps at FF. Run 24 took run
-23's routed database through the ECO, final and stream stages of d5cdf06, whose ECO
-also clocks such a register earlier by its clock gate, and `make signoff-checks` judged
-it. Later commits change no stage script. Release 1.0 has not been made. The RTL is
-frozen (Auburn-PTE specification, RTL freeze).
+Release 1.0 is built from commit 39ca042, and it is signed off. `make signoff` in a
+clean clone of that commit rebuilt the block from an empty build folder to GDS (run 25).
+Its sign-off run ended in SIGNOFF PASS with 28 checks passed, and every one of the
+project's own checks passed. `make handoff` wrote the hand-off views and both reports
+from the same database, and `signoff run --release` on it (run 26) ended in SIGNOFF PASS
+with 29 checks passed, the record check among them. Later commits change only the
+README, the documents and runs/. The thinnest margins are hold at FF (+0.6 ps, on the
+scan input ports into the first register of a chain) and setup at SS (+1.6 ps). The RTL
+is frozen (Auburn-PTE specification, RTL freeze).
 
 ## Targets and results
 
-Figures come from the sign-off run of run 24 and from the project's own checks on
-runs 23 and 24, whose databases differ only in the flavour of the shadow clock gate.
-runs/signoff.csv holds what run 24's sign-off recorded. SRAM power and IR drop rest on
+Figures come from the sign-off run and the project's own checks of run 25, the
+`make signoff` at 39ca042. runs/signoff.csv holds what that sign-off run recorded. SRAM power and IR drop rest on
 the typical-only SRAM views and sign-off's SRAM power estimate, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 888 ps | WNS >= 0 at every corner and mode | functional +1.6 ps at SS, +157.4 ps at TT, +215.5 ps at FF; shift mode at 10 ns +5,165 ps at SS | runs/24 (sign-off) |
-| Hold | WNS >= 0 at every corner and mode | +10.5 ps at SS, +5.5 ps at TT, +0.6 ps at FF, both modes (run 23: -0.1 ps at FF) | runs/24 (sign-off) |
-| Insertion delay of clk | at most 350 ps | SS mean 286.7 ps, latest register 318.7 ps; TT 253.4 ps, FF 221.7 ps latest (both modes) | runs/23 (layout checks) |
-| Clock-pin slew | at most 60 ps at TT (sign-off) | 47.4 ps at worst, none of 16,030 pins over (run 16: 60.3 ps, 3 over) | runs/24 (sign-off) |
-| Slew, load, fanout | Liberty's limits | no pin over, both modes; worst slew 298.9 ps at SS | runs/24 (sign-off) |
-| Static IR drop | at most 3% per rail | VDD 1.78% (12.4 mV), VSS 1.31% (9.2 mV) | runs/24 (sign-off) |
-| Stage slack band, rsqrt and lane multiplier | 0 to 20% of the period at SS | mul_s1 29.7, mul_s2 9.6, rsqrt_s1 15.6, rsqrt_s2 16.1, rsqrt_s3 31.5, rsqrt_s4 103.7 ps, all in band | runs/24 (stage balance report) |
-| Lane array register sinks | at most 24 | 24 at most, 10,404 registers, 300 at 24 | runs/24 (lane sink report) |
+| Setup, 888 ps | WNS >= 0 at every corner and mode | functional +1.6 ps at SS, +157.4 ps at TT, +215.5 ps at FF; shift mode at 10 ns +5,165 ps at SS | runs/25 (sign-off) |
+| Hold | WNS >= 0 at every corner and mode | +10.5 ps at SS, +5.5 ps at TT, +0.6 ps at FF, both modes | runs/25 (sign-off) |
+| Insertion delay of clk | at most 350 ps | SS mean 286.7 ps, latest register 318.7 ps; TT 253.4 ps, FF 221.7 ps latest (both modes) | runs/25 (layout checks) |
+| Clock-pin slew | at most 60 ps at TT (sign-off) | 47.4 ps at worst, none of 16,030 pins over (run 16: 60.3 ps, 3 over) | runs/25 (sign-off) |
+| Slew, load, fanout | Liberty's limits | no pin over, both modes; worst slew 298.9 ps at SS | runs/25 (sign-off) |
+| Static IR drop | at most 3% per rail | VDD 1.78% (12.4 mV), VSS 1.31% (9.2 mV) | runs/25 (sign-off) |
+| Stage slack band, rsqrt and lane multiplier | 0 to 20% of the period at SS | mul_s1 29.7, mul_s2 9.6, rsqrt_s1 15.6, rsqrt_s2 16.1, rsqrt_s3 31.5, rsqrt_s4 103.7 ps, all in band | runs/25 (stage balance report) |
+| Lane array register sinks | at most 24 | 24 at most, 10,404 registers, 300 at 24 | runs/25 (lane sink report) |
 | One solve at eight lanes | at most 2,500 cycles | 2,278 cycles (SOLVE_CYCLES) | bench, run test=workload |
 | Lanes | 8 | 8 (LANES register) | bench, run test=workload |
-| Cells | about 50,000 | 104,761 at synthesis, 107,492 placed (fill, taps and SRAMs aside) | runs/23 |
-| SLVT share | at most 28% of cells | 6.54% (7,035 cells) | runs/23 (layout checks) |
-| Die area | 37,000 to 38,400 um2 | 38,323 um2 (159.84 x 239.76 um) | runs/24 (sign-off) |
-| Utilization | 54% of the core, +- 1 | 54.30% (run 16: 55.16%) | runs/23 (layout checks) |
-| Scan | 8 chains, shift through all | 7 x 2,250 or 2,251 clk flops, 273 mgmt_clk flops, 16,826 bits shifted, none wrong | runs/23 (scan shift) |
-| Mutants caught | 85% general, 70% control | 29 of 30, 19 of 20; the two survivors have SBY proofs (tests/formal) | runs/24 (sign-off) |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.09% of branches | runs/24 (sign-off) |
-| Power | reported | 95.90 mW at 888 ps on the workload (SRAM power estimated) | runs/24 (sign-off) |
-| DRC, LVS, routing | clean | DRC, LVS and routing pass; the router left no marker | runs/24 (sign-off) |
-| RTL against the final netlist | proved | 16,614 of 16,654 registers proved, the other 40 with no difference in 64 random runs of 20,000 cycles (run 16: 25 registers differed) | runs/24 (sign-off) |
+| Cells | about 50,000 | 104,761 at synthesis, 107,492 placed (fill, taps and SRAMs aside) | runs/25 |
+| SLVT share | at most 28% of cells | 6.55% (7,036 cells) | runs/25 (layout checks) |
+| Die area | 37,000 to 38,400 um2 | 38,323 um2 (159.84 x 239.76 um) | runs/25 (sign-off) |
+| Utilization | 54% of the core, +- 1 | 54.30% (run 16: 55.16%) | runs/25 (layout checks) |
+| Scan | 8 chains, shift through all | 7 x 2,250 or 2,251 clk flops, 273 mgmt_clk flops, 16,826 bits shifted, none wrong | runs/25 (scan shift) |
+| Mutants caught | 85% general, 70% control | 29 of 30, 19 of 20; the two survivors have SBY proofs (tests/formal) | runs/25 (sign-off) |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.09% of branches | runs/25 (sign-off) |
+| Power | reported | 95.90 mW at 888 ps on the workload (SRAM power estimated) | runs/25 (sign-off) |
+| DRC, LVS, routing | clean | DRC, LVS and routing pass; the router left no marker | runs/25 (sign-off) |
+| RTL against the final netlist | proved | 16,614 of 16,654 registers proved, the other 40 with no difference in 64 random runs of 20,000 cycles (run 16: 25 registers differed) | runs/25 (sign-off) |
 
 The cell count is about twice the plan's estimate, and the design was neither padded nor
 cut. Each lane holds five accumulator slots with their narrowed and scaled values and a
@@ -55,7 +54,7 @@ cut. Each lane holds five accumulator slots with their narrowed and scaled value
 schedule needs to stay under 2,500 cycles; the Auburn-PTE engine document gives the sizes.
 
 The outline was locked on the areas of run 13 (19,738.6 um2 of cells, taps and SRAMs,
-53.9% of the locked core). Run 23 grew the cell area by 9.0% after scan replacement (14,260.9 to 15,544.8 um2),
+53.9% of the locked core). Run 25 grew the cell area by 9.0% after scan replacement (14,260.9 to 15,544.8 um2),
 against 11.1% in run 16, mostly because the scan chains now run one clock gate after
 another and need 2,223 hold buffers instead of 5,890.
 
@@ -73,7 +72,7 @@ kit is copied into the repository.
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
 | `make -f flow/Makefile final views picture` | every stage to the routed ECO, fill, the final database, netlist, SPEF, LEF abstract, GDS, the Liberty view of each corner with the SDC, and the layout picture |
 | `make -f flow/Makefile mode-reports` | setup and hold of both modes at SS, TT and FF after every stage from the clock tree on, in sessions of their own |
-| `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run --record`, then the project's own checks (below); it takes about four hours (run 23: 2 h 10 min to the final database, of which 70 min detailed routing, then 58 min of sign-off with 7 jobs and the own checks) |
+| `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run --record`, then the project's own checks (below); it takes about four hours (run 25: 2 h 3 min to the final database, of which 71 min routing, 51 min of sign-off with 7 jobs and 42 min of own checks, 3 h 48 min in all) |
 | `make signoff-checks` | the same without the rebuild, on the layout in build/flow |
 
 The project's own checks run after the sign-off command, each with a target that shows it
