@@ -12,17 +12,45 @@ read_db $::env(HANDOFF_ODB)
 source $platform/setRC.tcl
 read_spef $::env(HANDOFF_SPEF)
 
+# In shift mode OpenSTA passes no edge through a clock gate whose SE is held
+# at 1, which leaves the gated registers unclocked and most scan ports untimed
+# and moves the port budgets' mean arrival. The mode is therefore read and
+# timed with scan_en free, and its written SDC holds scan_en at 1 again.
 set ::clock_tree_built 1
-read_sdc $::env(ROOT)/constraints/$mode.sdc
+set sdc $::env(ROOT)/constraints/$mode.sdc
+set scan_en_free [expr {$mode eq "shift"}]
+if {$scan_en_free} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  if {[regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text {} text] != 1} {
+    error "no case analysis on scan_en in $sdc"
+  }
+  set sdc $out/logs/${tag}_scan_en_free.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 if {$corner eq "SS"} {
+  if {$scan_en_free} {
+    set_case_analysis 1 [get_ports scan_en]
+  }
   write_sdc -no_timestamp $out/${top}_${mode}_written.sdc
+  if {$scan_en_free} {
+    unset_case_analysis [get_ports scan_en]
+  }
 }
 
 proc open_report {name title} {
   set channel [open $::out/timing/${::tag}_$name.txt w]
   puts $channel "$title, mode $::mode, corner $::corner"
-  puts $channel "from $::env(HANDOFF_ODB) with $::env(HANDOFF_SPEF)\n"
+  puts $channel "from $::env(HANDOFF_ODB) with $::env(HANDOFF_SPEF)"
+  if {$::scan_en_free} {
+    puts $channel "scan_en is left free, since OpenSTA stops the clock at a gate that SE holds open"
+  }
+  puts $channel ""
   return $channel
 }
 
@@ -91,16 +119,8 @@ report_checks -to $enables -path_delay min -group_path_count 1 -format full_cloc
 report_check_types -clock_gating_setup -clock_gating_hold -verbose -digits 1 >> $file
 
 # insertion delay at the register clock pins, midway between the early and the
-# late arrival, SRAMs and clock gates left out.
-# In shift mode OpenSTA passes no edge through a clock gate whose SE is held
-# at 1, and the tree is the same with scan_en free, so it is measured that way.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
+# late arrival, SRAMs and clock gates left out
 set channel [open_report insertion "clock insertion delay at the register clock pins, midway between early and late arrival"]
-if {$mode eq "shift"} {
-  puts $channel "scan_en is left free here, since OpenSTA stops the clock at a gate that SE holds open\n"
-}
 puts $channel [format "%-10s %10s %10s %10s %10s %10s" clock registers "mean (ps)" "min (ps)" "max (ps)" "spread"]
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set times {}
