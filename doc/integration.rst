@@ -8,19 +8,28 @@ clocks, clk at 888 ps and mgmt_clk at 8 ns, each with its own active-low reset, 
 supply pair, VDD and VSS, whose pins are the block's M8 and M9 straps. Its signals route
 on M1 to M7.
 
-The block is not signed off. Every figure below names its run. Run 23 rebuilt the final
-database on the locked outline from a clean checkout, and the sign-off run on that
-database is also called run 23. Where a figure of run 23 is not in yet, the figure of
-run 16, the build before it, is given and marked as such. The pin and supply tables are
-printed by ``flow/pin_table.py`` from the routed DEF and are replaced by its output on
-each new database.
+The block is signed off on run 25, which built it by one ``make signoff`` from an empty
+build folder at 39ca042. Its sign-off run ended in SIGNOFF PASS, and the project's own
+checks passed on its database. Run 24 had taken the routed database of run 23 (one
+``make signoff`` at 836c163) through the routed ECO, final and stream stages of
+d5cdf06. The final database of run 25 is the same as that of run 24: ``final.odb``,
+``final.def``, ``final.v`` and ``final.lef`` are identical byte for byte, and
+``final.spef`` and ``final.gds`` differ only in their time stamps. The sign-off run on
+each database carries the same number. Every figure below names its run. The pin and
+supply tables are printed by ``flow/pin_table.py`` from the routed DEF and are replaced
+by its output on each new database.
 
 Views
 -----
 
-``make handoff-views`` writes these views into ``build/handoff``, from the final
-database and parasitics that ``make -f flow/Makefile final views`` wrote into
-``build/flow``. The views of run 23 are not in yet.
+``make handoff`` writes these views into ``build/handoff`` from the final database and
+its parasitics (``build/flow/final.odb`` and ``final.spef``), and then runs the stage
+balance and lane sink reports. The views of run 25, which are those of release 1.0,
+were written in this way at 39ca042 from run 25's final database. They are the same as
+those of run 24, which were written at d5cdf06, byte for byte apart from the time stamps
+in the GDS and the SPEF. The shift-mode timing reports and written constraints were
+written again at 62566b1 from the same database, which times the shift mode with
+scan_en free (below). The functional reports came out the same.
 
 ============================ ==============================================================
 View                         Contents
@@ -51,16 +60,25 @@ The timing models cover the functional mode only. ``auburn_pte_func.sdc`` and
 block's registers, which they compute when they are read (the Port timing section gives
 the reason), so they need the sign-off command's SDC procedures (``at_mean_arrival``).
 In the written constraints every port delay refers instead to the clock pin of one
-register, the one whose arrival lies nearest the mean at every corner. In run 16 these
-are ``u_engine.u_broadcast.g_lane[5].lane_en_command_copy[6]_clone5`` for clk and
-``u_regs.seen_frame_errors[8]`` for mgmt_clk in the functional mode, and
-``u_engine.u_scaler.scaled_value[10]`` and ``u_regs.port_outcome[2][1]`` in the shift
-mode. Those of run 23 are not in yet.
+register, the one whose arrival lies nearest the mean at SS, the corner at which they
+are written. In the functional mode of run 25 these are
+``u_engine.u_lane_array.g_lane[0].u_lane.mul_s1_carry[38]`` for clk and
+``u_status_cdc.mgmt_status[15]`` for mgmt_clk, the registers that the sign-off run of
+run 25 took at SS in both modes.
+
+With scan_en held at 1 the timer passes no clock through a clock gate, so the hand-off
+timing reads and times the shift mode with scan_en free. Every register is then clocked
+and the mean arrival is taken over all of them, as in the sign-off run, and the
+written shift-mode constraints of run 25 refer to the same two registers as the
+functional ones, with scan_en held at 1 again. The capture paths into the registers'
+D inputs are timed beside the shift paths, so the shift-mode figures of ``timing/`` are
+never better than those of the mode itself. Its worst setup, +1,562.7 ps at SS from
+rst_n, is such a capture path, where the sign-off run gives +5,165 ps in the shift mode.
 
 Outline
 -------
 
-The die of run 23 is the locked outline, 159.84 x 239.76 um, 2:3 and taller than wide,
+The die of run 25 is the locked outline, 159.84 x 239.76 um, 2:3 and taller than wide,
 with its origin at the lower left corner and a core of 155.52 x 235.44 um inset by
 2.16 um on every side. The abstract is a ``CLASS BLOCK`` macro with its origin at (0, 0)
 and no ``SYMMETRY`` statement.
@@ -76,7 +94,7 @@ the edge is one row, with the position of its first and last bit. The pins skip 
 tracks next to the supply straps of their layer, so their pitch varies.
 
 The tables below are the output of ``python3 flow/pin_table.py build/flow/final.def`` on
-the final database of run 23 (die 159.84 x 239.76 um), in which no pin or strap moved
+the final database of run 25 (die 159.84 x 239.76 um), in which no pin or strap moved
 from run 16. The script fails on a DEF without a complete ``PINS`` section, a pin that
 lies on no die edge or on two, and a pin shape that it cannot read (a polygon, a via or
 a rotated pin).
@@ -148,7 +166,7 @@ Supply pins
 VDD and VSS each have one pin, made of the block's top straps. Each strap is 1.6 um wide
 and is a pin shape over its whole length, so the top's grid may join it at any point
 along it. The straps of each net are 10.8 um apart, and those of VDD and VSS alternate,
-5.4 um apart (run 23, same script):
+5.4 um apart (run 25, same script):
 
 === ===== ========== ===== ========== ============================================================================================================================================================================================ ==================
 Net Layer Straps     Count Width (um) Centres (um)                                                                                                                                                                                 Extent (um)
@@ -184,7 +202,7 @@ top joins the block in one of two ways:
 Static IR drop
 --------------
 
-The drop was taken by the sign-off run of run 23 on the grid of the locked outline
+The drop was taken by the sign-off run of run 25 on the grid of the locked outline
 (Auburn-PTE floorplan and clocking, Power grid). Both rails meet the specification's 3%.
 The SRAM power in these figures is an estimate.
 
@@ -202,7 +220,7 @@ run 16 the worst drop was 1.36% (9.51 mV) on VDD and 1.37% (9.60 mV) on VSS, bot
 clock leaf buffer next to the north-west corner of u_factor_ram_hi.
 
 =================================== ==================================================
-Assumption (run 23)                 Value
+Assumption (run 25)                 Value
 =================================== ==================================================
 supply                              0.7 V (TT)
 block power                         95.90 mW at TT on the workload bench run at
@@ -226,9 +244,10 @@ pin drives the wire to the root. The SRAM clock pins hang on the leaves of the r
 tree. mgmt_clk has a tree of its own from the north edge. The table gives the arrival at
 the register clock pins, midway between early and late so that the 5% OCV derates drop
 out. Clock gates and SRAM clock pins are not counted as registers. The figures are
-those of the final database of run 23 from the layout checks at all three corners, which
-give the same figures in both modes and agree with the flow's own report at SS and FF.
-The mean arrivals of the sign-off run of run 23 agree with them to 0.1 ps.
+those of the final database of run 25 from the layout checks at all three corners, which
+give the same figures in both modes and agree with the flow's own report and the
+hand-off insertion reports at SS and FF. The mean arrivals of the sign-off run of run 25
+agree with them to 0.1 ps.
 
 ========= ====== ========= ============= =========== ===========
 Clock     Corner Registers Mean (ps)     Earliest    Latest
@@ -236,9 +255,9 @@ Clock     Corner Registers Mean (ps)     Earliest    Latest
 clk       SS     15,755    286.7         262.4       318.7
 clk       TT     15,755    230.8         209.1       253.4
 clk       FF     15,755    202.1         181.8       221.7
-mgmt_clk  SS     275       190.3         173.3       211.9
-mgmt_clk  TT     275       153.2         139.9       169.6
-mgmt_clk  FF     275       135.0         123.5       148.4
+mgmt_clk  SS     275       189.4         173.3       211.9
+mgmt_clk  TT     275       152.7         139.9       169.6
+mgmt_clk  FF     275       134.7         123.5       148.4
 ========= ====== ========= ============= =========== ===========
 
 The specification limits the latest clk arrival at SS to 350 ps. The top balances the
@@ -246,33 +265,31 @@ DSP slices to the mean arrival, so its tree reaches the block's clk pin earlier 
 DSP slice registers by the mean figure of each corner. The register port's budgets
 count from the mean mgmt_clk arrival in the same way.
 
-The port registers lie close to the mean. In the sign-off run of run 23 (functional
+The port registers lie close to the mean. In the sign-off run of run 25 (functional
 mode) the largest distance of a port register from the mean arrival was:
 
 ========= ================ =========== =========== ===========
 Clock     Port registers   SS (ps)     TT (ps)     FF (ps)
 ========= ================ =========== =========== ===========
 clk       223              17.3        12.4        10.7
-mgmt_clk  110              21.6        16.3        13.4
+mgmt_clk  110              22.4        16.8        13.7
 ========= ================ =========== =========== ===========
 
 The hand-off Liberty views carry the trees as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on the clock pins (rising edge). The views of run 23 are
-not in yet. Those of run 16 gave the arcs below. They describe run 16's tree, whose
-latest clk arrival at SS was 338.3 ps against 318.7 ps in run 23, so they do not hold
-for run 23:
+``max_clock_tree_path`` arcs on the clock pins. Those of run 25 give these arcs for the
+rising edge (min, max):
 
 ========= ============= ============= =============
 Clock     SS (ps)       TT (ps)       FF (ps)
 ========= ============= ============= =============
-clk       231.2, 332.4  187.5, 268.2  165.0, 235.7
-mgmt_clk  144.4, 183.3  121.7, 150.6  110.3, 133.9
+clk       247.1, 315.2  198.3, 251.5  173.4, 222.5
+mgmt_clk  143.1, 190.2  120.7, 157.2  109.8, 140.6
 ========= ============= ============= =============
 
 The views are written without the BUFx4_ASAP7_75t_L that the constraints put on every
-input, because the top's own driver takes its place, so the arcs lie below the
-arrivals above, which count that driver. The clk pin presents 4.64 fF and mgmt_clk
-21.68 fF in the SS view of run 16.
+input, because the top's own driver takes its place, so the arcs leave out the input
+driver that the arrivals above count. The clk pin presents 3.42 fF and mgmt_clk
+21.74 fF in the SS view of run 25, and 3.91 fF and 22.73 fF in the FF view.
 
 Port timing
 -----------
@@ -309,7 +326,7 @@ period of their clock (888 ps for rst_n, 8 ns for mgmt_rst_n), and they have no 
 requirement in the functional mode. clk and mgmt_clk are asynchronous to each other, and
 every crossing between them is inside the block.
 
-Port paths in the sign-off run of run 23 (functional mode):
+Port paths in the sign-off run of run 25 (functional mode):
 
 ================================= ============= ============= =============
 Worst slack                       SS (ps)       TT (ps)       FF (ps)
@@ -317,23 +334,58 @@ Worst slack                       SS (ps)       TT (ps)       FF (ps)
 setup to an output (tap_valid)    +74.0         +162.8        +211.9
 hold to an output                 +106.9        +74.8         +56.3
 setup, every endpoint             +1.6          +157.4        +215.5
-hold, every endpoint              +6.0          +2.9          -0.1
+hold, every endpoint              +10.5         +5.5          +0.6
 ================================= ============= ============= =============
 
 The worst output hold path ends at tap_data[4] at every corner. The sign-off run does
-not report the input paths apart. At TT and FF its worst setup path starts at tap_ready,
-and at every corner its worst hold path starts at scan_in[7] and ends at
-u_regs.shadow_pivot_floor[26], the first register of chain 7, so these are input
-figures. At FF that path missed hold by 0.109 ps in run 23. Run 24, the same routed
-block with the shadow clock gate in SLVT, gives +10.5, +5.5 and +0.6 ps of hold at SS,
-TT and FF in both modes, the last from scan_in[1] into the first register of chain 1,
-so a top that clocks the block later than the mean arrival has 0.6 ps of hold to spare
-at the scan inputs at FF.
+not report the input paths apart. At TT and FF its worst setup path starts at tap_ready.
+Its worst hold path starts at scan_in[7] at SS and TT and ends at
+u_regs.shadow_pivot_floor[26], the first register of chain 7, and at FF it starts at
+scan_in[1] and ends at u_engine.u_back_accumulator.chain_value[2][2], the first register
+of chain 1, so these are input figures. The shift mode gives the same worst hold at
+every corner.
 
-The hand-off port reports (``timing/func_SS_ports.txt`` and ``timing/func_FF_ports.txt``)
-give every port at SS and FF. Those of run 23 are not in yet. In run 16 the worst input
-setup slack was +18.8 ps at SS and +198.2 ps at FF, both at tap_ready, and the worst
-input hold slack +19.4 ps at SS and +10.2 ps at FF, both at scan_in[7].
+The hand-off port reports (``timing/func_SS_ports.txt`` and
+``timing/func_FF_ports.txt``) give the worst setup and hold slack of every port. In run
+25 the worst input setup slack was +47.8 ps at SS and +215.5 ps at FF, both at
+tap_ready, and the worst input hold slack +10.5 ps at SS at scan_in[7] and +0.6 ps at FF
+at scan_in[1]. tap_data[31:29] are tied to 0 and have no timed path.
+
+The shift-mode port reports of run 25 (``timing/shift_SS_ports.txt`` and
+``timing/shift_FF_ports.txt``, scan_en free, see Views) time every port but test_mode
+and tap_data[31:29]. Their worst input hold slack is +10.5 ps at SS at scan_in[7] and
++0.6 ps at FF at scan_in[1], as in the sign-off run of run 25.
+
+Hold margin at FF
+~~~~~~~~~~~~~~~~~
+
+A top that times the block flat reads the paths inside the block with its own clock
+arrival, derates and reconvergence credit, and can find their hold a few picoseconds
+worse than the block does alone. The block's worst hold at FF in run 25, the same in
+both modes:
+
+========= ===================== ========= =================================================
+Clock     Path                  Hold (ps) From, to
+========= ===================== ========= =================================================
+clk       register to register  +5.1      u_engine.u_lane_array.g_lane[7].u_lane.chain[4]
+                                          to u_engine.factor_ram_wdata[144]
+clk       port                  +0.6      scan_in[1] to
+                                          u_engine.u_back_accumulator.chain_value[2][2]
+mgmt_clk  register to register  +10.1     u_regs.u_start.u_ack_sync.sync_stage1 to
+                                          u_status_cdc.mgmt_status[15]
+mgmt_clk  port                  +1.6      scan_in[7] to u_regs.shadow_pivot_floor[26]
+========= ===================== ========= =================================================
+
+The port figures are those of the hand-off port report of the functional mode at FF
+(``timing/func_FF_ports.txt``), and the sign-off run of run 25 gives the same in both
+modes. The hand-off hold reports give only the worst path of each clock, which at FF
+starts at a port, so the register figures are the least hold slack of the sign-off run
+of run 25 at an endpoint whose worst hold path starts at a register (for mgmt_clk, the
+endpoints in u_regs and u_status_cdc). A register path into an endpoint whose worst
+path starts at a port is not in these figures. The routed ECO works to a hold
+target of 5 ps at FF on register inputs. The scan inputs have the least margin, so at
+FF a new value may reach scan_in[1] no more than 0.6 ps before the mean clock arrival of
+the edge that launches it.
 
 Resets
 ------
@@ -384,7 +436,7 @@ shift     1           1        clk and mgmt_clk 10 ns (100 MHz)
 ========= =========== ======== ==========================================
 
 The top ties test_mode and scan_en to 0 in functional operation, or drives them from its
-test controller. The chains as stitched in run 23:
+test controller. The chains of run 25, as its scan shift simulation traced them:
 
 ========== ======================= ========= ======== ============================
 Chain      Ports                   Clock     Length   scan_out against scan_in
@@ -396,17 +448,15 @@ Chain      Ports                   Clock     Length   scan_out against scan_in
 
 The scan flip-flop (SDFH) has only a QN output, which feeds the next one, so a chain of
 odd length returns its stream inverted. A shift takes as many cycles as the longest
-chain, 2,251. The scan shift simulation of run 23 shifted through all eight chains of the
-final netlist at 10 ns, with both resets released, and compared 16,826 bits in 4,602
+chain, 2,251. The scan shift simulation of run 25 shifted through all eight chains of
+the final netlist at 10 ns, with both resets released, and compared 16,826 bits in 4,602
 shift cycles. None came out wrong.
 
 Only the shift mode is constrained. Capture cycles (test_mode 1, scan_en 0) are timed by
 no constraint file. The scan shift simulation held both resets high throughout, so
-a reset during a shift is not simulated. In the shift mode rst_n met hold in run 16
-(+54.9 ps at SS and +17.8 ps at FF in the hand-off port reports, against -18.4 ps at FF
-in run 14). The hand-off port reports of run 23 are not in yet. The sign-off run of run
-23 finds one hold miss in the shift mode, the same path from scan_in[7] as in the
-functional mode, which run 24 closes (see Open items).
+a reset during a shift is not simulated. In the shift mode rst_n meets hold by +41.4 ps
+at SS and +5.3 ps at FF in the sign-off run of run 25, which finds no hold miss in the
+shift mode. The hand-off port reports of the shift mode give the same for rst_n.
 
 Halos and blockages
 -------------------
@@ -416,13 +466,13 @@ every SRAM has a halo of 2.16 um in which no row is made. A channel of 21.6 um s
 the pin face of the capture SRAMs from u_corr_ram (Auburn-PTE floorplan and clocking,
 Halos and channels). These lie inside the outline and ask nothing of the top.
 
-The hand-off abstract of run 16 obstructs M1 to M7 from x = 0 to 157.68 um and
-y = 1.621 to 239.76 um (that of run 23 is not in yet), and the abstract that the flow
-wrote in run 23 obstructs M1 to M9 over the same area. Only the signal pins at the west
-and north edges and the supply straps are open to the top, apart from a strip of 2.16 um
-along the east edge and of 1.621 um along the south edge, which hold no pin. With either
-abstract the top routes no signal across the block, and it reaches the 108 west pins on
-M6 and the 96 north pins on M5 from outside the outline.
+The hand-off abstract of run 25 obstructs M1 to M7 from x = 0 to 157.68 um and
+y = 1.621 to 239.76 um, and the abstract that the flow wrote in run 25
+(``build/flow/final.lef``) obstructs M1 to M9 over the same area. Only the signal pins
+at the west and north edges and the supply straps are open to the top, apart from a
+strip of 2.16 um along the east edge and of 1.621 um along the south edge, which hold no
+pin. With either abstract the top routes no signal across the block, and it reaches the
+108 west pins on M6 and the 96 north pins on M5 from outside the outline.
 
 SRAM views and estimates
 ------------------------
@@ -432,44 +482,47 @@ layout. The following rest on that:
 
 - Every timing path that starts or ends at an SRAM is timed with the typical view at SS
   and at FF, with a 10% derate in place of the 5% OCV, and its slack is an estimate. No
-  SRAM pin is among the ten worst hold endpoints at FF in the sign-off run of run 23,
-  whose worst hold paths start at input ports (see Port timing). The port paths do not
-  pass through an SRAM, because every read is registered next to the macro.
+  SRAM pin is among the ten worst hold endpoints at FF in the sign-off run of run 25,
+  whose worst hold paths start at input ports (see Port timing). The SRAM pin with the
+  least hold slack at FF is the write data input wd_in[3] of u_cap_ram0, at +5.3 ps.
+  The port paths do not pass through an SRAM, because every read is registered next to
+  the macro.
 - The SRAM power is the macros' Liberty power on the workload plus the estimate of 3 mW
-  per SRAM. In run 23 that gave 36.97 mW of the block's 95.90 mW, and the static IR drop
+  per SRAM. In run 25 that gave 36.97 mW of the block's 95.90 mW, and the static IR drop
   rests on it.
-- The GDS holds each SRAM as an empty cell. The DRC and the connectivity check of run 23
+- The GDS holds each SRAM as an empty cell. The DRC and the connectivity check of run 25
   took the SRAMs as their LEF pins, and the DRC deck ran on 77 of the 384 windows of the
   die.
 
 Open items
 ----------
 
-The sign-off run of run 23 ended in SIGNOFF OPEN, with 27 checks passed. The one that
-missed, slack, stood with its figure in the pending list of the sign-off configuration
-from which run 23 was built:
-
-==================== ==================================================== ========
-Miss                 Figure                                               Run
-==================== ==================================================== ========
-hold at FF           -0.109 ps in both modes on one endpoint, from        23
-                     scan_in[7] to u_regs.shadow_pivot_floor[26], the
-                     first register of chain 7, which sits behind the
-                     shadow clock gate, 39 ps after the mean mgmt_clk
-                     arrival from which the port budget counts
-==================== ==================================================== ========
-
-The routed ECO of the flow now also swaps the clock gate ahead of a register input that
-is still short of hold to SLVT, and the row left the pending list with that change. Run
-24 took run 23's routed database through that ECO and the final stages, and its whole
-sign-off run ended in SIGNOFF PASS with 28 checks passed (hold +0.6 ps at FF). Run 24 was
-not built by one make signoff from an empty build folder, and release 1.0 has not been
-made, so the hand-off views above are still those of run 16 where marked.
+The sign-off run of run 25 ended in SIGNOFF PASS with 28 checks passed, and the
+project's own checks on run 25's database passed: the scan shift simulation, the
+four-state simulations of the RTL and the final netlist, the layout checks, the stage
+balance report and the lane sink report. Each failed on its bad input as it should.
+Every figure of the sign-off run and of these checks is the same as in run 24, apart
+from run times. The pending list of the sign-off configuration is empty. Run 23 had
+ended in SIGNOFF OPEN on one hold miss at FF of -0.109 ps in both modes, from
+scan_in[7] to u_regs.shadow_pivot_floor[26]. That register sits behind the shadow clock
+gate, 39 ps after the mean mgmt_clk arrival from which the port budget counts. The
+routed ECO now swaps the clock gate ahead of a register input that is still short of
+hold to SLVT, which run 24 and run 25 include. Release 1.0 is the database of run 25,
+and its release run (run 26, ``signoff run --release`` on the same build folder) ended
+in SIGNOFF PASS with 29 checks passed.
 
 The clock-pin slew at TT, the RTL comparison and the utilization, which missed in run
-16, pass in run 23. The register clock pins reach 47.4 ps at TT at worst (limit 60 ps)
-in the sign-off run and in the layout check. The RTL comparison proves 16,614 of 16,654
-registers' next states, and the other 40 showed no difference in 64 random runs of
-20,000 cycles. The layout check gives a utilization of 54.30% of the core against 54%
-+- 1 point (cells 15,544.8 um2, taps 122.6 um2 and SRAMs 4,213.4 um2 on
-36,615.6 um2).
+16, pass in run 25. The register clock pins reach 47.4 ps at TT at worst (limit 60 ps)
+in the sign-off run and in the layout check. The RTL comparison proves
+16,614 of 16,654 registers' next states, and the other 40 showed no difference in 64
+random runs of 20,000 cycles. The layout check gives a utilization of 54.30% of the
+core against 54% +- 1 point (cells 15,544.8 um2, taps 122.6 um2 and SRAMs 4,213.4 um2
+on 36,615.6 um2).
+
+These remain for integration:
+
+- The scan inputs have 0.6 ps of hold at FF (see Hold margin at FF).
+- The shift-mode hand-off reports are taken with scan_en free, so they include the
+  capture paths (see Views).
+- Capture cycles are not constrained, and a reset during a shift is not simulated
+  (see Scan).

@@ -23,6 +23,23 @@ both reports::
 The same views built from run 24's database equal these file for file (Liberty, LEF,
 netlists, SDC and every timing report).
 
+These shift-mode timing reports held scan_en at 1, at which the timer passes no clock
+through a clock gate, so they timed no path at reg_wdata[31:6], seven scan inputs and
+six scan outputs, and took the port budgets' mean arrival over the ungated registers
+alone (scan_in[1] hold at FF -0.1 ps, against sign-off's +0.6 ps). At 62566b1 the
+hand-off timing reads and times the shift mode with scan_en free, and ``make handoff``
+wrote the timing reports again from run 25's database. Every port but test_mode and
+tap_data[31:29] is now timed in the shift mode::
+
+    port             direction   setup (ps)    hold (ps)
+    rst_n            input           1736.2          5.3
+    scan_in[1]       input           5887.2          0.6
+    scan_in[7]       input           5899.1          1.6
+
+The hold figures equal sign-off's. Setup includes the capture paths into the D inputs,
+which scan_en at 1 would block, so it reads lower than sign-off's (rst_n +1,562.7 ps at
+SS against +5,165 ps). The functional reports came out the same as before.
+
 Stage balance report (build/handoff/reports/stage_balance.txt)::
 
     stage      unit                     endpoints   worst (ps) verdict

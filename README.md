@@ -14,10 +14,12 @@ clean clone of that commit rebuilt the block from an empty build folder to GDS (
 Its sign-off run ended in SIGNOFF PASS with 28 checks passed, and every one of the
 project's own checks passed. `make handoff` wrote the hand-off views and both reports
 from the same database, and `signoff run --release` on it (run 26) ended in SIGNOFF PASS
-with 29 checks passed, the record check among them. Later commits change only the
-README, the documents and runs/. The thinnest margins are hold at FF (+0.6 ps, on the
-scan input ports into the first register of a chain) and setup at SS (+1.6 ps). The RTL
-is frozen (Auburn-PTE specification, RTL freeze).
+with 29 checks passed, the record check among them. Later commits change the README,
+the documents, runs/ and the hand-off timing script, which now times the shift mode with
+scan_en free (62566b1); its reports were written again from run 25's database. The
+thinnest margins are hold at FF (+0.6 ps, on the scan input ports into the first
+register of a chain) and setup at SS (+1.6 ps). The RTL is frozen (Auburn-PTE
+specification, RTL freeze).
 
 ## Targets and results
 
@@ -107,7 +109,7 @@ tightened limit.
 | Liberty at SS, TT and FF, functional mode | `make handoff` | build/handoff/auburn_pte_SS.lib, _TT.lib, _FF.lib |
 | SPEF, one extraction copied under each corner's name, since the kit has a single set of extraction rules | `make handoff` | build/handoff/auburn_pte_SS.spef, _TT.spef, _FF.spef |
 | SDC of each mode as signed off, and as OpenSTA writes it back at SS with the reference pins resolved | `make handoff` | build/handoff/auburn_pte_func.sdc, _shift.sdc, _func_written.sdc, _shift_written.sdc |
-| Timing at SS and FF in both modes: worst setup and hold path of each path group, every port, the clock gates and the insertion delay | `make handoff` | build/handoff/timing/ |
+| Timing at SS and FF in both modes: worst setup and hold path of each path group, every port, the clock gates and the insertion delay (the shift mode with scan_en free, since the timer stops the clock at a gate that SE holds open) | `make handoff` | build/handoff/timing/ |
 | Stage balance of rsqrt_s1 to rsqrt_s4 and of the lanes' mul_s1 and mul_s2, at SS on the extracted database | `make stage-balance`, `make stage-balance-fails` | build/handoff/reports/stage_balance.txt |
 | Sinks of every lane array register, through buffers and inverters | `make lane-sinks`, `make lane-sinks-fails` | build/handoff/reports/lane_sinks.txt |
 
