@@ -38,9 +38,9 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(HANDOFF_TOP),.gds .lef .v _pg.v _func.s
 
 .PHONY: handoff handoff-views stage-balance stage-balance-fails lane-sinks lane-sinks-fails
 
-# every view, then both reports, each run even when the other fails
+# every view, then the reports and checks, each run even when another fails
 handoff: handoff-views
-	$(MAKE) -k stage-balance lane-sinks
+	$(MAKE) -k stage-balance lane-sinks handoff-strips clock-pin-slew
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -110,3 +110,63 @@ lane-sinks-fails:
 	if [ $$code -eq 0 ] || ! grep -q "^FAIL " $(HANDOFF_FAILS)/logs/lane_sinks.log; then \
 	  echo "the lane sink report passed a bad input"; exit 1; fi; \
 	echo "the lane sink report failed on its bad input, as it should"
+
+.PHONY: handoff-strips clock-pin-slew clock-pin-slew-fails
+
+# every shape on the signal layers of the GDS and the DEF lies under an
+# obstruction or a pin of the abstract. The same check must then fail on a copy
+# of the abstract whose M5 obstruction starts at the core edge, 2.16 um up.
+STRIP_LAYERS ?= M1 M2 M3 M4 M5 M6 M7
+strips_check = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 taskset -c $(HANDOFF_CPUS) $(PYTHON_EXE) checks/handoff_strips.py \
+  --layers "$(STRIP_LAYERS)" --report $(2) $(1) $(HANDOFF)/$(HANDOFF_TOP).gds $(DEF)
+
+handoff-strips:
+	@mkdir -p $(HANDOFF_REPORTS)/logs $(HANDOFF_FAILS)
+	@$(call strips_check,$(HANDOFF)/$(HANDOFF_TOP).lef,$(HANDOFF_REPORTS)/strips.txt) \
+	  > $(HANDOFF_REPORTS)/logs/strips.log 2>&1; \
+	code=$$?; \
+	grep -E "^(PASS|FAIL) " $(HANDOFF_REPORTS)/logs/strips.log || echo "FAIL handoff_strips stopped with status $$code, see $(HANDOFF_REPORTS)/logs/strips.log"; \
+	awk '/^ *OBS/ {obs = 1} obs && /LAYER M5 / {layer = 1; print; next} layer && /RECT/ {$$3 = "2.16"; layer = 0} {print}' \
+	  $(HANDOFF)/$(HANDOFF_TOP).lef > $(HANDOFF_FAILS)/strips_shrunk.lef; \
+	$(call strips_check,$(HANDOFF_FAILS)/strips_shrunk.lef,$(HANDOFF_FAILS)/strips.txt) > $(HANDOFF_FAILS)/strips.log 2>&1; \
+	if [ $$? -eq 0 ] || ! grep -q "^FAIL .* shapes on " $(HANDOFF_FAILS)/strips.log; then \
+	  echo "the strip check passed a bad input"; exit 1; fi; \
+	grep "^FAIL " $(HANDOFF_FAILS)/strips.log; \
+	echo "the strip check failed on its bad input, as it should"; \
+	exit $$code
+
+# clock tree pin slew of the functional mode, one corner a session. Pins over
+# the limit are listed at every corner, and only the kinds named here fail.
+CLOCK_SLEW_PS ?= $(LAYOUT_CLOCK_SLEW_PS)
+CLOCK_SLEW_JUDGED ?= register sram
+clock_slew_session = mkdir -p $(1)/logs && \
+  $(handoff_environment) $(4) HANDOFF_REPORTS=$(1) CLOCK_SLEW_CORNER=$(2) CLOCK_SLEW_PS=$(3) CLOCK_SLEW_JUDGED="$(CLOCK_SLEW_JUDGED)" \
+  $(HANDOFF_OPENROAD) checks/clock_pin_slew.tcl > $(1)/logs/clock_pin_slew_$(2).log 2>&1; \
+  code=$$?; \
+  grep -E "^(PASS|FAIL) " $(1)/logs/clock_pin_slew_$(2).log || \
+    echo "FAIL clock_pin_slew $(2) stopped with status $$code, see $(1)/logs/clock_pin_slew_$(2).log"
+
+clock-pin-slew:
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call clock_slew_session,$(HANDOFF_REPORTS),$$corner,$(CLOCK_SLEW_PS)); \
+	  [ $$code -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# must fail twice: on a SPEF without the mgmt_clk net, whose worst pins would
+# then read about 15 ps, and with a limit of 40 ps, under the register clock
+# pins at TT
+clock-pin-slew-fails:
+	@mkdir -p $(HANDOFF_FAILS)/no_mgmt_clk $(HANDOFF_FAILS)/limit_40
+	@index=$$(sed -n 's/^\*\([0-9]*\) mgmt_clk$$/\1/p' $(SPEF)); \
+	awk -v net="*D_NET *$$index " 'index($$0, net) == 1 {skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+	  $(SPEF) > $(HANDOFF_FAILS)/no_mgmt_clk/no_mgmt_clk.spef; \
+	$(call clock_slew_session,$(HANDOFF_FAILS)/no_mgmt_clk,TT,$(CLOCK_SLEW_PS),HANDOFF_SPEF=$(HANDOFF_FAILS)/no_mgmt_clk/no_mgmt_clk.spef); \
+	if [ $$code -eq 0 ] || ! grep -q "^FAIL clock_pin_slew .* tree nets without parasitics: 1$$" $(HANDOFF_FAILS)/no_mgmt_clk/logs/clock_pin_slew_TT.log; then \
+	  echo "the clock pin slew check passed a SPEF without the mgmt_clk net"; exit 1; fi; \
+	rm $(HANDOFF_FAILS)/no_mgmt_clk/no_mgmt_clk.spef; \
+	$(call clock_slew_session,$(HANDOFF_FAILS)/limit_40,TT,40); \
+	if [ $$code -eq 0 ] || ! grep -q "^FAIL clock_pin_slew .* register pins over 40 ps: " $(HANDOFF_FAILS)/limit_40/logs/clock_pin_slew_TT.log; then \
+	  echo "the clock pin slew check passed a limit of 40 ps"; exit 1; fi; \
+	echo "the clock pin slew check failed on both bad inputs, as it should"

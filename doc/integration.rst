@@ -70,10 +70,31 @@ With scan_en held at 1 the timer passes no clock through a clock gate, so the ha
 timing reads and times the shift mode with scan_en free. Every register is then clocked
 and the mean arrival is taken over all of them, as in the sign-off run, and the
 written shift-mode constraints of run 25 refer to the same two registers as the
-functional ones, with scan_en held at 1 again. The capture paths into the registers'
-D inputs are timed beside the shift paths, so the shift-mode figures of ``timing/`` are
-never better than those of the mode itself. Its worst setup, +1,562.7 ps at SS from
-rst_n, is such a capture path, where the sign-off run gives +5,165 ps in the shift mode.
+functional ones, with scan_en held at 1 again. The paths that start at scan_en, to the
+SE pins of the scan flip-flops and the clock gates, are the ones that the sign-off run
+does not time, because it holds scan_en at 1. Where they end on mgmt_clk they fall under
+the 10 ns bound between the two clocks, and at SS they give the worst path of the
+``path delay`` group, +5,130.0 ps from scan_en to ``u_regs.shadow_pivot_floor[25]/SE``.
+The D inputs of the registers are timed in both, since a constant SE does not remove
+their checks.
+
+The worst shift-mode setup of run 25 is the path from rst_n through the reset gating of
+tap_valid. In test mode rst_n bypasses its synchronizer, so this path runs from the pin
+to the output without a register. The hand-off report (``timing/shift_SS_setup.txt``)
+and the sign-off run of run 25 give the same figure for it::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: tap_valid (output port clocked by clk)
+    Path Group: clk
+                                1562.7   slack (MET)
+
+    output_setup/shift/SS  1.5627 ns (at least 0), rst_n to tap_valid
+    setup/shift/SS         5.165 ns (at least 0), rst_n to u_capture.stored_blocks[0]/D
+
+At FF both give +1,736.2 ps for this path. The +5,165 ps at SS is the sign-off run's
+least setup slack at a register in the shift mode. The hand-off setup reports give the
+worst path of each path group only, and the worst of the clk group ends at the tap_valid
+output, so that register path is not among them.
 
 Outline
 -------
@@ -291,6 +312,63 @@ input, because the top's own driver takes its place, so the arcs leave out the i
 driver that the arrivals above count. The clk pin presents 3.42 fF and mgmt_clk
 21.74 fF in the SS view of run 25, and 3.91 fF and 22.73 fF in the FF view.
 
+Clock slew
+~~~~~~~~~~
+
+The sign-off run drives every input, clk and mgmt_clk included, from a
+BUFx4_ASAP7_75t_L, as the specification's limits give it. Into the block's own clock
+nets this driver gives the following slews at the pins, the larger of rise and fall,
+which is the rise at every corner (``make clock-pin-slew`` on the final database of run
+25, functional constraints):
+
+========= ======= ======= =======
+Port      SS (ps) TT (ps) FF (ps)
+========= ======= ======= =======
+clk       19.2    13.6    10.8
+mgmt_clk  78.2    48.3    27.0
+========= ======= ======= =======
+
+The sign-off timing, the clock arrivals above and the tree slews below were taken with
+these edges, so the top must bring each clock to its pin with a slew no larger than the
+figure of the corner at which it is timed. A slower edge lengthens the insertion delay
+and raises the slew at the first buffers of the tree, which already carry its worst
+figures. The mgmt_clk edge is slow even from this driver, because the pin drives the
+wire to two BUFx24 cells (wire3865 and wire3865_split1) placed about 154 um south and
+24 um east of it.
+
+The same target reads the slew at every pin of both trees in one session per corner:
+2,531 buffer pins and 24 clock gate pins, inputs and outputs alike, 16,030 register
+clock pins and 6 SRAM clock pins. It fails where a register or SRAM clock pin is over
+60 ps, where the timer gives a pin no slew, or where a net of the tree has no
+parasitics. Buffer and gate pins over 60 ps are listed but do not fail it.
+In run 25 the register clock pins reach 53.1 ps at SS, 47.4 ps at TT and 45.2 ps at FF
+(u_engine.factor_ram_wdata[70]), and the SRAM clock pins 42.4, 38.2 and 36.7 ps
+(u_factor_ram_hi.u_macro). The buffer and gate pins over 60 ps are these, with an empty
+cell where the pin is at 60 ps or less (the reports give the net of each):
+
+================================================================== =================== ======= ======= =======
+Pin                                                                Cell                SS (ps) TT (ps) FF (ps)
+================================================================== =================== ======= ======= =======
+wire3865/A                                                         BUFx24_ASAP7_75t_SL 147.6   135.6   132.5
+wire3865_split1/A                                                  BUFx24_ASAP7_75t_SL 147.5   135.5   132.4
+clkbuf_0_u_engine.u_lane_array.g_lane[4].u_lane.gated_clk/A        BUFx24_ASAP7_75t_SL 90.1    69.5    60.1
+clkbuf_0_u_engine.u_lane_array.g_lane[4].u_lane.gated_clk_split1/A BUFx24_ASAP7_75t_SL 87.2    65.5
+clkbuf_0_u_engine.u_corr_front.history_clk_split2/A                BUFx24_ASAP7_75t_SL 82.7    62.3
+u_engine.u_lane_array.g_lane[4].u_lane.u_clock_gate.u_icg/GCLK     ICGx2_ASAP7_75t_SL  82.1
+clkbuf_0_u_engine.u_corr_front.history_clk/A                       BUFx24_ASAP7_75t_SL 77.1
+u_engine.u_corr_front.u_history_gate.u_icg/GCLK                    ICGx2_ASAP7_75t_SL  77.0
+clkbuf_0_u_engine.u_rsqrt.gated_clk/A                              BUFx24_ASAP7_75t_SL 75.6
+u_engine.u_rsqrt.u_clock_gate.u_icg/GCLK                           ICGx2_ASAP7_75t_SL  67.4
+clkbuf_0_u_engine.u_lane_array.g_lane[1].u_lane.gated_clk/A        BUFx24_ASAP7_75t_SL 62.0
+clk_root/A                                                         BUFx24_ASAP7_75t_SL 61.6            60.1
+================================================================== =================== ======= ======= =======
+
+That is 12 pins at SS, 5 at TT and 4 at FF. Apart from the two mgmt_clk buffers, they
+are the outputs of three ICGx2 clock gates, the first buffers behind the gates of lane 4,
+lane 1, the correlation history and the reciprocal square root unit, and the input of
+clk_root at the end of the wire from clk_port_buffer. The sign-off run judges only the
+register clock pins, at TT, and the tree of release 1.0 stays as it is.
+
 Port timing
 -----------
 
@@ -467,12 +545,29 @@ the pin face of the capture SRAMs from u_corr_ram (Auburn-PTE floorplan and cloc
 Halos and channels). These lie inside the outline and ask nothing of the top.
 
 The hand-off abstract of run 25 obstructs M1 to M7 from x = 0 to 157.68 um and
-y = 1.621 to 239.76 um, and the abstract that the flow wrote in run 25
-(``build/flow/final.lef``) obstructs M1 to M9 over the same area. Only the signal pins
-at the west and north edges and the supply straps are open to the top, apart from a
-strip of 2.16 um along the east edge and of 1.621 um along the south edge, which hold no
-pin. With either abstract the top routes no signal across the block, and it reaches the
-108 west pins on M6 and the 96 north pins on M5 from outside the outline.
+y = 1.621 to 239.76 um, the bounding box of the block's own shapes, and the abstract
+that the flow wrote in run 25 (``build/flow/final.lef``) obstructs M1 to M9 over the
+same area. Only the signal pins at the west and north edges and the supply straps are
+open to the top, apart from a strip of 2.16 um along the east edge (x = 157.68 to
+159.84 um) and one of 1.621 um along the south edge (y = 0 to 1.621 um), 773.5 um2 on
+each layer. These strips hold no pin and no other shape of the block on M1 to M7, so a
+wire of the top that keeps its spacing to the obstruction keeps it to the block's metal
+as well. With either abstract the top routes no signal across the block, and it reaches
+the 108 west pins on M6 and the 96 north pins on M5 from outside the outline.
+
+``make handoff-strips`` lists every shape on M1 to M7 that lies inside the outline and
+under no obstruction or pin rectangle of the hand-off LEF, or outside the outline. It
+reads the hand-off GDS, which holds the cells, routing, power grid and fill, and the
+final DEF with the LEF views of the cells and SRAMs, which adds the SRAM obstructions
+that the GDS leaves out. On the views of run 25 it found no such shape in either. The
+block's shapes reach the edges of the obstruction without crossing them: M1 and M2 end
+at x = 157.68 um, the east edge of the core, and M5 reaches down to y = 1.621 um at the
+M4 to M5 via of the cap_valid route next to the south-west corner. The same target then
+checks a copy of the LEF whose M5 obstruction starts at y = 2.16 um. That run failed, as
+it must, on the 44 M5 shapes of each layout between y = 1.621 and 2.16 um (the ends of
+the M5 supply straps and the routes and vias of cap_valid, cap_ready and cap_last).
+Because the obstruction is drawn from the shapes, every new abstract must pass the same
+check.
 
 SRAM views and estimates
 ------------------------
@@ -522,7 +617,7 @@ on 36,615.6 um2).
 These remain for integration:
 
 - The scan inputs have 0.6 ps of hold at FF (see Hold margin at FF).
-- The shift-mode hand-off reports are taken with scan_en free, so they include the
-  capture paths (see Views).
+- The shift-mode hand-off reports are taken with scan_en free, so they also time the
+  paths from scan_en, which the sign-off run holds at 1 (see Views).
 - Capture cycles are not constrained, and a reset during a shift is not simulated
   (see Scan).

@@ -29,16 +29,33 @@ six scan outputs, and took the port budgets' mean arrival over the ungated regis
 alone (scan_in[1] hold at FF -0.1 ps, against sign-off's +0.6 ps). At 62566b1 the
 hand-off timing reads and times the shift mode with scan_en free, and ``make handoff``
 wrote the timing reports again from run 25's database. Every port but test_mode and
-tap_data[31:29] is now timed in the shift mode::
+tap_data[31:29] is now timed in the shift mode (at FF, ``timing/shift_FF_ports.txt``)::
 
     port             direction   setup (ps)    hold (ps)
     rst_n            input           1736.2          5.3
     scan_in[1]       input           5887.2          0.6
     scan_in[7]       input           5899.1          1.6
 
-The hold figures equal sign-off's. Setup includes the capture paths into the D inputs,
-which scan_en at 1 would block, so it reads lower than sign-off's (rst_n +1,562.7 ps at
-SS against +5,165 ps). The functional reports came out the same as before.
+The hold figures equal sign-off's. The setup of rst_n is its path through the reset
+gating of tap_valid, which is also the worst shift-mode setup at SS
+(``timing/shift_SS_setup.txt``)::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: tap_valid (output port clocked by clk)
+    Path Group: clk
+                                1562.7   slack (MET)
+
+Sign-off times this path too and gives the same figures as its output setup items.
+Sign-off's +5,165 ps at SS is its register setup item, a different path::
+
+    output_setup/shift/SS  1.5627 ns (at least 0), rst_n to tap_valid
+    output_setup/shift/FF  1.7362 ns (at least 0), rst_n to tap_valid
+    setup/shift/SS         5.165 ns (at least 0), rst_n to u_capture.stored_blocks[0]/D
+
+The D inputs are timed in both. Only the paths from scan_en, which sign-off holds at 1,
+are timed by the hand-off reports alone. Their worst at SS is in the path delay group,
++5,130.0 ps from scan_en to u_regs.shadow_pivot_floor[25]/SE. The functional reports
+came out the same as before.
 
 Stage balance report (build/handoff/reports/stage_balance.txt)::
 
