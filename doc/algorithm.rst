@@ -253,3 +253,11 @@ white noise        3.7            1.1e-5                   4.9e-4
 AR(2) on pair 0    1.3e3          6.0e-4                   8.6e-3
 gain 3.75 on lag 1 1.3e3          7.3e-3                   2.0e-2
 ================== ============== ======================== ====================
+
+For release 1.1 the model marks each tap whose numerator, scaled coefficient or tap
+saturated, the rule of Clipped taps in the Auburn-PTE interface specification, and gives
+the number of such taps as the job's clipped count, which is 0 after a pivot failure. The
+self-test checks the rule on one back substitution with hand-set factor entries and
+reciprocals, in which column 0 saturates only in its numerator (at a scale of exactly 1),
+column 4 only in its scaling, column 5 only in its tap (w = 2^19 - 20) and column 6 in all
+three, and it requires a count of 0 from the pivot failure at column 16.

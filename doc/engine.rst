@@ -206,6 +206,22 @@ selected a cycle ahead. The narrowing rounds in the back accumulator and saturat
 scaler's operand stage, and the scaler's rounding bias enters its carry-save tree as a
 twelfth row, so that its second stage is a single carry-propagate add.
 
+Clipped taps
+~~~~~~~~~~~~
+
+Release 1.1 counts the taps that a narrowing clipped. A saturation flag travels with the
+scaler's tag. It is set in the operand stage when ``saturate20`` changes the rounded
+numerator, passes through ``mul_s1_saturated`` and ``mul_s2_saturated``, and is ORed with
+the overflow of ``pte_round_shift`` into ``scaled_saturated``. The quantizer registers it
+as ``quant_saturated`` beside the value and ORs it with its own test, a rounded tap
+outside [-8192, 8191]. Every tap with either set adds one to the 8-bit ``clipped_count``.
+The count is cleared by ``job_start_taken``, the sequencer's start of a job registered in
+the engine like the other start pulses, and by the engine's reset and abort. A job writes
+128 taps, so the count never wraps. At the job's end the sequencer latches it as
+``last_clipped`` (0 unless the taps were sent), which crosses to the register side as
+bits 55:48 of the 56-bit core status word. The lower 48 bits keep their release 1.0
+layout.
+
 Return path
 -----------
 
@@ -253,3 +269,5 @@ reset has acted. Three more runs abort a solve in the expansion, the factorizati
 back substitution and then repeat it, one aborts the first correlation pass, one starts
 from all ones, and five run a complete job (four of them ending in a pivot failure)
 before a full solve, which must not see anything of the job before it.
+The bench prints ``clipped_count`` after each solve as ``FIGURE clipped_count`` and does
+not check it.

@@ -181,6 +181,7 @@ Bit   Name            Set when
                       together with ABORT
 4     FRAME_ERROR     FRAME_ERRORS increased
 5     CORE_RESET      the core entered reset
+6     TAPS_CLIPPED    a job ended with OUTCOME 1 and CLIPPED above 0 (release 1.1 only)
 ===== =============== ====================================================================
 
 reg_irq is 1 while any bit of EVENTS AND IRQ_ENABLE is 1. It is registered, so it follows a
@@ -194,7 +195,39 @@ Bits   Name         Meaning
 1:0    OUTCOME      0 no job since reset, 1 taps sent, 2 pivot failure, 3 aborted
 8:4    FAIL_COLUMN  column j whose diagonal d_j was at or below PIVOT_FLOOR (pivot failure);
                     0 for other outcomes
+23:16  CLIPPED      taps of the job that were clipped, 0 to 128 (release 1.1 only, see
+                    Clipped taps); 0 for other outcomes
 ====== ============ ==========================================================================
+
+Clipped taps
+~~~~~~~~~~~~
+
+Release 1.1 counts the taps of each job that were clipped. A tap set that the solve could
+not represent still ends with OUTCOME 1, and CLIPPED tells the firmware that it should
+raise RIDGE and train again. In release 1.0 bit 6 of EVENTS and IRQ_ENABLE and bits 23:16
+of PORT_STATUS read 0 and ignore writes.
+
+Coefficient w[j] of a predictor passes three narrowings on its way to a tap, all given in
+the algorithm specification (Back substitution, Quantizer and tap order):
+
+1. the numerator x = rnd_sat(acc, 19, 20),
+2. the scaled coefficient w[j] = rnd_sat(x m_j, 19 - e_j, 20),
+3. the tap rnd_sat(w[j], 6, 14).
+
+A narrowing saturates when the value after its shift lies outside its w-bit range, so
+that saturation changes it. A tap is clipped when at least one of its three narrowings
+saturated. The third narrowing alone would miss nearly every case, because a coefficient
+saturated to -2^19 by the second one rounds to exactly -8192, the end of the tap range.
+Saturation in the correlation entries, the factorization, the forward substitution or the
+back accumulator (sat40) does not count.
+
+CLIPPED of a port is written with OUTCOME at the end of each job of that port: the number
+of clipped taps among the 128 when OUTCOME is 1, and 0 for a pivot failure or an abort. A
+job ended by a core reset gives OUTCOME 3 and CLIPPED 0, as does a mgmt_rst_n, which
+returns every PORT_STATUS to 0. The field keeps its value until the next job of the port
+ends. TAPS_CLIPPED is set in the same cycle as JOB_DONE when the job's CLIPPED is above
+0, and follows the rules of the other EVENTS bits: write 1 to clear, a new event wins over
+the clear, and IRQ_ENABLE bit 6 puts it on reg_irq.
 
 Jobs
 ----

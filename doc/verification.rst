@@ -162,7 +162,7 @@ Running
 The sign-off tool builds the bench with Verilator and runs every entry of
 ``design.json``::
 
-    signoff run signoff/auburn_pte.toml --only design,bench
+    signoff run signoff/auburn_pte.toml --only design,bench --out build/signoff/bench
 
 A single run can be built and started by hand from the repository root::
 
@@ -567,7 +567,8 @@ pins                                108 west, 96 north, none misplaced          
 SLVT share                          7,036 of 107,492 cells (6.55%)                 pass
 register sinks                      10,404 registers, none over 24, most 24        pass
 stage slack at SS                   mul_s1 29.7, mul_s2 9.6, rsqrt_s1 15.6,        pass
-                                    rsqrt_s2 16.1, rsqrt_s3 31.5, rsqrt_s4 103.7 ps
+                                    rsqrt_s2 16.1, rsqrt_s3 31.5, rsqrt_s4
+                                    103.7 ps
 clock slew at TT, clock pins        47.4 ps at u_engine.factor_ram_wdata[70],      pass
                                     none of 16,030 register clock pins over 60 ps;
                                     buffer and gate pins up to 135.6 ps at the
@@ -597,3 +598,230 @@ The following are not checked by the bench:
   cycle of the event cannot be seen at the ports.
 - The scan chains, which are covered by the scan shift simulation.
 - Any LANES other than 8, since the reset value is checked against the specification.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the count of clipped taps, which the Auburn-PTE interface specification
+defines under Clipped taps: CLIPPED in PORT_STATUS, TAPS_CLIPPED in EVENTS and bit 6 of
+IRQ_ENABLE. Its RTL and testbench exist only as the patch ``eco/tap_clip/tap_clip.patch``,
+which ``make eco-source`` applies to a copy under ``build/eco/tap_clip/src``, while release
+1.0's RTL and bench stay as they are in rtl/ and tb/. The patched bench keeps every check,
+run and seed described above, and ``eco/tap_clip/design.json`` lists the same twelve runs.
+What it adds is given below.
+
+Checks on every job
+~~~~~~~~~~~~~~~~~~~
+
+Each case carries the number of its clipped taps in ``NAME.clipped.hex``, one value, which
+is 0 for a pivot failure. The bench refuses a case whose count is above 128 or which gives
+a count together with a pivot failure. Every job that the bench runs to its end is checked
+as follows:
+
+============ ==============================================================================
+Register     Check
+============ ==============================================================================
+EVENTS       bits 6 and 2:0 hold JOB_DONE, with TAPS_CLIPPED when the case's count is above
+             0, or PIVOT_FAIL alone
+PORT_STATUSn CLIPPED (bits 23:16) equals the case's count, or 0 for a pivot failure, and no
+             bit outside OUTCOME, FAIL_COLUMN and CLIPPED is set
+reg_irq      after a write of the job-end bits to EVENTS, equals TAPS_CLIPPED AND IRQ_ENABLE
+             bit 6
+============ ==============================================================================
+
+When TAPS_CLIPPED is set, the bench goes on with it. The bit must still read 1 after that
+write, which wrote 0 to it, and reg_irq must follow IRQ_ENABLE bit 6 when the bit is
+inverted and again when it is restored. A write of 1 to EVENTS bit 6 must then clear the
+bit, and reg_irq must be 0 once that write is acknowledged. IRQ_ENABLE is 0x47 (JOB_DONE,
+PIVOT_FAIL, ABORTED and TAPS_CLIPPED) wherever release 1.0's bench sets 0x07.
+
+The bench keeps the expected OUTCOME and CLIPPED of each port. A job end sets them, and an
+ABORT, a core reset that ends the port's job and a register port reset return CLIPPED to
+0. Wherever release 1.0's bench compares the OUTCOME of all four PORT_STATUS registers, the
+patched bench compares OUTCOME and CLIPPED. A job ended by ABORT or by a core reset must
+leave its PORT_STATUS at exactly 0x00000003, and EVENTS must not hold TAPS_CLIPPED after
+an abort, a core reset or any reset of the sweep. The field check expects IRQ_ENABLE to
+read 0x0000007F after a write of all ones.
+
+Cases
+~~~~~
+
+Four cases were added for the count, and ten of release 1.0's cases, whose taps are
+unchanged, have clipped taps by the same rule. The narrowings are numbered as in the
+interface specification: 1 for the numerator, 2 for the scaled coefficient and 3 for the
+tap. The last column gives the sets of narrowings that saturated together on one tap, so
+(2,3) stands for a tap on which narrowings 2 and 3 saturated. The description of the test
+cases (Test cases, Clipped taps) splits each count by sign. Every other case counts 0.
+
+========================== ==== ======= ===================================
+Case                       Port CLIPPED Narrowings reached
+========================== ==== ======= ===================================
+``clip_numerator_gain_5``  2    77      (1,2,3), (2,3), (1,2), (2)
+``clip_numerator_gain_7``  0    63      (1,2,3), (2,3), (1,2), (2)
+``clip_scaled_negative``   1    3       \(2) alone
+``clip_tap_positive``      3    2       \(3) alone
+``residue_exponent_16``    1    3       (2,3), (2)
+``graded_shift_4``         3    1       (2,3)
+``graded_shift_7``         2    6       (2,3), (2)
+``graded_shift_8``         3    1       (2,3)
+``graded_shift_9``         0    8       (2,3), (2)
+``graded_shift_10``        1    11      (2,3), (2)
+``graded_shift_11``        2    1       (2,3)
+``graded_shift_12``        3    2       \(2)
+``graded_shift_13``        0    1       \(2)
+``graded_shift_19``        2    1       (2,3)
+========================== ==== ======= ===================================
+
+Between them the counts 77 and 63 set bits 0 to 6 of CLIPPED. Narrowing 1 never saturates
+alone in these cases. It would need a scale of exactly 1, and so a diagonal of T at
+2^19 - 1, which takes the largest diagonal at 2^18 with RIDGE at its maximum. Under that
+load a system built from unsaturated correlations keeps each predictor far below the
+numerator's limit, as the description of the test cases derives. The model's self-test
+covers narrowing 1 alone.
+
+Runs
+~~~~
+
+The workload, stalls, framing and config runs carry the checks on every job, all with
+CLIPPED 0. The other runs add the following:
+
+============= =============================================================================
+Run           Checks added in release 1.1
+============= =============================================================================
+pivot         a clipped job on each port first (``clip_numerator_gain_5`` on port 0,
+              ``clip_numerator_gain_7`` on port 1, ``clip_scaled_negative`` on port 2 and
+              ``clip_tap_positive`` on port 3). The seven pivot failures fall on every
+              port, and each must clear its port's count
+saturation    the range cases with their ten counts, then the four clip cases on their
+              own ports. Then a second ``clip_tap_positive`` with TAPS_CLIPPED alone
+              enabled, which must raise reg_irq and read CLIPPED 2 again, since the count
+              restarts with each job, and a second ``clip_numerator_gain_5`` with JOB_DONE
+              alone enabled, whose TAPS_CLIPPED must be set when reg_irq rises. Last,
+              ``white_port0`` on port 3 with TAPS_CLIPPED alone enabled must end without an
+              interrupt and return CLIPPED to 0. The run takes 314 us, so its watchdog is
+              400 us, as for the sweep
+abort         every ABORT follows a full job of ``clip_numerator_gain_5`` on port 2 and
+              must leave PORT_STATUS2 at exactly OUTCOME 3: ABORT while START is pending,
+              two ABORTs while the job waits for its second block, ABORT during a tap
+              set, and ABORT during the correlation, the factorization and the back
+              substitution. A full job of the same case must then read 77 again. ABORT as
+              the job ends uses the same case, and TAPS_CLIPPED must be set exactly when
+              the job ends with OUTCOME 1
+resets        counts held and cleared through every reset, finding E4, and the first
+              register access after each reset (below)
+sweep         no reset may leave TAPS_CLIPPED, and an aborted recovery job must read
+              exactly OUTCOME 3 with CLIPPED 0
+============= =============================================================================
+
+The aborts of the solve come 2,000 cycles after the last capture word, in the correlation,
+and 1,600 and 350 cycles before the first tap word of the preceding full job, in the
+factorization and in the back substitution. With 7,298 cycles from the last capture word
+to the first tap word, these are 5,698 and 6,948 cycles in both abort runs. In both abort
+runs the ABORT as the job ends came too late, and the job ended with its own outcome
+(PORT_STATUS2 0x004D0001, EVENTS 0x45).
+
+The resets run starts with ``clip_scaled_negative`` on port 1, whose count of 3 must stand
+through the core reset in the middle of both links and through the long core reset. The
+register port reset during a tap set must clear it, and the read raised in the first
+mgmt_clk cycle after that reset goes to PORT_STATUS1, ahead of ID, and must read 0. The
+count is set again before both resets in the middle of both links, after which every
+PORT_STATUS must read 0. Before both resets while idle, ``clip_tap_positive`` leaves 2 on
+port 3, and the first access after those resets reads PORT_STATUS3, which must be 0.
+
+Finding E4 of the design review (Release 1.1 review) comes next. ``clip_numerator_gain_5``
+ends on port 0 with 77 and ``clip_scaled_negative`` on port 1 with 3, so the status
+snapshot holds port 1's count. A job of ``white_port0`` on port 0 is then cut by rst_n
+6,000 cycles after its last capture word, in the solve. PORT_STATUS1, read in the first
+mgmt_clk cycle after rst_n rises, must still give OUTCOME 1 with CLIPPED 3. Once the core
+is out of reset, PORT_STATUS0 must read exactly 0x00000003, so neither its own 77 nor port
+1's 3 may remain. The core reset in test mode at the end of the run must leave
+TAPS_CLIPPED clear.
+
+Results
+~~~~~~~
+
+The function checks of release 1.1 were run on the patched RTL with Verilator 5.046, with
+``signoff run signoff/auburn_pte_tap_clip.toml -j 4 --only lock,design,bench,coverage,mutants
+--out build/signoff/tap_clip_function``, which is ``make eco-function`` with four jobs.
+
+================= ===================================================== =======
+Check             Figure                                                Verdict
+================= ===================================================== =======
+bench             12 of 12 runs BENCH PASS, solve_cycles 2,278 at       pass
+                  8 lanes, bench_cycles 53,252
+lines             1,256 of 1,259 (99.762%, at least 90%)                pass
+branches          551 of 556 (99.101%, at least 90%)                    pass
+mutants, all      29 of 30 (96.7%, at least 85%)                        pass
+mutants, control  19 of 20 (95%, at least 70%)                          pass
+================= ===================================================== =======
+
+Every job that sent taps read SOLVE_CYCLES 2,278, and every job read the CLIPPED of its
+case. Release 1.0's bench gave bench_cycles 53,775 on release 1.0's RTL in run 25, and the
+patched bench gives 53,252 on both releases' RTL, so the difference comes from the bench.
+
+The points not reached are those of release 1.0 (see Coverage) at their new line numbers,
+``pte_expander.sv`` 104 and 105, ``pte_quantizer.sv`` 58, ``pte_regs.sv`` 159 and
+``pte_solver.sv`` 509 and 779. The reset bypass in test mode is no longer among them,
+because the reset runs now assert rst_n in test mode. Every line and branch that release
+1.1 adds is covered.
+
+The two survivors are those of release 1.0 under the numbers of the new draw. Mutant 29
+(all) holds the tap buffer's write enable at 1 at the macro, and mutant 99 (control)
+inverts the expander's shift load strobe. The proofs ``tests/formal/tap_buffer.sby`` and
+``tests/formal/expander_shift.sby`` cover them as described under Mutants, and the patch
+changes neither ``pte_tap_out.sv`` nor ``pte_expander.sv`` nor the order in which the
+sequencer starts a tap set. The tool proved three further mutants of the first draw and
+one of the second equivalent and did not count them.
+
+Against release 1.0's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched bench was also built with Verilator 5.046 from release 1.0's RTL (the files of
+``design.json``) and run with the twelve runs of ``eco/tap_clip/design.json``. The
+workload, both stalls runs, framing, config and sweep pass, because none of their jobs has
+clipped taps and release 1.0 reads 0 wherever they expect 0. The other six fail on the
+missing function:
+
+======================= ========== ========================================================
+Run                     Errors     First message
+======================= ========== ========================================================
+test=pivot,seed=4       8          ``job clip_numerator_gain_5 with 77 clipped taps: EVENTS
+                                   0x01, expected 0x41 in bits 6 and [2:0]``
+test=saturation,seed=5  20 (limit) ``job residue_exponent_16 with 3 clipped taps: EVENTS
+                                   0x01, expected 0x41 in bits 6 and [2:0]``
+test=abort,seed=7       16         as in the pivot run
+test=resets,seed=8,...  15         ``IRQ_ENABLE fields: register 0x08 reads 0x0000003f,
+                                   expected 0x0000007f under mask 0xffffffff``
+test=resets,seed=10     15         as with seed 8
+test=abort,seed=12      16         as in the pivot run
+======================= ========== ========================================================
+
+Each clipped job then fails again on CLIPPED, for example ``job clip_numerator_gain_5:
+PORT_STATUS0 0x00000001, CLIPPED expected 77``. In the resets runs the count that must
+stand through the core resets is missing as well.
+
+Not checked
+~~~~~~~~~~~
+
+- A write that clears EVENTS bit 6 in the same cycle as a new clipped event, for the same
+  reason as for the other EVENTS bits.
+- Whether an ABORT during the back substitution clears a partly accumulated count. The
+  aborted job reads CLIPPED 0 whatever the count holds, so this is seen only through the
+  next full job, which reads exactly 77.
+
+Known misses
+------------
+
+``tests/unit/ctrl/run.sh`` is a control-path bench from the first RTL, and ``make test``
+does not run it. For each case it reads the register defaults, runs one job behind a short
+block and a block of another port, aborts a job that waits for its block, applies a core
+reset after the first of two blocks and a register port reset while a job waits, and runs
+the job again. It was run with Verilator 5.046 on release 1.0's RTL in rtl/ and on release
+1.1's RTL in ``build/eco/tap_clip/src``, with the same result both times. ``white_port0``
+passes, and ``fail_silent_pair2`` fails in the core reset step::
+
+    FAIL fail_silent_pair2
+    BENCH FAIL register 0x07 read 0x00000034, expected 0x00000024 under mask 0xffffffff
+
+EVENTS holds FRAME_ERROR beside ABORTED and CORE_RESET, where the bench expects only the
+last two. The cause has not been traced, and the bench is kept as it is.

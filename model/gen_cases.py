@@ -40,6 +40,12 @@ def ar2(rng, pair, first_tenths, second_tenths, amplitude):
     return source
 
 
+def scaled_copy(rng, pair, gain_permille, amplitude):
+    def source(history):
+        return divide_round(gain_permille * past(history, pair, 1), 1000) + uniform_noise(rng, amplitude)
+    return source
+
+
 def filtered_copy(rng, pair, taps_percent, amplitude):
     # taps_percent maps lag to coefficient in percent
     def source(history):
@@ -226,6 +232,44 @@ def case_residue_exponent_16():
     return ahead([block], 1, 0)
 
 
+def case_clip_numerator(seed, gain_tenths, amplitude):
+    # pairs 1 and 2 are pair 0 plus small parts of their own, and pair 3 is a multiple
+    # of the sum of those parts at lags 1, 2, 4 and 7, with alternating signs. Its
+    # coefficients on pair 0 are twice the gain in either sign, so the back
+    # accumulator passes 4 before the scaling.
+    rng = random.Random(seed)
+    words = model.BLOCK_WORDS
+    first = [uniform_noise(rng, 3000) for _ in range(words)]
+    own = [[uniform_noise(rng, amplitude) for _ in range(words)] for _ in range(2)]
+
+    def parts(n):
+        return own[0][n] + own[1][n] if n >= 0 else 0
+
+    block = []
+    for n in range(words):
+        mixed = divide_round(gain_tenths * (parts(n - 1) - parts(n - 2) + parts(n - 4) - parts(n - 7)), 10)
+        block.append([first[n], first[n] + own[0][n], first[n] + own[1][n], mixed])
+    return [block]
+
+
+def case_clip_scaled_negative():
+    rng = random.Random(205)
+    sources = [
+        white(rng, 1000),
+        filtered_copy(rng, 0, {1: -480}, 300),
+        white(rng, 600),
+        filtered_copy(rng, 2, {2: -470, 5: -490}, 300),
+    ]
+    return make_blocks(sources, 1)
+
+
+def case_clip_tap_positive():
+    # the gains put two coefficients within 2^-12 below 4, where only the tap saturates
+    rng = random.Random(300)
+    sources = [white(rng, 1000), scaled_copy(rng, 0, 4057, 200), white(rng, 900), scaled_copy(rng, 2, 4019, 200)]
+    return make_blocks(sources, 1)
+
+
 def workload(seed, port):
     rng = random.Random(seed)
     sources = [
@@ -259,6 +303,10 @@ CASES = [
     ("small_pivot_pair3_ahead", 2, case_small_pivot, 0, 0),
     ("residue_exponent_16", 1, case_residue_exponent_16, 0, 0),
     ("saturate_persistent_4_blocks", 3, case_saturate_persistent_4_blocks, 0, 0),
+    ("clip_numerator_gain_5", 2, lambda: case_clip_numerator(1, 50, 150), 0, 0),
+    ("clip_numerator_gain_7", 0, lambda: case_clip_numerator(8, 70, 100), 0, 0),
+    ("clip_scaled_negative", 1, case_clip_scaled_negative, 16, 0),
+    ("clip_tap_positive", 3, case_clip_tap_positive, 16, 0),
 ] + [("graded_shift_%d" % shift, index % 4, (lambda shift=shift: case_graded(shift)), GRADED[shift][4], 0)
      for index, shift in enumerate(sorted(GRADED))]
 
@@ -287,6 +335,7 @@ def write_case(directory, name, port, blocks, ridge, pivot_floor):
     write_lines(base + ".cap.hex", ["%016x" % model.pack_word(word) for block in blocks for word in block])
     tap_words = [0] * model.TAP_WORDS if failed else result["tap_words"]
     write_lines(base + ".taps.hex", ["%08x" % word for word in tap_words])
+    write_lines(base + ".clipped.hex", ["%02x" % result["clipped"]])
     return result
 
 
@@ -303,12 +352,25 @@ def write_intermediate(directory, name, result):
     write_lines(base + ".w.hex", [hex_of(value, 20) for row in result["w"] for value in row])
 
 
+def clip_kinds(result):
+    # clipped taps by sign and by the narrowings that saturated, such as -12 or +3
+    kinds = {}
+    for tap, clip in zip(result["taps"], result["clips"]):
+        if clip:
+            narrowings = "".join(str(bit + 1) for bit in range(3) if clip >> bit & 1)
+            kind = ("+" if tap > 0 else "-") + narrowings
+            kinds[kind] = kinds.get(kind, 0) + 1
+    return " ".join("%s:%d" % (kind, kinds[kind]) for kind in sorted(kinds))
+
+
 def summary(name, port, blocks, ridge, pivot_floor, result):
     if result["fail_column"] is not None:
         outcome = "fails at column %d" % result["fail_column"]
     else:
         largest = max(result["taps"], key=abs)
         outcome = "largest tap %.4f" % (largest * 2.0 ** -11)
+        if result["clipped"]:
+            outcome += ", clipped %d (%s)" % (result["clipped"], clip_kinds(result))
     saturated = sum(1 for value in model.corr_entries(result["C"]) if abs(value) >= (1 << 39) - 1)
     return "%-24s port %d blocks %2d ridge %6d floor %8d shift %3d saturated %3d  %s" % (
         name, port, len(blocks), ridge, pivot_floor, result["shift"], saturated, outcome)

@@ -28,13 +28,20 @@ def saturate(x, w):
     return max(bottom, min(top, x))
 
 
-def rnd_sat(x, sh, w):
+def round_shift(x, sh):
     if sh > 0:
         magnitude = (abs(x) + (1 << (sh - 1))) >> sh
-        x = -magnitude if x < 0 else magnitude
-    else:
-        x = x << -sh
-    return saturate(x, w)
+        return -magnitude if x < 0 else magnitude
+    return x << -sh
+
+
+def rnd_sat(x, sh, w):
+    return saturate(round_shift(x, sh), w)
+
+
+def saturates(x, sh, w):
+    shifted = round_shift(x, sh)
+    return shifted != saturate(shifted, w)
 
 
 def sat40(x):
@@ -254,8 +261,15 @@ def adder_tree(products):
     return sat40(sat40(s01 + s23) + sat40(s45 + s67))
 
 
+# narrowings that can clip a tap, as bits of a mask
+CLIP_NUMERATOR = 1
+CLIP_SCALED = 2
+CLIP_TAP = 4
+
+
 def back(L, recips, y):
     w = [0] * ORDER
+    clips = [0] * ORDER
     for j in range(ORDER - 1, -1, -1):
         acc = y[j] << 17
         for group in range(ORDER // 8):
@@ -269,11 +283,19 @@ def back(L, recips, y):
         m, e = recips[j]
         x = rnd_sat(acc, 19, OPERAND_BITS)
         w[j] = rnd_sat(x * m, 19 - e, OPERAND_BITS)
-    return w
+        if saturates(acc, 19, OPERAND_BITS):
+            clips[j] |= CLIP_NUMERATOR
+        if saturates(x * m, 19 - e, OPERAND_BITS):
+            clips[j] |= CLIP_SCALED
+    return w, clips
 
 
 def quantize(w):
     return rnd_sat(w, 6, TAP_BITS)
+
+
+def quantize_clip(w):
+    return CLIP_TAP if saturates(w, 6, TAP_BITS) else 0
 
 
 def tap_words(taps):
@@ -295,13 +317,18 @@ def solve(blocks, ridge, pivot_floor):
         "C": C, "T": T, "B": B, "shift": shift, "L": L, "recips": recips,
         "diagonal": diagonal, "fail_column": fail_column,
         "y": None, "w": None, "taps": None, "tap_words": None,
+        "clips": None, "clipped": 0,
     }
     if fail_column is not None:
         return result
     ys = [forward(L, recips, B[p]) for p in range(PAIRS)]
-    ws = [back(L, recips, ys[p]) for p in range(PAIRS)]
+    ws, clips = zip(*[back(L, recips, ys[p]) for p in range(PAIRS)])
     taps = [quantize(ws[p][r]) for p in range(PAIRS) for r in range(ORDER)]
-    result.update(y=ys, w=ws, taps=taps, tap_words=tap_words(taps))
+
+    # a tap is clipped when any of its three narrowings saturated
+    clips = [clips[p][r] | quantize_clip(ws[p][r]) for p in range(PAIRS) for r in range(ORDER)]
+    result.update(y=ys, w=list(ws), taps=taps, tap_words=tap_words(taps),
+                  clips=clips, clipped=sum(1 for clip in clips if clip))
     return result
 
 
@@ -393,6 +420,47 @@ def selftest_rsqrt():
     return ok
 
 
+def selftest_clipping():
+    # one back substitution with hand-set factor entries and reciprocals, in which
+    # each narrowing saturates alone or with the later ones
+    top = (1 << 19) - 1
+    L = [[0] * ORDER for _ in range(ORDER)]
+    y = [0] * ORDER
+    recips = [(MANTISSA_MIN, 2)] * ORDER
+
+    # rows 1 to 3 and 7 to 9 end at w = 2.0, which drives the numerators of
+    # columns 0 and 6 past 4 in either sign
+    for row in (1, 2, 3, 7, 8, 9):
+        y[row] = top
+    for row in (1, 2, 3):
+        L[row][0] = top
+    for row in (7, 8, 9):
+        L[row][6] = -(1 << 19)
+
+    # a scale of exactly 1 keeps the saturated numerator of column 0 at -2^19
+    recips[0] = (MANTISSA_MIN, 1)
+
+    # column 4 saturates at -2^19 only in the scaling, column 5 lands 20 below the
+    # top of w, where only the tap rounds past 8191
+    y[4] = -top
+    recips[4] = (MANTISSA_MIN, 4)
+    y[5] = top - 19
+    recips[5] = (MANTISSA_MIN, 3)
+
+    w, clips = back(L, recips, y)
+    clips = [clip | quantize_clip(value) for clip, value in zip(clips, w)]
+    expected = [0] * ORDER
+    expected[0] = CLIP_NUMERATOR
+    expected[4] = CLIP_SCALED
+    expected[5] = CLIP_TAP
+    expected[6] = CLIP_NUMERATOR | CLIP_SCALED | CLIP_TAP
+    bad = [(j, clips[j], expected[j], w[j]) for j in range(ORDER) if clips[j] != expected[j]]
+    ok = check("clip_narrowings", not bad, str(bad) if bad else "")
+    ok &= check("clip_values", w[0] == -(1 << 19) and w[4] == -(1 << 19) and w[5] == top - 19 and w[6] == top,
+                "w %d %d %d %d" % (w[0], w[4], w[5], w[6]))
+    return ok
+
+
 def solution_check(name, blocks, ridge, expected):
     result = solve(blocks, ridge, 0)
     if result["fail_column"] is not None:
@@ -451,6 +519,7 @@ def selftest():
     ok = True
     ok &= selftest_rounding()
     ok &= selftest_rsqrt()
+    ok &= selftest_clipping()
     ok &= solution_check("white", white_blocks(10, 2), 16, {(0, 0, 1): (-0.15, 0.15), (3, 2, 1): (-0.15, 0.15)})
     ok &= solution_check("ar2_pair0", ar2_blocks(11, 2), 16, {(0, 0, 1): (1.5, 1.85), (0, 0, 2): (-0.95, -0.5)})
     ok &= solution_check("crosstalk_gain", crosstalk_blocks(12, 2, 3.75), 16, {(1, 0, 1): (3.69, 3.81)})
@@ -459,7 +528,8 @@ def selftest():
     silent = make_blocks([lambda h: uniform_noise(rng, 3000), lambda h: uniform_noise(rng, 3000),
                           lambda h: 0, lambda h: uniform_noise(rng, 3000)], 1)
     result = solve(silent, 0, 0)
-    ok &= check("silent_pair2_fails", result["fail_column"] == 16, "fail column %s" % result["fail_column"])
+    ok &= check("silent_pair2_fails", result["fail_column"] == 16 and result["clipped"] == 0,
+                "fail column %s, clipped %d" % (result["fail_column"], result["clipped"]))
 
     print("SELFTEST %s" % ("PASS" if ok else "FAIL"))
     return ok
