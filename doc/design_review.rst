@@ -146,3 +146,69 @@ Second review
        always accepted.
      - config run (START while BUSY refused with START_REJECTED) and abort runs (START
        and ABORT in one write, ABORT while START is pending).
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1, the clipped-tap count built as a functional ECO on release
+1.0's routed database, was reviewed before the work began. Its findings and their
+coverage follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - A tap w = -5.0 is saturated by the scaler to -2^19 and then rounds to exactly -8192,
+       so the quantizer's own range test never fires and the job reports CLIPPED 0. No
+       20-bit coefficient shifted by 6 rounds below -8192, and a numerator cut to 20 bits
+       is missed on both sides.
+     - A tap is clipped when any of its three narrowings saturated (Auburn-PTE interface,
+       Clipped taps). A flag travels with the scaler's tag from the numerator's saturation
+       through the output shift and is ORed with the quantizer's test. The model applies
+       the same rule.
+     - Model self-test (each narrowing alone and all three); cases clip_numerator_gain_5
+       (77 taps), clip_numerator_gain_7 (63), clip_scaled_negative (3, the scaled
+       coefficient alone) and clip_tap_positive (2, the tap alone); the bench checks
+       CLIPPED and TAPS_CLIPPED on every job of every run. The numerator cannot saturate
+       alone in these cases (tests/cases README).
+   * - E2
+     - high
+     - Routing only the changed nets "with the rest fixed" still lets the router rip up
+       neighbours and clock trunks. Moved wires shift clock arrivals against +1.6 ps of
+       setup at SS and +0.6 ps of hold at FF, and nets_rerouted outgrows its bound.
+     - Every other net is held as a special net with its own shapes in a scratch session
+       read from the DEF. Only the new and changed nets are routed there, and their
+       wiring is spliced back. Timing, slew and clock-pin slew are judged over the whole
+       block in both modes at SS, TT and FF.
+     - The ECO run record (runs/27): nets routed, router markers, held nets whose wiring
+       changed (0), the frozen figures, and whole-block setup, hold and clock-pin slew
+       before and after.
+   * - E3
+     - medium
+     - Removed fill listed under the frozen check's exceptions matches no change, since
+       fill is not compared, and an exception that matches nothing fails the check.
+     - The exceptions list only the swept cells and the added flops, with the reason.
+     - The frozen check of the ECO sign-off run (runs/27).
+   * - E4
+     - medium
+     - A port 0 job ends with CLIPPED 9, and a port 1 job is then ended by a core reset
+       during its solve. The sequencer's count never reaches the register side, so
+       PORT_STATUS1 would read OUTCOME 3 with the stale count.
+     - The register side's core-reset branch clears the running port's CLIPPED beside
+       FAIL_COLUMN.
+     - Resets runs: clipped jobs on ports 0 and 1, then a core reset during a solve on
+       port 0; port 0 must read exactly OUTCOME 3 and CLIPPED 0, port 1 keeps its count.
+   * - E5
+     - medium
+     - An ECO script that extracts and then writes the database and GDS loses the
+       router's patch shapes and leaves DRC errors.
+     - Every view is written after fill and before extraction, which runs last, by
+       release 1.0's final stage script.
+     - The drc, lvs, routing and parasitics checks of the ECO sign-off run (runs/27).
