@@ -26,6 +26,11 @@ foreach name $created {
   dict set before $name [[$block findInst $name] getLocation]
 }
 
+# the new cells keep two sites clear on each side. Packed side by side in the
+# crowded register port, 24 of their nets were still shorted or too close after
+# two rounds of the held-net router (runs/27, second attempt).
+set new_insts [lmap name $created {get_cells $name}]
+set_placement_padding -instances $new_insts -left 2 -right 2
 detailed_placement -max_displacement {60 20}
 
 foreach inst $locked {

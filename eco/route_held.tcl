@@ -121,7 +121,10 @@ set results {}
 
 # Held nets named by a marker of the change are taken up and routed again
 # with the listed ones, up to the release limit. Clock trunks (the nets with
-# a non-default rule) and supplies are never released.
+# a non-default rule) and supplies are never released: a marker against one of
+# them leaves the next round to move the routed net instead. Stopping at such a
+# marker ended the second and third attempts of runs/27 (a routed net's M3 too
+# close to a VDD or VSS strap).
 proc release {blocking_file reason} {
   global released route_set release_limit failures
   set releasable {}
@@ -134,8 +137,7 @@ proc release {blocking_file reason} {
       lappend fixed $name
     }
   }
-  if {[llength $releasable] == 0 || [llength $fixed] > 0 ||
-      [llength $released] + [llength $releasable] > $release_limit} {
+  if {[llength $released] + [llength $releasable] > $release_limit} {
     lappend failures "$reason, naming [llength $releasable] held nets that may be released and [llength $fixed] clock trunks or supplies ([file tail $blocking_file])"
     return 0
   }
