@@ -37,10 +37,10 @@ patch: $(BUILD)/1_patch.odb
 place: $(BUILD)/2_place.odb
 hook: $(BUILD)/3_hook.odb
 
-$(SRC)/patched: $(call hash,$(PATCH) $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/tb/*.sv $(ROOT)/tests/unit/*/*))
+$(SRC)/patched: $(call hash,$(PATCH) $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/tb/*.sv $(ROOT)/tests/unit/*/* $(ROOT)/model/*.py))
 	rm -rf $(SRC)
 	mkdir -p $(SRC)
-	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/tests $(ROOT)/sim $(SRC)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/tests $(ROOT)/sim $(ROOT)/model $(SRC)
 	patch -s -p1 -d $(SRC) < $(PATCH)
 	touch $@
 
