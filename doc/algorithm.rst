@@ -233,8 +233,11 @@ correlation matrix.
 The predictor is not bounded by 1: a pair that follows another at a gain of 3.9 gives a
 coefficient near 3.9. The taps are specified as [-4, 4), so w needs three integer bits,
 and Q3.17 keeps six bits below the tap's last place for its rounding. The back accumulator
-ends at L[j][j] w[j], below 4 in magnitude, and its partial sums of products of L (Q1.19)
-and w (Q3.17) carry their full 36 fraction bits, so Q4.36 leaves one bit of headroom.
+ends at L[j][j] w[j], below 4 in magnitude for a coefficient inside the tap range, and
+its partial sums of products of L (Q1.19) and w (Q3.17) carry their full 36 fraction
+bits, so Q4.36 leaves one bit of headroom. A coefficient outside the range saturates the
+numerator or the scaled coefficient, and its tap is counted as clipped (Auburn-PTE
+interface, Clipped taps).
 
 Reference model
 ---------------

@@ -187,15 +187,17 @@ coverage follow.
        read from the DEF. Only the new and changed nets are routed there, and their
        wiring is spliced back. Timing, slew and clock-pin slew are judged over the whole
        block in both modes at SS, TT and FF.
-     - The ECO run record (runs/27): nets routed, router markers, held nets whose wiring
-       changed (0), the frozen figures, and whole-block setup, hold and clock-pin slew
-       before and after.
+     - The ECO run record (runs/27): nets routed and router and checker markers of each
+       attempt, and the frozen figures of the placed database. The routing did not
+       converge, so no routed database exists yet and its whole-block timing and
+       clock-pin slew were not measured; signoff/pending holds the open items.
    * - E3
      - medium
      - Removed fill listed under the frozen check's exceptions matches no change, since
        fill is not compared, and an exception that matches nothing fails the check.
      - The exceptions list only the swept cells and the added flops, with the reason.
-     - The frozen check of the ECO sign-off run (runs/27).
+     - The frozen check on the placed ECO database (runs/27): 21 swept cells and 71
+       added flops allowed, none of the exceptions unmatched.
    * - E4
      - medium
      - A port 0 job ends with CLIPPED 9, and a port 1 job is then ended by a core reset
@@ -211,4 +213,6 @@ coverage follow.
        router's patch shapes and leaves DRC errors.
      - Every view is written after fill and before extraction, which runs last, by
        release 1.0's final stage script.
-     - The drc, lvs, routing and parasitics checks of the ECO sign-off run (runs/27).
+     - eco/Makefile writes the views with flow/final.tcl, which extracts last. Not yet
+       run on release 1.1, because its routing did not converge (runs/27); the drc,
+       lvs, routing and parasitics checks stay in signoff/pending.

@@ -8,6 +8,12 @@ clocks, clk at 888 ps and mgmt_clk at 8 ns, each with its own active-low reset, 
 supply pair, VDD and VSS, whose pins are the block's M8 and M9 straps. Its signals route
 on M1 to M7.
 
+Release 1.1 adds the clipped-tap count to the register port as a functional ECO on
+release 1.0's routed database. It changes no port, pin, placement of an existing cell or
+clock tree buffer, and its new flops join the existing scan chains. Its routing has not
+converged (runs/27), so it has no signed-off database and no views yet. Everything below
+describes release 1.0, whose views are written by ``make handoff BUILD=build/flow``.
+
 The block is signed off on run 25, which built it by one ``make signoff`` from an empty
 build folder at 39ca042. Its sign-off run ended in SIGNOFF PASS, and the project's own
 checks passed on its database. Run 24 had taken the routed database of run 23 (one

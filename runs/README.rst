@@ -35,6 +35,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 24    24-clock-gate-eco                      signoff [7]_   +1.6         0            +0.6       0        0        54.30%
 25    25-clean-signoff                       signoff [8]_   +1.6         0            +0.6       0        0        54.30%
 26    26-release-1.0                         release [9]_   +1.6         0            +0.6       0        0        54.30%
+27    27-tap-clip-eco                        eco [10]_      not timed    n/a          not timed  n/a      23 / 39  n/a
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -60,6 +61,9 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
    PASS, and its database equals run 24's.
 
 .. [9] signoff run --release on run 25's database; SIGNOFF PASS with 29 checks passed.
+
+.. [10] Release 1.1 as a functional ECO on run 25's database. The DRC column gives the
+   router's and the checker's markers after the best round of the held-net routing.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.

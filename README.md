@@ -9,6 +9,16 @@ the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, b
 
 ![routed layout of run 25: SRAMs, standard cells shaded by unit, pins](runs/layout.png)
 
+Release 1.1 adds a count of clipped taps per port: CLIPPED in PORT_STATUS bits 23:16,
+TAPS_CLIPPED in EVENTS and IRQ_ENABLE bit 6 (Auburn-PTE interface, Clipped taps). It is
+built as a functional ECO on release 1.0's routed database by `make eco`, with its own
+sign-off configuration, signoff/auburn_pte_tap_clip.toml. **Release 1.1 is not signed
+off.** Its RTL and bench pass the function checks, and the placed ECO database passes
+the logic checks, the frozen check and the project's scan and four-state simulations.
+The routing of its new and changed nets, with every other net held, left markers in
+each attempt (runs/27), so there is no routed 1.1 database yet, no sign-off run of it
+and no 1.1 hand-off views. signoff/pending lists what stays open.
+
 Release 1.0 is built from commit 39ca042, and it is signed off. `make signoff` in a
 clean clone of that commit rebuilt the block from an empty build folder to GDS (run 25).
 Its sign-off run ended in SIGNOFF PASS with 28 checks passed, and every one of the
@@ -17,11 +27,44 @@ from the same database, and `signoff run --release` on it (run 26) ended in SIGN
 with 29 checks passed, the record check among them. Later commits change the README,
 the documents, runs/ and the hand-off timing script, which now times the shift mode with
 scan_en free (62566b1); its reports were written again from run 25's database. The
-thinnest margins are hold at FF (+0.6 ps, on the scan input ports into the first
+release 1.1 work leaves release 1.0's RTL, bench, flow scripts and sign-off configuration
+as they are, and `make signoff` still builds release 1.0; it now names build/flow for its
+own checks, because `make handoff` takes the 1.1 database by default. `make signoff` was
+not run again after these commits. The thinnest margins are hold at FF (+0.6 ps, on the scan input ports into the first
 register of a chain) and setup at SS (+1.6 ps). The RTL is frozen (Auburn-PTE
 specification, RTL freeze).
 
-## Targets and results
+## Release 1.1 targets and results
+
+Figures come from runs/27: `make eco-function` on the patched RTL and bench (with four
+jobs), and `signoff run --only equiv,rtl,structure,crossings,frozen,gatesim` with the
+scan shift and four-state simulations on the placed and stitched ECO database
+(3_hook.odb, before routing). Where a target needs the routed block, no 1.1 figure
+exists.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Bench, with CLIPPED and TAPS_CLIPPED checked on every job | every run passes | 12 of 12 runs BENCH PASS; against release 1.0's RTL six runs fail on the missing function | runs/27 (eco-function) |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/27 (eco-function) |
+| Mutants caught | 85% general, 70% control | 29 of 30, 19 of 20; the same two survivors as release 1.0, covered by tests/formal | runs/27 (eco-function) |
+| New and changed registers | about 70 flops, read data bits 23:16 and 6 changed | 71 added; 10 changed: reg_rdata[23:16], reg_rdata[6], reg_irq | runs/27 (patch) |
+| ECO cells | cells_added at most 300, cells_moved 0 | 277 added (71 flops, 206 gates), 21 removed, 0 moved, 0 resized | runs/27 (frozen check, placed database) |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | pass | runs/27 (frozen check, placed database) |
+| Final netlist against the new synthesis | proved | 16,212 of 16,212 registers, 71 outputs and 450 SRAM inputs proved | runs/27 (equiv, placed database) |
+| RTL against the final netlist | proved | 16,685 of 16,725 registers proved, the other 40 (the same expander bits as release 1.0) with no difference in 64 random runs | runs/27 (rtl, placed database) |
+| Gate-level simulation | every run passes | 24 of 24, synthesis and ECO netlists | runs/27 (gatesim, placed database) |
+| Scan | 8 chains, shift through all | 16,097 scan flops, chains of 2,279, 2,250, 2,251, 2,250, 2,251, 2,250, 2,251 and 315; 16,897 bits shifted, none wrong | runs/27 (scan shift, placed database) |
+| Four-state | no unknown control output after reset | RTL and ECO netlist pass | runs/27 (four-state) |
+| Nets rerouted | at most 520 | not measured; the held-net routing routed 543 to 562 nets a round and left markers | runs/27 |
+| Routing, setup, hold, slew, clock-pin slew, IR drop, power, DRC, LVS | as release 1.0 | not measured: no routed 1.1 database | signoff/pending |
+
+The ECO's own figures (runs/27): synthesis of the patched RTL 3 min; patch, placement
+and clock and scan hook-up 49 s together; 277 cells added, 21 removed, none moved; 458
+nets listed for routing, 549 to 562 routed in a round with the held nets that the checks
+released; each routing round about 21 minutes on eight to twelve threads and 22.6 GB at
+most. Its best round left 23 router and 39 checker markers, all in the register port.
+
+## Release 1.0 targets and results
 
 Figures come from the sign-off run and the project's own checks of run 25, the
 `make signoff` at 39ca042. runs/signoff.csv holds what that sign-off run recorded. SRAM power and IR drop rest on
@@ -69,13 +112,15 @@ kit is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous integration (12.1 min on a clean clone of fac9f4c): model self-test, case generator check, unit benches, the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff`, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
+| `make test` | the continuous integration (19.3 min on a clean clone of b1be3c4, beside a twelve-thread routing run): model self-test, case generator check, unit benches (the engine's also on the patched RTL), the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff` for release 1.0 and for the patched design of release 1.1, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
 | `make -f flow/Makefile final views picture` | every stage to the routed ECO, fill, the final database, netlist, SPEF, LEF abstract, GDS, the Liberty view of each corner with the SDC, and the layout picture |
 | `make -f flow/Makefile mode-reports` | setup and hold of both modes at SS, TT and FF after every stage from the clock tree on, in sessions of their own |
 | `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run --record`, then the project's own checks (below); it takes about four hours (run 25: 2 h 3 min to the final database, of which 71 min routing, 51 min of sign-off with 7 jobs and 42 min of own checks, 3 h 48 min in all) |
 | `make signoff-checks` | the same without the rebuild, on the layout in build/flow |
+| `make eco` | release 1.1: release 1.0's database when build/flow lacks it, the patched RTL through release 1.0's synthesis, the ECO stages of eco/Makefile (patch, placement, clock and scan hook-up, held-net routing, flavour repair, fill, views, extraction) and the mode reports, then `signoff run signoff/auburn_pte_tap_clip.toml --record` and the own checks on the ECO database |
+| `make eco-source`, `make eco-unit`, `make eco-function` | the patch applied to a copy in build/eco/tap_clip/src, the engine's unit bench on it, and lock, design, bench, coverage and mutants of the ECO configuration |
 
 The project's own checks run after the sign-off command, each with a target that shows it
 failing on a bad input: the scan shift simulation through every chain of the final
@@ -91,10 +136,13 @@ build/ holds every generated file and is not committed.
 
 ## Hand-off views
 
-`make handoff` writes the views for chip integration from the final database that
-`make -f flow/Makefile final` leaves in build/flow (final.odb, final.spef, final.def and
-final.gds), and then runs the stage balance and lane array sink reports, which
-`make signoff` runs too. `BUILD`, `ODB`, `SPEF` and `HANDOFF` point it at another build or
+`make handoff` writes the views for chip integration from release 1.1's final database,
+which `make -f eco/Makefile final` leaves in build/eco/tap_clip (final.odb, final.spef,
+final.def and final.gds), and then runs the stage balance and lane array sink reports,
+the strip check of the abstract and the clock pin slew report. Release 1.1 has no such
+database yet (see above), so the views of release 1.0 are the current ones: `make handoff
+BUILD=build/flow` writes them from the database that `make -f flow/Makefile final`
+leaves in build/flow. `BUILD`, `ODB`, `SPEF` and `HANDOFF` point it at another build or
 output folder. Each Liberty view and each timing corner is written in a session of its
 own. The Liberty views are written without the port driving cells, because
 write_timing_model would count the clock port's driving cell into every arc. Each report
@@ -112,6 +160,8 @@ tightened limit.
 | Timing at SS and FF in both modes: worst setup and hold path of each path group, every port, the clock gates and the insertion delay (the shift mode with scan_en free, since the timer stops the clock at a gate that SE holds open) | `make handoff` | build/handoff/timing/ |
 | Stage balance of rsqrt_s1 to rsqrt_s4 and of the lanes' mul_s1 and mul_s2, at SS on the extracted database | `make stage-balance`, `make stage-balance-fails` | build/handoff/reports/stage_balance.txt |
 | Sinks of every lane array register, through buffers and inverters | `make lane-sinks`, `make lane-sinks-fails` | build/handoff/reports/lane_sinks.txt |
+| Shapes on M1 to M7 that no obstruction or pin of the abstract covers (none on release 1.0), and the same check on an abstract with a shrunk obstruction, which must fail | `make handoff-strips` | build/handoff/reports/strips.txt |
+| Clock tree pins over 60 ps at SS, TT and FF, and the slew at the clock ports | `make clock-pin-slew`, `make clock-pin-slew-fails` | build/handoff/reports/clock_pin_slew_*.txt |
 
 ## Documents
 
