@@ -105,15 +105,18 @@ round routed 562 nets and left 23 router markers and 39 checker markers::
     round   routed   router  checker
     1          549       40       51
     2          562       23       39
+    3          563       18       19
 
 Every marker of the second round lies in the register port between x = 20 and 40 um
 and y = 70 and 90 um: 24 end-of-line keep-outs on M2 and M4, 6 end-of-line spacings, 4
 metal and 2 corner spacings, 2 shorts on M2 and one minimum width. That area holds the
 32 CLIPPED registers of the four ports, the new read data logic and eight status bits,
-placed between the existing registers of the same unit. Two rounds cut the markers by a
-quarter, so the third and fourth rounds that the step allows would not have cleared
-them. The third round was still running when this record was written and is not
-counted.
+placed between the existing registers of the same unit. The third round released one
+more held net and halved the checker's markers, to 19: 12 end-of-line keep-outs, 4
+end-of-line spacings and 2 shorts on M2 and one corner spacing, in the same area and
+around x = 30 to 40 um, y = 120 to 130 um. The fourth and last round that
+the step allows was still running when this record was written, so its result is not
+in this record.
 
 Logic and scan on the placed database
 -------------------------------------

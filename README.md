@@ -55,14 +55,14 @@ exists.
 | Gate-level simulation | every run passes | 24 of 24, synthesis and ECO netlists | runs/27 (gatesim, placed database) |
 | Scan | 8 chains, shift through all | 16,097 scan flops, chains of 2,279, 2,250, 2,251, 2,250, 2,251, 2,250, 2,251 and 315; 16,897 bits shifted, none wrong | runs/27 (scan shift, placed database) |
 | Four-state | no unknown control output after reset | RTL and ECO netlist pass | runs/27 (four-state) |
-| Nets rerouted | at most 520 | not measured; the held-net routing routed 543 to 562 nets a round and left markers | runs/27 |
+| Nets rerouted | at most 520 | not measured; the held-net routing routed 543 to 563 nets a round and left markers | runs/27 |
 | Routing, setup, hold, slew, clock-pin slew, IR drop, power, DRC, LVS | as release 1.0 | not measured: no routed 1.1 database | signoff/pending |
 
 The ECO's own figures (runs/27): synthesis of the patched RTL 3 min; patch, placement
 and clock and scan hook-up 49 s together; 277 cells added, 21 removed, none moved; 458
-nets listed for routing, 549 to 562 routed in a round with the held nets that the checks
+nets listed for routing, 543 to 563 routed in a round with the held nets that the checks
 released; each routing round about 21 minutes on eight to twelve threads and 22.6 GB at
-most. Its best round left 23 router and 39 checker markers, all in the register port.
+most. Its best round so far, the third of attempt 5, left 18 router and 19 checker markers, on M2 in the register port.
 
 ## Release 1.0 targets and results
 
@@ -112,7 +112,7 @@ kit is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous integration (19.3 min on a clean clone of b1be3c4, beside a twelve-thread routing run): model self-test, case generator check, unit benches (the engine's also on the patched RTL), the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff` for release 1.0 and for the patched design of release 1.1, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
+| `make test` | the continuous integration (16.3 min on a clean clone of b2916ea, beside a twelve-thread routing run): model self-test, case generator check, unit benches (the engine's also on the patched RTL), the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff` for release 1.0 and for the patched design of release 1.1, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
 | `make -f flow/Makefile final views picture` | every stage to the routed ECO, fill, the final database, netlist, SPEF, LEF abstract, GDS, the Liberty view of each corner with the SDC, and the layout picture |
