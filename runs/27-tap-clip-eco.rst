@@ -78,8 +78,9 @@ Attempt     Change                                   Result                     
                                                      40 router and 51 checker
                                                      markers; stopped on a marker
                                                      at VSS
-5           a marker at a supply no longer stops     see below
-            the step; 12 threads
+5           a marker at a supply no longer stops     4 rounds, 549 to 564 nets;     94.5 min,
+            the step; 12 threads                     9 router and 17 checker        23.8 GB
+                                                     markers left
 =========== ======================================== ============================== ==========
 
 The markers of attempt 3 lay in the register port around x = 25 to 29 um and y = 76 to
@@ -99,13 +100,15 @@ pass. The router's memory is driven by the half million routing blockages that s
 for the held wires near the routed pins.
 
 Attempt 5 ran on twelve threads (CPUs 2 to 13) and repeated attempt 4's first round
-exactly (549 nets, 40 router and 51 checker markers, 12 held nets released). Its second
-round routed 562 nets and left 23 router markers and 39 checker markers::
+exactly (549 nets, 40 router and 51 checker markers). It used all four rounds that the
+step allows and failed with 17 markers of the change left, in 94.5 minutes and 23.8 GB
+at most::
 
-    round   routed   router  checker
-    1          549       40       51
-    2          562       23       39
-    3          563       18       19
+    round   routed   router  checker  drt (s)  peak (MB)  released
+    1          549       40       51     1307      23250        11
+    2          560       23       39      878      23765         3
+    3          563       18       19      985      23563         1
+    4          564        9       17      848      23099         0
 
 Every marker of the second round lies in the register port between x = 20 and 40 um
 and y = 70 and 90 um: 24 end-of-line keep-outs on M2 and M4, 6 end-of-line spacings, 4
@@ -114,9 +117,10 @@ metal and 2 corner spacings, 2 shorts on M2 and one minimum width. That area hol
 placed between the existing registers of the same unit. The third round released one
 more held net and halved the checker's markers, to 19: 12 end-of-line keep-outs, 4
 end-of-line spacings and 2 shorts on M2 and one corner spacing, in the same area and
-around x = 30 to 40 um, y = 120 to 130 um. The fourth and last round that
-the step allows was still running when this record was written, so its result is not
-in this record.
+around x = 30 to 40 um, y = 120 to 130 um. The fourth round left 9 router and 17
+checker markers (9 end-of-line keep-outs on M2 and M3, 3 end-of-line spacings, 4
+corner spacings and a short on M4, in the same two areas) and released no more nets, so the markers fell by about a third a
+round at the end and the step stopped at its round limit.
 
 Logic and scan on the placed database
 -------------------------------------
@@ -180,4 +184,4 @@ nets_rerouted has no figure. signoff/pending lists the checks. The causes found 
 at placement: new cells in sites under their neighbours' wires, and too many of them in
 one corner of the register port. Next steps that follow from the markers are a placement
 that rejects sites under held M2 wires and spreads the register port's new cells further,
-and more router passes a round once memory allows (22.6 GB a round now).
+and more router passes a round once memory allows (23.8 GB a round now).

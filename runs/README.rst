@@ -35,7 +35,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 24    24-clock-gate-eco                      signoff [7]_   +1.6         0            +0.6       0        0        54.30%
 25    25-clean-signoff                       signoff [8]_   +1.6         0            +0.6       0        0        54.30%
 26    26-release-1.0                         release [9]_   +1.6         0            +0.6       0        0        54.30%
-27    27-tap-clip-eco                        eco [10]_      not timed    n/a          not timed  n/a      18 / 19  n/a
+27    27-tap-clip-eco                        eco [10]_      not timed    n/a          not timed  n/a      9 / 17   n/a
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in

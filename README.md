@@ -55,14 +55,14 @@ exists.
 | Gate-level simulation | every run passes | 24 of 24, synthesis and ECO netlists | runs/27 (gatesim, placed database) |
 | Scan | 8 chains, shift through all | 16,097 scan flops, chains of 2,279, 2,250, 2,251, 2,250, 2,251, 2,250, 2,251 and 315; 16,897 bits shifted, none wrong | runs/27 (scan shift, placed database) |
 | Four-state | no unknown control output after reset | RTL and ECO netlist pass | runs/27 (four-state) |
-| Nets rerouted | at most 520 | not measured; the held-net routing routed 543 to 563 nets a round and left markers | runs/27 |
+| Nets rerouted | at most 520 | not measured; the held-net routing routed 543 to 564 nets a round and left markers | runs/27 |
 | Routing, setup, hold, slew, clock-pin slew, IR drop, power, DRC, LVS | as release 1.0 | not measured: no routed 1.1 database | signoff/pending |
 
 The ECO's own figures (runs/27): synthesis of the patched RTL 3 min; patch, placement
 and clock and scan hook-up 49 s together; 277 cells added, 21 removed, none moved; 458
-nets listed for routing, 543 to 563 routed in a round with the held nets that the checks
-released; each routing round about 21 minutes on eight to twelve threads and 22.6 GB at
-most. Its best round so far, the third of attempt 5, left 18 router and 19 checker markers, on M2 in the register port.
+nets listed for routing, 543 to 564 routed in a round with the held nets that the checks
+released; each routing round 17 to 27 minutes on eight to twelve threads and 23.8 GB at
+most. Its best round, the fourth and last of attempt 5, left 9 router and 17 checker markers, on M2 to M4 in the register port.
 
 ## Release 1.0 targets and results
 
