@@ -122,6 +122,54 @@ checker markers (9 end-of-line keep-outs on M2 and M3, 3 end-of-line spacings, 4
 corner spacings and a short on M4, in the same two areas) and released no more nets, so the markers fell by about a third a
 round at the end and the step stopped at its round limit.
 
+Timing of the unconverged routing
+---------------------------------
+
+The step keeps its last output as 9_route.odb.failed. That database, with the 17
+markers of its last round, was extracted by eco/extract.tcl in a scratch build folder
+and timed with the flow's constraints at SS and FF (flow/reports.tcl)::
+
+    setup_SS_wns_ps -132.2
+    setup_SS_tns_ps -358.1
+    hold_SS_wns_ps 26.2
+    setup_FF_wns_ps 208.9
+    hold_FF_wns_ps 2.9
+
+The only failing endpoints at SS are bits 3 to 7 of the new clipped count
+(u_engine.u_quantizer.clipped_count), from -26.2 to -132.2 ps, and their total is the
+TNS. Every other path keeps positive slack. The worst path runs from quant_value[19]
+through the quantizer's rounding add, whose carry synthesis built as a chain of OR
+gates for the tap register, then through the new range test and the 8-bit increment:
+946 ps of logic between registers whose clocks arrive 296.7 and 258.5 ps after the
+edge::
+
+    u_engine.u_quantizer.quant_value[19]/QN (SDFHx1_ASAP7_75t_L)   385.6
+    _158926_/Y (AND2x2_ASAP7_75t_L)                                 864.8   release 1.0's rounding
+    eco__122192_/Y (OR2x2_ASAP7_75t_L)                             1174.3   range test and increment
+    u_engine.u_quantizer.clipped_count[7]/D                        1242.8
+                                                  -132.2   slack (VIOLATED)
+
+The sign-off constraints of both modes at SS, TT and FF (flow/mode_reports.tcl, one
+session a mode) give the same setup miss and one hold miss in the shift mode:
+
+====== ============ ============ ============ ============ ============ ============
+Mode   Setup SS     Setup TT     Setup FF     Hold SS      Hold TT      Hold FF
+====== ============ ============ ============ ============ ============ ============
+func   -132.2       +157.4       +209.6       +11.8        +6.7         +0.7
+shift  +1,557.4     +1,672.8     +1,734.7     +8.3         +3.1         -1.1
+====== ============ ============ ============ ============ ============ ============
+
+The shift-mode hold miss is scan_in[7] into u_regs.shadow_pivot_floor[26], the first
+register of chain 7, as in run 23. The port budgets count from the mean arrival of
+each clock at its registers, and the 42 new mgmt_clk flops move that mean, so the
+budget of scan_in[7] moves with it. Release 1.0 has +0.6 ps there (run 25).
+
+So the ECO would miss setup at SS even once routed: the RTL must register the
+quantizer's clipped flag before the count adds it, one cycle later, and the sequencer's
+latch of last_clipped must still follow the last increment. That is a change of the
+patch, to be made and proved before the next ECO run. Its timing was not judged on the
+synthesized or placed netlist before routing, which would have shown it an hour earlier.
+
 Logic and scan on the placed database
 -------------------------------------
 
@@ -176,7 +224,9 @@ document, Release 1.1, gives the bench's checks and cases.
 What is open
 ------------
 
-Release 1.1 is not signed off. Without a routed database the ECO's flavour repair,
+Release 1.1 is not signed off. Its new clipped count misses setup at SS by up to
+132.2 ps (above), which needs an RTL change of the patch, and the shift-mode hold of
+scan_in[7] at FF reads -1.1 ps on the unconverged database. Without a routed database the ECO's flavour repair,
 fill, views, extraction, the mode reports at SS, TT and FF, the sign-off run with
 ``--record``, the own layout checks and the release run were not made, so setup, hold,
 slew, clock-pin slew, IR drop, power, DRC and LVS of release 1.1 are not known, and

@@ -17,7 +17,10 @@ off.** Its RTL and bench pass the function checks, and the placed ECO database p
 the logic checks, the frozen check and the project's scan and four-state simulations.
 The routing of its new and changed nets, with every other net held, left markers in
 each attempt (runs/27), so there is no routed 1.1 database yet, no sign-off run of it
-and no 1.1 hand-off views. signoff/pending lists what stays open.
+and no 1.1 hand-off views. Timed with its markers, the last routed attempt also
+misses setup at SS by up to 132.2 ps on the new clipped count, whose range test and
+increment follow the quantizer's rounding in one cycle, so the patch needs one more
+register stage before the ECO can close. signoff/pending lists what stays open.
 
 Release 1.0 is built from commit 39ca042, and it is signed off. `make signoff` in a
 clean clone of that commit rebuilt the block from an empty build folder to GDS (run 25).
@@ -56,7 +59,8 @@ exists.
 | Scan | 8 chains, shift through all | 16,097 scan flops, chains of 2,279, 2,250, 2,251, 2,250, 2,251, 2,250, 2,251 and 315; 16,897 bits shifted, none wrong | runs/27 (scan shift, placed database) |
 | Four-state | no unknown control output after reset | RTL and ECO netlist pass | runs/27 (four-state) |
 | Nets rerouted | at most 520 | not measured; the held-net routing routed 543 to 564 nets a round and left markers | runs/27 |
-| Routing, setup, hold, slew, clock-pin slew, IR drop, power, DRC, LVS | as release 1.0 | not measured: no routed 1.1 database | signoff/pending |
+| Setup and hold, both modes (sign-off constraints, OpenROAD) | WNS >= 0 at every corner and mode | functional setup -132.2 ps at SS, only on u_engine.u_quantizer.clipped_count[7:3], +157.4 at TT, +209.6 at FF; hold +11.8, +6.7, +0.7 ps; shift-mode hold -1.1 ps at FF on scan_in[7] | runs/27 (unconverged routing, 17 markers) |
+| Routing, sign-off timing, slew, clock-pin slew, IR drop, power, DRC, LVS | as release 1.0 | not measured: no routed 1.1 database | signoff/pending |
 
 The ECO's own figures (runs/27): synthesis of the patched RTL 3 min; patch, placement
 and clock and scan hook-up 49 s together; 277 cells added, 21 removed, none moved; 458
