@@ -189,8 +189,10 @@ coverage follow.
        block in both modes at SS, TT and FF.
      - The ECO run record (runs/27): nets routed and router and checker markers of each
        attempt, and the frozen figures of the placed database. The routing did not
-       converge, so no routed database exists yet and its whole-block timing and
-       clock-pin slew were not measured; signoff/pending holds the open items.
+       converge, so no routed database exists yet. Whole-block timing was read only on
+       the unconverged routing's database (setup -132.2 ps at SS on the new clipped
+       count, every release 1.0 path positive), and clock-pin slew was not measured;
+       signoff/pending holds the open items.
    * - E3
      - medium
      - Removed fill listed under the frozen check's exceptions matches no change, since
