@@ -93,7 +93,7 @@ index 7cb188e..8c6d652 100644
      .busy             (engine_busy),
      .cap_rd_en        (cap_rd_en),
 diff --git a/rtl/pte_engine.sv b/rtl/pte_engine.sv
-index 59ebb48..ff3e42d 100644
+index 59ebb48..b20f0c0 100644
 --- a/rtl/pte_engine.sv
 +++ b/rtl/pte_engine.sv
 @@ -5,6 +5,8 @@ module pte_engine
@@ -177,6 +177,20 @@ index 59ebb48..ff3e42d 100644
    );
  
    // broadcast row operand
+@@ -520,6 +531,13 @@ module pte_engine
+     scale_broadcast && !$past(scale_broadcast) |-> $past(rsqrt_valid, RETURN_PATH_CYCLES - 2)
+   );
+ 
++  // the count is final when the solve ends, because no tap is in the
++  // quantizer or its clipped flag by then
++  quantizer_drained: assert property (
++    @(posedge clk) disable iff (engine_reset || !reset_seen)
++    solve_done |-> !u_quantizer.clipped_tap && !u_quantizer.quant_valid
++  );
++
+   pte_lane_array u_lane_array (
+     .clk             (clk),
+     .reset           (engine_reset),
 diff --git a/rtl/pte_lane.sv b/rtl/pte_lane.sv
 index 3603f18..2085f13 100644
 --- a/rtl/pte_lane.sv
@@ -196,10 +210,10 @@ index 3603f18..2085f13 100644
  
    always_ff @(posedge gated_clk) begin
 diff --git a/rtl/pte_quantizer.sv b/rtl/pte_quantizer.sv
-index cbf1ab0..f755ad6 100644
+index cbf1ab0..a20c66a 100644
 --- a/rtl/pte_quantizer.sv
 +++ b/rtl/pte_quantizer.sv
-@@ -2,27 +2,32 @@ module pte_quantizer (
+@@ -2,27 +2,33 @@ module pte_quantizer (
    input  logic                clk,
    input  logic                reset,
    input  logic [1:0]          port,
@@ -230,10 +244,11 @@ index cbf1ab0..f755ad6 100644
    logic signed [13:0] tap;
    logic        [13:0] odd_tap [4];
 +  logic               clipped;
++  logic               clipped_tap;
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -37,6 +42,7 @@ module pte_quantizer (
+@@ -37,6 +43,7 @@ module pte_quantizer (
        quant_value <= in_value;
        quant_rhs <= in_rhs;
        quant_row <= in_row;
@@ -241,18 +256,24 @@ index cbf1ab0..f755ad6 100644
      end
    end
  
-@@ -51,6 +57,17 @@ module pte_quantizer (
+@@ -51,6 +58,23 @@ module pte_quantizer (
    assign rounded = biased[20:6];
    assign tap = (rounded > 15'sd8191) ? 14'sd8191 : (rounded < -15'sd8192) ? -14'sd8192 : rounded[13:0];
  
 +  // clipped taps of the job, from the scaler's flag and the 14-bit test
 +  assign clipped = quant_saturated || rounded[14] != rounded[13];
 +
++  // the flag is registered ahead of the count, since the rounding add, the
++  // range test and the increment do not fit one cycle together
 +  always_ff @(posedge clk) begin
 +    if (reset || clear) begin
++      clipped_tap <= 1'b0;
 +      clipped_count <= '0;
-+    end else if (quant_valid && clipped) begin
-+      clipped_count <= clipped_count + 8'd1;
++    end else begin
++      clipped_tap <= quant_valid && clipped;
++      if (clipped_tap) begin
++        clipped_count <= clipped_count + 8'd1;
++      end
 +    end
 +  end
 +
