@@ -29,6 +29,7 @@ cases-check:
 unit:
 	$(MAKE) -C tests/unit/rsqrt
 	$(MAKE) -C tests/unit/engine
+	tests/unit/ctrl/run.sh
 
 # proofs for mutants that change nothing the design uses; each second task
 # must fail, since it drops what the proof rests on
@@ -100,9 +101,10 @@ eco:
 eco-source:
 	$(MAKE) -f eco/Makefile source
 
-# the engine's unit bench on the patched RTL
+# the engine and control benches on the patched RTL
 eco-unit: eco-source
 	$(MAKE) -C $(ECO_BUILD)/src/tests/unit/engine
+	CTRL_BUILD=$(abspath $(ECO_BUILD))/ctrl $(ECO_BUILD)/src/tests/unit/ctrl/run.sh
 
 # the patched design's function checks, beside release 1.0's in CI
 eco-function: eco-source

@@ -809,19 +809,47 @@ Not checked
   aborted job reads CLIPPED 0 whatever the count holds, so this is seen only through the
   next full job, which reads exactly 77.
 
-Known misses
-------------
+Control-path bench
+------------------
 
-``tests/unit/ctrl/run.sh`` is a control-path bench from the first RTL, and ``make test``
-does not run it. For each case it reads the register defaults, runs one job behind a short
-block and a block of another port, aborts a job that waits for its block, applies a core
-reset after the first of two blocks and a register port reset while a job waits, and runs
-the job again. It was run with Verilator 5.046 on release 1.0's RTL in rtl/ and on release
-1.1's RTL in ``build/eco/tap_clip/src``, with the same result both times. ``white_port0``
-passes, and ``fail_silent_pair2`` fails in the core reset step::
+``tests/unit/ctrl/run.sh`` is a control-path bench from the first RTL. ``make unit`` runs
+it on release 1.0's RTL and ``make eco-unit`` on release 1.1's RTL in
+``build/eco/tap_clip/src``. For each case it reads the register defaults, runs one job
+behind a short block and a block of another port, aborts a job that waits for its block,
+applies a core reset after the first of two blocks and a register port reset while a job
+waits, and runs the job again. It runs ``white_port0`` and ``fail_silent_pair2`` unless
+other cases are named. Every block that it sends must have had each of its words taken at
+a rising clk edge.
 
-    FAIL fail_silent_pair2
-    BENCH FAIL register 0x07 read 0x00000034, expected 0x00000024 under mask 0xffffffff
+Its capture source used to start a block at the mgmt_clk falling edge at which the last
+register access returned. Where the next clk edge was a falling one, the first word was
+raised and replaced before any rising clk edge had seen it. In ``fail_silent_pair2`` this
+hit the first block of the core reset step. The design received 255 words with cap_last
+on the last of them, discarded them as a block with cap_last before the 256th word and
+raised FRAME_ERROR 80 ns before the core reset, so EVENTS read 0x34 instead of 0x24 and no
+block was stored when the reset came. The same loss hit the short block in both cases and
+the rest of the cut block in ``white_port0``, where it was hidden because those blocks are
+framing errors in any case. The source now starts every block on a clk falling edge, and
+the expectations of the bench are unchanged. Without that change the word count fails both
+cases (``9 of 10 capture words taken``).
 
-EVENTS holds FRAME_ERROR beside ABORTED and CORE_RESET, where the bench expects only the
-last two. The cause has not been traced, and the bench is kept as it is.
+The bench was run with Verilator 5.046 on three cores. A run from an empty build folder
+takes 33 to 37 s, nearly all of it in the Verilator build, and each case simulates in
+less than 0.2 s.
+
+=============== ================ =========== ================= ===================================
+RTL             Capture source   white_port0 fail_silent_pair2 First message
+=============== ================ =========== ================= ===================================
+release 1.0     old              pass        fail              ``register 0x07 read 0x00000034,
+                                                               expected 0x00000024``
+release 1.1     old              pass        fail              the same
+release 1.0     new              pass        pass
+release 1.1     new              pass        pass
+=============== ================ =========== ================= ===================================
+
+The bench expects CLIPPED 0 and TAPS_CLIPPED clear at the end of a full job. On release
+1.1 it therefore holds only for cases without clipped taps. With every one of the 42 cases,
+clk periods of 0.85, 0.888, 0.9, 0.95 and 1.0 ns and three seeds, all 630 runs pass on
+release 1.0's RTL. On release 1.1's RTL the 14 cases with clipped taps fail on EVENTS
+0x51 and on CLIPPED in PORT_STATUS, which the bench does not model, and the other 420 runs
+pass.

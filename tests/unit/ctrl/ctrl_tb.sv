@@ -126,9 +126,23 @@ module ctrl_tb;
     cap_valid = 1'b0;
   endtask
 
+  int words_taken = 0;
+
+  always @(posedge clk)
+    if (cap_valid && cap_ready)
+      words_taken++;
+
   task automatic send_block(input int first, input int length, input logic [1:0] port, input logic closed = 1'b1);
+    int taken_before;
+
+    // start on a falling clk edge, because a caller that comes from a mgmt_clk edge could
+    // otherwise raise a word and withdraw it before any rising clk edge sees it
+    @(negedge clk);
+    taken_before = words_taken;
     for (int n = 0; n < length; n++)
       send_word(case_words[first + n], port, closed && n == length - 1);
+    if (words_taken - taken_before != length)
+      fail($sformatf("%0d of %0d capture words taken", words_taken - taken_before, length));
   endtask
 
   // tap link
