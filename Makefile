@@ -143,9 +143,21 @@ eco-four-state-fails:
 clean:
 	rm -rf build/flow build/signoff build/eco
 
-# make handoff writes release 1.1's views from the ECO database; release 1.0's
-# sign-off names its own build for the checks
+# make handoff writes release 1.1's views from the ECO database, and make
+# handoff-1.0 release 1.0's from its own build; release 1.0's sign-off names its
+# build for the checks
 BUILD ?= $(ECO_BUILD)
+
+.PHONY: handoff-1.0
+handoff-1.0:
+	$(MAKE) handoff BUILD=build/flow HANDOFF=build/handoff_1.0 HANDOFF_FAILS=build/checks_handoff_1.0_fails
+
+# either database is built when the build folder lacks it
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds &:
+	$(MAKE) -f eco/Makefile final
+
+build/flow/final.odb build/flow/final.spef build/flow/final.def build/flow/final.gds &:
+	$(MAKE) -f flow/Makefile final
 
 # handoff.mk sets BUILD, ODB and SPEF, so it comes before layout.mk, which takes them over
 include checks/simulation.mk

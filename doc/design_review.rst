@@ -151,8 +151,9 @@ Release 1.1 review
 ------------------
 
 The plan for release 1.1, the clipped-tap count built as a functional ECO on release
-1.0's routed database, was reviewed before the work began. Its findings and their
-coverage follow.
+1.0's routed database, was reviewed before the work began, and its second ECO pass
+again before that pass. Rows E1 to E5 are the findings on the first plan and E6 to E10
+those on the second pass. Their coverage follows.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +219,52 @@ coverage follow.
      - eco/Makefile writes the views with flow/final.tcl, which extracts last. Not yet
        run on release 1.1, because its routing did not converge (runs/27); the drc,
        lvs, routing and parasitics checks stay in signoff/pending.
+   * - E6
+     - high
+     - The plan fell back to the kit's whole-die incremental round where held routing
+       left markers. That round moves neighbours' wires and clock trunks, which shifts
+       the clock arrivals behind the thinnest hold and setup margins, needs about 37.8 GB
+       and counts every moved net in nets_rerouted.
+     - No whole-die round. A round whose markers do not fall stops the routing, and its
+       markers are traced to cells whose placement is then corrected. Later rounds run
+       the router's later passes within a memory ceiling. The goal of nets_rerouted is
+       set before the run to the listed nets, the swept nets and the release limit.
+     - ECO run record (runs/28): router and checker markers, time and memory of every
+       round; nets_rerouted against its goal of 651 in the sign-off run.
+   * - E7
+     - medium
+     - A gate of the new read data multiplexer with pins on M1 only, placed under held M2
+       wires, passes the router's input check, because that check compares only shapes
+       that exist. The router must then drop a V1 and an M2 stub between held wires.
+     - The ECO placement rejects a site where a held M2 wire (supply rails aside) or a
+       held V1 lies over a pin of the cell, or where the cell's own M2 and V1 come
+       within two M2 pitches of held ones. The router's input check stays as a second
+       test.
+     - Placement report (runs/28): sites rejected and new cells with a covered pin (0);
+       the check failing on the first pass's placement (227 of 277 cells); the router's
+       input check.
+   * - E8
+     - medium
+     - A hold delay cell on scan_in[7]'s path listed under the frozen exceptions matches
+       no change, since placement compares only the start database's cells and the
+       clock tree check only clock cells, so the frozen check fails.
+     - The buffer counts in cells_added and is not listed under the exceptions unless the
+       frozen check reports it. Its reason is in eco/hold_cell.py and the run record.
+     - Frozen check of the ECO sign-off run (runs/28).
+   * - E9
+     - low
+     - A testbench assertion on clipped_tap at the sequencer's latch needs hierarchical
+       names that the final netlist lacks, and fires falsely on an abort in the cycle
+       after a clipped tap.
+     - An RTL assertion in the engine: clipped_tap and quant_valid are 0 whenever
+       solve_done is 1.
+     - Engine unit bench and the sign-off bench on the patched RTL, with the abort case
+       of 77 clipped taps; gate-level simulation of the ECO netlist. A clipped_tap that
+       never clears fails the assertion in clip_numerator_gain_5 (runs/28).
+   * - E10
+     - low
+     - The plan took release 1.0's scan_in[7] hold at FF as +0.6 ps, where run 26 gives
+       +1.6 ps (+0.6 ps is scan_in[1]), so a delay cell sized to +0.6 ps gives up 1 ps
+       promised to the top level.
+     - The buffer is sized for at least +1.6 ps at FF in both modes.
+     - Mode reports of the routed ECO database, port table for scan_in[7] (runs/28).

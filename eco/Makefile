@@ -62,11 +62,13 @@ $(BUILD)/1_patch.odb: $(RELEASE_FLOW)/final.odb $(BUILD)/synth/1_synth.v $(call 
 	  --nets $(BUILD)/reports/patch_nets.txt,1_patch)
 	tail -1 $(BUILD)/logs/1_patch.log
 
-# new cells into free sites next to their loads, every other cell held
-$(BUILD)/2_place.odb: $(BUILD)/1_patch.odb $(call hash,$(ROOT)/eco/place.tcl)
-	$(call run,ECO_IN=$< ECO_PATCH=$(BUILD)/reports/patch.json \
-	  ECO_PLACE_REPORT=$(BUILD)/reports/place.txt ECO_OUT=$@ $(OPENROAD) $(ROOT)/eco/place.tcl,2_place)
-	grep "^placed" $(BUILD)/logs/2_place.log
+# new cells into free sites next to their loads, every other cell held, and no
+# new pin under a held wire
+$(BUILD)/2_place.odb: $(BUILD)/1_patch.odb $(call hash,$(ROOT)/eco/place_sites.py $(ROOT)/eco/place.tcl)
+	$(call run,$(OPENROAD_PYTHON) $(ROOT)/eco/place_sites.py --input $< --patch $(BUILD)/reports/patch.json \
+	  --nets $(BUILD)/reports/patch_nets.txt --output $(BUILD)/2_sites.odb --report $(BUILD)/reports/place.txt,2_sites)
+	$(call run,ECO_IN=$(BUILD)/2_sites.odb ECO_OUT=$@ $(OPENROAD) $(ROOT)/eco/place.tcl,2_place)
+	head -8 $(BUILD)/reports/place.txt
 
 # clock pins to the nearest leaf of their gated branch, and the new flops into
 # the chains
@@ -78,12 +80,67 @@ $(BUILD)/3_hook.odb: $(BUILD)/2_place.odb $(call hash,$(ROOT)/eco/hook.py)
 	cat $(BUILD)/reports/hook.txt
 
 
+# a hold buffer on scan_in[7]'s path into its chain, placed by the same rules,
+# then every new cell's pins checked against the wiring that stays
+HOLD_CELL = eco_scan_in7_hold
+hold: $(BUILD)/4_hold.odb
+
+$(BUILD)/4_hold.odb: $(BUILD)/3_hook.odb $(call hash,$(ROOT)/eco/hold_cell.py $(ROOT)/eco/place_sites.py $(ROOT)/eco/place.tcl)
+	$(call run,$(OPENROAD_PYTHON) $(ROOT)/eco/hold_cell.py --input $< --port 'scan_in[7]' --master BUFx2_ASAP7_75t_L \
+	  --name $(HOLD_CELL) --output $(BUILD)/4_insert.odb --cells $(BUILD)/reports/hold_cells.txt \
+	  --nets $(BUILD)/reports/route_nets.txt --report $(BUILD)/reports/hold.txt,4_insert)
+	$(call run,$(OPENROAD_PYTHON) $(ROOT)/eco/place_sites.py --input $(BUILD)/4_insert.odb --patch $(BUILD)/reports/patch.json \
+	  --cells $(BUILD)/reports/hold_cells.txt --nets $(BUILD)/reports/route_nets.txt --output $(BUILD)/4_sites.odb \
+	  --report $(BUILD)/reports/hold_place.txt,4_sites)
+	$(call run,ECO_IN=$(BUILD)/4_sites.odb ECO_OUT=$@ $(OPENROAD) $(ROOT)/eco/place.tcl,4_hold)
+	$(call run,$(OPENROAD_PYTHON) $(ROOT)/eco/place_sites.py --check --input $@ --patch $(BUILD)/reports/patch.json \
+	  --cells $(BUILD)/reports/hold_cells.txt --nets $(BUILD)/reports/route_nets.txt \
+	  --report $(BUILD)/reports/place_check.txt,4_check)
+	cat $(BUILD)/reports/hold.txt
+	head -2 $(BUILD)/reports/place_check.txt
+
+# the ECO area with the new cells marked
+picture: $(BUILD)/reports/eco_area.png
+
+$(BUILD)/reports/eco_area.png: $(BUILD)/5_flavour.odb $(call hash,$(ROOT)/eco/picture.py)
+	$(OPENROAD_PYTHON) $(ROOT)/eco/picture.py collect $< $(BUILD)/reports/place.txt $(BUILD)/reports/hold_cells.txt $(BUILD)/reports/eco_area.json
+	QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PYTHON_EXE) $(ROOT)/eco/picture.py draw $(BUILD)/reports/eco_area.json $@
+
+# new cells short of the setup margin at placement get their SLVT twins
+export ECO_SETUP_MARGIN_PS ?= 88.8
+flavour: $(BUILD)/5_flavour.odb
+
+$(BUILD)/5_flavour.odb: $(BUILD)/4_hold.odb $(call hash,$(ROOT)/eco/flavour.tcl)
+	$(call run,ECO_IN=$< ECO_PATCH=$(BUILD)/reports/patch.json ECO_CELLS=$(BUILD)/reports/hold_cells.txt \
+	  ECO_FLAVOUR_REPORT=$(BUILD)/reports/flavour.txt ECO_OUT=$@ $(OPENROAD) $(ROOT)/eco/flavour.tcl,5_flavour)
+	cat $(BUILD)/reports/flavour.txt
+
+# every path through a new cell and every endpoint of release 1.0 at SS, on the
+# synthesized netlist and on the placement that goes to routing. A failed report
+# is renamed, so that the next make runs the check again.
+.PHONY: synth-timing place-timing
+synth-timing: $(BUILD)/reports/synth_timing.txt
+place-timing: $(BUILD)/reports/place_timing.txt
+
+$(BUILD)/reports/synth_timing.txt: $(BUILD)/1_patch.odb $(call hash,$(ROOT)/eco/place_timing.tcl $(ROOT)/constraints/func.sdc)
+	$(call run,ECO_TIMING_STAGE=synth ECO_SYNTH_NETLIST=$(BUILD)/synth/1_synth.v \
+	  ECO_BASE_NETLIST=$(RELEASE_FLOW)/1_synth.v ECO_PATCH=$(BUILD)/reports/patch.json \
+	  ECO_TIMING_REPORT=$@ $(OPENROAD) $(ROOT)/eco/place_timing.tcl,synth_timing) || { mv -f $@ $@.failed; exit 1; }
+	sed -n 2,13p $@
+
+$(BUILD)/reports/place_timing.txt: $(BUILD)/5_flavour.odb $(call hash,$(ROOT)/eco/place_timing.tcl $(ROOT)/constraints/func.sdc)
+	$(call run,ECO_TIMING_STAGE=place ECO_TIMING_DB=$< ECO_BASE_DB=$(RELEASE_FLOW)/final.odb \
+	  ECO_PATCH=$(BUILD)/reports/patch.json ECO_CELLS=$(BUILD)/reports/hold_cells.txt \
+	  ECO_TIMING_REPORT=$@ $(OPENROAD) $(ROOT)/eco/place_timing.tcl,place_timing) \
+	  || { mv -f $@ $@.failed; exit 1; }
+	sed -n 2,13p $@
+
 # only the new and changed nets are routed, with every other wire held. New cells
 # sit in sites that fill had taken, under wires of their neighbours, so the held
 # nets whose wires meet a new cell's pins are released and routed again too.
 export ECO_RELEASE_LIMIT ?= 200
 
-$(BUILD)/9_route.odb: $(BUILD)/3_hook.odb $(call hash,$(wildcard $(ROOT)/eco/route_*))
+$(BUILD)/9_route.odb: $(BUILD)/5_flavour.odb $(call hash,$(wildcard $(ROOT)/eco/route_*))
 	$(call run,ECO_ODB=$< ECO_NETS=$(BUILD)/reports/route_nets.txt ECO_OUT=$@ ECO_WORK=$(BUILD)/route \
 	  ECO_REPORT=$(BUILD)/reports/route.txt tclsh $(ROOT)/eco/route_held.tcl,9_route)
 	cat $(BUILD)/reports/route.txt

@@ -27,7 +27,7 @@ set report [file normalize [setting ECO_REPORT $work/route_held.rpt]]
 set cpus [setting ROUTE_CPUS]
 set threads [setting ROUTE_THREADS]
 set release_limit [setting ECO_RELEASE_LIMIT 0]
-set memory_limit_mb [expr {int([setting ECO_MEMORY_LIMIT_GB 26] * 1024)}]
+set memory_limit_mb [expr {int([setting ECO_MEMORY_LIMIT_GB 40] * 1024)}]
 set time_limit_s [expr {int([setting ECO_TIME_LIMIT_MIN 240] * 60)}]
 set ::env(ROOT) [setting ROOT [file dirname $eco_dir]]
 set ::env(FLOW_DIR) [setting FLOW_DIR $::env(ROOT)/flow]
@@ -182,12 +182,20 @@ if {[llength $failures] == 0} {
 # and checks the result as it will be written. The checker, not the router,
 # decides, because the router sees held wires only as blockages.
 set round 0
-set rounds_limit [setting ECO_ROUTE_ROUNDS 4]
+set rounds_limit [setting ECO_ROUTE_ROUNDS 6]
+
+# later rounds run the router's stubborn-tile passes too, which need about
+# twice the memory of the first four passes
+set early_iteration $::env(ECO_ROUTE_END_ITERATION)
+set late_round [setting ECO_ROUTE_LATE_ROUND 3]
+set late_iteration [setting ECO_ROUTE_LATE_ITERATION 8]
 while {[llength $failures] == 0} {
   incr round
   set row [list $round [llength $route_set]]
   write_lines $work/route_set_$round.txt $route_set
   set ::env(ECO_ROUND) $round
+  set ::env(ECO_ROUTE_END_ITERATION) [expr {$round >= $late_round ? $late_iteration : $early_iteration}]
+  lappend row $::env(ECO_ROUTE_END_ITERATION)
   set ::env(ECO_ROUTE_LIST) $work/route_set_$round.txt
   if {![run_session scratch_$round $eco_dir/route_scratch.tcl]} {
     lappend failures "scratch session $round failed (scratch_$round.log)"
@@ -221,6 +229,15 @@ while {[llength $failures] == 0} {
     lappend rounds [linsert $row end 0]
     break
   }
+
+  # a round that does not reduce the markers is stopped, and its markers are
+  # traced to cells whose placement needs correcting
+  if {$round > 1 && $changed >= $previous_changed} {
+    lappend failures "$changed markers of the change in round $round, not fewer than the $previous_changed of round [expr {$round - 1}] (check_${round}_markers.txt)"
+    lappend rounds [linsert $row end 0]
+    break
+  }
+  set previous_changed $changed
   if {$round == $rounds_limit} {
     lappend failures "$changed markers of the change remain after $round rounds (check_${round}_markers.txt)"
     lappend rounds [linsert $row end 0]
@@ -295,9 +312,9 @@ foreach {key label} $figures {
   lappend lines [format "%-34s %8s" $label [expr {[dict exists $results $key] ? [dict get $results $key] : "not run"}]]
 }
 lappend lines ""
-lappend lines [format "%-6s %7s %8s %8s %8s %8s %10s %9s" round routed router checker "grt (s)" "drt (s)" "peak (MB)" released]
+lappend lines [format "%-6s %7s %7s %8s %8s %8s %8s %10s %9s" round routed passes router checker "grt (s)" "drt (s)" "peak (MB)" released]
 foreach row $rounds {
-  lappend lines [format "%-6s %7d %8d %8d %8d %8d %10d %9d" {*}$row]
+  lappend lines [format "%-6s %7d %7d %8d %8d %8d %8d %10d %9d" {*}$row]
 }
 lappend lines ""
 lappend lines [format "%-12s %9s %10s  %s" session "time (s)" "peak (MB)" status]

@@ -86,8 +86,8 @@ except = [
   # swept: gates that fed only the replaced read data and interrupt inputs
   "_111520_", "_111521_", "_111522_", "_111523_", "_111524_", "_111525_",
   "_111526_", "_111527_", "_111528_", "_111529_", "_111575_", "_111576_",
-  "_111577_", "_111578_", "_111579_", "_111580_", "_191942_", "_191943_",
-  "_191944_", "_191945_", "_191946_",
+  "_111578_", "_111579_", "_111580_", "_191942_", "_191943_", "_191944_",
+  "_191945_", "_191946_",
   # added: the new registers, which are new sinks of the clock tree
   "u_engine.job_start_taken",
   "u_engine.u_quantizer.clipped_count[0]",
@@ -98,6 +98,7 @@ except = [
   "u_engine.u_quantizer.clipped_count[5]",
   "u_engine.u_quantizer.clipped_count[6]",
   "u_engine.u_quantizer.clipped_count[7]",
+  "u_engine.u_quantizer.clipped_tap",
   "u_engine.u_quantizer.quant_saturated",
   "u_engine.u_scaler.mul_s1_saturated",
   "u_engine.u_scaler.mul_s2_saturated",
@@ -171,6 +172,9 @@ max = 0
 figure = "cells_added"
 max = 300
 
+# Every net whose shapes differ counts: the 431 nets that the routing is given
+# (new, changed, hooked and the hold buffer's), the 20 nets swept with their
+# gates, and up to 200 held nets that the router may release.
 [[goal]]
 figure = "nets_rerouted"
-max = 520
+max = 651
