@@ -140,6 +140,13 @@ $(BUILD)/reports/place_timing.txt: $(BUILD)/5_flavour.odb $(call hash,$(ROOT)/ec
 # nets whose wires meet a new cell's pins are released and routed again too.
 export ECO_RELEASE_LIMIT ?= 200
 
+# The router repeats exactly only at a fixed thread count, and the ECO's routing
+# was run and recorded at eight. The memory ceiling leaves room for a second
+# heavy job on the machine.
+export ROUTE_THREADS = 8
+export ROUTE_CPUS = 0-7
+export ECO_MEMORY_LIMIT_GB ?= 34
+
 $(BUILD)/9_route.odb: $(BUILD)/5_flavour.odb $(call hash,$(wildcard $(ROOT)/eco/route_*))
 	$(call run,ECO_ODB=$< ECO_NETS=$(BUILD)/reports/route_nets.txt ECO_OUT=$@ ECO_WORK=$(BUILD)/route \
 	  ECO_REPORT=$(BUILD)/reports/route.txt tclsh $(ROOT)/eco/route_held.tcl,9_route)

@@ -42,14 +42,39 @@ foreach name {PLATFORM_DIR PLACE_VT ECO_VT MIN_ROUTING_LAYER MAX_ROUTING_LAYER M
   setting $name
 }
 
-# results of an earlier run must not be read as this run's
+# Results of an earlier run must not be read as this run's. ECO_ROUTE_RESUME=N
+# takes rounds 1 to N from an earlier run of the same inputs and thread count,
+# whose output of round N was kept as the failed database, and goes on from
+# its check.
+set resume [setting ECO_ROUTE_RESUME none]
 file mkdir $work
-foreach pattern {*.def *.txt *.rpt *.metrics *.log *.facts *.lefs} {
-  foreach stale [glob -nocomplain -directory $work $pattern] {
-    file delete $stale
+if {$resume eq "none"} {
+  foreach pattern {*.def *.txt *.rpt *.metrics *.log *.facts *.lefs} {
+    foreach stale [glob -nocomplain -directory $work $pattern] {
+      file delete $stale
+    }
   }
+  file delete $output $output.failed
+} else {
+  if {![file exists $output.failed]} {
+    puts stderr "route_held: no $output.failed to resume from"
+    exit 1
+  }
+  file rename -force $output.failed $output
 }
-file delete $output $output.failed
+
+# a session of an earlier run, taken as it ended
+proc resumed {name} {
+  global work resume
+  if {$resume eq "none"} {
+    return 0
+  }
+  if {[regexp {_(\d+)$} $name -> round] && $round > $resume} {
+    return 0
+  }
+  lappend ::sessions [list $name 0 0 resumed]
+  return 1
+}
 
 # One OpenROAD session, with its output in NAME.log. A session that passes the
 # memory or time limit is stopped, because other jobs share the machine.
@@ -149,7 +174,7 @@ proc release {blocking_file reason} {
 # the input as it stands, and the DEF that the scratch sessions start from
 set ::env(ECO_FACTS_DB) $input
 set ::env(ECO_FACTS_TAG) before
-if {![run_session before $eco_dir/route_facts.tcl]} {
+if {![resumed before] && ![run_session before $eco_dir/route_facts.tcl]} {
   lappend failures "the input could not be read (before.log)"
 }
 
@@ -166,7 +191,7 @@ if {[llength $failures] == 0} {
   set ::env(ECO_CHECK_TAG) input
   set ::env(ECO_ROUTE_LIST) $work/listed.txt
   set ::env(ECO_CHECK_UNROUTED) 1
-  set checked [run_session input $eco_dir/route_check.tcl]
+  set checked [expr {[resumed input] || [run_session input $eco_dir/route_check.tcl]}]
   unset ::env(ECO_CHECK_UNROUTED)
   if {!$checked} {
     lappend failures "the check of the input failed (input.log)"
@@ -197,7 +222,7 @@ while {[llength $failures] == 0} {
   set ::env(ECO_ROUTE_END_ITERATION) [expr {$round >= $late_round ? $late_iteration : $early_iteration}]
   lappend row $::env(ECO_ROUTE_END_ITERATION)
   set ::env(ECO_ROUTE_LIST) $work/route_set_$round.txt
-  if {![run_session scratch_$round $eco_dir/route_scratch.tcl]} {
+  if {![resumed scratch_$round] && ![run_session scratch_$round $eco_dir/route_scratch.tcl]} {
     lappend failures "scratch session $round failed (scratch_$round.log)"
     break
   }
@@ -210,18 +235,49 @@ while {[llength $failures] == 0} {
   set ::env(ECO_ROUTED_WIRES) $work/routed_$round.txt
   set ::env(ECO_ODB) $input
   set ::env(ECO_OUT) $output
-  if {![run_session splice_$round $eco_dir/route_splice.tcl]} {
+  if {![resumed splice_$round] && ![run_session splice_$round $eco_dir/route_splice.tcl]} {
     lappend failures "splice session $round failed (splice_$round.log)"
     break
   }
   set ::env(ECO_CHECK_DB) $output
   set ::env(ECO_CHECK_TAG) check_$round
-  if {![run_session check_$round $eco_dir/route_check.tcl]} {
+  if {![resumed check_$round] && ![run_session check_$round $eco_dir/route_check.tcl]} {
     lappend failures "check session $round failed (check_$round.log)"
     break
   }
-  set check [read_metrics $work/check_$round.metrics]
-  lappend row [dict get $metrics markers] [dict get $check changed_markers] \
+  set check_tag check_$round
+  set check [read_metrics $work/$check_tag.metrics]
+  set routed_file $work/routed_$round.txt
+
+  # patch rects that the checker reads alone are grown into the via
+  # enclosure that they abut, and the round is spliced and checked again
+  set repaired 0
+  if {[dict get $check changed_markers] > 0} {
+    set ::env(ECO_MARKERS) $work/${check_tag}_markers.txt
+    set ::env(ECO_REPAIRED_WIRES) $work/routed_${round}r.txt
+    set ::env(ECO_REPAIR_TAG) repair_${round}r
+    if {![run_session repair_${round}r $eco_dir/route_repair.tcl]} {
+      lappend failures "repair session $round failed (repair_${round}r.log)"
+      break
+    }
+    set repaired [dict get [read_metrics $work/repair_${round}r.metrics] repaired]
+  }
+  if {$repaired > 0} {
+    set routed_file $work/routed_${round}r.txt
+    set ::env(ECO_ROUTED_WIRES) $routed_file
+    if {![run_session splice_${round}r $eco_dir/route_splice.tcl]} {
+      lappend failures "splice session $round after the repair failed (splice_${round}r.log)"
+      break
+    }
+    set check_tag check_${round}r
+    set ::env(ECO_CHECK_TAG) $check_tag
+    if {![run_session $check_tag $eco_dir/route_check.tcl]} {
+      lappend failures "check session $round after the repair failed ($check_tag.log)"
+      break
+    }
+    set check [read_metrics $work/$check_tag.metrics]
+  }
+  lappend row [dict get $metrics markers] [dict get $check changed_markers] $repaired \
     [dict get $metrics global_route_seconds] [dict get $metrics detailed_route_seconds] \
     [dict get $metrics peak_memory_mb]
   set changed [dict get $check changed_markers]
@@ -233,18 +289,18 @@ while {[llength $failures] == 0} {
   # a round that does not reduce the markers is stopped, and its markers are
   # traced to cells whose placement needs correcting
   if {$round > 1 && $changed >= $previous_changed} {
-    lappend failures "$changed markers of the change in round $round, not fewer than the $previous_changed of round [expr {$round - 1}] (check_${round}_markers.txt)"
+    lappend failures "$changed markers of the change in round $round, not fewer than the $previous_changed of round [expr {$round - 1}] (${check_tag}_markers.txt)"
     lappend rounds [linsert $row end 0]
     break
   }
   set previous_changed $changed
   if {$round == $rounds_limit} {
-    lappend failures "$changed markers of the change remain after $round rounds (check_${round}_markers.txt)"
+    lappend failures "$changed markers of the change remain after $round rounds (${check_tag}_markers.txt)"
     lappend rounds [linsert $row end 0]
     break
   }
-  lappend rounds [linsert $row end [release $work/check_${round}_blocking.txt \
-    "$changed markers of the change in round $round (check_${round}_markers.txt)"]]
+  lappend rounds [linsert $row end [release $work/${check_tag}_blocking.txt \
+    "$changed markers of the change in round $round (${check_tag}_markers.txt)"]]
 }
 write_lines $work/released.txt $released
 if {[llength $failures] && [file exists $output]} {
@@ -264,7 +320,7 @@ if {[llength $failures] == 0} {
 if {[llength $failures] == 0} {
   set python [setting PYTHON_EXE python3]
   set compare_failed [catch {exec $python $eco_dir/route_compare.py $work \
-    $work/route_set_$round.txt $work/routed_$round.txt 2>@1} compare_output]
+    $work/route_set_$round.txt $routed_file 2>@1} compare_output]
   foreach line [split $compare_output \n] {
     if {[llength $line] == 2 && [string is integer -strict [lindex $line 1]]} {
       dict set results {*}$line
@@ -312,9 +368,9 @@ foreach {key label} $figures {
   lappend lines [format "%-34s %8s" $label [expr {[dict exists $results $key] ? [dict get $results $key] : "not run"}]]
 }
 lappend lines ""
-lappend lines [format "%-6s %7s %7s %8s %8s %8s %8s %10s %9s" round routed passes router checker "grt (s)" "drt (s)" "peak (MB)" released]
+lappend lines [format "%-6s %7s %7s %8s %8s %9s %8s %8s %10s %9s" round routed passes router checker "rects grown" "grt (s)" "drt (s)" "peak (MB)" released]
 foreach row $rounds {
-  lappend lines [format "%-6s %7d %7d %8d %8d %8d %8d %10d %9d" {*}$row]
+  lappend lines [format "%-6s %7d %7d %8d %8d %9d %8d %8d %10d %9d" {*}$row]
 }
 lappend lines ""
 lappend lines [format "%-12s %9s %10s  %s" session "time (s)" "peak (MB)" status]
