@@ -156,11 +156,16 @@ $(BUILD)/9_route.spef: $(BUILD)/9_route.odb $(call hash,$(ROOT)/eco/extract.tcl)
 	$(call run,$(OPENROAD) $(ROOT)/eco/extract.tcl,9_extract)
 	cat $(BUILD)/reports/route_summary.txt
 
+# scan inputs are held to the margin that release 1.0 gives scan_in[7] at the top
+ECO_PORT_HOLD_PS ?= 1.6
+
 # the routed block judged in both corners, and repaired by flavour swaps that move
 # no wire, then filled, written and extracted last, all by release 1.0's scripts
-$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/9_route.spef $(call hash,$(FLOW_DIR)/eco.tcl)
+$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/9_route.spef $(call hash,$(FLOW_DIR)/eco.tcl $(ROOT)/eco/port_hold.tcl)
 	$(call run,$(OPENROAD) $(FLOW_DIR)/eco.tcl,10_eco)
 	grep "^flavour ECO" $(BUILD)/logs/10_eco.log
+	$(call run,ECO_PORT_HOLD_PS=$(ECO_PORT_HOLD_PS) $(OPENROAD) $(ROOT)/eco/port_hold.tcl,10_port_hold)
+	cat $(BUILD)/reports/port_hold.txt
 
 $(BUILD)/final.odb: $(BUILD)/10_eco.odb $(call hash,$(FLOW_DIR)/final.tcl)
 	$(call run,$(OPENROAD) $(FLOW_DIR)/final.tcl,11_final)
