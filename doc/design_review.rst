@@ -188,12 +188,10 @@ those on the second pass. Their coverage follows.
        read from the DEF. Only the new and changed nets are routed there, and their
        wiring is spliced back. Timing, slew and clock-pin slew are judged over the whole
        block in both modes at SS, TT and FF.
-     - The ECO run record (runs/27): nets routed and router and checker markers of each
-       attempt, and the frozen figures of the placed database. The routing did not
-       converge, so no routed database exists yet. Whole-block timing was read only on
-       the unconverged routing's database (setup -132.2 ps at SS on the new clipped
-       count, every release 1.0 path positive), and clock-pin slew was not measured;
-       signoff/pending holds the open items.
+     - The ECO run records. In runs/27 the routing did not converge. In runs/28 it did,
+       with every held net's wiring unchanged, and the sign-off run of the ECO database
+       passed: setup +2.2 ps at SS, hold +1.9 ps at FF in both modes, clock-pin slew
+       47.4 ps at TT, nets_rerouted 456.
    * - E3
      - medium
      - Removed fill listed under the frozen check's exceptions matches no change, since
@@ -216,9 +214,9 @@ those on the second pass. Their coverage follows.
        router's patch shapes and leaves DRC errors.
      - Every view is written after fill and before extraction, which runs last, by
        release 1.0's final stage script.
-     - eco/Makefile writes the views with flow/final.tcl, which extracts last. Not yet
-       run on release 1.1, because its routing did not converge (runs/27); the drc,
-       lvs, routing and parasitics checks stay in signoff/pending.
+     - eco/Makefile writes the views with flow/final.tcl, which extracts last. The
+       sign-off run of release 1.1 (runs/28) passed drc (0 violations), lvs, routing and
+       parasitics on the database and GDS that it wrote.
    * - E6
      - high
      - The plan fell back to the kit's whole-die incremental round where held routing
@@ -229,8 +227,11 @@ those on the second pass. Their coverage follows.
        markers are traced to cells whose placement is then corrected. Later rounds run
        the router's later passes within a memory ceiling. The goal of nets_rerouted is
        set before the run to the listed nets, the swept nets and the release limit.
-     - ECO run record (runs/28): router and checker markers, time and memory of every
-       round; nets_rerouted against its goal of 651 in the sign-off run.
+     - ECO run record (runs/28): three rounds of 18 to 19 minutes at 22.4 to 23.0 GB,
+       checker markers 6, 1 and 1, the last a patch rect that the checker reads alone
+       (the same class stands on release 1.0's signed-off nets), grown into its via's
+       enclosure and checked again with 0 markers. nets_rerouted 456 against its goal of
+       651 in the sign-off run.
    * - E7
      - medium
      - A gate of the new read data multiplexer with pins on M1 only, placed under held M2
@@ -240,9 +241,12 @@ those on the second pass. Their coverage follows.
        held V1 lies over a pin of the cell, or where the cell's own M2 and V1 come
        within two M2 pitches of held ones. The router's input check stays as a second
        test.
-     - Placement report (runs/28): sites rejected and new cells with a covered pin (0);
-       the check failing on the first pass's placement (227 of 277 cells); the router's
-       input check.
+     - Placement report (runs/28): 102,272 sites rejected, 0 new cells with a covered
+       pin; the check failing on the first pass's placement (227 of 277 cells). The
+       router's input check found 15 markers at new flops' own M2 under the first
+       version of the rule, which looked at M1 pins only, and one under the final rule,
+       at a release 1.0 flop's scan enable pin whose net is routed again, with no new
+       cell in it.
    * - E8
      - medium
      - A hold delay cell on scan_in[7]'s path listed under the frozen exceptions matches
@@ -250,7 +254,8 @@ those on the second pass. Their coverage follows.
        clock tree check only clock cells, so the frozen check fails.
      - The buffer counts in cells_added and is not listed under the exceptions unless the
        frozen check reports it. Its reason is in eco/hold_cell.py and the run record.
-     - Frozen check of the ECO sign-off run (runs/28).
+     - Frozen check of the ECO sign-off run (runs/28): passed with the 20 swept cells
+       and 72 added flops as exceptions and the buffer not among them.
    * - E9
      - low
      - A testbench assertion on clipped_tap at the sequencer's latch needs hierarchical
@@ -259,12 +264,14 @@ those on the second pass. Their coverage follows.
      - An RTL assertion in the engine: clipped_tap and quant_valid are 0 whenever
        solve_done is 1.
      - Engine unit bench and the sign-off bench on the patched RTL, with the abort case
-       of 77 clipped taps; gate-level simulation of the ECO netlist. A clipped_tap that
-       never clears fails the assertion in clip_numerator_gain_5 (runs/28).
+       of 77 clipped taps; gate-level simulation of the ECO netlist (24 of 24 in the
+       sign-off run). A clipped_tap that never clears fails the assertion in
+       clip_numerator_gain_5 (runs/28).
    * - E10
      - low
      - The plan took release 1.0's scan_in[7] hold at FF as +0.6 ps, where run 26 gives
        +1.6 ps (+0.6 ps is scan_in[1]), so a delay cell sized to +0.6 ps gives up 1 ps
        promised to the top level.
      - The buffer is sized for at least +1.6 ps at FF in both modes.
-     - Mode reports of the routed ECO database, port table for scan_in[7] (runs/28).
+     - Hand-off port tables of the final ECO database (runs/28): scan_in[7] +21.3 ps at
+       FF in both modes, against +1.6 ps in release 1.0.

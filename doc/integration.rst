@@ -10,9 +10,11 @@ on M1 to M7.
 
 Release 1.1 adds the clipped-tap count to the register port as a functional ECO on
 release 1.0's routed database. It changes no port, pin, placement of an existing cell or
-clock tree buffer, and its new flops join the existing scan chains. Its routing has not
-converged (runs/27), so it has no signed-off database and no views yet. Everything below
-describes release 1.0, whose views are written by ``make handoff BUILD=build/flow``.
+clock tree buffer, and its new flops join the existing scan chains. It is signed off on
+run 28, and ``make handoff`` writes its views from build/eco/tap_clip. Everything below
+describes release 1.0, whose views ``make handoff-1.0`` writes, except where a figure
+names run 28. Release 1.1 changes the port hold figures at FF listed in runs/28, and its
+thinnest margins are setup +2.2 ps at SS and hold +1.9 ps at FF in both modes.
 
 The block is signed off on run 25, which built it by one ``make signoff`` from an empty
 build folder at 39ca042. Its sign-off run ended in SIGNOFF PASS, and the project's own

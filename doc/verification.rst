@@ -740,6 +740,14 @@ TAPS_CLIPPED clear.
 Results
 ~~~~~~~
 
+The patch of the second ECO pass registers each tap's clipped flag in the quantizer
+(clipped_tap) and adds it to the count a cycle later, and an assertion in the engine,
+``quantizer_drained``, holds clipped_tap and quant_valid at 0 whenever solve_done is 1.
+The engine's unit bench passes with the assertion on every case, the three aborts, the
+abort in correlation and the five job sequences. With clipped_tap made to hold its value
+in a scratch copy of the RTL, the assertion fails in ``clip_numerator_gain_5`` (runs/28).
+The figures below are those of the second pass's patch, which equal the first pass's.
+
 The function checks of release 1.1 were run on the patched RTL with Verilator 5.046, with
 ``signoff run signoff/auburn_pte_tap_clip.toml -j 4 --only lock,design,bench,coverage,mutants
 --out build/signoff/tap_clip_function``, which is ``make eco-function`` with four jobs.

@@ -36,6 +36,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 25    25-clean-signoff                       signoff [8]_   +1.6         0            +0.6       0        0        54.30%
 26    26-release-1.0                         release [9]_   +1.6         0            +0.6       0        0        54.30%
 27    27-tap-clip-eco                        eco [10]_      not timed    n/a          not timed  n/a      9 / 17   n/a
+28    28-tap-clip-second-pass                signoff [11]_  +2.2         0            +1.9       0        0        54.42%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -65,10 +66,14 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 .. [10] Release 1.1 as a functional ECO on run 25's database. The DRC column gives the
    router's and the checker's markers after the best round of the held-net routing.
 
+.. [11] Release 1.1's second ECO pass on run 25's database, routed with every other net
+   held; SIGNOFF PASS with the ECO configuration, and the own checks passed.
+
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
 
 The area of runs 01 to 06 is the utilization right after scan replacement. From run 07
 on it is taken at the stage reached, with repair buffers and register copies. From run
 14 on the figures are the sign-off command's, and runs/signoff.csv holds the figures
-that the last whole sign-off run recorded (run 25).
+that the last whole sign-off run of each configuration recorded (run 25 for auburn_pte,
+run 28 for auburn_pte_tap_clip).

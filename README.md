@@ -12,61 +12,57 @@ the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, b
 Release 1.1 adds a count of clipped taps per port: CLIPPED in PORT_STATUS bits 23:16,
 TAPS_CLIPPED in EVENTS and IRQ_ENABLE bit 6 (Auburn-PTE interface, Clipped taps). It is
 built as a functional ECO on release 1.0's routed database by `make eco`, with its own
-sign-off configuration, signoff/auburn_pte_tap_clip.toml. **Release 1.1 is not signed
-off.** Its RTL and bench pass the function checks, and the placed ECO database passes
-the logic checks, the frozen check and the project's scan and four-state simulations.
-The routing of its new and changed nets, with every other net held, left markers in
-each attempt (runs/27), so there is no routed 1.1 database yet, no sign-off run of it
-and no 1.1 hand-off views. Timed with its markers, the last routed attempt also
-misses setup at SS by up to 132.2 ps on the new clipped count, whose range test and
-increment follow the quantizer's rounding in one cycle, so the patch needs one more
-register stage before the ECO can close. signoff/pending lists what stays open.
+sign-off configuration, signoff/auburn_pte_tap_clip.toml. Release 1.1 is signed off
+on run 28: `signoff run signoff/auburn_pte_tap_clip.toml --record` on the ECO database
+built by the scripts of 50223c9 ended in SIGNOFF PASS with 29 checks passed, the frozen check among
+them, and every one of the project's own checks passed on that database.
+The thinnest margins are setup at SS (+2.2 ps) and hold at FF (+1.9 ps, both modes).
 
 Release 1.0 is built from commit 39ca042, and it is signed off. `make signoff` in a
 clean clone of that commit rebuilt the block from an empty build folder to GDS (run 25).
 Its sign-off run ended in SIGNOFF PASS with 28 checks passed, and every one of the
-project's own checks passed. `make handoff` wrote the hand-off views and both reports
-from the same database, and `signoff run --release` on it (run 26) ended in SIGNOFF PASS
-with 29 checks passed, the record check among them. Later commits change the README,
-the documents, runs/ and the hand-off timing script, which now times the shift mode with
-scan_en free (62566b1); its reports were written again from run 25's database. The
-release 1.1 work leaves release 1.0's RTL, bench, flow scripts and sign-off configuration
-as they are, and `make signoff` still builds release 1.0; it now names build/flow for its
-own checks, because `make handoff` takes the 1.1 database by default. `make signoff` was
-not run again after these commits. The thinnest margins are hold at FF (+0.6 ps, on the scan input ports into the first
-register of a chain) and setup at SS (+1.6 ps). The RTL is frozen (Auburn-PTE
-specification, RTL freeze).
+project's own checks passed. `make handoff-1.0` writes its hand-off views, and
+`signoff run --release` on it (run 26) ended in SIGNOFF PASS with 29 checks passed. The
+release 1.1 work leaves release 1.0's RTL, bench, flow scripts and sign-off
+configuration as they are, and `make signoff` still builds release 1.0. `make signoff`
+was not run again after the release 1.1 commits. runs/signoff.csv holds the record of
+each configuration, release 1.0's from run 25 and release 1.1's from run 28.
 
 ## Release 1.1 targets and results
 
-Figures come from runs/27: `make eco-function` on the patched RTL and bench (with four
-jobs), and `signoff run --only equiv,rtl,structure,crossings,frozen,gatesim` with the
-scan shift and four-state simulations on the placed and stitched ECO database
-(3_hook.odb, before routing). Where a target needs the routed block, no 1.1 figure
-exists.
+Figures come from run 28 at 50223c9: `make eco-function` with four jobs, the timing
+checks before routing (`make -f eco/Makefile synth-timing place-timing`), the held-net
+routing, the sign-off run with `--record` on build/eco/tap_clip (29 checks passed) and the
+project's own checks on the same database (`make eco-own-checks`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench, with CLIPPED and TAPS_CLIPPED checked on every job | every run passes | 12 of 12 runs BENCH PASS; against release 1.0's RTL six runs fail on the missing function | runs/27 (eco-function) |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/27 (eco-function) |
-| Mutants caught | 85% general, 70% control | 29 of 30, 19 of 20; the same two survivors as release 1.0, covered by tests/formal | runs/27 (eco-function) |
-| New and changed registers | about 70 flops, read data bits 23:16 and 6 changed | 71 added; 10 changed: reg_rdata[23:16], reg_rdata[6], reg_irq | runs/27 (patch) |
-| ECO cells | cells_added at most 300, cells_moved 0 | 277 added (71 flops, 206 gates), 21 removed, 0 moved, 0 resized | runs/27 (frozen check, placed database) |
-| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | pass | runs/27 (frozen check, placed database) |
-| Final netlist against the new synthesis | proved | 16,212 of 16,212 registers, 71 outputs and 450 SRAM inputs proved | runs/27 (equiv, placed database) |
-| RTL against the final netlist | proved | 16,685 of 16,725 registers proved, the other 40 (the same expander bits as release 1.0) with no difference in 64 random runs | runs/27 (rtl, placed database) |
-| Gate-level simulation | every run passes | 24 of 24, synthesis and ECO netlists | runs/27 (gatesim, placed database) |
-| Scan | 8 chains, shift through all | 16,097 scan flops, chains of 2,279, 2,250, 2,251, 2,250, 2,251, 2,250, 2,251 and 315; 16,897 bits shifted, none wrong | runs/27 (scan shift, placed database) |
-| Four-state | no unknown control output after reset | RTL and ECO netlist pass | runs/27 (four-state) |
-| Nets rerouted | at most 520 | not measured; the held-net routing routed 543 to 564 nets a round and left markers | runs/27 |
-| Setup and hold, both modes (sign-off constraints, OpenROAD) | WNS >= 0 at every corner and mode | functional setup -132.2 ps at SS, only on u_engine.u_quantizer.clipped_count[7:3], +157.4 at TT, +209.6 at FF; hold +11.8, +6.7, +0.7 ps; shift-mode hold -1.1 ps at FF on scan_in[7] | runs/27 (unconverged routing, 17 markers) |
-| Routing, sign-off timing, slew, clock-pin slew, IR drop, power, DRC, LVS | as release 1.0 | not measured: no routed 1.1 database | signoff/pending |
+| Bench, with CLIPPED and TAPS_CLIPPED checked on every job | every run passes | every run BENCH PASS (16 of 16 items), on the RTL and, as gatesim, on both netlists (24 of 24) | runs/28 (sign-off) |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/28 (sign-off) |
+| Mutants caught | 85% general, 70% control | 29 of 30, 19 of 20; release 1.0's two survivors, covered by tests/formal | runs/28 (sign-off) |
+| Setup through new cells before routing | at least 88.8 ps at SS | +97.6 ps on the placed database with placement parasitics (run 27: -135.2 ps), +277.4 ps on the synthesized netlist | runs/28 (place-timing, synth-timing) |
+| Release 1.0 paths before routing | no loss | not met: 1,422 of 32,562 endpoints lose more than 0.05 ps, 53 of them end under 88.8 ps, worst u_capture.stored_blocks[0] 108.3 to 83.4 ps; new loads on release 1.0 nets | runs/28 (place-timing) |
+| Setup, 888 ps | WNS >= 0 at every corner and mode | functional +2.2 ps at SS, +132.0 ps at TT, +187.5 ps at FF; shift mode +1,522.6 ps at SS | runs/28 (sign-off) |
+| Hold | WNS >= 0 at every corner and mode | +26.2 ps at SS, +14.7 ps at TT, +1.9 ps at FF, both modes | runs/28 (sign-off) |
+| Hold of scan_in[7] and scan_in[1] at FF | at least release 1.0's (+1.6, +0.6 ps) | scan_in[7] +21.3 ps, scan_in[1] +2.6 ps, both modes; 58 of 202 ports read less than in release 1.0, by 4.3 ps at most (runs/28) | runs/28 (hand-off timing) |
+| ECO cells | cells_added at most 300, cells_moved 0 | 284 added (72 flops, 211 gates, 1 hold buffer), 20 removed, 0 moved, 21 given another flavour | runs/28 (sign-off goals) |
+| Nets rerouted | at most 651 (430 listed, 20 swept, 200 releasable) | 456 | runs/28 (sign-off goals) |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | pass | runs/28 (sign-off) |
+| Insertion delay of clk | at most 350 ps | SS mean 287.5 ps, latest register 319.5 ps; TT 254.1 ps, FF 222.4 ps latest | runs/28 (layout checks) |
+| Clock-pin slew | at most 60 ps at TT (sign-off) | 47.4 ps at worst | runs/28 (sign-off) |
+| Static IR drop | at most 3% per rail | 1.78% (12.5 mV) | runs/28 (sign-off) |
+| Power | reported | 96.37 mW at 888 ps on the workload (SRAM power estimated) | runs/28 (sign-off) |
+| DRC, LVS, routing | clean | DRC 0 violations, LVS and routing pass, no router marker | runs/28 (sign-off) |
+| Final netlist against the new synthesis, RTL against the final netlist | proved | equiv passes; rtl passes with the same 40 expander bits on random cycles | runs/28 (sign-off) |
+| Scan | 8 chains, shift through all | 16,098 scan flops, chains of 2,280, 2,250, 2,251, 2,250, 2,251, 2,250, 2,251 and 315; 16,898 bits compared, none wrong | runs/28 (scan shift) |
+| Four-state | no unknown control output after reset | RTL and ECO netlist pass | runs/28 (four-state) |
+| Stage band, lane sinks, SLVT share, utilization | as release 1.0 | all stages in band; most sinks 24; 6.54% SLVT; 54.42% | runs/28 (layout checks) |
 
-The ECO's own figures (runs/27): synthesis of the patched RTL 3 min; patch, placement
-and clock and scan hook-up 49 s together; 277 cells added, 21 removed, none moved; 458
-nets listed for routing, 543 to 564 routed in a round with the held nets that the checks
-released; each routing round 17 to 27 minutes on eight to twelve threads and 23.8 GB at
-most. Its best round, the fourth and last of attempt 5, left 9 router and 17 checker markers, on M2 to M4 in the register port.
+The ECO's own figures (runs/28): synthesis of the patched RTL 3 min; patch, site
+placement, hook-up, hold buffer and flavour choice 7 min; routing 78 min (three rounds of
+19 minutes at 22.4 to 23.0 GB, eight threads); flavour repair, fill, views, extraction,
+GDS and mode reports 36 min; sign-off 58 min with seven jobs and own checks 56 min, side
+by side.
 
 ## Release 1.0 targets and results
 
@@ -116,15 +112,16 @@ kit is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous integration (16.3 min on a clean clone of b2916ea, beside a twelve-thread routing run): model self-test, case generator check, unit benches (the engine's also on the patched RTL), the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff` for release 1.0 and for the patched design of release 1.1, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
+| `make test` | the continuous integration (18 min 20 s on a clean clone of 2d24d9b, beside an eight-thread routing run): model self-test, case generator check, unit benches (the engine's and the control path's also on the patched RTL), the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff` for release 1.0 and for the patched design of release 1.1, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
 | `make -f flow/Makefile final views picture` | every stage to the routed ECO, fill, the final database, netlist, SPEF, LEF abstract, GDS, the Liberty view of each corner with the SDC, and the layout picture |
 | `make -f flow/Makefile mode-reports` | setup and hold of both modes at SS, TT and FF after every stage from the clock tree on, in sessions of their own |
 | `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run --record`, then the project's own checks (below); it takes about four hours (run 25: 2 h 3 min to the final database, of which 71 min routing, 51 min of sign-off with 7 jobs and 42 min of own checks, 3 h 48 min in all) |
 | `make signoff-checks` | the same without the rebuild, on the layout in build/flow |
-| `make eco` | release 1.1: release 1.0's database when build/flow lacks it, the patched RTL through release 1.0's synthesis, the ECO stages of eco/Makefile (patch, placement, clock and scan hook-up, held-net routing, flavour repair, fill, views, extraction) and the mode reports, then `signoff run signoff/auburn_pte_tap_clip.toml --record` and the own checks on the ECO database |
-| `make eco-source`, `make eco-unit`, `make eco-function` | the patch applied to a copy in build/eco/tap_clip/src, the engine's unit bench on it, and lock, design, bench, coverage and mutants of the ECO configuration |
+| `make eco` | release 1.1: release 1.0's database when build/flow lacks it, the patched RTL through release 1.0's synthesis, the ECO stages of eco/Makefile (patch, site placement, clock and scan hook-up, hold buffer, flavour choice, held-net routing, flavour repair and scan input hold, fill, views, extraction) and the mode reports, then `signoff run signoff/auburn_pte_tap_clip.toml --record` and the own checks on the ECO database |
+| `make -f eco/Makefile synth-timing place-timing picture` | the timing of the new cells and of release 1.0's endpoints on the patched synthesis and on the placement before routing, and the picture of the ECO area |
+| `make eco-source`, `make eco-unit`, `make eco-function` | the patch applied to a copy in build/eco/tap_clip/src, the engine and control unit benches on it, and lock, design, bench, coverage and mutants of the ECO configuration |
 
 The project's own checks run after the sign-off command, each with a target that shows it
 failing on a bad input: the scan shift simulation through every chain of the final
@@ -142,16 +139,15 @@ build/ holds every generated file and is not committed.
 
 `make handoff` writes the views for chip integration from release 1.1's final database,
 which `make -f eco/Makefile final` leaves in build/eco/tap_clip (final.odb, final.spef,
-final.def and final.gds), and then runs the stage balance and lane array sink reports,
-the strip check of the abstract and the clock pin slew report. Release 1.1 has no such
-database yet (see above), so the views of release 1.0 are the current ones: `make handoff
-BUILD=build/flow` writes them from the database that `make -f flow/Makefile final`
-leaves in build/flow. `BUILD`, `ODB`, `SPEF` and `HANDOFF` point it at another build or
-output folder. Each Liberty view and each timing corner is written in a session of its
-own. The Liberty views are written without the port driving cells, because
-write_timing_model would count the clock port's driving cell into every arc. Each report
-exits non-zero when its rule is broken, and its -fails target shows it failing on a
-tightened limit.
+final.def and final.gds) and which make builds there when it is missing, and then runs the
+stage balance and lane array sink reports, the strip check of the abstract and the clock
+pin slew report. `make handoff-1.0` writes release 1.0's views into build/handoff_1.0 from
+the database that `make -f flow/Makefile final` leaves in build/flow. `BUILD`, `ODB`,
+`SPEF` and `HANDOFF` point either at another build or output folder. Each Liberty view and
+each timing corner is written in a session of its own. The Liberty views are written
+without the port driving cells, because write_timing_model would count the clock port's
+driving cell into every arc. Each report exits non-zero when its rule is broken, and its
+-fails target shows it failing on a tightened limit.
 
 | View | Command | Where it lands |
 |---|---|---|
