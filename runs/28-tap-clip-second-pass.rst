@@ -301,6 +301,15 @@ sign-off run) all passed, and each -fails target failed its bad input::
     PASS clock_pin_slew TT 18663 clock tree pins, 6 over 60 ps (6 buffer), worst 136.7 ps at
       wire3865/A; ports clk 13.6 ps, mgmt_clk 48.3 ps; register pins 47.4 ps at worst
 
+``signoff run signoff/auburn_pte_tap_clip.toml --release -j 7 --out
+build/signoff/tap_clip_release`` on the same database (61 min, beside the hand-off run)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS auburn_pte_tap_clip: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report marks the run as a release run, with nothing left out. Of the 109 figures in
+the two reports only rtl_simulation_s differs (9.8 and 9.7 s).
+
 Port hold against release 1.0
 -----------------------------
 

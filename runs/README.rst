@@ -67,7 +67,8 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
    router's and the checker's markers after the best round of the held-net routing.
 
 .. [11] Release 1.1's second ECO pass on run 25's database, routed with every other net
-   held; SIGNOFF PASS with the ECO configuration, and the own checks passed.
+   held; SIGNOFF PASS with the ECO configuration and the own checks passed, and signoff
+   run --release on it SIGNOFF PASS with 30 checks passed.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.

@@ -16,6 +16,8 @@ sign-off configuration, signoff/auburn_pte_tap_clip.toml. Release 1.1 is signed 
 on run 28: `signoff run signoff/auburn_pte_tap_clip.toml --record` on the ECO database
 built by the scripts of 50223c9 ended in SIGNOFF PASS with 29 checks passed, the frozen check among
 them, and every one of the project's own checks passed on that database.
+`signoff run --release` on the same database ended in SIGNOFF PASS with 30 checks
+passed, the record check among them, and `make handoff` wrote its views.
 The thinnest margins are setup at SS (+2.2 ps) and hold at FF (+1.9 ps, both modes).
 
 Release 1.0 is built from commit 39ca042, and it is signed off. `make signoff` in a
