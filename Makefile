@@ -9,8 +9,8 @@ SIGNOFF_RECORD ?= --record
 # continuous integration: every check that runs on a landing. The sign-off function
 # checks run beside the flow (which is pinned to its own cores), and after placement
 # the early sign-off runs beside the floorplan check.
-test: model-test cases-check unit eco-unit formal
-	$(MAKE) -j4 function flow-ci eco-function
+test: model-test cases-check unit formal
+	$(MAKE) -j4 function flow-ci
 
 flow-ci: early floorplan-check
 
@@ -70,7 +70,7 @@ signoff:
 
 # every part runs, and the target fails if one does
 OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails layout-checks layout-checks-fails \
-  stage-balance stage-balance-fails lane-sinks lane-sinks-fails
+  stage-balance stage-balance-fails lane-sinks lane-sinks-fails clock-pin-slew clock-pin-slew-fails
 
 signoff-checks:
 	@status=0; \
@@ -80,82 +80,10 @@ signoff-checks:
 
 own-checks: $(OWN_CHECKS)
 
-# release 1.1: the clipped-tap count as a functional ECO on release 1.0's routed
-# database, which is built first when the build folder lacks it
-ECO_CONFIG = signoff/auburn_pte_tap_clip.toml
-ECO_BUILD = build/eco/tap_clip
-ECO_CHECKS = build/eco/checks
-ECO_OWN_CHECKS = scan-shift scan-shift-fails eco-four-state eco-four-state-fails layout-checks layout-checks-fails \
-  stage-balance stage-balance-fails lane-sinks lane-sinks-fails clock-pin-slew clock-pin-slew-fails
-ECO_CHECK_VARIABLES = NETLIST=$(abspath $(ECO_BUILD)/final.v) SIM_BUILD=$(abspath $(ECO_CHECKS)/sim) \
-  ODB=$(ECO_BUILD)/final.odb SPEF=$(ECO_BUILD)/final.spef LAYOUT_BUILD=$(ECO_CHECKS)/layout \
-  BUILD=$(ECO_BUILD) HANDOFF_REPORTS=$(ECO_CHECKS)/reports HANDOFF_FAILS=$(ECO_CHECKS)/fails
-
-.PHONY: eco eco-source eco-unit eco-function eco-signoff eco-own-checks eco-four-state eco-four-state-fails
-
-eco:
-	rm -rf build/signoff/tap_clip $(ECO_CHECKS)
-	$(MAKE) -f eco/Makefile -j2 final mode-reports
-	$(MAKE) eco-signoff
-
-eco-source:
-	$(MAKE) -f eco/Makefile source
-
-# the engine and control benches on the patched RTL
-eco-unit: eco-source
-	$(MAKE) -C $(ECO_BUILD)/src/tests/unit/engine
-	CTRL_BUILD=$(abspath $(ECO_BUILD))/ctrl $(ECO_BUILD)/src/tests/unit/ctrl/run.sh
-
-# the patched design's function checks, beside release 1.0's in CI
-eco-function: eco-source
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/tap_clip_function
-
-eco-signoff:
-	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tap_clip || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
-	exit $$status
-
-eco-own-checks:
-	$(MAKE) -k $(ECO_OWN_CHECKS) $(ECO_CHECK_VARIABLES)
-
-# the four-state check on the patched RTL and the ECO netlist, and on each with
-# the tap_last reset taken out
-eco-four-state:
-	$(RUN) $(CHECKS)/four_state.py rtl --rtl-root $(ECO_BUILD)/src --build $(SIM_BUILD)/four_state_rtl
-	$(RUN) $(CHECKS)/four_state.py netlist $(NETLIST) --build $(SIM_BUILD)/four_state_netlist
-
-eco-four-state-fails:
-	rm -rf $(SIM_BUILD)/four_state_rtl_fault
-	mkdir -p $(SIM_BUILD)/four_state_rtl_fault/rtl
-	cp $(ECO_BUILD)/src/rtl/*.sv $(SIM_BUILD)/four_state_rtl_fault/rtl
-	sed -i "/tap_last <= 1'b0;/d" $(SIM_BUILD)/four_state_rtl_fault/rtl/pte_tap_out.sv
-	! cmp -s $(ECO_BUILD)/src/rtl/pte_tap_out.sv $(SIM_BUILD)/four_state_rtl_fault/rtl/pte_tap_out.sv
-	@if $(RUN) $(CHECKS)/four_state.py rtl --rtl-root $(SIM_BUILD)/four_state_rtl_fault \
-	  --build $(SIM_BUILD)/four_state_rtl_fault; then \
-	  echo "the four-state check passed RTL without the tap_last reset"; exit 1; fi
-	$(RUN) $(CHECKS)/four_state_break.py $(NETLIST) $(SIM_BUILD)/four_state_netlist_fault/netlist.v
-	@if $(RUN) $(CHECKS)/four_state.py netlist $(SIM_BUILD)/four_state_netlist_fault/netlist.v \
-	  --build $(SIM_BUILD)/four_state_netlist_fault; then \
-	  echo "the four-state check passed a netlist without the tap_last reset"; exit 1; fi
-	@echo "the four-state check rejected both broken inputs as it should"
-
 clean:
-	rm -rf build/flow build/signoff build/eco
+	rm -rf build/flow build/signoff
 
-# make handoff writes release 1.1's views from the ECO database, and make
-# handoff-1.0 release 1.0's from its own build; release 1.0's sign-off names its
-# build for the checks
-BUILD ?= $(ECO_BUILD)
-
-.PHONY: handoff-1.0
-handoff-1.0:
-	$(MAKE) handoff BUILD=build/flow HANDOFF=build/handoff_1.0 HANDOFF_FAILS=build/checks_handoff_1.0_fails
-
-# either database is built when the build folder lacks it
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds &:
-	$(MAKE) -f eco/Makefile final
-
+# the layout is built when the build folder lacks it
 build/flow/final.odb build/flow/final.spef build/flow/final.def build/flow/final.gds &:
 	$(MAKE) -f flow/Makefile final
 

@@ -26,7 +26,7 @@ module auburn_pte (
   output logic [7:0]  scan_out
 );
 
-  localparam int STATUS_WIDTH = 48;
+  localparam int STATUS_WIDTH = 56;
 
   logic                    core_reset;
   logic                    mgmt_reset;
@@ -48,11 +48,13 @@ module auburn_pte (
   logic [1:0]              last_outcome;
   logic [1:0]              last_port;
   logic [4:0]              last_fail_column;
+  logic [7:0]              last_clipped;
   logic [15:0]             frame_errors;
   logic [STATUS_WIDTH-1:0] core_status;
   logic [STATUS_WIDTH-1:0] mgmt_status;
   logic                    status_updated;
 
+  logic                    job_start;
   logic                    job_event;
   logic                    job_open;
   logic [3:0]              job_last_block;
@@ -71,6 +73,7 @@ module auburn_pte (
   logic                    solve_failed;
   logic [4:0]              fail_column;
   logic [15:0]             solve_cycles;
+  logic [7:0]              clipped_count;
   logic                    engine_abort;
   logic                    engine_busy;
   logic                    cap_rd_en;
@@ -167,12 +170,13 @@ module auburn_pte (
     .status_outcome_port (mgmt_status[38:37]),
     .status_fail_column  (mgmt_status[36:32]),
     .status_solve_cycles (mgmt_status[31:16]),
-    .status_frame_errors (mgmt_status[15:0])
+    .status_frame_errors (mgmt_status[15:0]),
+    .status_clipped      (mgmt_status[55:48])
   );
 
   // status snapshot
-  assign core_status = {running, job_port, job_count, last_outcome, last_port, last_fail_column, solve_cycles,
-                        frame_errors};
+  assign core_status = {last_clipped, running, job_port, job_count, last_outcome, last_port, last_fail_column,
+                        solve_cycles, frame_errors};
 
   pte_status_cdc #(
     .WIDTH (STATUS_WIDTH)
@@ -200,6 +204,7 @@ module auburn_pte (
     .shadow_last_block  (shadow_last_block),
     .shadow_ridge       (shadow_ridge),
     .shadow_pivot_floor (shadow_pivot_floor),
+    .job_start          (job_start),
     .job_event          (job_event),
     .job_open           (job_open),
     .job_port           (job_port),
@@ -216,6 +221,7 @@ module auburn_pte (
     .solve_done         (solve_done),
     .solve_failed       (solve_failed),
     .fail_column        (fail_column),
+    .clipped_count      (clipped_count),
     .engine_abort       (engine_abort),
     .engine_busy        (engine_busy),
     .tap_start          (tap_start),
@@ -225,7 +231,8 @@ module auburn_pte (
     .job_count          (job_count),
     .last_outcome       (last_outcome),
     .last_port          (last_port),
-    .last_fail_column   (last_fail_column)
+    .last_fail_column   (last_fail_column),
+    .last_clipped       (last_clipped)
   );
 
   // capture link
@@ -294,6 +301,7 @@ module auburn_pte (
     .clk              (clk),
     .reset            (core_reset),
     .scan_en          (scan_en),
+    .job_start        (job_start),
     .corr_start       (corr_start),
     .corr_bank        (corr_bank),
     .corr_first       (corr_first),
@@ -306,6 +314,7 @@ module auburn_pte (
     .solve_failed     (solve_failed),
     .fail_column      (fail_column),
     .solve_cycles     (solve_cycles),
+    .clipped_count    (clipped_count),
     .abort            (engine_abort),
     .busy             (engine_busy),
     .cap_rd_en        (cap_rd_en),

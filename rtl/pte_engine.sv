@@ -5,6 +5,8 @@ module pte_engine
   input  logic         reset,
   input  logic         scan_en,
 
+  input  logic         job_start,
+
   input  logic         corr_start,
   input  logic         corr_bank,
   input  logic         corr_first,
@@ -18,6 +20,7 @@ module pte_engine
   output logic         solve_failed,
   output logic [4:0]   fail_column,
   output logic [15:0]  solve_cycles,
+  output logic [7:0]   clipped_count,
 
   input  logic         abort,
   output logic         busy,
@@ -84,14 +87,17 @@ module pte_engine
   logic corr_start_taken;
   logic solve_start_taken;
   logic corr_first_taken;
+  logic job_start_taken;
 
   always_ff @(posedge clk) begin
     if (engine_reset) begin
       corr_start_taken <= 1'b0;
       solve_start_taken <= 1'b0;
+      job_start_taken <= 1'b0;
     end else begin
       corr_start_taken <= corr_start;
       solve_start_taken <= solve_start;
+      job_start_taken <= job_start;
     end
     corr_first_taken <= corr_first;
   end
@@ -365,6 +371,7 @@ module pte_engine
   logic               solution_valid;
   logic signed [19:0] solution_value;
   logic [6:0]         solution_tag;
+  logic               solution_saturated;
 
   pte_adder_tree u_adder_tree (
     .clk             (clk),
@@ -405,21 +412,25 @@ module pte_engine
     .in_tag         ({narrow_rhs, narrow_row}),
     .out_valid      (solution_valid),
     .out_value      (solution_value),
-    .out_tag        (solution_tag)
+    .out_tag        (solution_tag),
+    .out_saturated  (solution_saturated)
   );
 
   pte_quantizer u_quantizer (
-    .clk         (clk),
-    .reset       (engine_reset || engine_abort),
-    .port        (port),
-    .in_valid    (solution_valid),
-    .in_value    (solution_value),
-    .in_rhs      (solution_tag[6:5]),
-    .in_row      (solution_tag[4:0]),
-    .tap_wr_en   (tap_wr_en),
-    .tap_wr_addr (tap_wr_addr),
-    .tap_wr_data (tap_wr_data),
-    .last_write  (last_tap)
+    .clk           (clk),
+    .reset         (engine_reset || engine_abort),
+    .port          (port),
+    .clear         (job_start_taken),
+    .in_valid      (solution_valid),
+    .in_value      (solution_value),
+    .in_rhs        (solution_tag[6:5]),
+    .in_row        (solution_tag[4:0]),
+    .in_saturated  (solution_saturated),
+    .tap_wr_en     (tap_wr_en),
+    .tap_wr_addr   (tap_wr_addr),
+    .tap_wr_data   (tap_wr_data),
+    .last_write    (last_tap),
+    .clipped_count (clipped_count)
   );
 
   // broadcast row operand
@@ -518,6 +529,13 @@ module pte_engine
   return_path_length: assert property (
     @(posedge clk) disable iff (engine_reset || !reset_seen)
     scale_broadcast && !$past(scale_broadcast) |-> $past(rsqrt_valid, RETURN_PATH_CYCLES - 2)
+  );
+
+  // the count is final when the solve ends, because no tap is in the
+  // quantizer or its clipped flag by then
+  quantizer_drained: assert property (
+    @(posedge clk) disable iff (engine_reset || !reset_seen)
+    solve_done |-> !u_quantizer.clipped_tap && !u_quantizer.quant_valid
   );
 
   pte_lane_array u_lane_array (

@@ -299,9 +299,10 @@ module pte_lane
   logic signed [19:0] scale_value;
 
   pte_round_shift u_round_shift (
-    .biased (mul_s2_result),
-    .amount (mul_s2_shift),
-    .result (scale_value)
+    .biased   (mul_s2_result),
+    .amount   (mul_s2_shift),
+    .result   (scale_value),
+    .overflow ()
   );
 
   always_ff @(posedge gated_clk) begin

@@ -2,27 +2,33 @@ module pte_quantizer (
   input  logic                clk,
   input  logic                reset,
   input  logic [1:0]          port,
+  input  logic                clear,
 
   input  logic                in_valid,
   input  logic signed [19:0]  in_value,
   input  logic [1:0]          in_rhs,
   input  logic [4:0]          in_row,
+  input  logic                in_saturated,
 
   output logic                tap_wr_en,
   output logic [7:0]          tap_wr_addr,
   output logic [31:0]         tap_wr_data,
-  output logic                last_write
+  output logic                last_write,
+  output logic [7:0]          clipped_count
 );
 
   logic               quant_valid;
   logic signed [19:0] quant_value;
   logic [1:0]         quant_rhs;
   logic [4:0]         quant_row;
+  logic               quant_saturated;
   logic [41:0]        bias;
   logic signed [20:0] biased;
   logic signed [14:0] rounded;
   logic signed [13:0] tap;
   logic        [13:0] odd_tap [4];
+  logic               clipped;
+  logic               clipped_tap;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -37,6 +43,7 @@ module pte_quantizer (
       quant_value <= in_value;
       quant_rhs <= in_rhs;
       quant_row <= in_row;
+      quant_saturated <= in_saturated;
     end
   end
 
@@ -50,6 +57,23 @@ module pte_quantizer (
   assign biased = 21'(quant_value) + signed'(21'(bias));
   assign rounded = biased[20:6];
   assign tap = (rounded > 15'sd8191) ? 14'sd8191 : (rounded < -15'sd8192) ? -14'sd8192 : rounded[13:0];
+
+  // clipped taps of the job, from the scaler's flag and the 14-bit test
+  assign clipped = quant_saturated || rounded[14] != rounded[13];
+
+  // the flag is registered ahead of the count, since the rounding add, the
+  // range test and the increment do not fit one cycle together
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      clipped_tap <= 1'b0;
+      clipped_count <= '0;
+    end else begin
+      clipped_tap <= quant_valid && clipped;
+      if (clipped_tap) begin
+        clipped_count <= clipped_count + 8'd1;
+      end
+    end
+  end
 
   // the odd row arrives first and waits for its even partner
   always_ff @(posedge clk) begin

@@ -31,7 +31,8 @@ module pte_regs
   input  logic [1:0]  status_outcome_port,
   input  logic [4:0]  status_fail_column,
   input  logic [15:0] status_solve_cycles,
-  input  logic [15:0] status_frame_errors
+  input  logic [15:0] status_frame_errors,
+  input  logic [7:0]  status_clipped
 );
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -58,6 +59,7 @@ module pte_regs
   localparam int EVENT_START_REJECTED = 3;
   localparam int EVENT_FRAME_ERROR = 4;
   localparam int EVENT_CORE_RESET = 5;
+  localparam int EVENT_TAPS_CLIPPED = 6;
 
   localparam logic [1:0] OUTCOME_SENT = 2'd1;
   localparam logic [1:0] OUTCOME_PIVOT_FAIL = 2'd2;
@@ -74,9 +76,13 @@ module pte_regs
   logic [17:0] ridge;
   logic [31:0] pivot_floor;
   logic [5:0]  irq_enable;
+  logic        clipped_irq_enable;
   logic [5:0]  events;
   logic [5:0]  event_set;
   logic [5:0]  event_clear;
+  logic        clipped_event;
+  logic        clipped_set;
+  logic        clipped_clear;
   logic        command_write;
   logic        busy;
   logic        start_accept;
@@ -102,6 +108,7 @@ module pte_regs
   logic        frame_errors_grew;
   logic [1:0]  port_outcome [4];
   logic [4:0]  port_fail_column [4];
+  logic [7:0]  port_clipped [4];
   logic [31:0] status_word;
   logic [31:0] read_value;
 
@@ -136,6 +143,7 @@ module pte_regs
       ridge <= '0;
       pivot_floor <= '0;
       irq_enable <= '0;
+      clipped_irq_enable <= 1'b0;
     end else begin
       case (reg_addr)
         ADDR_CONFIG: begin
@@ -144,7 +152,10 @@ module pte_regs
         end
         ADDR_RIDGE: ridge <= reg_wdata[17:0];
         ADDR_PIVOT_FLOOR: pivot_floor <= reg_wdata;
-        ADDR_IRQ_ENABLE: irq_enable <= reg_wdata[5:0];
+        ADDR_IRQ_ENABLE: begin
+          irq_enable <= reg_wdata[5:0];
+          clipped_irq_enable <= reg_wdata[EVENT_TAPS_CLIPPED];
+        end
         default: ;
       endcase
     end
@@ -277,12 +288,15 @@ module pte_regs
       if (mgmt_reset) begin
         port_outcome[port] <= '0;
         port_fail_column[port] <= '0;
+        port_clipped[port] <= '0;
       end else if (core_reset_rise && job_live && live_port == 2'(port)) begin
         port_outcome[port] <= OUTCOME_ABORTED;
         port_fail_column[port] <= '0;
+        port_clipped[port] <= '0;
       end else if (job_ended && status_outcome_port == 2'(port)) begin
         port_outcome[port] <= status_outcome;
         port_fail_column[port] <= status_fail_column;
+        port_clipped[port] <= status_clipped;
       end
     end
   end
@@ -305,11 +319,22 @@ module pte_regs
       events <= (events & ~event_clear) | event_set;
   end
 
+  // EVENTS bit 6 is a register of its own, so that events keeps its release 1.0 width
+  assign clipped_set = event_set[EVENT_JOB_DONE] && status_clipped != 8'd0;
+  assign clipped_clear = write_strobe && reg_addr == ADDR_EVENTS && reg_wdata[EVENT_TAPS_CLIPPED];
+
+  always_ff @(posedge mgmt_clk) begin
+    if (mgmt_reset)
+      clipped_event <= 1'b0;
+    else
+      clipped_event <= (clipped_event && !clipped_clear) || clipped_set;
+  end
+
   always_ff @(posedge mgmt_clk) begin
     if (mgmt_reset)
       reg_irq <= 1'b0;
     else
-      reg_irq <= |(events & irq_enable);
+      reg_irq <= |(events & irq_enable) || (clipped_event && clipped_irq_enable);
   end
 
   // read data
@@ -326,14 +351,14 @@ module pte_regs
       ADDR_RIDGE: read_value = {14'd0, ridge};
       ADDR_PIVOT_FLOOR: read_value = pivot_floor;
       ADDR_STATUS: read_value = status_word;
-      ADDR_EVENTS: read_value = {26'd0, events};
-      ADDR_IRQ_ENABLE: read_value = {26'd0, irq_enable};
+      ADDR_EVENTS: read_value = {25'd0, clipped_event, events};
+      ADDR_IRQ_ENABLE: read_value = {25'd0, clipped_irq_enable, irq_enable};
       ADDR_SOLVE_CYCLES: read_value = {16'd0, status_solve_cycles};
       ADDR_FRAME_ERRORS: read_value = {16'd0, status_frame_errors};
-      ADDR_PORT_STATUS0: read_value = {23'd0, port_fail_column[0], 2'd0, port_outcome[0]};
-      ADDR_PORT_STATUS1: read_value = {23'd0, port_fail_column[1], 2'd0, port_outcome[1]};
-      ADDR_PORT_STATUS2: read_value = {23'd0, port_fail_column[2], 2'd0, port_outcome[2]};
-      ADDR_PORT_STATUS3: read_value = {23'd0, port_fail_column[3], 2'd0, port_outcome[3]};
+      ADDR_PORT_STATUS0: read_value = {8'd0, port_clipped[0], 7'd0, port_fail_column[0], 2'd0, port_outcome[0]};
+      ADDR_PORT_STATUS1: read_value = {8'd0, port_clipped[1], 7'd0, port_fail_column[1], 2'd0, port_outcome[1]};
+      ADDR_PORT_STATUS2: read_value = {8'd0, port_clipped[2], 7'd0, port_fail_column[2], 2'd0, port_outcome[2]};
+      ADDR_PORT_STATUS3: read_value = {8'd0, port_clipped[3], 7'd0, port_fail_column[3], 2'd0, port_outcome[3]};
       default: read_value = '0;
     endcase
   end

@@ -1,12 +1,12 @@
 module pte_round_shift (
   input  logic signed [41:0] biased,
   input  logic        [5:0]  amount,
-  output logic signed [19:0] result
+  output logic signed [19:0] result,
+  output logic               overflow
 );
 
   logic signed [41:0] shifted;
   logic        [22:0] mask;
-  logic               overflow;
 
   // the result fits 20 bits when every bit from bit 19 + amount upwards equals
   // the sign, which is tested beside the shifter instead of after it

@@ -14,7 +14,8 @@ module pte_scaler
 
   output logic                out_valid,
   output logic signed [19:0]  out_value,
-  output logic [6:0]          out_tag
+  output logic [6:0]          out_tag,
+  output logic                out_saturated
 );
 
   booth_t      mantissa_digits;
@@ -55,9 +56,12 @@ module pte_scaler
   logic [41:0]        mul_s1_carry;
   logic [5:0]         mul_s1_shift;
   logic [6:0]         mul_s1_tag;
+  logic               mul_s1_saturated;
+  logic               numerator_saturated;
 
   // the narrowed value arrives rounded and is saturated here
   assign operand = saturate20(scaler_s0_value);
+  assign numerator_saturated = scaler_s0_value[22:19] != {4{scaler_s0_value[22]}};
 
   pte_round_bias u_round_bias (
     .shift    (scaler_s0_shift),
@@ -79,6 +83,7 @@ module pte_scaler
       mul_s1_carry <= partial_carry;
       mul_s1_shift <= scaler_s0_shift;
       mul_s1_tag <= scaler_s0_tag;
+      mul_s1_saturated <= numerator_saturated;
     end
   end
 
@@ -87,12 +92,14 @@ module pte_scaler
   logic signed [41:0] mul_s2_biased;
   logic [5:0]         mul_s2_shift;
   logic [6:0]         mul_s2_tag;
+  logic               mul_s2_saturated;
 
   always_ff @(posedge clk) begin
     if (mul_s1_valid) begin
       mul_s2_biased <= mul_s1_sum + mul_s1_carry;
       mul_s2_shift <= mul_s1_shift;
       mul_s2_tag <= mul_s1_tag;
+      mul_s2_saturated <= mul_s1_saturated;
     end
   end
 
@@ -102,17 +109,21 @@ module pte_scaler
   logic signed [19:0] scaled_value;
   logic signed [19:0] scaled_next;
   logic [6:0]         scaled_tag;
+  logic               scaled_saturated;
+  logic               shift_saturated;
 
   pte_round_shift u_round_shift (
-    .biased (mul_s2_biased),
-    .amount (mul_s2_shift),
-    .result (scaled_next)
+    .biased   (mul_s2_biased),
+    .amount   (mul_s2_shift),
+    .result   (scaled_next),
+    .overflow (shift_saturated)
   );
 
   always_ff @(posedge clk) begin
     if (mul_s2_valid) begin
       scaled_value <= scaled_next;
       scaled_tag <= mul_s2_tag;
+      scaled_saturated <= mul_s2_saturated || shift_saturated;
     end
   end
 
@@ -133,5 +144,6 @@ module pte_scaler
   assign out_valid = scaled_valid;
   assign out_value = scaled_value;
   assign out_tag = scaled_tag;
+  assign out_saturated = scaled_saturated;
 
 endmodule

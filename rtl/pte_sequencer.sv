@@ -12,6 +12,7 @@ module pte_sequencer (
   input  logic [17:0] shadow_ridge,
   input  logic [31:0] shadow_pivot_floor,
 
+  output logic        job_start,
   output logic        job_event,
   output logic        job_open,
   output logic [1:0]  job_port,
@@ -29,6 +30,7 @@ module pte_sequencer (
   input  logic        solve_done,
   input  logic        solve_failed,
   input  logic [4:0]  fail_column,
+  input  logic [7:0]  clipped_count,
   output logic        engine_abort,
   input  logic        engine_busy,
 
@@ -40,7 +42,8 @@ module pte_sequencer (
   output logic [3:0]  job_count,
   output logic [1:0]  last_outcome,
   output logic [1:0]  last_port,
-  output logic [4:0]  last_fail_column
+  output logic [4:0]  last_fail_column,
+  output logic [7:0]  last_clipped
 );
 
   typedef enum logic [1:0] {
@@ -159,6 +162,7 @@ module pte_sequencer (
   end
 
   assign job_end = abort_job || (solve_finished && solve_failed) || (phase == PHASE_TAPS && tap_done);
+  assign job_start = start_take;
   assign job_event = start_take || job_end;
   assign job_open = phase == PHASE_CAPTURE;
   assign running = phase != PHASE_IDLE;
@@ -204,11 +208,13 @@ module pte_sequencer (
       last_outcome <= '0;
       last_port <= '0;
       last_fail_column <= '0;
+      last_clipped <= '0;
     end else if (job_end) begin
       job_count <= job_count + 4'd1;
       last_outcome <= end_outcome;
       last_port <= job_port;
       last_fail_column <= end_outcome == OUTCOME_PIVOT_FAIL ? fail_column : 5'd0;
+      last_clipped <= end_outcome == OUTCOME_SENT ? clipped_count : 8'd0;
     end
   end
 

@@ -73,3 +73,7 @@ max = 2500
 figure = "die_area_um2"
 min = 37000
 max = 38400
+
+[[goal]]
+figure = "power_mw"
+max = 86.7

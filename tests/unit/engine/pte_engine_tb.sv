@@ -9,6 +9,7 @@ module pte_engine_tb;
   always #0.444ns clk = ~clk;
 
   // engine ports
+  logic         job_start;
   logic         corr_start;
   logic         corr_bank;
   logic         corr_first;
@@ -21,6 +22,7 @@ module pte_engine_tb;
   logic         solve_failed;
   logic [4:0]   fail_column;
   logic [15:0]  solve_cycles;
+  logic [7:0]   clipped_count;
   logic         abort;
   logic         busy;
   logic         cap_rd_en;
@@ -206,6 +208,9 @@ module pte_engine_tb;
   endtask
 
   task automatic correlate();
+    job_start = 1'b1;
+    @(negedge clk);
+    job_start = 1'b0;
     for (int block = 0; block < int'(config_word[1]); block++) begin
       run_block(block);
     end
@@ -261,6 +266,7 @@ module pte_engine_tb;
     end
     @(negedge clk);
     $display("FIGURE solve_cycles %0d", solve_cycles);
+    $display("FIGURE clipped_count %0d", clipped_count);
     if (schedule_cycles >= 0 && int'(solve_cycles) != schedule_cycles) begin
       $display("BENCH error: %s: solve_cycles %0d, schedule %0d", name, solve_cycles, schedule_cycles);
       errors++;
@@ -278,6 +284,7 @@ module pte_engine_tb;
     int abort_at;
     int schedule_cycles;
 
+    job_start = 1'b0;
     corr_start = 1'b0;
     corr_bank = 1'b0;
     corr_first = 1'b0;
