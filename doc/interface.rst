@@ -181,7 +181,7 @@ Bit   Name            Set when
                       together with ABORT
 4     FRAME_ERROR     FRAME_ERRORS increased
 5     CORE_RESET      the core entered reset
-6     TAPS_CLIPPED    a job ended with OUTCOME 1 and CLIPPED above 0 (release 1.1 only)
+6     TAPS_CLIPPED    a job ended with OUTCOME 1 and CLIPPED above 0 (from release 1.1)
 ===== =============== ====================================================================
 
 reg_irq is 1 while any bit of EVENTS AND IRQ_ENABLE is 1. It is registered, so it follows a
@@ -195,14 +195,14 @@ Bits   Name         Meaning
 1:0    OUTCOME      0 no job since reset, 1 taps sent, 2 pivot failure, 3 aborted
 8:4    FAIL_COLUMN  column j whose diagonal d_j was at or below PIVOT_FLOOR (pivot failure);
                     0 for other outcomes
-23:16  CLIPPED      taps of the job that were clipped, 0 to 128 (release 1.1 only, see
+23:16  CLIPPED      taps of the job that were clipped, 0 to 128 (from release 1.1, see
                     Clipped taps); 0 for other outcomes
 ====== ============ ==========================================================================
 
 Clipped taps
 ~~~~~~~~~~~~
 
-Release 1.1 counts the taps of each job that were clipped. A tap set that the solve could
+Releases 1.1 and later count the taps of each job that were clipped. A tap set that the solve could
 not represent still ends with OUTCOME 1, and CLIPPED tells the firmware that it should
 raise RIDGE and train again. In release 1.0 bit 6 of EVENTS and IRQ_ENABLE and bits 23:16
 of PORT_STATUS read 0 and ignore writes.

@@ -604,11 +604,11 @@ Release 1.1
 
 Release 1.1 adds the count of clipped taps, which the Auburn-PTE interface specification
 defines under Clipped taps: CLIPPED in PORT_STATUS, TAPS_CLIPPED in EVENTS and bit 6 of
-IRQ_ENABLE. Its RTL and testbench exist only as the patch ``eco/tap_clip/tap_clip.patch``,
-which ``make eco-source`` applies to a copy under ``build/eco/tap_clip/src``, while release
-1.0's RTL and bench stay as they are in rtl/ and tb/. The patched bench keeps every check,
-run and seed described above, and ``eco/tap_clip/design.json`` lists the same twelve runs.
-What it adds is given below.
+IRQ_ENABLE. Until its release its RTL and testbench were kept as a patch on release 1.0
+(``eco/tap_clip/tap_clip.patch`` at the release commit f662cfd). They are now the
+mainline's rtl/ and tb/, and from release 1.2 on the bench and the cases are locked with
+the limits. The bench keeps every check, run and seed described above, and design.json
+lists the same twelve runs. What it adds is given below.
 
 Checks on every job
 ~~~~~~~~~~~~~~~~~~~

@@ -12,6 +12,35 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# each clock gate goes to the centre of the pins that it clocks, the gates that
+# clock only registers first and the lane gates above them last, so that every
+# gated branch starts beside its own registers
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set moved 0
+foreach pass {leaf upper} {
+  foreach gate $gates {
+    set loads [leaf_loads [[$gate findITerm GCLK] getNet]]
+    set nested 0
+    foreach load $loads {
+      set object [lindex $load 0]
+      if {[string match "*dbITerm*" $object] && [string match ICG* [[[$object getInst] getMaster] getName]]} {
+        set nested 1
+      }
+    }
+    if {($pass eq "leaf") == $nested || [llength $loads] == 0} continue
+    lassign [centroid $loads] x y
+    $gate setLocation $x $y
+    incr moved
+  }
+}
+detailed_placement
+puts "$moved clock gates placed at the centre of their loads"
+
 # the tree builder would put the SRAMs on a macro tree of their own, clocked well
 # ahead of the registers that take their read data, so their clock pins are taken
 # off the net here and hung on the register tree below
@@ -97,6 +126,49 @@ foreach inst $delay_buffers {
   odb::dbNet_destroy $output_net
 }
 puts "[llength $delay_buffers] delay buffers removed"
+
+# a gate below a lane gate hangs on a leaf of the lane's tree, and its own gate
+# and buffer then clock its registers about 35 ps after the lane's other
+# registers (trial on release 1.2's first gated netlist), which hold repair
+# paid for in buffers. Its clock pin moves up one stage, to the net that
+# feeds its leaf buffer.
+set raised 0
+foreach gate $gates {
+  set pin [$gate findITerm CLK]
+  set net [$pin getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![is_repeater $driver] || [is_inverter $driver]} continue
+  set upper [[$driver findITerm A] getNet]
+  set upper_driver NULL
+  foreach iterm [$upper getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set upper_driver [$iterm getInst]
+    }
+  }
+  if {$upper_driver eq "NULL"} continue
+  if {![is_repeater $upper_driver] && ![string match ICG* [[$upper_driver getMaster] getName]]} continue
+  set nested 0
+  set origin $upper_driver
+  while {$origin ne "NULL" && [is_repeater $origin]} {
+    set origin_net [[$origin findITerm A] getNet]
+    set origin NULL
+    foreach iterm [$origin_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set origin [$iterm getInst]
+      }
+    }
+  }
+  if {$origin eq "NULL" || ![string match ICG* [[$origin getMaster] getName]]} continue
+  $pin disconnect
+  $pin connect $upper
+  incr raised
+}
+puts "$raised gates below lane gates raised one stage of their lane's tree"
 set_propagated_clock [all_clocks]
 
 # the net at the top of a clock branch, above its buffers

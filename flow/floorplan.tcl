@@ -37,9 +37,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# the outline is locked by the specification. The growth factor that repair,
-# hold buffers and the clock tree bring after scan replacement only predicts the
-# routed utilization here.
+# the outline comes from settings.mk, sized once per RTL freeze. The growth
+# factor that repair, hold buffers and the clock tree bring after scan
+# replacement only predicts the routed utilization here.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set growth $::env(CELL_AREA_GROWTH)
 set margin $::env(DIE_MARGIN)

@@ -30,8 +30,10 @@ export UTILIZATION_TOLERANCE = 1.0
 # cell area grew 8.1% from scan replacement to the routed block (run 13)
 export CELL_AREA_GROWTH = 1.081
 export DIE_ASPECT = 1.5
-export DIE_WIDTH = 159.84
-export DIE_HEIGHT = 239.76
+# release 1.2: 13,214 um2 of cells after scan replacement in the first gated
+# synthesis, 53.8% expected when routed (doc/floorplan.rst, Outline)
+export DIE_WIDTH = 155.52
+export DIE_HEIGHT = 233.28
 export DIE_MARGIN = 2.16
 export MACRO_HALO = 2.16
 export CORR_RAM_CHANNEL = 21.6

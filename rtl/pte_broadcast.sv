@@ -3,6 +3,7 @@ module pte_broadcast
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   input  logic                row_load,
   input  logic signed [19:0]  row_next,
@@ -13,6 +14,7 @@ module pte_broadcast
   input  logic [LANES-1:0]    dependent_next,
   input  logic [LANES-1:0]    mask_next,
   input  logic [LANES-1:0]    rf_write_next,
+  input  logic [3:0]          rf_index_next,
   input  lane_write_t         write_next,
   input  logic                clock_enable_next,
 
@@ -21,6 +23,7 @@ module pte_broadcast
   output logic        [4:0]   bcast_exponent [LANES],
   output lane_command_t       lane_en_command [LANES],
   output lane_write_t         lane_en_write [LANES],
+  output logic        [15:0]  lane_en_rf_select [LANES],
   output logic                lane_en_clock [LANES]
 );
 
@@ -31,16 +34,29 @@ module pte_broadcast
     (* keep *) logic        [4:0]  bcast_exponent_copy;
     (* keep *) lane_command_t      lane_en_command_copy;
     (* keep *) lane_write_t        lane_en_write_copy;
+    (* keep *) logic        [15:0] lane_en_rf_select_copy;
     (* keep *) logic               lane_en_clock_copy;
 
     always_ff @(posedge clk) begin
       if (row_load) begin
         bcast_row_copy <= row_next;
       end
-      if (recip_load) begin
-        bcast_mantissa_copy <= mantissa_next;
-        bcast_exponent_copy <= exponent_next;
-      end
+    end
+
+    // recip_load is the rsqrt's output valid register, so it can drive a
+    // clock gate directly
+    logic recip_clk;
+
+    pte_clock_gate u_recip_gate (
+      .clk         (clk),
+      .enable      (recip_load | reset),
+      .test_enable (scan_en),
+      .gated_clk   (recip_clk)
+    );
+
+    always_ff @(posedge recip_clk) begin
+      bcast_mantissa_copy <= mantissa_next;
+      bcast_exponent_copy <= exponent_next;
     end
 
     // only the bits that start an action are reset
@@ -48,12 +64,12 @@ module pte_broadcast
       lane_en_command_copy <= command_next;
       lane_en_command_copy.dependent <= dependent_next[lane];
       lane_en_command_copy.mask <= mask_next[lane];
-      lane_en_command_copy.rf_write <= rf_write_next[lane];
       lane_en_write_copy <= write_next;
+      lane_en_rf_select_copy <= rf_write_next[lane] ? 16'(1) << rf_index_next : '0;
       lane_en_clock_copy <= clock_enable_next;
       if (reset) begin
         lane_en_command_copy.valid <= 1'b0;
-        lane_en_command_copy.rf_write <= 1'b0;
+        lane_en_rf_select_copy <= '0;
         lane_en_clock_copy <= 1'b0;
       end
     end
@@ -63,6 +79,7 @@ module pte_broadcast
     assign bcast_exponent[lane] = bcast_exponent_copy;
     assign lane_en_command[lane] = lane_en_command_copy;
     assign lane_en_write[lane] = lane_en_write_copy;
+    assign lane_en_rf_select[lane] = lane_en_rf_select_copy;
     assign lane_en_clock[lane] = lane_en_clock_copy;
   end
 

@@ -457,14 +457,16 @@ module pte_engine
   // lane commands: the correlator's, or the solver's with the register file writes
   lane_command_t    command_next;
   logic [LANES-1:0] rf_write_next;
+  logic [3:0]       rf_index_next;
+
+  assign command_next = corr_busy ? corr_command : solver_command;
 
   always_comb begin
-    command_next = corr_busy ? corr_command : solver_command;
     rf_write_next = capture_lanes;
-    command_next.rf_index = capture_index;
+    rf_index_next = capture_index;
     if (solution_valid) begin
       rf_write_next = LANES'(1) << solution_tag[2:0];
-      command_next.rf_index = {solution_tag[6:5], solution_tag[4:3]};
+      rf_index_next = {solution_tag[6:5], solution_tag[4:3]};
     end
   end
 
@@ -486,11 +488,13 @@ module pte_engine
   logic        [4:0]  bcast_exponent [LANES];
   lane_command_t      lane_en_command [LANES];
   lane_write_t        lane_en_write [LANES];
+  logic        [15:0] lane_en_rf_select [LANES];
   logic               lane_en_clock [LANES];
 
   pte_broadcast u_broadcast (
     .clk               (clk),
     .reset             (engine_reset),
+    .scan_en           (scan_en),
     .row_load          (row_load),
     .row_next          (row_next),
     .recip_load        (recip_valid),
@@ -500,6 +504,7 @@ module pte_engine
     .dependent_next    (dependent_next),
     .mask_next         (mask_next),
     .rf_write_next     (rf_write_next),
+    .rf_index_next     (rf_index_next),
     .write_next        (write_next),
     .clock_enable_next (busy || drain != 3'd0),
     .bcast_row         (bcast_row),
@@ -507,6 +512,7 @@ module pte_engine
     .bcast_exponent    (bcast_exponent),
     .lane_en_command   (lane_en_command),
     .lane_en_write     (lane_en_write),
+    .lane_en_rf_select (lane_en_rf_select),
     .lane_en_clock     (lane_en_clock)
   );
 
@@ -539,21 +545,22 @@ module pte_engine
   );
 
   pte_lane_array u_lane_array (
-    .clk             (clk),
-    .reset           (engine_reset),
-    .scan_en         (scan_en),
-    .lane_en_clock   (lane_en_clock),
-    .lane_en_command (lane_en_command),
-    .lane_en_write   (lane_en_write),
-    .bcast_row       (bcast_row),
-    .bcast_mantissa  (bcast_mantissa),
-    .bcast_exponent  (bcast_exponent),
-    .factor_word     (factor_word),
-    .sample_current  (sample_current),
-    .sample_lagged   (sample_lagged),
-    .product_result  (product_result),
-    .scale_result    (scale_result),
-    .write_word      (write_word)
+    .clk               (clk),
+    .reset             (engine_reset),
+    .scan_en           (scan_en),
+    .lane_en_clock     (lane_en_clock),
+    .lane_en_command   (lane_en_command),
+    .lane_en_write     (lane_en_write),
+    .lane_en_rf_select (lane_en_rf_select),
+    .bcast_row         (bcast_row),
+    .bcast_mantissa    (bcast_mantissa),
+    .bcast_exponent    (bcast_exponent),
+    .factor_word       (factor_word),
+    .sample_current    (sample_current),
+    .sample_lagged     (sample_lagged),
+    .product_result    (product_result),
+    .scale_result      (scale_result),
+    .write_word        (write_word)
   );
 
 endmodule

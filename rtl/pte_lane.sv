@@ -13,6 +13,7 @@ module pte_lane
   input  logic signed [19:0]  bcast_row,
   input  logic        [19:0]  bcast_mantissa,
   input  logic        [4:0]   bcast_exponent,
+  input  logic        [15:0]  rf_select,
 
   input  logic signed [19:0]  factor_entry,
   input  logic        [63:0]  sample_current,
@@ -44,6 +45,12 @@ module pte_lane
   logic signed [19:0] scaled [SLOTS];
   logic signed [19:0] solution [16];
   logic signed [19:0] chain;
+
+  // storage write enables
+  logic [SLOTS-1:0]   accumulator_write;
+  logic [SLOTS-1:0]   narrowed_write;
+  logic [SLOTS-1:0]   scaled_write;
+  logic               scale_write;
 
   // operand selection
   logic signed [19:0] sample_a;
@@ -131,14 +138,9 @@ module pte_lane
   logic               mul_s1_merge;
   logic               mul_s1_scale;
   logic signed [5:0]  mul_s1_shift;
-  logic               mul_s2_valid;
   logic signed [41:0] mul_s2_result;
   logic signed [41:0] mul_s2_load;
-  logic [2:0]         mul_s2_slot;
-  logic [SLOTS-1:0]   mul_s2_write;
   logic               mul_s2_merge;
-  logic               mul_s2_last;
-  logic               mul_s2_scale;
   logic signed [5:0]  mul_s2_shift;
 
   pte_multiplier u_multiplier (
@@ -184,7 +186,7 @@ module pte_lane
   // registers, because the accumulator is written from them a cycle later
   logic signed [41:0] slot_value;
 
-  assign slot_value = (mul_s2_valid && mul_s2_write[operand_slot]) ? (mul_s2_merge ? mul_s2_load : mul_s2_result) : accumulator[operand_slot];
+  assign slot_value = accumulator_write[operand_slot] ? (mul_s2_merge ? mul_s2_load : mul_s2_result) : accumulator[operand_slot];
 
   always_comb begin
     addend = '0;
@@ -227,35 +229,50 @@ module pte_lane
   assign total = merged_sum + merged_carry;
 
   always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      mul_s2_valid <= 1'b0;
-    end else begin
-      mul_s2_valid <= mul_s1_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
     if (mul_s1_valid) begin
       mul_s2_result <= total;
       mul_s2_load <= mul_s1_load;
-      mul_s2_slot <= mul_s1_slot;
-      mul_s2_write <= mul_s1_write;
       mul_s2_merge <= mul_s1_merge;
-      mul_s2_last <= mul_s1_last;
-      mul_s2_scale <= mul_s1_scale;
       mul_s2_shift <= mul_s1_shift;
+    end
+  end
+
+  // write enables of the lane storage, decoded from stage 1 a cycle ahead
+  // because each drives a clock gate, whose enable must settle before its
+  // clock arrives
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      accumulator_write <= '0;
+      narrowed_write <= '0;
+      scaled_write <= '0;
+      scale_write <= 1'b0;
+    end else begin
+      accumulator_write <= mul_s1_valid ? mul_s1_write : '0;
+      narrowed_write <= (mul_s1_valid && mul_s1_last) ? SLOTS'(1) << mul_s1_slot : '0;
+      scaled_write <= (mul_s1_valid && mul_s1_scale) ? SLOTS'(1) << mul_s1_slot : '0;
+      scale_write <= mul_s1_valid && mul_s1_scale;
     end
   end
 
   // the accumulator is written a cycle after stage 2, from its registers, so
   // that the sum drives nothing but them; a merged load starts the next column
   // in the slot whose sum is complete
-  always_ff @(posedge gated_clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (mul_s2_valid && mul_s2_write[slot]) begin
-        accumulator[slot] <= mul_s2_merge ? mul_s2_load : mul_s2_result;
-      end
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_accumulator
+    logic               slot_clk;
+    logic signed [41:0] entry;
+
+    pte_clock_gate u_clock_gate (
+      .clk         (gated_clk),
+      .enable      (accumulator_write[slot] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry <= mul_s2_merge ? mul_s2_load : mul_s2_result;
     end
+
+    assign accumulator[slot] = entry;
   end
 
   // the feedback carries the sum, so it must never follow a merged load, and
@@ -289,10 +306,22 @@ module pte_lane
     .rounded (narrow_value)
   );
 
-  always_ff @(posedge gated_clk) begin
-    if (mul_s2_valid && mul_s2_last) begin
-      narrowed[mul_s2_slot] <= narrow_value;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_narrowed
+    logic               slot_clk;
+    logic signed [22:0] entry;
+
+    pte_clock_gate u_clock_gate (
+      .clk         (gated_clk),
+      .enable      (narrowed_write[slot] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry <= narrow_value;
     end
+
+    assign narrowed[slot] = entry;
   end
 
   // scaled value: rnd_sat(x * m, 19 - e, 20) from the biased product
@@ -305,18 +334,54 @@ module pte_lane
     .overflow ()
   );
 
-  always_ff @(posedge gated_clk) begin
-    if (mul_s2_valid && mul_s2_scale) begin
-      scaled[mul_s2_slot] <= scale_value;
-      scale_result <= scale_value;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_scaled
+    logic               slot_clk;
+    logic signed [19:0] entry;
+
+    pte_clock_gate u_clock_gate (
+      .clk         (gated_clk),
+      .enable      (scaled_write[slot] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry <= scale_value;
     end
+
+    assign scaled[slot] = entry;
   end
 
-  // solution and right-hand side register file
-  always_ff @(posedge gated_clk) begin
-    if (command.rf_write) begin
-      solution[command.rf_index] <= bcast_row;
+  logic scale_clk;
+
+  pte_clock_gate u_scale_gate (
+    .clk         (gated_clk),
+    .enable      (scale_write | reset),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    scale_result <= scale_value;
+  end
+
+  // solution and right-hand side register file, one gate per entry
+  for (genvar index = 0; index < 16; index++) begin : g_solution
+    logic               entry_clk;
+    logic signed [19:0] entry;
+
+    pte_clock_gate u_clock_gate (
+      .clk         (gated_clk),
+      .enable      (rf_select[index] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= bcast_row;
     end
+
+    assign solution[index] = entry;
   end
 
   // expansion shift chain

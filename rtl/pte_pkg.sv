@@ -128,8 +128,6 @@ package pte_pkg;
     logic       mask;
     logic [3:0] read_index;
     logic       pair_high;
-    logic       rf_write;
-    logic [3:0] rf_index;
   } lane_command_t;
 
   typedef struct packed {
