@@ -42,6 +42,8 @@ formal:
 	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/tap_buffer_unconstrained tap_buffer.sby unconstrained
 	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/expander_shift expander_shift.sby prove
 	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/expander_shift_first expander_shift.sby first
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/accumulator_reset accumulator_reset.sby prove
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/accumulator_reset_unstarted accumulator_reset.sby unstarted
 
 # lock, design, bench, coverage and mutants by the sign-off command
 function:

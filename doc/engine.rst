@@ -97,6 +97,54 @@ rows 32 to 35, in lanes 0 to 3 of slot 4, because its recurrence is the Cholesky
 recurrence with y in place of L. The sums are formed in the same order, so the result is
 the model's forward substitution bit for bit.
 
+Storage clock gates
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the lane storage loads behind clock gates of its own, below the lane
+gate, and has no hold multiplexers. Each register group below is one ``pte_clock_gate``
+clocked from the lane's gated clock, with ``scan_en`` on its test enable and an enable
+that is a register ORed with the engine reset, so that a reset reaches every flop and
+every flop shifts in test. The enable registers are decoded a cycle ahead, from the
+stage 1 registers or from the broadcast, because a gate's clock arrives one or two
+buffer stages before its registers' clock.
+
+========================== ======= ====== ====================================== ==========
+Group                      Gates   Flops  Enable register, loaded from            Clock
+========================== ======= ====== ====================================== ==========
+accumulator slot           5       42     ``accumulator_write[slot]``:           lane
+                                          ``mul_s1_valid && mul_s1_write[slot]``
+narrowed value             5       23     ``narrowed_write[slot]``:              lane
+                                          ``mul_s1_valid && mul_s1_last`` and
+                                          ``mul_s1_slot``
+scaled value               5       20     ``scaled_write[slot]``:                lane
+                                          ``mul_s1_valid && mul_s1_scale`` and
+                                          ``mul_s1_slot``
+``scale_result``           1       20     ``scale_write``:                       lane
+                                          ``mul_s1_valid && mul_s1_scale``
+register file entry        16      20     ``lane_en_rf_select[i]`` in the        lane
+                                          broadcast: the lane's register file
+                                          write and index, one-hot
+reciprocal copy            1       25     ``recip_load``, the reciprocal square  free
+(broadcast, per lane)                     root's output valid register
+========================== ======= ====== ====================================== ==========
+
+Each enable register equals the write condition of release 1.1 at every edge of the
+lane clock. ``mul_s2_valid`` was loaded from ``mul_s1_valid`` on every edge and the
+other stage 2 tags only with it, so "``mul_s2_valid`` and the tag" is the registered
+"``mul_s1_valid`` and the tag", reset to 0 like ``mul_s2_valid``. ``accumulator_write``
+also replaces that term in the slot bypass of stage 1, and the stage 2 tags that had no
+other reader were removed. During a reset every gate is open, so the groups, which have
+no reset value, load whatever stage 2 holds, where release 1.1 kept them. Nothing reads
+a slot or an entry before the schedule has written it, which the workload run and the
+engine bench with jobs back to back show.
+
+Registers that are loaded on every cycle keep that load. ``u_engine.corr_entry`` loads 0
+when no correlation word is read, and block 0 of every job adds that 0, so it has no
+enable. Each SRAM chip enable is the OR of that SRAM's read and write requests from
+the schedule (``ram0_ce`` and ``ram1_ce`` in the capture buffer, ``corr_ram_ce``,
+``factor_ce`` and the tap buffer's ``ram_ce``), unchanged from release 1.1, and none is
+held on between accesses. Whether every read's data is used was not traced further.
+
 Factor RAM
 ----------
 

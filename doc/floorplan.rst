@@ -11,30 +11,35 @@ the synthesized netlist and ``flow/settings.mk``.
 Outline
 -------
 
-The die is 159.84 x 239.76 um, a 2:3 rectangle, taller than wide, and locked with the
-RTL (the specification's die area of 37,000 to 38,400 um2). The core is inset by 2.16 um
-on every side (eight rows and 40 sites), which keeps the followpin rails of the outer
-rows inside the die and the pins at the die edge clear of the rows. The core is then
-155.52 x 235.44 um, 2,880 sites across and 872 rows up.
+The die is 157.68 x 236.52 um (37,294 um2), a 2:3 rectangle, taller than wide. The core
+is inset by 2.16 um on every side (eight rows and 40 sites), which keeps the followpin
+rails of the outer rows inside the die and the pins at the die edge clear of the rows.
+The core is then 153.36 x 232.20 um, 2,840 sites across and 860 rows up.
 
-The outline was sized on the areas of the first routed block (run 13): standard cells
-15,400.8 um2, taps 124.4 um2 and SRAMs 4,213.4 um2, 19,738.6 um2 in all, which fill
-53.9% of this core. The cell area grew by 8.1% from scan replacement to the routed
-block in that run, and the floorplan reports the expected routed utilization with that
-factor.
+The outline is sized at each RTL freeze so that the routed block fills 54% of the core.
+The cell area right after scan replacement is scaled by the growth that repair, hold
+buffers and the clock tree bring, the taps and the SRAMs are added, and the die is the
+2:3 rectangle, 2.16 um wide steps, that this sum fills to 54% +- 1. Release 1.2's clock
+gates took the hold multiplexers out of the lane storage, so its first gated synthesis
+is 8.2% smaller than release 1.1's. The first build on a die sized with release 1.0's
+growth (8.1%, run 13) was 155.52 x 233.28 um. It grew 11.2% up to the clock tree, with
+3,698 hold buffers against release 1.0's 2,223, and reached 54.99% there, too close to
+the band's upper edge for the growth that routing adds. That build was stopped, and the
+growth factor was set to the measured 11.2% (run 30).
 
-=========================================== ===================
-Quantity (run 23)                           Value
-=========================================== ===================
-cells at synthesis                          104,761
-scan flops after replacement                15,134
-cell area after scan replacement            14,261 um2
-SRAM area (six macros)                      4,213.4 um2
-die                                         159.84 x 239.76 um
-core                                        155.52 x 235.44 um
-utilization after scan replacement          50.79%
-expected utilization when routed            53.94%
-=========================================== ===================
+=========================================== =================== ===================
+Quantity                                    Release 1.0 (run 23) Release 1.2 (run 30)
+=========================================== =================== ===================
+cells at synthesis                          104,761             91,822
+scan flops after replacement                15,134              15,334
+cell area after scan replacement            14,261 um2          13,209 um2
+SRAM area (six macros)                      4,213.4 um2         4,213.4 um2
+die                                         159.84 x 239.76 um  157.68 x 236.52 um
+core                                        155.52 x 235.44 um  153.36 x 232.20 um
+utilization after scan replacement          50.79%              49.26%
+growth factor                               1.081               1.112
+expected utilization when routed            53.94%              53.41%
+=========================================== =================== ===================
 
 The floorplan check holds the expected utilization to 54% +- 1 point on the database
 right after scan replacement, and the layout check of ``make signoff`` holds the routed
@@ -51,7 +56,7 @@ south, unmirrored (R0) so that their pins face west toward the lanes. u_corr_ram
 against the south core edge, mirrored with its pins facing east toward the lanes, and is
 kept a channel away from the capture SRAMs' pin face. The scripts find each macro by
 its instance name (``u_cap_ram0`` and so on, with ``u_macro`` inside the wrapper). The
-positions below are those of run 23.
+positions below are those of release 1.2's floorplan.
 
 ================= ================ =============== ===================== ============ =========
 Instance          Macro            Size (um)       Lower left (um)       Orientation  Pins face
@@ -60,8 +65,8 @@ u_cap_ram0        fakeram_256x64   16.72 x 42.00   2.16, 2.16            MY     
 u_cap_ram1        fakeram_256x64   16.72 x 42.00   2.16, 47.52           MY           east
 u_tap_ram         fakeram7_256x32  8.36 x 42.00    2.16, 92.88           MY           east
 u_corr_ram        fakeram_256x64   16.72 x 42.00   40.50, 2.16           MY           east
-u_factor_ram_lo   fakeram7_256x32  8.36 x 42.00    149.32, 2.16          R0           west
-u_factor_ram_hi   fakeram_256x128  16.72 x 84.00   140.96, 47.52         R0           west
+u_factor_ram_lo   fakeram7_256x32  8.36 x 42.00    147.16, 2.16          R0           west
+u_factor_ram_hi   fakeram_256x128  16.72 x 84.00   138.80, 47.52         R0           west
 ================= ================ =============== ===================== ============ =========
 
 The lower edge of each macro lies on a multiple of 2.16 um from the die origin. That is the common
@@ -250,11 +255,23 @@ registers that take its read data and not on a separate macro tree. The insertio
 at SS must not exceed 350 ps, because the top balances the DSP slices to the mean clock
 arrival of the port registers.
 
+Release 1.2 adds 264 clock gates: 32 in each lane below the lane gate (one for each
+accumulator slot, narrowed value, scaled value, the scale result and each of the 16
+register file entries) and one in each lane's broadcast copy for the reciprocal. A gate
+below a lane gate would otherwise hang on a leaf of its lane's tree, and the gate and
+the buffer after it would then clock its registers about 35 ps after the lane's other
+registers, which hold repair pays for in buffers. Before the tree is built, every gate
+is therefore moved to the centre of the pins that it clocks, the gates below the lane
+gates first, and after the tree each gate below a lane gate is raised one stage, to the
+net that feeds its leaf buffer. On the trial placement of the first gated netlist this
+took the hold endpoints before repair from 2,390 to 2,291 and the latest register from
+366.0 to 358.1 ps at SS (placement parasitics).
+
 The SRAMs are found by query and their clock pins disconnected. A BUFx24 root buffer is
 placed at the centre of the clk registers, and a second one beside the clk pin drives
 the wire to it, which the port's own driver would otherwise charge. Then
 ``clock_tree_synthesis`` builds the trees for clk and mgmt_clk with sink clustering
-(20 sinks within 50 um). The tree builder treats the ten clock gates as macro sinks and
+(20 sinks within 50 um). The tree builder treats the clock gates as macro sinks and
 pads every branch with delay buffers, the slowest one too, so these are removed again
 and their loads joined to their input nets. Each SRAM clock pin is then connected to
 the leaf net of the register tree that clocks most of its read data registers, or else

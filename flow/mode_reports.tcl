@@ -19,15 +19,26 @@ if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+# a clock gate held open by SE passes no edge in OpenSTA, so shift mode is read
+# and timed with scan_en free, as in the hand-off timing. Read with scan_en at 1,
+# the port budgets' mean arrival leaves out every gated register, 34 ps early at
+# FF on release 1.2's tree.
 set ::clock_tree_built 1
-read_sdc $::env(ROOT)/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-
-# a clock gate held open by SE passes no edge in OpenSTA, so shift mode is
-# timed with scan_en free, as in the layout checks
+set sdc $::env(ROOT)/constraints/$mode.sdc
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  if {[regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text {} text] != 1} {
+    error "no case analysis on scan_en in $sdc"
+  }
+  set sdc $build/logs/${stage}_shift_scan_en_free.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
 }
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 set reports $build/reports
 set summary [open $reports/${stage}_${mode}_summary.txt w]

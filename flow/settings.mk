@@ -27,13 +27,13 @@ export SYNTH_LOAD_FF = 3.9
 # floorplan
 export CORE_UTILIZATION = 54
 export UTILIZATION_TOLERANCE = 1.0
-# cell area grew 8.1% from scan replacement to the routed block (run 13)
-export CELL_AREA_GROWTH = 1.081
+# release 1.2's cell area grew 11.2% from scan replacement to the clock tree in
+# its first build (run 30, attempt 1), against 8.1% to the routed block in run 13
+export CELL_AREA_GROWTH = 1.112
 export DIE_ASPECT = 1.5
-# release 1.2: 13,214 um2 of cells after scan replacement in the first gated
-# synthesis, 53.8% expected when routed (doc/floorplan.rst, Outline)
-export DIE_WIDTH = 155.52
-export DIE_HEIGHT = 233.28
+# sized on release 1.2's first gated synthesis (doc/floorplan.rst, Outline)
+export DIE_WIDTH = 157.68
+export DIE_HEIGHT = 236.52
 export DIE_MARGIN = 2.16
 export MACRO_HALO = 2.16
 export CORR_RAM_CHANNEL = 21.6
