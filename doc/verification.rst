@@ -861,3 +861,82 @@ clk periods of 0.85, 0.888, 0.9, 0.95 and 1.0 ns and three seeds, all 630 runs p
 release 1.0's RTL. On release 1.1's RTL the 14 cases with clipped taps fail on EVENTS
 0x51 and on CLIPPED in PORT_STATUS, which the bench does not model, and the other 420 runs
 pass.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no function. Its bench and cases are release 1.1's, locked with the
+limits, and the lane storage and the reciprocal copies load behind clock gates of their
+own (Auburn-PTE engine, Storage clock gates). What changed in verification is the
+evidence that the gates change nothing.
+
+Results
+~~~~~~~
+
+``signoff run signoff/auburn_pte.toml --only lock,design,bench,coverage,mutants`` with
+four jobs on the gated RTL (commit 49e6f6c) gave:
+
+================= ===================================================== =======
+Check             Figure                                                Verdict
+================= ===================================================== =======
+lock              188 files equal the locked copies                     pass
+bench             16 of 16 items, bench_cycles 53,252 as in release 1.1 pass
+coverage, lines   99.76% (1,257 of 1,260), at least 90%                 pass
+coverage, branches 99.10% (550 of 555), at least 90%                    pass
+mutants, all      28 of 30, at least 26                                 pass
+mutants, control  17 of 20, at least 14                                 pass
+================= ===================================================== =======
+
+The bench's twelve runs took 36.4 s of CPU time in all (rtl_simulation_s), against
+8.4 s on release 1.1's RTL. The nested gates cost most of it in Verilator: with the same
+gates clocked from clk instead of the lane clock, the workload run took 1.32 s instead
+of 1.96 s (0.53 s on release 1.1).
+
+The engine unit bench (every case, the expander, three aborts, an abort in correlation,
+the all-ones start and five pairs of jobs back to back) passes on the gated RTL with
+solve_cycles 2,278, and so do the rsqrt bench (7,962 vectors) and the control-path
+bench. The pairs of jobs back to back show that a slot or an entry loaded while the
+lane's gates were open during a reset, or left from the previous job, is never read
+before the schedule writes it.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+================ ==================================================== =====================
+Mutant           Change                                               Covered by
+================ ==================================================== =====================
+29 (all)         tap_wr_en stuck at 1 at the tap SRAM's write enable  tests/formal,
+                                                                      tap_buffer (release
+                                                                      1.0's survivor)
+32 (all)         bit 2 of the rsqrt Booth window stuck at 0           rsqrt unit bench: 132
+                                                                      of 7,962 vectors
+                                                                      wrong
+101 (control)    the expander's shift_load inverted                   tests/formal,
+                                                                      expander_shift
+                                                                      (release 1.0's
+                                                                      survivor)
+104 (control)    reset stuck at 0 in one accumulator gate's enable    tests/formal,
+                                                                      accumulator_reset
+92 (control)     recip_load stuck at 1 in one reciprocal copy gate's  not covered: proof
+                 enable                                               undecided
+================ ==================================================== =====================
+
+accumulator_reset instantiates one real lane beside a copy of slot 3's register whose
+gate lacks the reset term, and proves by k-induction (depth 8) that every value the
+lane takes from the slot into a sum is the same in both. It assumes what the schedule
+guarantees: after a reset a slot is read as a sum only after a load or a sum has been
+written into it. The solver opens every factorization with a load into each of its
+slots, never sets ``first``, and the correlation front uses slot 0 only. The task
+``unstarted`` drops that assumption and fails, as it must, on a sum that reads the slot
+after a reset without a load in between.
+
+Mutant 92 reloads one lane's reciprocal copy on every cycle instead of on recip_load.
+The reciprocal square root's output registers are loaded on every enabled cycle, not
+only with their valid, so the copy changes only if the unit's input changes while no
+reciprocal is due. In the engine the diagonal sum changes only with its valid or during
+a stop, and the diagonals are at least nine cycles apart, so the mutant is believed
+equivalent. tests/formal/recip_copy states this with the engine's rules as assumptions.
+Its base case passes to depth 4, and the task ``unheld``, which drops the input rule,
+fails as it must, but the induction step was not decided in 40 minutes by z3 or in 30 by
+ABC's PDR. The proof is therefore not a pass and is not part of ``make formal``. It is
+listed as open.

@@ -37,6 +37,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 26    26-release-1.0                         release [9]_   +1.6         0            +0.6       0        0        54.30%
 27    27-tap-clip-eco                        eco [10]_      not timed    n/a          not timed  n/a      9 / 17   n/a
 28    28-tap-clip-second-pass                signoff [11]_  +2.2         0            +1.9       0        0        54.42%
+29    29-release-1.1-clean-checkout          signoff [12]_  +2.2         0            +1.9       0        0        54.42%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -69,6 +70,10 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 .. [11] Release 1.1's second ECO pass on run 25's database, routed with every other net
    held; SIGNOFF PASS with the ECO configuration and the own checks passed, and signoff
    run --release on it SIGNOFF PASS with 30 checks passed.
+
+.. [12] Release 1.1 rebuilt by ``make eco`` in a clean clone of f662cfd from release
+   1.0's database of run 25: the same databases as run 28, every sign-off check but lock
+   passed (the lock now holds release 1.2's limits and bench), and the own checks passed.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
