@@ -275,3 +275,65 @@ those on the second pass. Their coverage follows.
      - The buffer is sized for at least +1.6 ps at FF in both modes.
      - Hand-off port tables of the final ECO database (runs/28): scan_in[7] +21.3 ps at
        FF in both modes, against +1.6 ps in release 1.0.
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2, power recovery by clock gating rebuilt from RTL, was reviewed
+before the work began. Rows P1 to P5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - The power goal and the bench go into the lock, so a clean clone of 39ca042 or of
+       release 1.1's commit fails the lock check against the new lock, and the claim that
+       both stay buildable and signed off reads as if nothing changed.
+     - The README says that a rebuild of an earlier release at its commit fails the lock
+       check alone against the current lock, and each release's record keeps its
+       sign-off against the lock of its time.
+     - Run 29: release 1.1's clean-checkout sign-off failed the lock check alone, on
+       the limits and the bench, with every other check's verdict as in run 28.
+   * - P2
+     - medium
+     - Gating the lane storage removes thousands of hold multiplexers, so the first gated
+       landing falls below 53% on the locked outline and fails the CI floorplan check.
+     - The outline is derived again at 54% from the first gated synthesis and lands with
+       the gated RTL; the die area goal follows at release 1.2's RTL freeze.
+     - The floorplan check in CI on every landing (53.41% expected on the 157.68 x
+       236.52 um die of 9b97ec7, which lies inside the locked die area range); the
+       layout check of the routed block (run 30).
+   * - P3
+     - medium
+     - A rebuilt tree with about 250 more gates moves the mean clk arrival that the top
+       balances to, and release 1.1's cap_last holds by +1.9 ps at FF, so release 1.2
+       called a drop-in could fail hold at a top built for release 1.1.
+     - Release 1.2 is not a drop-in in timing. The integration notes give its mean
+       arrivals and port timing beside release 1.1's.
+     - Auburn-PTE integration notes, Release 1.2 (run 30).
+   * - P4
+     - medium
+     - Release 1.1's record was assembled stage by stage, and the ECO flow then leaves
+       the mainline, so ``make eco`` at the release commit had never run end to end.
+     - ``make eco`` is run once in a clean clone of release 1.1's commit with a build
+       folder of its own before the merge, and recorded as a run.
+     - Run 29: the same databases as run 28 byte for byte, the same 19 recorded figures,
+       every own check passed. Release 1.0's database was copied in from run 25 rather
+       than rebuilt, since eco/Makefile's routing threads would reach it.
+   * - P5
+     - low
+     - An enable on every operand register loaded each cycle would hold
+       u_engine.corr_entry, which loads 0 when no correlation word is read, so block 0
+       of the next job would add the previous job's last entry.
+     - A register whose every-cycle load carries a value keeps its load; enables go only
+       where a held value is never used.
+     - corr_entry keeps its load (Auburn-PTE engine, Storage clock gates); the workload
+       run of the locked bench (four jobs back to back) and the engine unit bench's five
+       pairs of jobs back to back pass on the gated RTL.

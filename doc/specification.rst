@@ -104,6 +104,10 @@ the pins drive the internal resets.
 Every clock gate is an ICG cell behind a wrapper. Its enable is ORed with its domain's
 reset, so the flip-flops behind it see clock edges during reset, and its test enable is
 scan_en. The gates cover each lane, the rsqrt, the sample history and the register banks.
+From release 1.2 each lane also has a gate below its lane gate for every accumulator slot,
+narrowed value, scaled value, the scale result and every register file entry, and each
+lane's reciprocal copy has one. The enable of each of these gates is a register decoded a
+cycle ahead, because the gate's clock arrives before its registers' clock.
 
 The crossings are few and each has one structure:
 
@@ -182,8 +186,10 @@ with the run that made them in the Auburn-PTE floorplan and clocking document.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 58f06d7, the last change to the reciprocal square root that
-the placement and clock tree runs called for. A later change to rtl/ needs a reason from
+Release 1.0's RTL was frozen at commit 58f06d7, the last change to the reciprocal square
+root that the placement and clock tree runs called for. Release 1.1 changed it by its
+patch. Release 1.2's RTL is frozen at commit 49e6f6c, which gates the lane storage and
+the reciprocal copies, and its outline at 9b97ec7. A later change to rtl/ needs a reason from
 a report, a review finding or a failing test, named in its commit message. From the
 freeze on, coverage runs in the continuous integration beside the bench and the
 mutants.
