@@ -8,6 +8,17 @@ clocks, clk at 888 ps and mgmt_clk at 8 ns, each with its own active-low reset, 
 supply pair, VDD and VSS, whose pins are the block's M8 and M9 straps. Its signals route
 on M1 to M7.
 
+Release 1.2 is rebuilt from RTL with clock gates on the lane storage, on a new outline
+of 157.68 x 236.52 um, and it is not a drop-in replacement for release 1.1 in timing.
+Its clock tree has 264 more gates and moves the mean clock arrival that the top
+balances the DSP slices to: on the clock tree step's placement estimate of run 30 clk
+arrives at 311.7 ps mean at SS and 217.4 ps at FF, against release 1.1's routed 287.5
+and 202.7 ps (run 29), and mgmt_clk at 192.4 ps at SS. Release 1.1's thinnest port hold
+at FF is a few picoseconds (cap_last +1.9 ps, scan_in[1] +2.6 ps), so a top balanced to
+release 1.1 must be timed again with release 1.2's views. The routed figures of release
+1.2, its views and its port tables are not yet written (run 30). Everything below
+describes releases 1.0 and 1.1.
+
 Release 1.1 adds the clipped-tap count to the register port as a functional ECO on
 release 1.0's routed database. It changes no port, pin, placement of an existing cell or
 clock tree buffer, and its new flops join the existing scan chains. It is signed off on

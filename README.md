@@ -9,28 +9,64 @@ the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, b
 
 ![routed layout of run 25: SRAMs, standard cells shaded by unit, pins](runs/layout.png)
 
-Release 1.1 adds a count of clipped taps per port: CLIPPED in PORT_STATUS bits 23:16,
-TAPS_CLIPPED in EVENTS and IRQ_ENABLE bit 6 (Auburn-PTE interface, Clipped taps). It is
-built as a functional ECO on release 1.0's routed database by `make eco`, with its own
-sign-off configuration, signoff/auburn_pte_tap_clip.toml. Release 1.1 is signed off
-on run 28: `signoff run signoff/auburn_pte_tap_clip.toml --record` on the ECO database
-built by the scripts of 50223c9 ended in SIGNOFF PASS with 29 checks passed, the frozen check among
-them, and every one of the project's own checks passed on that database.
-`signoff run --release` on the same database ended in SIGNOFF PASS with 30 checks
-passed, the record check among them, and `make handoff` wrote its views.
-The thinnest margins are setup at SS (+2.2 ps) and hold at FF (+1.9 ps, both modes).
+Release 1.2 recovers power by clock gating. The lane storage (five accumulator slots with
+their narrowed and scaled values, the scale result and the 16-entry register file of each
+lane) and the lanes' reciprocal copies load behind 264 new clock gates at their own write
+enables, without hold multiplexers, and the outline was derived again from the gated
+synthesis. The function is release 1.1's, and the bench and cases are locked with the
+limits, which now hold a power goal of at most 86.7 mW on the workload run. Release 1.2's
+RTL is frozen at 49e6f6c (the gates) with 9b97ec7 (outline and growth factor).
 
-Release 1.0 is built from commit 39ca042, and it is signed off. `make signoff` in a
-clean clone of that commit rebuilt the block from an empty build folder to GDS (run 25).
-Its sign-off run ended in SIGNOFF PASS with 28 checks passed, and every one of the
-project's own checks passed. `make handoff-1.0` writes its hand-off views, and
-`signoff run --release` on it (run 26) ended in SIGNOFF PASS with 29 checks passed. The
-release 1.1 work leaves release 1.0's RTL, bench, flow scripts and sign-off
-configuration as they are, and `make signoff` still builds release 1.0. `make signoff`
-was not run again after the release 1.1 commits. runs/signoff.csv holds the record of
-each configuration, release 1.0's from run 25 and release 1.1's from run 28.
+Release 1.2 is not signed off. Its block was built by `make signoff` from an empty build
+folder through global routing, where the power estimate on the workload run reads
+83.47 mW (goal 86.7 mW, release 1.1 read the same way 96.36 mW) and setup at SS is
+-16.2 ps before detailed routing (run 30). Detailed routing, the final database, the
+sign-off run and the own checks of release 1.2 have not finished. Releases 1.0 and 1.1
+stay signed off with the figures below. The open items of release 1.2 are kept in
+tb/pending, which is still the locked list with its one row for every item.
+
+## Releases
+
+| Release | Content | Built by | Signed off |
+|---|---|---|---|
+| 1.2 | clock gating of the lane storage, power goal 86.7 mW | `make signoff` on the mainline | no: built through global routing (run 30) |
+| 1.1 | count of clipped taps per port (Auburn-PTE interface, Clipped taps) | at f662cfd: `make -f flow/Makefile final`, then `make eco` | yes, run 28; rebuilt from a clean checkout in run 29 |
+| 1.0 | first release | at 39ca042: `make signoff` | yes, run 25 |
+
+The lock holds the current release's limits and bench. A rebuild of release 1.0 or 1.1
+at its own commit therefore fails the lock check alone against the current lock, while
+each release's record keeps its sign-off against the lock of its time. Run 29 shows this
+for release 1.1: `make eco` at f662cfd in a clean clone rebuilt release 1.1's databases
+byte for byte (GDS and SPEF time stamps aside), and its sign-off run passed every check
+but lock, which failed on the limits and the bench that release 1.2 locked. At f662cfd
+release 1.0's database is built first with `make -f flow/Makefile final`, because
+eco/Makefile exports eight routing threads, which a `make eco` that builds release 1.0
+itself would pass on to release 1.0's routing, recorded at twelve.
+
+## Release 1.2 targets and results
+
+Figures come from run 30: the function checks on the gated RTL (`make function` with
+four jobs), `make signoff` at 9b97ec7 through global routing, and the power estimate of
+`flow/power.mk` on the global-routing database. The sign-off command has not judged
+release 1.2's layout yet.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Power on the workload run | at most 86.7 mW | 83.47 mW estimated at global routing (release 1.1 read the same way: 96.36 mW); not yet measured by sign-off | runs/30 (power estimate) |
+| Workload energy | reported | 3,983.4 nJ over 53,252 cycles (release 1.1: 4,598.6 nJ, the same cycles) | runs/30 (power estimate) |
+| Bench | every run passes | 16 of 16 items, bench_cycles 53,252 | runs/30 (function) |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/30 (function) |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; mutant 104 proved equivalent (tests/formal), mutant 92 open (proof undecided) | runs/30 (function) |
+| Die area | 37,000 to 38,400 um2 | 37,294 um2 (157.68 x 236.52 um) | runs/30 (floorplan) |
+| Utilization | 54% +- 1 | 53.41% expected at the floorplan, 53.76% at global routing | runs/30 (floorplan, grt) |
+| Setup, 888 ps | WNS >= 0 | -16.2 ps at SS at global routing (placement estimate), into the adder tree | runs/30 (grt) |
+| Hold | WNS >= 0 | +5.7 ps at FF at global routing | runs/30 (grt) |
+| Insertion delay of clk | at most 350 ps | 317.5 ps mean, 377.2 ps latest at SS at global routing (placement estimate); not yet routed | runs/30 (grt) |
+| Everything else | as release 1.1 | not yet judged | |
 
 ## Release 1.1 targets and results
+
+Release 1.1 is built at f662cfd. The commands below are those of that commit.
 
 Figures come from run 28 at 50223c9: `make eco-function` with four jobs, the timing
 checks before routing (`make -f eco/Makefile synth-timing place-timing`), the held-net
@@ -65,6 +101,7 @@ placement, hook-up, hold buffer and flavour choice 7 min; routing 78 min (three 
 19 minutes at 22.4 to 23.0 GB, eight threads); flavour repair, fill, views, extraction,
 GDS and mode reports 36 min; sign-off 58 min with seven jobs and own checks 56 min, side
 by side.
+
 
 ## Release 1.0 targets and results
 
@@ -114,16 +151,14 @@ kit is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous integration (18 min 20 s on a clean clone of 2d24d9b, beside an eight-thread routing run): model self-test, case generator check, unit benches (the engine's and the control path's also on the patched RTL), the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff` for release 1.0 and for the patched design of release 1.1, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
+| `make test` | the continuous integration (18 min 8 s on a clean clone of 8709d4d, beside a twelve-thread routing run): model self-test, case generator check, unit benches, the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff`, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
 | `make -f flow/Makefile final views picture` | every stage to the routed ECO, fill, the final database, netlist, SPEF, LEF abstract, GDS, the Liberty view of each corner with the SDC, and the layout picture |
 | `make -f flow/Makefile mode-reports` | setup and hold of both modes at SS, TT and FF after every stage from the clock tree on, in sessions of their own |
 | `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run --record`, then the project's own checks (below); it takes about four hours (run 25: 2 h 3 min to the final database, of which 71 min routing, 51 min of sign-off with 7 jobs and 42 min of own checks, 3 h 48 min in all) |
 | `make signoff-checks` | the same without the rebuild, on the layout in build/flow |
-| `make eco` | release 1.1: release 1.0's database when build/flow lacks it, the patched RTL through release 1.0's synthesis, the ECO stages of eco/Makefile (patch, site placement, clock and scan hook-up, hold buffer, flavour choice, held-net routing, flavour repair and scan input hold, fill, views, extraction) and the mode reports, then `signoff run signoff/auburn_pte_tap_clip.toml --record` and the own checks on the ECO database |
-| `make -f eco/Makefile synth-timing place-timing picture` | the timing of the new cells and of release 1.0's endpoints on the patched synthesis and on the placement before routing, and the picture of the ECO area |
-| `make eco-source`, `make eco-unit`, `make eco-function` | the patch applied to a copy in build/eco/tap_clip/src, the engine and control unit benches on it, and lock, design, bench, coverage and mutants of the ECO configuration |
+| `make -f flow/Makefile -f flow/power.mk power-estimate STAGE_DB=... POWER_BUILD=...` | the power of a stage's database on the workload run at TT, from a gate-level simulation of its netlist, with placement parasitics or a given SPEF, split into clock network, flops, SRAMs and other cells |
 
 The project's own checks run after the sign-off command, each with a target that shows it
 failing on a bad input: the scan shift simulation through every chain of the final
@@ -131,7 +166,7 @@ netlist (`scan-shift`, `scan-shift-fails`), the four-state simulation in Icarus 
 and of the final netlist (`four-state`, `four-state-fails`), and the layout targets that the
 command does not measure (`layout-checks`, `layout-checks-fails`: utilization, outline, pin
 edges, SLVT share, lane register sinks, and at each corner and mode the insertion delay,
-the clock slew at every pin of the trees, judged at TT on the clock pins, and the per-stage slack band), the stage balance report (`stage-balance`) and the lane array sink report (`lane-sinks`). The
+the clock slew at every pin of the trees, judged at TT on the clock pins, and the per-stage slack band), the stage balance report (`stage-balance`), the lane array sink report (`lane-sinks`) and the clock pin slew report (`clock-pin-slew`). The
 design is one flat level, so flat timing across a hierarchy does not apply.
 
 The test command is `make test`; `.ci/run` installs what it needs and calls it.
@@ -139,12 +174,11 @@ build/ holds every generated file and is not committed.
 
 ## Hand-off views
 
-`make handoff` writes the views for chip integration from release 1.1's final database,
-which `make -f eco/Makefile final` leaves in build/eco/tap_clip (final.odb, final.spef,
-final.def and final.gds) and which make builds there when it is missing, and then runs the
-stage balance and lane array sink reports, the strip check of the abstract and the clock
-pin slew report. `make handoff-1.0` writes release 1.0's views into build/handoff_1.0 from
-the database that `make -f flow/Makefile final` leaves in build/flow. `BUILD`, `ODB`,
+`make handoff` writes the views for chip integration from the final database that
+`make -f flow/Makefile final` leaves in build/flow (final.odb, final.spef, final.def and
+final.gds), and which make builds there when it is missing, and then runs the stage
+balance and lane array sink reports, the strip check of the abstract and the clock pin
+slew report. Releases 1.0 and 1.1 write theirs at their own commits. `BUILD`, `ODB`,
 `SPEF` and `HANDOFF` point either at another build or output folder. Each Liberty view and
 each timing corner is written in a session of its own. The Liberty views are written
 without the port driving cells, because write_timing_model would count the clock port's
