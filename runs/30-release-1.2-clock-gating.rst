@@ -169,4 +169,11 @@ in the gates themselves. The estimate at global routing is 3.2 mW under the goal
 86.7 mW. The power of a stretch with no job running was not read, because the estimate
 reads the whole run only.
 
-RESULTS_PLACEHOLDER
+Not done
+--------
+
+Detailed routing was still running when this record was written, so the final
+database, the sign-off run (``--record`` and ``--release``), the project's own checks,
+``make handoff`` with release 1.2's port tables and mean arrivals, the layout picture
+and the power of an idle stretch are not there yet. tb/pending stays the locked list.
+Mutant 92's proof is undecided.
