@@ -125,8 +125,16 @@ The latest register's insertion at global routing, 377.2 ps at SS on the placeme
 estimate, is above the layout check's 350 ps. Release 1.0 went from 344.1 ps at global
 routing to 318.7 ps routed, about 25 ps less, which would leave release 1.2 near the
 limit. The latest registers are the lanes' own, such as lane 4's mul_s2_result at
-374.9 ps: the lane trees now carry the 32 raised gates of each lane beside its
-registers.
+374.9 ps. Walking lane 4's tree on both global-routing databases (placement
+parasitics, SS) shows where the time goes: the lane gate's clock pin is reached at
+225.0 ps in release 1.2 against 181.9 ps in release 1.0, and below it the lane tree
+has the same four buffer levels in both. The clock tree step now moves the lane gates
+too, to the centre of their loads (69.6, 83.2 um for lane 4, against 53.9, 139.9 um
+where placement had left it in release 1.0), and the free-running tree then reaches
+them at its leaf level. The next build should leave the lane gates where placement puts
+them, or raise them up the free-running tree as the gates below them are raised, which
+would take about 40 ps off the lanes' registers, the latest insertion and the adder
+tree's skew together.
 
 Power before routing
 --------------------
