@@ -131,10 +131,14 @@ parasitics, SS) shows where the time goes: the lane gate's clock pin is reached 
 has the same four buffer levels in both. The clock tree step now moves the lane gates
 too, to the centre of their loads (69.6, 83.2 um for lane 4, against 53.9, 139.9 um
 where placement had left it in release 1.0), and the free-running tree then reaches
-them at its leaf level. The next build should leave the lane gates where placement puts
-them, or raise them up the free-running tree as the gates below them are raised, which
-would take about 40 ps off the lanes' registers, the latest insertion and the adder
-tree's skew together.
+them at its leaf level. A trial on the first gated netlist's placement (the 155.52 x
+233.28 um die) refuted the obvious remedy: with the lane gates left where placement put
+them and every other step the same, the tree came out later, not earlier (clk at SS
+306.6 ps mean and 366.1 ps latest against 298.0 and 358.1 ps, setup -43.7 against
+-20.4 ps, 3,014 hold buffers against 2,771). The lane gates' late arrival is therefore
+not explained by their position alone, and the next build needs the tree to start the
+lane branches earlier by another means, such as raising the lane gates up the
+free-running tree as the gates below them are raised.
 
 Power before routing
 --------------------
