@@ -38,6 +38,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 27    27-tap-clip-eco                        eco [10]_      not timed    n/a          not timed  n/a      9 / 17   n/a
 28    28-tap-clip-second-pass                signoff [11]_  +2.2         0            +1.9       0        0        54.42%
 29    29-release-1.1-clean-checkout          signoff [12]_  +2.2         0            +1.9       0        0        54.42%
+30    30-release-1.2-clock-gating            grt [13]_      -16.2        -337         +5.7       0        not run  53.76%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -74,6 +75,10 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 .. [12] Release 1.1 rebuilt by ``make eco`` in a clean clone of f662cfd from release
    1.0's database of run 25: the same databases as run 28, every sign-off check but lock
    passed (the lock now holds release 1.2's limits and bench), and the own checks passed.
+
+.. [13] Release 1.2 with the lane storage behind clock gates, built by ``make signoff``
+   from an empty build folder; detailed routing had not finished when the record was
+   written. Power estimated at global routing 83.47 mW with the SRAM estimate.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
