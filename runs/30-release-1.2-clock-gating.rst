@@ -184,8 +184,11 @@ reads the whole run only.
 Not done
 --------
 
-Detailed routing was still running when this record was written, so the final
-database, the sign-off run (``--record`` and ``--release``), the project's own checks,
+Detailed routing converged at the end of this session: 3,487 markers after the first
+optimization pass, 2,287, 40 and then 0 after the fourth (release 1.0: 3,373, 2,109, 39,
+0), and 9_route.odb was written about 2 h 32 min after global routing, slowed by the
+continuous integration and a clock tree trial beside it. The routed timing was not
+read. The final database, the sign-off run (``--record`` and ``--release``), the project's own checks,
 ``make handoff`` with release 1.2's port tables and mean arrivals, the layout picture
 and the power of an idle stretch are not there yet. tb/pending stays the locked list.
 Mutant 92's proof is undecided.

@@ -77,8 +77,8 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
    passed (the lock now holds release 1.2's limits and bench), and the own checks passed.
 
 .. [13] Release 1.2 with the lane storage behind clock gates, built by ``make signoff``
-   from an empty build folder; detailed routing had not finished when the record was
-   written. Power estimated at global routing 83.47 mW with the SRAM estimate.
+   from an empty build folder; detailed routing converged with no marker at the end of
+   the session, and the stages after it were not run. Power estimated at global routing 83.47 mW with the SRAM estimate.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.

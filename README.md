@@ -20,8 +20,9 @@ RTL is frozen at 49e6f6c (the gates) with 9b97ec7 (outline and growth factor).
 Release 1.2 is not signed off. Its block was built by `make signoff` from an empty build
 folder through global routing, where the power estimate on the workload run reads
 83.47 mW (goal 86.7 mW, release 1.1 read the same way 96.36 mW) and setup at SS is
--16.2 ps before detailed routing (run 30). Detailed routing, the final database, the
-sign-off run and the own checks of release 1.2 have not finished. Releases 1.0 and 1.1
+-16.2 ps before detailed routing (run 30). Detailed routing converged with no marker,
+but the routed timing, the final database, the sign-off run and the own checks of
+release 1.2 have not been run. Releases 1.0 and 1.1
 stay signed off with the figures below. The open items of release 1.2 are kept in
 tb/pending, which is still the locked list with its one row for every item.
 
