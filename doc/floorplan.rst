@@ -267,6 +267,20 @@ net that feeds its leaf buffer. On the trial placement of the first gated netlis
 took the hold endpoints before repair from 2,390 to 2,291 and the latest register from
 366.0 to 358.1 ps at SS (placement parasitics).
 
+The lane gates are sinks of the free-running tree, which reaches them at its leaf level,
+and below each lane gate come the lane's own tree and its storage gates. In run 30 the
+lanes' registers were therefore clocked about 100 ps after the free-running ones (lane
+4's gate at 225.0 ps, its registers up to 377.2 ps at SS at global routing), which cost
+setup on the paths from the lanes into the adder tree and hold buffers on the paths into
+the lanes. After the SRAM clock pins are hung on the tree, each lane gate is moved up its
+own branch of the free-running tree, to the net whose arrival brings the mean arrival of
+its registers closest to that of the free-running clk registers (placement parasitics,
+SS). Six of the eight lane gates went to the first level below the root buffer and two
+to the second, which still left their registers 3 to 51 ps behind the free-running
+mean before repair. On run 31's tree this brought the latest clk register from 365.0 to
+336.5 ps at SS at the tree step (333.4 ps at global routing, against 377.2 ps in run
+30), the mean from 311.7 to 297.3 ps, and the hold buffers from 3,708 to 3,209.
+
 The SRAMs are found by query and their clock pins disconnected. A BUFx24 root buffer is
 placed at the centre of the clk registers, and a second one beside the clk pin drives
 the wire to it, which the port's own driver would otherwise charge. Then

@@ -231,6 +231,107 @@ foreach entry $sram_clocks {
   puts "[$sram getName] clocked from [$net getName], beside [$nearest getName] ([expr {$distance / 1000.0}] um)"
 }
 
+# the lane gates are sinks of the free-running tree, which reaches them at its
+# leaf level, and the lane tree below them then clocked the lanes' registers
+# about 100 ps after the free-running ones (run 30). Each lane gate moves up
+# its own branch of the free-running tree to the net whose arrival lets its
+# registers' mean arrival meet that of the free-running registers.
+proc late_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc clocked_registers {net} {
+  set found {}
+  foreach load [leaf_loads $net] {
+    set object [lindex $load 0]
+    if {![string match "*dbITerm*" $object]} continue
+    set inst [$object getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend found {*}[clocked_registers [[$inst findITerm GCLK] getNet]]
+    } elseif {[is_register $inst]} {
+      lappend found [$inst findITerm CLK]
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [late_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+estimate_parasitics -placement
+set port_net_name [[[$block findBTerm clk] getNet] getName]
+set free {}
+foreach cell [all_registers -clock clk] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![is_register $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  if {[[clock_root_net [$clock_pin getNet]] getName] eq $port_net_name} {
+    lappend free $clock_pin
+  }
+}
+set target [mean_arrival $free]
+puts [format "free-running clk registers: %d, mean arrival %.1f ps at SS" [llength $free] $target]
+
+set lane_gates {}
+foreach gate $gates {
+  foreach load [leaf_loads [[$gate findITerm GCLK] getNet]] {
+    set object [lindex $load 0]
+    if {[string match "*dbITerm*" $object] && [string match ICG* [[[$object getInst] getMaster] getName]]} {
+      lappend lane_gates $gate
+      break
+    }
+  }
+}
+
+set moves {}
+foreach gate $lane_gates {
+  set pin [$gate findITerm CLK]
+  set registers [clocked_registers [[$gate findITerm GCLK] getNet]]
+  set excess [expr {[mean_arrival $registers] - $target}]
+  set wanted [expr {[late_arrival $pin] - $excess}]
+  set best_net [$pin getNet]
+  set best_error [expr {abs($excess)}]
+  set net $best_net
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_repeater $driver] || [is_inverter $driver]} break
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    if {[$net getName] eq $port_net_name} break
+    set error [expr {abs([late_arrival $input] - $wanted)}]
+    if {$error < $best_error} {
+      set best_net $net
+      set best_error $error
+    }
+  }
+  puts [format "%s: registers %d, %.1f ps behind the free-running mean, moved to %s" \
+    [$gate getName] [llength $registers] $excess [$best_net getName]]
+  lappend moves [list $pin $best_net]
+}
+foreach move $moves {
+  lassign $move pin net
+  if {$net eq [$pin getNet]} continue
+  $pin disconnect
+  $pin connect $net
+}
+estimate_parasitics -placement
+foreach gate $lane_gates {
+  set registers [clocked_registers [[$gate findITerm GCLK] getNet]]
+  puts [format "%s: registers' mean arrival %.1f ps at SS after the move" [$gate getName] [mean_arrival $registers]]
+}
+
 # port budgets follow the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/flow.sdc
