@@ -2,6 +2,7 @@
 
 import argparse
 import glob
+import itertools
 import json
 import os
 import re
@@ -187,12 +188,19 @@ def write_replay(build, top, ports, clocks):
         line = f"  top.{name} = static_cast<{c_type(width)}>(field(bits, {offset}, {width}));"
         (clock_lines if name in clocks else data_lines).append(line)
     output_lines = [f"  put(bits, {offset}, {width}, top.{name});" for name, width, offset in fields(outputs)]
+    follow_lines = [f"  follow(clocks[{index}], top.{name}, now);" for index, name in enumerate(clocks)]
+    drive_lines = [f"  top.{name} = clocks[{index}].value;" for index, name in enumerate(clocks)]
+    clock_names = ", ".join(f'"{name}"' for name in clocks)
+    sample_lines = [f"  values[{index}] = top.{name};" for index, (name, _) in enumerate(outputs)]
+    output_names = ", ".join(f'"{name}"' for name, _ in outputs)
     input_width = sum(width for _, width in inputs)
     output_width = sum(width for _, width in outputs)
     path = os.path.join(build, "power_replay.cpp")
     with open(path, "w") as stream:
-        stream.write(f"""#include <cstdint>
+        stream.write(f"""#include <algorithm>
+#include <cstdint>
 #include <cstdio>
+#include <cstdlib>
 #include <fstream>
 #include <sstream>
 #include <string>
@@ -254,17 +262,61 @@ static std::string read_outputs(V{top}& top) {{
   return pack(bits);
 }}
 
+struct Clock {{
+  bool value = false;
+  uint64_t changed = 0;
+  uint64_t high = 0;
+  uint64_t low = 0;
+  long edges = 0;
+}};
+
+static const char* clock_names[] = {{{clock_names}}};
+static const char* output_names[] = {{{output_names}}};
+
+static void follow(Clock& clock, bool value, uint64_t now) {{
+  if (value == clock.value) {{
+    return;
+  }}
+  (value ? clock.low : clock.high) = now - clock.changed;
+  clock.value = value;
+  clock.changed = now;
+}}
+
+static void follow_clocks(V{top}& top, std::vector<Clock>& clocks, uint64_t now) {{
+{chr(10).join(follow_lines)}
+}}
+
+static void drive_clocks(V{top}& top, const std::vector<Clock>& clocks) {{
+{chr(10).join(drive_lines)}
+}}
+
+static void sample_outputs(V{top}& top, std::vector<uint64_t>& values) {{
+{chr(10).join(sample_lines)}
+}}
+
+static uint64_t next_edge(const Clock& clock) {{
+  return clock.changed + (clock.value ? clock.high : clock.low);
+}}
+
 int main(int argc, char** argv) {{
-  if (argc != 3) {{
-    std::fprintf(stderr, "usage: %s RECORD SAIF\\n", argv[0]);
+  if (argc != 3 && argc != 5) {{
+    std::fprintf(stderr, "usage: %s RECORD SAIF [IDLE_CYCLES START_SAIF]\\n", argv[0]);
+    return 2;
+  }}
+  long idle_cycles = argc == 5 ? std::atol(argv[3]) : 0;
+  if (argc == 5 && idle_cycles < 1) {{
+    std::fprintf(stderr, "the idle stretch needs at least one cycle, not %s\\n", argv[3]);
     return 2;
   }}
   VerilatedContext context;
   context.traceEverOn(true);
   V{top} top{{&context, "dut"}};
   VerilatedSaifC saif;
-  top.trace(&saif, 99);
-  saif.open(argv[2]);
+  if (idle_cycles == 0) {{
+    top.trace(&saif, 99);
+    saif.open(argv[2]);
+  }}
+  std::vector<Clock> clocks({len(clocks)});
 
   std::ifstream record(argv[1]);
   std::vector<std::string> lines;
@@ -298,7 +350,10 @@ int main(int argc, char** argv) {{
     top.eval();
     apply_data(top, bits);
     top.eval();
-    saif.dump(now);
+    if (idle_cycles == 0) {{
+      saif.dump(now);
+    }}
+    follow_clocks(top, clocks, now);
     ++steps;
 
     if (read_outputs(top) != output_hex) {{
@@ -309,14 +364,91 @@ int main(int argc, char** argv) {{
       ++mismatches;
     }}
   }}
-  if (end_time > context.time()) {{
-    context.time(end_time);
-    saif.dump(end_time);
+  std::printf("replay steps %ld end_ps %llu mismatches %ld\\n", steps, static_cast<unsigned long long>(end_time),
+              mismatches);
+  if (idle_cycles == 0) {{
+    if (end_time > context.time()) {{
+      context.time(end_time);
+      saif.dump(end_time);
+    }}
+    saif.close();
+    top.final();
+    return mismatches == 0 && end_time > 0 ? 0 : 1;
+  }}
+
+  if (mismatches > 0 || end_time == 0) {{
+    return 1;
+  }}
+
+  // in the idle stretch the data inputs keep their last values, and the clocks go
+  // on with the high and low times of their last recorded cycle
+  for (size_t index = 0; index < clocks.size(); ++index) {{
+    if (clocks[index].high == 0 || clocks[index].low == 0) {{
+      std::printf("clock %s has no full cycle in the record\\n", clock_names[index]);
+      return 1;
+    }}
+  }}
+  uint64_t start = context.time();
+  uint64_t length = static_cast<uint64_t>(idle_cycles) * (clocks[0].high + clocks[0].low);
+
+  // the SAIF writer counts a toggle for every bit that is 1 at its first dump,
+  // so a second file dumped only there records those bits to take off later
+  VerilatedSaifC first;
+  top.trace(&first, 99);
+  top.trace(&saif, 99);
+  first.open(argv[4]);
+  saif.open(argv[2]);
+  first.dump(0);
+  saif.dump(0);
+  first.close();
+
+  std::vector<uint64_t> last({len(outputs)}), values({len(outputs)});
+  std::vector<long> toggles({len(outputs)}, 0);
+  sample_outputs(top, last);
+  for (;;) {{
+    uint64_t now = next_edge(clocks[0]);
+    for (const Clock& clock : clocks) {{
+      now = std::min(now, next_edge(clock));
+    }}
+    if (now > start + length) {{
+      break;
+    }}
+    for (Clock& clock : clocks) {{
+      if (next_edge(clock) == now) {{
+        clock.value = !clock.value;
+        clock.changed = now;
+        ++clock.edges;
+      }}
+    }}
+    context.time(now);
+    drive_clocks(top, clocks);
+    top.eval();
+    saif.dump(now - start);
+    sample_outputs(top, values);
+    for (size_t index = 0; index < values.size(); ++index) {{
+      toggles[index] += values[index] != last[index];
+    }}
+    last = values;
+  }}
+  if (context.time() < start + length) {{
+    context.time(start + length);
+    saif.dump(length);
   }}
   saif.close();
   top.final();
-  std::printf("replay steps %ld end_ps %llu mismatches %ld\\n", steps, static_cast<unsigned long long>(end_time),
-              mismatches);
+
+  std::printf("idle start_ps %llu length_ps %llu cycles %ld\\n", static_cast<unsigned long long>(start),
+              static_cast<unsigned long long>(length), idle_cycles);
+  for (size_t index = 0; index < clocks.size(); ++index) {{
+    std::printf("clock %s high_ps %llu low_ps %llu edges %ld\\n", clock_names[index],
+                static_cast<unsigned long long>(clocks[index].high), static_cast<unsigned long long>(clocks[index].low),
+                clocks[index].edges);
+  }}
+  for (size_t index = 0; index < toggles.size(); ++index) {{
+    if (toggles[index] > 0) {{
+      std::printf("output %s changes %ld\\n", output_names[index], toggles[index]);
+    }}
+  }}
   return mismatches == 0 && end_time > 0 ? 0 : 1;
 }}
 """)
@@ -339,13 +471,168 @@ def verilate(command, build, name, jobs):
                 raise ActivityError(f"{step[0]} failed, see {log_path}")
 
 
+# idle stretch after a workload record
+
+# ports of a block in functional mode with no job running and nothing offered on
+# either link or the register port, at the end of the record and through the stretch
+IDLE_PORTS = {"cap_valid": 0, "tap_valid": 0, "reg_req": 0, "reg_ack": 0, "test_mode": 0, "scan_en": 0}
+
+
+def port_values(ports, direction, text):
+    value = int(text, 16)
+    values = {}
+    offset = sum(width for kind, _, width in ports if kind == direction)
+    for kind, name, width in ports:
+        if kind == direction:
+            offset -= width
+            values[name] = (value >> offset) & ((1 << width) - 1)
+    return values
+
+
+def last_record_line(record):
+    last = None
+    ended = False
+    with open(record) as stream:
+        for line in stream:
+            if line.startswith("end "):
+                ended = True
+            elif line.strip():
+                last = line.split()
+    if last is None or not ended:
+        raise ActivityError(f"the record {record} is empty or has no end line")
+    return last
+
+
+SAIF_BIT = re.compile(r"^(\s*\((\S+) \(T0 \d+\) \(T1 \d+\) \(TZ 0\) \(TX 0\) \(TB 0\) \(TC )(\d+)\)\)$")
+
+
+def take_off_start(raw, first, saif):
+    """The stretch's SAIF less the toggle that the writer counts for a bit at 1 in its first dump."""
+    high = 0
+    bits = 0
+    with open(raw) as stretch, open(first) as start, open(saif, "w") as out:
+        for line, start_line in itertools.zip_longest(stretch, start):
+            if line is None or start_line is None:
+                raise ActivityError("the stretch's SAIF and its first dump differ in length")
+            match = SAIF_BIT.match(line)
+            if match is None:
+                if line != start_line and not line.startswith("(DURATION "):
+                    raise ActivityError(f"the stretch's SAIF and its first dump differ at {line.strip()}")
+                out.write(line)
+                continue
+            start_match = SAIF_BIT.match(start_line)
+            if start_match is None or start_match.group(2) != match.group(2) or start_match.group(3) not in ("0", "1"):
+                raise ActivityError(f"no first value for {match.group(2)} in the first dump")
+            count = int(match.group(3)) - int(start_match.group(3))
+            if count < 0:
+                raise ActivityError(f"{match.group(2)} toggles fewer times than its first dump counts")
+            high += int(start_match.group(3))
+            bits += 1
+            out.write(f"{match.group(1)}{count}))\n")
+    return high, bits
+
+
+def idle_stretch(arguments):
+    start = time.time()
+    build = os.path.abspath(arguments.build)
+    netlist = os.path.abspath(arguments.netlist)
+    folder = os.path.abspath(arguments.record or "")
+    record = os.path.join(folder, "ports.txt")
+    replay = os.path.join(folder, "replay", "power_replay")
+    workload = os.path.join(folder, "activity.txt")
+    os.makedirs(build, exist_ok=True)
+    saif = os.path.join(build, "activity.saif")
+    raw = os.path.join(build, "stretch.saif")
+    first = os.path.join(build, "first_dump.saif")
+    summary = os.path.join(build, "activity.txt")
+    log_path = os.path.join(build, "replay_run.log")
+
+    try:
+        for stale in (saif, raw, first, summary):
+            if os.path.exists(stale):
+                os.remove(stale)
+        if arguments.idle_cycles is None or arguments.idle_cycles < 1:
+            raise ActivityError(f"the idle stretch needs a count of at least one cycle, not {arguments.idle_cycles}")
+        if arguments.record is None:
+            raise ActivityError("the idle stretch needs the activity folder of a workload run (--record)")
+        for path in (record, replay, workload, netlist):
+            if not os.path.isfile(path):
+                raise ActivityError(f"no {os.path.basename(path)} at {path}")
+        recorded = dict(re.findall(r"^(\w+) (.+)$", open(workload).read(), re.M))
+        if recorded.get("netlist") != netlist:
+            raise ActivityError(f"the record was taken on {recorded.get('netlist')}, not on {netlist}")
+        top, ports = netlist_ports(open(netlist).read())
+        design = load_design()
+
+        # the block must be idle, out of reset and in functional mode when the record ends
+        expected = dict(IDLE_PORTS)
+        for reset in [design["reset"], *design.get("more_resets", [])]:
+            expected[reset["port"]] = 1 if reset["active"] == "low" else 0
+        time_text, input_hex, output_hex = last_record_line(record)
+        values = {**port_values(ports, "input", input_hex), **port_values(ports, "output", output_hex)}
+        wrong = [f"{name} {values.get(name)}" for name, value in expected.items() if values.get(name) != value]
+        if wrong:
+            raise ActivityError(f"the block is not idle at the end of the record ({time_text} ps): {', '.join(wrong)}")
+
+        with open(log_path, "w") as log:
+            run = subprocess.run([replay, record, raw, str(arguments.idle_cycles), first], stdout=log,
+                                 stderr=subprocess.STDOUT)
+        output = open(log_path).read()
+        stretch = re.search(r"idle start_ps (\d+) length_ps (\d+) cycles (\d+)", output)
+        if run.returncode != 0 or stretch is None:
+            raise ActivityError(f"the replay with an idle stretch failed, see {log_path}")
+        clocks = {name: (int(high), int(low), int(edges))
+                  for name, high, low, edges in re.findall(r"clock (\w+) high_ps (\d+) low_ps (\d+) edges (\d+)", output)}
+        core = design["clocks"][0]["port"]
+        if clocks.get(core, (0, 0, 0))[2] != 2 * arguments.idle_cycles:
+            raise ActivityError(f"{core} made {clocks.get(core, (0, 0, 0))[2]} edges in the stretch, "
+                                f"expected {2 * arguments.idle_cycles}")
+        changes = dict(re.findall(r"output (\w+) changes (\d+)", output))
+        moved = [name for name in changes if name in expected]
+        if moved:
+            raise ActivityError(f"{', '.join(moved)} changed in the idle stretch, see {log_path}")
+        replayed = time.time()
+
+        high, bits = take_off_start(raw, first, saif)
+        os.remove(raw)
+        os.remove(first)
+
+        with open(summary, "w") as stream:
+            stream.write(f"netlist {netlist}\n")
+            stream.write(f"record {record}\n")
+            stream.write(f"plusargs {recorded.get('plusargs', '?')}\n")
+            stream.write(f"saif {saif}\n")
+            stream.write(f"scope dut/{top}\n")
+            stream.write(f"duration_ps {stretch.group(2)}\n")
+            stream.write(f"idle_cycles {stretch.group(3)}\n")
+            stream.write(f"idle_start_ps {stretch.group(1)}\n")
+            for name, (high_ps, low_ps, edges) in clocks.items():
+                stream.write(f"{name}_period_ps {high_ps + low_ps}\n")
+                stream.write(f"{name}_edges {edges}\n")
+            for name, count in changes.items():
+                stream.write(f"{name}_changes {count}\n")
+            stream.write(f"first_dump_high_bits {high} of {bits}\n")
+            stream.write(f"replay_run_s {replayed - start:.0f}\n")
+            stream.write(f"saif_correction_s {time.time() - replayed:.0f}\n")
+        print(f"idle activity PASS: {stretch.group(3)} {core} cycles from {stretch.group(1)} ps after "
+              f"{recorded.get('plusargs', '?')} on {netlist}, {time.time() - start:.0f} s")
+        return 0
+    except ActivityError as error:
+        print(f"idle activity FAIL: {error} ({time.time() - start:.0f} s)")
+        return 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--build", required=True)
     parser.add_argument("--plusargs", default="+test=workload +seed=1")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--record", help="activity folder of a workload run, to replay with an idle stretch after it")
+    parser.add_argument("--idle-cycles", type=int)
     arguments = parser.parse_args()
+    if arguments.idle_cycles is not None or arguments.record is not None:
+        return idle_stretch(arguments)
     start = time.time()
     build = os.path.abspath(arguments.build)
     netlist = os.path.abspath(arguments.netlist)
@@ -364,7 +651,9 @@ def main():
         text = open(netlist).read()
         top, ports = netlist_ports(text)
         design = load_design()
-        clocks = {clock["port"] for clock in design["clocks"]}
+        clocks = [clock["port"] for clock in design["clocks"]]
+        if not set(clocks) <= {name for direction, name, _ in ports if direction == "input"}:
+            raise ActivityError(f"the netlist lacks one of the clock inputs {', '.join(clocks)}")
         models = write_cell_models(netlist_masters(text), build)
         del text
 

@@ -160,6 +160,7 @@ kit is copied into the repository.
 | `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run --record`, then the project's own checks (below); it takes about four hours (run 25: 2 h 3 min to the final database, of which 71 min routing, 51 min of sign-off with 7 jobs and 42 min of own checks, 3 h 48 min in all) |
 | `make signoff-checks` | the same without the rebuild, on the layout in build/flow |
 | `make -f flow/Makefile -f flow/power.mk power-estimate STAGE_DB=... POWER_BUILD=...` | the power of a stage's database on the workload run at TT, from a gate-level simulation of its netlist, with placement parasitics or a given SPEF, split into clock network, flops, SRAMs and other cells |
+| `make -f flow/Makefile -f flow/power.mk power-idle STAGE_DB=... POWER_BUILD=...` | the same estimate for an idle stretch after the workload record, in which every input but the two clocks keeps its last value for `POWER_IDLE_CYCLES` clk cycles (2,000 unless given), written to idle/power_summary.txt in the power build folder |
 
 The project's own checks run after the sign-off command, each with a target that shows it
 failing on a bad input: the scan shift simulation through every chain of the final
