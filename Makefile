@@ -44,6 +44,21 @@ formal:
 	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/expander_shift_first expander_shift.sby first
 	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/accumulator_reset accumulator_reset.sby prove
 	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/accumulator_reset_unstarted accumulator_reset.sby unstarted
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_stage1 rsqrt_hold.sby stage1
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_stage2 rsqrt_hold.sby stage2
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_rows rsqrt_hold.sby rows
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_level1 rsqrt_hold.sby level1
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_level2 rsqrt_hold.sby level2
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_level3 rsqrt_hold.sby level3
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_level4 rsqrt_hold.sby level4
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_level5 rsqrt_hold.sby level5
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_stage3 rsqrt_hold.sby stage3
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_unassembled rsqrt_hold.sby unassembled
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_stage4 rsqrt_hold.sby stage4
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold rsqrt_hold.sby prove
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/rsqrt_hold_unheld rsqrt_hold.sby unheld
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/recip_copy recip_copy.sby prove
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_BUILD))/recip_copy_unheld recip_copy.sby unheld
 
 # lock, design, bench, coverage and mutants by the sign-off command
 function:

@@ -917,8 +917,9 @@ Mutant           Change                                               Covered by
                                                                       survivor)
 104 (control)    reset stuck at 0 in one accumulator gate's enable    tests/formal,
                                                                       accumulator_reset
-92 (control)     recip_load stuck at 1 in one reciprocal copy gate's  not covered: proof
-                 enable                                               undecided
+92 (control)     recip_load stuck at 1 in one reciprocal copy gate's  tests/formal,
+                 enable                                               rsqrt_hold and
+                                                                      recip_copy
 ================ ==================================================== =====================
 
 accumulator_reset instantiates one real lane beside a copy of slot 3's register whose
@@ -930,13 +931,21 @@ slots, never sets ``first``, and the correlation front uses slot 0 only. The tas
 ``unstarted`` drops that assumption and fails, as it must, on a sum that reads the slot
 after a reset without a load in between.
 
-Mutant 92 reloads one lane's reciprocal copy on every cycle instead of on recip_load.
-The reciprocal square root's output registers are loaded on every enabled cycle, not
-only with their valid, so the copy changes only if the unit's input changes while no
-reciprocal is due. In the engine the diagonal sum changes only with its valid or during
-a stop, and the diagonals are at least nine cycles apart, so the mutant is believed
-equivalent. tests/formal/recip_copy states this with the engine's rules as assumptions.
-Its base case passes to depth 4, and the task ``unheld``, which drops the input rule,
-fails as it must, but the induction step was not decided in 40 minutes by z3 or in 30 by
-ABC's PDR. The proof is therefore not a pass and is not part of ``make formal``. It is
-listed as open.
+Mutant 92 reloads one lane's reciprocal copy on every cycle instead of on recip_load,
+and it is equivalent. The copy can change only if the reciprocal square root's result
+changes in a cycle without a valid. The task ``prove`` of tests/formal/rsqrt_hold shows
+that this never happens under the engine's order: a reset lasts 8 cycles or more, the
+registered reset clears the diagonal valid, and the diagonal sum changes without its
+valid only under a stop in the first 3 cycles of a reset or with no diagonal valid in the
+4 cycles before. The unit's clock gate holds every stage while no valid is in flight, so
+its state is not a function of its last few inputs, and the proof relates each stage to
+the one before it. z3 cannot show from one cycle to the next that the seed tables and
+the carry-save tree hold their results, so the stage tasks prove this for each stage
+separately, stage 3 one tree level at a time, and ``prove`` uses these results in place
+of the logic. tests/formal/recip_copy takes the unit's result rule as given and shows
+that every output of pte_broadcast is the same with and without the mutant in every
+lane. Both proofs begin in reset. From an unreset start a diagonal could load stale
+stages, which the sign-off command's mutant run does not exclude. The tasks ``unheld``,
+which drop the input rule and the unit's rule, and ``unassembled``, which drops the tree
+levels, fail as they must. The nine-cycle spacing of the diagonals rests on the schedule
+and is not proved here.

@@ -1,10 +1,10 @@
 module recip_copy_check
   import pte_pkg::*;
 (
-  input  logic                clk,
   input  logic                reset_in,
-  input  logic                valid_in,
-  input  logic [39:0]         sum_in,
+  input  logic                recip_valid_in,
+  input  logic [19:0]         recip_m_in,
+  input  logic [5:0]          recip_e_in,
   input  logic                row_load,
   input  logic signed [19:0]  row_next,
   input  lane_command_t       command_next,
@@ -16,32 +16,42 @@ module recip_copy_check
   input  logic                clock_enable_next
 );
 
-  // reset, diagonal valid and diagonal sum come from registers in the
-  // engine, so they change only at a rising edge here too
+  logic clk;
+
+  proof_clock u_clock (.clk (clk));
+
+  // reset and the reciprocal square root's outputs are registers on the core
+  // clock or on a gate of it, so they change only at a rising edge here too
   logic        reset = 1'b1;
-  logic        rsqrt_valid = 1'b0;
-  logic [39:0] rsqrt_d = '0;
+  logic        recip_valid = 1'b0;
+  logic [19:0] recip_m = '0;
+  logic [5:0]  recip_e = '0;
 
   always_ff @(posedge clk) begin
     reset <= reset_in;
-    rsqrt_valid <= valid_in;
-    rsqrt_d <= sum_in;
+    recip_valid <= recip_valid_in;
+    recip_m <= recip_m_in;
+    recip_e <= recip_e_in;
   end
 
-  logic        recip_valid;
-  logic [19:0] recip_m;
-  logic [5:0]  recip_e;
+  // result history, and the unit's rule that rsqrt_hold proves: the result
+  // changes only in a cycle in which it is valid or reset is asserted
+  logic [19:0] mantissa_before = '0;
+  logic [5:0]  exponent_before = '0;
 
-  pte_rsqrt u_rsqrt (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (1'b0),
-    .in_valid     (rsqrt_valid),
-    .in_d         (rsqrt_d),
-    .out_valid    (recip_valid),
-    .out_mantissa (recip_m),
-    .out_exponent (recip_e)
-  );
+  always_ff @(posedge clk) begin
+    mantissa_before <= recip_m;
+    exponent_before <= recip_e;
+  end
+
+`ifndef UNHELD
+  always_comb begin
+    if (!recip_valid && !reset) begin
+      assume (recip_m == mantissa_before);
+      assume (recip_e == exponent_before);
+    end
+  end
+`endif
 
   logic signed [19:0] bcast_row [LANES];
   logic        [19:0] bcast_mantissa [LANES];
@@ -76,7 +86,8 @@ module recip_copy_check
     .lane_en_clock     (lane_en_clock)
   );
 
-  // the mutant: recip_load stuck at 1 in every lane's reciprocal gate
+  // the mutant: recip_load stuck at 1 in every lane's reciprocal gate. Each
+  // lane's copy has its own gate, so this covers the mutant in any one lane.
   logic signed [19:0] mutant_row [LANES];
   logic        [19:0] mutant_mantissa [LANES];
   logic        [4:0]  mutant_exponent [LANES];
@@ -110,39 +121,6 @@ module recip_copy_check
     .lane_en_clock     (mutant_clock)
   );
 
-  // history of the engine's diagonal register, one entry a cycle
-  logic [3:0]  reset_cycles = '0;
-  logic [1:0]  reset_before = '0;
-  logic [3:0]  valid_before = '0;
-  logic [39:0] sum_before = '0;
-
-  always_ff @(posedge clk) begin
-    if (!reset)
-      reset_cycles <= '0;
-    else if (reset_cycles != 4'd8)
-      reset_cycles <= reset_cycles + 4'd1;
-    reset_before <= {reset_before[0], reset};
-    valid_before <= {valid_before[2:0], rsqrt_valid};
-    sum_before <= rsqrt_d;
-  end
-
-  // the engine's order: a reset lasts 8 cycles or more, and the registered
-  // reset clears the diagonal valid; the diagonal sum loads with its valid,
-  // or under a stop, which comes within the first 3 cycles of a reset or when
-  // no diagonal was valid in the 4 cycles before
-  always_comb begin
-    if (reset_cycles != 4'd0 && reset_cycles != 4'd8)
-      assume (reset);
-    if (reset_before[1])
-      assume (!rsqrt_valid);
-`ifndef UNHELD
-    if (rsqrt_d != sum_before && !rsqrt_valid) begin
-      assume (valid_before == 4'd0);
-      assume (!reset || reset_cycles <= 4'd2);
-    end
-`endif
-  end
-
   // every output of the broadcast registers is the same in both
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -157,41 +135,11 @@ module recip_copy_check
   end
 
 `ifndef UNHELD
-  // invariants: a stage differs from what it would load next only behind a
-  // valid entry, or early in a reset, which flushes the pipeline
-  logic pipeline_valid;
-  logic s1_settled;
-  logic s2_settled;
-  logic s3_settled;
-  logic s4_settled;
-
-  assign pipeline_valid = u_rsqrt.rsqrt_s1_valid || u_rsqrt.rsqrt_s2_valid || u_rsqrt.rsqrt_s3_valid || u_rsqrt.rsqrt_s4_valid;
-  assign s1_settled = u_rsqrt.rsqrt_s1_normalized == u_rsqrt.normalized && u_rsqrt.rsqrt_s1_exponent == u_rsqrt.exponent;
-  assign s2_settled = u_rsqrt.rsqrt_s2_triple == u_rsqrt.TRIPLE_TABLE[15*u_rsqrt.seed_index +: 15]
-                   && u_rsqrt.rsqrt_s2_cube == u_rsqrt.CUBE_TABLE[24*u_rsqrt.seed_index +: 24]
-                   && u_rsqrt.rsqrt_s2_normalized == u_rsqrt.rsqrt_s1_normalized
-                   && u_rsqrt.rsqrt_s2_exponent == u_rsqrt.rsqrt_s1_exponent;
-  assign s3_settled = u_rsqrt.rsqrt_s3_sum == u_rsqrt.level5[0] && u_rsqrt.rsqrt_s3_carry == u_rsqrt.level5[1]
-                   && u_rsqrt.rsqrt_s3_exponent == u_rsqrt.rsqrt_s2_exponent;
-  assign s4_settled = u_rsqrt.rsqrt_s4_mantissa == {2'b01, u_rsqrt.rounded[17:0] | {18{u_rsqrt.rounded[19]}}}
-                   && u_rsqrt.rsqrt_s4_exponent == u_rsqrt.rsqrt_s3_exponent;
-
+  // both copies hold the result of the cycle before
   always_comb begin
-    if (!(reset && reset_cycles <= 4'd2)) begin
-      if (!s1_settled)
-        assert (rsqrt_valid || !pipeline_valid);
-      if (!s1_settled && !rsqrt_valid)
-        assert (!reset);
-    end
-    if (!(reset && reset_cycles <= 4'd3) && !s2_settled)
-      assert (u_rsqrt.rsqrt_s1_valid);
-    if (!(reset && reset_cycles <= 4'd4) && !s3_settled)
-      assert (u_rsqrt.rsqrt_s2_valid);
-    if (!(reset && reset_cycles <= 4'd5) && !s4_settled)
-      assert (u_rsqrt.rsqrt_s3_valid);
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!reset && (bcast_mantissa[lane] != recip_m || bcast_exponent[lane] != recip_e[4:0]))
-        assert (recip_valid);
+      assert (bcast_mantissa[lane] == mantissa_before);
+      assert (bcast_exponent[lane] == exponent_before[4:0]);
     end
   end
 `endif

@@ -57,7 +57,7 @@ release 1.2's layout yet.
 | Workload energy | reported | 3,983.4 nJ over 53,252 cycles (release 1.1: 4,598.6 nJ, the same cycles) | runs/30 (power estimate) |
 | Bench | every run passes | 16 of 16 items, bench_cycles 53,252 | runs/30 (function) |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/30 (function) |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; mutant 104 proved equivalent (tests/formal), mutant 92 open (proof undecided) | runs/30 (function) |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; mutants 104 and 92 proved equivalent (tests/formal) | runs/30 (function) |
 | Die area | 37,000 to 38,400 um2 | 37,294 um2 (157.68 x 236.52 um) | runs/30 (floorplan) |
 | Utilization | 54% +- 1 | 53.41% expected at the floorplan, 53.76% at global routing | runs/30 (floorplan, grt) |
 | Setup, 888 ps | WNS >= 0 | -16.2 ps at SS at global routing (placement estimate), into the adder tree | runs/30 (grt) |
