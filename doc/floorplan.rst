@@ -281,6 +281,15 @@ mean before repair. On run 31's tree this brought the latest clk register from 3
 336.5 ps at SS at the tree step (333.4 ps at global routing, against 377.2 ps in run
 30), the mean from 311.7 to 297.3 ps, and the hold buffers from 3,708 to 3,209.
 
+A leaf buffer of a lane tree whose loads were all storage gates drives nothing once
+they are raised, and its net then has no wire and no parasitics. Run 31 was built with
+64 such buffers, eight in each lane, which the clock-pin slew check reports. The tree
+step now removes every clock buffer left without loads, and any buffer above it that
+this leaves without loads. On run 31's placement this removed the 64 buffers and left
+the timing at the tree step and at global routing unchanged (setup -4.3 ps at SS, hold
++7.8 ps at FF, latest clk register 333.4 ps at global routing). No routed database of
+this step exists yet.
+
 The SRAMs are found by query and their clock pins disconnected. A BUFx24 root buffer is
 placed at the centre of the clk registers, and a second one beside the clk pin drives
 the wire to it, which the port's own driver would otherwise charge. Then

@@ -169,6 +169,28 @@ foreach gate $gates {
   incr raised
 }
 puts "$raised gates below lane gates raised one stage of their lane's tree"
+
+# a leaf buffer whose loads were all raised drives nothing, and its net then has
+# neither wire nor parasitics (64 lane tree leaves in run 31), so such buffers go,
+# and a buffer above them that is left without loads goes too
+set unloaded 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst] || [string match clkload* [$inst getName]]} continue
+    set output [output_iterm $inst]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr unloaded
+    set found 1
+  }
+}
+puts "$unloaded clock buffers without loads removed"
 set_propagated_clock [all_clocks]
 
 # the net at the top of a clock branch, above its buffers
