@@ -10,14 +10,49 @@ on M1 to M7.
 
 Release 1.2 is rebuilt from RTL with clock gates on the lane storage, on a new outline
 of 157.68 x 236.52 um, and it is not a drop-in replacement for release 1.1 in timing.
-Its clock tree has 264 more gates and moves the mean clock arrival that the top
-balances the DSP slices to: on the clock tree step's placement estimate of run 30 clk
-arrives at 311.7 ps mean at SS and 217.4 ps at FF, against release 1.1's routed 287.5
-and 202.7 ps (run 29), and mgmt_clk at 192.4 ps at SS. Release 1.1's thinnest port hold
-at FF is a few picoseconds (cap_last +1.9 ps, scan_in[1] +2.6 ps), so a top balanced to
-release 1.1 must be timed again with release 1.2's views. The routed figures of release
-1.2, its views and its port tables are not yet written (run 30). Everything below
-describes releases 1.0 and 1.1.
+Its clock tree has 264 more gates, and the lane gates hang higher on the free-running
+tree, which moves the mean clock arrival that the top balances the DSP slices to. Its
+views are written by ``make handoff`` from build/flow, and the figures below are those of
+run 31 (sign-off run and hand-off reports), which is not signed off (see the README).
+Release 1.2's pins, their order and the supply straps follow the same rules as below on
+the new outline, and the pin tables below still describe release 1.0's outline.
+
+Mean clock arrival at the register clock pins, midway between early and late:
+
+========= ====== ================= ================= =================
+Clock     Corner Release 1.2 (ps)  Release 1.1 (ps)  Release 1.0 (ps)
+========= ====== ================= ================= =================
+clk       SS     275.9             287.5             286.7
+clk       TT     220.7             not recorded      230.8
+clk       FF     192.4             202.7             202.1
+mgmt_clk  SS     179.9             not recorded      189.4
+mgmt_clk  TT     145.2             not recorded      152.7
+mgmt_clk  FF     128.2             not recorded      134.7
+========= ====== ================= ================= =================
+
+The latest clk register is at 312.8 ps at SS. Release 1.1's column holds what its
+records give (runs 28 and 29). Its build folder was lost with the machine after run 29,
+and its full port and arrival tables were not written again. Port hold at FF of the
+ports that release 1.1's record names, from the hand-off port reports (the same in both
+modes):
+
+=============== ================== ==================
+Port            Release 1.2 (ps)   Release 1.1 (ps)
+=============== ================== ==================
+scan_in[7]      +5.6               +21.3
+cap_last        +8.5               +1.9
+scan_in[1]      +14.9              +2.6
+tap_ready       +16.3              +6.4
+cap_data[49]    +20.4              +5.2
+rst_n, shift    +16.6              +6.3
+reg_rdata[9]    +113.5             +126.6
+=============== ================== ==================
+
+The thinnest port hold of release 1.2 at FF is scan_in[7] into chain 7's first register
+(+5.6 ps), then cap_last (+8.5 ps). Its worst port setup at SS is tap_ready at +56.1 ps
+as an input and tap_valid at +57.0 ps as an output. Because the mean arrival moved by
+about 11 ps at SS and 10 ps at FF, a top balanced to release 1.1 must be timed again with
+release 1.2's views.
 
 Release 1.1 adds the clipped-tap count to the register port as a functional ECO on
 release 1.0's routed database. It changes no port, pin, placement of an existing cell or

@@ -38,7 +38,8 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 27    27-tap-clip-eco                        eco [10]_      not timed    n/a          not timed  n/a      9 / 17   n/a
 28    28-tap-clip-second-pass                signoff [11]_  +2.2         0            +1.9       0        0        54.42%
 29    29-release-1.1-clean-checkout          signoff [12]_  +2.2         0            +1.9       0        0        54.42%
-30    30-release-1.2-clock-gating            grt [13]_      -16.2        -337         +5.7       0        not run  53.76%
+30    30-release-1.2-clock-gating            route [13]_    -16.2        -337         +5.7       0        0        53.76%
+31    31-release-1.2-lane-gate-balance       signoff [14]_  +5.8         0            +5.2       0        0        53.65%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -80,11 +81,16 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
    from an empty build folder; detailed routing converged with no marker at the end of
    the session, and the stages after it were not run. Power estimated at global routing 83.47 mW with the SRAM estimate.
 
+.. [14] Release 1.2 rebuilt from an empty build folder with the lane gates balanced on the
+   free-running tree; SIGNOFF FAIL on the rtl check's random runs alone (27 passed), power
+   83.53 mW, and every own check passed but the clock-pin slew check.
+
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
 
 The area of runs 01 to 06 is the utilization right after scan replacement. From run 07
 on it is taken at the stage reached, with repair buffers and register copies. From run
 14 on the figures are the sign-off command's, and runs/signoff.csv holds the figures
-that the last whole sign-off run of each configuration recorded (run 25 for auburn_pte,
-run 28 for auburn_pte_tap_clip).
+that the last whole sign-off run of each configuration recorded (run 31 for auburn_pte,
+run 28 for auburn_pte_tap_clip). Release 1.0's recorded figures of run 25 are in its own
+record and in the README.

@@ -7,7 +7,7 @@ noise predictor by Cholesky, solves for the predictors and sends 128 taps of 14 
 the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, built for
 888 ps (1.126 GHz) at SS, 0.63 V, 100 C.
 
-![routed layout of run 25: SRAMs, standard cells shaded by unit, pins](runs/layout.png)
+![routed layout of run 31 (release 1.2): SRAMs, standard cells shaded by unit, pins](runs/layout.png)
 
 Release 1.2 recovers power by clock gating. The lane storage (five accumulator slots with
 their narrowed and scaled values, the scale result and the 16-entry register file of each
@@ -17,20 +17,23 @@ synthesis. The function is release 1.1's, and the bench and cases are locked wit
 limits, which now hold a power goal of at most 86.7 mW on the workload run. Release 1.2's
 RTL is frozen at 49e6f6c (the gates) with 9b97ec7 (outline and growth factor).
 
-Release 1.2 is not signed off. Its block was built by `make signoff` from an empty build
-folder through global routing, where the power estimate on the workload run reads
-83.47 mW (goal 86.7 mW, release 1.1 read the same way 96.36 mW) and setup at SS is
--16.2 ps before detailed routing (run 30). Detailed routing converged with no marker,
-but the routed timing, the final database, the sign-off run and the own checks of
-release 1.2 have not been run. Releases 1.0 and 1.1
-stay signed off with the figures below. The open items of release 1.2 are kept in
-tb/pending, which is still the locked list with its one row for every item.
+Release 1.2 is built and routed, and is not signed off. Run 31 rebuilt it by the stages of
+`make signoff` from an empty build folder, with each lane gate moved up the free-running
+clock tree. The sign-off run ended in SIGNOFF FAIL on one item, the random runs of the
+RTL comparison, and passed the other 27 checks: power 83.53 mW on the workload run
+(goal 86.7 mW, release 1.1 96.37 mW), setup +5.8 ps at SS, hold +5.2 ps at FF, IR drop
+1.24%, DRC and LVS clean. The item is listed in tb/pending with its figure. Of the own
+checks, the clock-pin slew check fails on 64 unloaded leaf buffers of the lane trees (see
+below), and every other passes. The mainline's tree step now removes those buffers
+(dc74e0e), so it no longer builds run 31's database, and its own build has been taken
+only through global routing. Releases 1.0 and 1.1 stay signed off with the figures
+below.
 
 ## Releases
 
 | Release | Content | Built by | Signed off |
 |---|---|---|---|
-| 1.2 | clock gating of the lane storage, power goal 86.7 mW | `make signoff` on the mainline | no: built through global routing (run 30) |
+| 1.2 | clock gating of the lane storage, power goal 86.7 mW | `make signoff` on the mainline | no: routed and judged in run 31, one sign-off item and one own check open |
 | 1.1 | count of clipped taps per port (Auburn-PTE interface, Clipped taps) | at f662cfd: `make -f flow/Makefile final`, then `make eco` | yes, run 28; rebuilt from a clean checkout in run 29 |
 | 1.0 | first release | at 39ca042: `make signoff` | yes, run 25 |
 
@@ -46,24 +49,40 @@ itself would pass on to release 1.0's routing, recorded at twelve.
 
 ## Release 1.2 targets and results
 
-Figures come from run 30: the function checks on the gated RTL (`make function` with
-four jobs), `make signoff` at 9b97ec7 through global routing, and the power estimate of
-`flow/power.mk` on the global-routing database. The sign-off command has not judged
-release 1.2's layout yet.
+Figures come from run 31: the stages of `make signoff` from an empty build folder at
+6205ac6 (the flow of a1c4ed7), the sign-off run with `--record` on build/flow, the
+project's own checks (`make -k own-checks`), `make handoff`, and the power estimate of
+`flow/power.mk` on the global-routing database for the idle stretch. The function
+figures are the sign-off run's on the same RTL as run 30.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power on the workload run | at most 86.7 mW | 83.47 mW estimated at global routing (release 1.1 read the same way: 96.36 mW); not yet measured by sign-off | runs/30 (power estimate) |
-| Workload energy | reported | 3,983.4 nJ over 53,252 cycles (release 1.1: 4,598.6 nJ, the same cycles) | runs/30 (power estimate) |
-| Bench | every run passes | 16 of 16 items, bench_cycles 53,252 | runs/30 (function) |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/30 (function) |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; mutants 104 and 92 proved equivalent (tests/formal) | runs/30 (function) |
-| Die area | 37,000 to 38,400 um2 | 37,294 um2 (157.68 x 236.52 um) | runs/30 (floorplan) |
-| Utilization | 54% +- 1 | 53.41% expected at the floorplan, 53.76% at global routing | runs/30 (floorplan, grt) |
-| Setup, 888 ps | WNS >= 0 | -16.2 ps at SS at global routing (placement estimate), into the adder tree | runs/30 (grt) |
-| Hold | WNS >= 0 | +5.7 ps at FF at global routing | runs/30 (grt) |
-| Insertion delay of clk | at most 350 ps | 317.5 ps mean, 377.2 ps latest at SS at global routing (placement estimate); not yet routed | runs/30 (grt) |
-| Everything else | as release 1.1 | not yet judged | |
+| Power on the workload run | at most 86.7 mW | 83.53 mW (release 1.1: 96.37 mW) | runs/31 (sign-off) |
+| Workload energy | reported | 3,986.2 nJ over 53,252 cycles (release 1.1: 4,598.6 nJ estimated the same way in run 30) | runs/31 (sign-off) |
+| Power with no job running | reported | 55.97 mW estimated at global routing with the SRAM estimate, 19.0 mW without the SRAMs | runs/31 (power estimate, idle) |
+| Bench | every run passes | 16 of 16 items on the RTL, 24 of 24 on the netlists | runs/31 (sign-off) |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/31 (sign-off) |
+| Mutants caught | 85% general, 70% control | 28 of 30, 17 of 20; survivors 92 and 104 proved equivalent in tests/formal, 29, 32 and 101 as for release 1.0 | runs/31 (sign-off), make formal |
+| RTL against the final netlist | proved | NOT MET: every register's next state but the 40 expander bits proved equal, and the random runs give 15 differences in cycle 0 on lane 3's accumulator bits 39 to 41 (tb/pending) | runs/31 (sign-off) |
+| Final netlist against the synthesis | proved | equiv passes | runs/31 (sign-off) |
+| Setup, 888 ps | WNS >= 0 at every corner and mode | functional +5.8 ps at SS, +154.3 ps at TT, +208.7 ps at FF; shift mode +1,528.2 ps at SS | runs/31 (sign-off) |
+| Hold | WNS >= 0 at every corner and mode | +22.7 ps at SS, +12.5 ps at TT, +5.2 ps at FF, both modes | runs/31 (sign-off) |
+| Insertion delay of clk | at most 350 ps | SS mean 275.9 ps, latest register 312.8 ps; TT 250.2 ps, FF 218.7 ps latest (both modes) | runs/31 (layout checks) |
+| Clock-pin slew | at most 60 ps at TT (sign-off); own check at every corner | sign-off passes; own check FAILS: 64 leaf buffers of the lane trees drive nothing, so their nets have no parasitics; register pins 37.3 ps at worst at TT | runs/31 (sign-off, clock-pin slew) |
+| Stage slack band | 0 to 20% of the period at SS | mul_s1 6.1, mul_s2 5.8, rsqrt_s1 101.6, rsqrt_s2 39.1, rsqrt_s3 35.2, rsqrt_s4 93.4 ps, all in band | runs/31 (layout checks) |
+| Lane array register sinks | at most 24 | 24 at most, 10,518 registers | runs/31 (lane sinks) |
+| SLVT share | at most 28% of cells | 9.16% (8,836 cells) | runs/31 (layout checks) |
+| Die area | 37,000 to 38,400 um2 | 37,294 um2 (157.68 x 236.52 um) | runs/31 (sign-off) |
+| Utilization | 54% +- 1 | 53.65% | runs/31 (layout checks) |
+| Static IR drop | at most 3% per rail | 1.24% (8.7 mV) | runs/31 (sign-off) |
+| DRC, LVS, routing | clean | DRC 0, LVS and routing pass, 0 router markers | runs/31 (sign-off) |
+| Scan | 8 chains, shift through all | 16,212 scan flops, 7 chains of 2,271 and one of 315, 17,012 bits compared, none wrong | runs/31 (scan shift) |
+| Four-state | no unknown control output after reset | RTL and final netlist pass | runs/31 (four-state) |
+
+The sign-off run of run 31 ended in SIGNOFF FAIL with 27 checks passed and the rtl check
+failed on its random runs alone; with that item in tb/pending the verdict would read
+SIGNOFF OPEN, which was not run again. `signoff run --release` was not run, since an
+open item fails it.
 
 ## Release 1.1 targets and results
 
