@@ -160,8 +160,20 @@ mul_s2_result[41] that the clone step made (mul_s2_result[41]_clone1, with the s
 and clock) feeds the accumulator slots' merge logic, while in lane 2 it feeds only the
 scaled values' sign bits. How the random runs start such a copy was not traced, and the
 equiv check, which compares the same netlist with the synthesis, passed. The item is
-listed in tb/pending with this figure. A second draw of the random runs (``--only rtl
---seed 2``) was started to see whether the difference follows the draw.
+listed in tb/pending with this figure.
+
+A second draw (``signoff run --only rtl --seed 2``, 9 min, with the pending row in
+place) gave 45 differences, again all in cycle 0 and all on bits 39 to 41 of accumulator
+slots, now in lane 2 and further lanes::
+
+    OPEN  rtl          6 of 7 items passed, 517 s
+            fail random: 45 differences from the RTL in 64 random runs of 20000 cycles:
+            u_engine.u_lane_array.g_lane[2].u_lane.g_accumulator[0].entry[39] in cycle 0, ...
+
+The difference thus follows the draw, never outlives the first cycle, and falls only on
+registers whose next states are proved. This points at the start states that the random
+runs give to registers that the netlist has and the RTL lacks, but that was not shown,
+so the row in tb/pending does not blame the tool.
 
 Own checks
 ----------

@@ -63,7 +63,7 @@ figures are the sign-off run's on the same RTL as run 30.
 | Bench | every run passes | 16 of 16 items on the RTL, 24 of 24 on the netlists | runs/31 (sign-off) |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/31 (sign-off) |
 | Mutants caught | 85% general, 70% control | 28 of 30, 17 of 20; survivors 92 and 104 proved equivalent in tests/formal, 29, 32 and 101 as for release 1.0 | runs/31 (sign-off), make formal |
-| RTL against the final netlist | proved | NOT MET: every register's next state but the 40 expander bits proved equal, and the random runs give 15 differences in cycle 0 on lane 3's accumulator bits 39 to 41 (tb/pending) | runs/31 (sign-off) |
+| RTL against the final netlist | proved | NOT MET: every register's next state but the 40 expander bits proved equal, and the random runs give 15 differences, all in cycle 0, on lane 3's accumulator bits 39 to 41, and another draw (`--seed 2`) 45 on the same bits in more lanes (tb/pending) | runs/31 (sign-off) |
 | Final netlist against the synthesis | proved | equiv passes | runs/31 (sign-off) |
 | Setup, 888 ps | WNS >= 0 at every corner and mode | functional +5.8 ps at SS, +154.3 ps at TT, +208.7 ps at FF; shift mode +1,528.2 ps at SS | runs/31 (sign-off) |
 | Hold | WNS >= 0 at every corner and mode | +22.7 ps at SS, +12.5 ps at TT, +5.2 ps at FF, both modes | runs/31 (sign-off) |
