@@ -949,3 +949,11 @@ stages, which the sign-off command's mutant run does not exclude. The tasks ``un
 which drop the input rule and the unit's rule, and ``unassembled``, which drops the tree
 levels, fail as they must. The nine-cycle spacing of the diagonals rests on the schedule
 and is not proved here.
+
+The sign-off run on release 1.2's routed block (run 31) passed the bench on both
+netlists (24 of 24) and the comparison of the final netlist with the synthesis, but the
+comparison with the RTL is a listed miss. Its proof shows every register's next state
+equal to the RTL except the 40 expander bits that rest on random runs as in release 1.0,
+and its random runs then find bits 39 to 41 of accumulator slots different in cycle 0
+and never later (15 registers of lane 3, and 45 in more lanes with another draw). The
+start states behind this were not traced, and the item stays in tb/pending.
