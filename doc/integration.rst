@@ -14,8 +14,8 @@ Its clock tree has 264 more gates, and the lane gates hang higher on the free-ru
 tree, which moves the mean clock arrival that the top balances the DSP slices to. Its
 views are written by ``make handoff`` from build/flow, and the figures below are those of
 run 31 (sign-off run and hand-off reports), which is not signed off (see the README).
-Release 1.2's pins, their order and the supply straps follow the same rules as below on
-the new outline, and the pin tables below still describe release 1.0's outline.
+Its pins keep release 1.0's edges, layers and order, and the pin and supply tables below
+give their places on the new outline.
 
 Mean clock arrival at the register clock pins, midway between early and late:
 
@@ -57,9 +57,10 @@ release 1.2's views.
 Release 1.1 adds the clipped-tap count to the register port as a functional ECO on
 release 1.0's routed database. It changes no port, pin, placement of an existing cell or
 clock tree buffer, and its new flops join the existing scan chains. It is signed off on
-run 28, and ``make handoff`` writes its views from build/eco/tap_clip. Everything below
-describes release 1.0, whose views ``make handoff-1.0`` writes, except where a figure
-names run 28. Release 1.1 changes the port hold figures at FF listed in runs/28, and its
+run 28, and at f662cfd ``make handoff`` writes its views from build/eco/tap_clip, and
+``make handoff-1.0`` those of release 1.0. The sections below describe release 1.0 except
+where a figure names run 28, and except the outline, pin and supply tables, which give
+release 1.2's (run 31). Release 1.1 changes the port hold figures at FF listed in runs/28, and its
 thinnest margins are setup +2.2 ps at SS and hold +1.9 ps at FF in both modes.
 
 The block is signed off on run 25, which built it by one ``make signoff`` from an empty
@@ -153,9 +154,10 @@ output, so that register path is not among them.
 Outline
 -------
 
-The die of run 25 is the locked outline, 159.84 x 239.76 um, 2:3 and taller than wide,
-with its origin at the lower left corner and a core of 155.52 x 235.44 um inset by
-2.16 um on every side. The abstract is a ``CLASS BLOCK`` macro with its origin at (0, 0)
+The die of release 1.2 is 157.68 x 236.52 um, 2:3 and taller than wide, with its origin
+at the lower left corner and a core of 153.36 x 232.20 um inset by 2.16 um on every side.
+Releases 1.0 and 1.1 had the locked outline of run 25, 159.84 x 239.76 um with a core of
+155.52 x 235.44 um. The abstract is a ``CLASS BLOCK`` macro with its origin at (0, 0)
 and no ``SYMMETRY`` statement.
 
 Pins
@@ -169,8 +171,9 @@ the edge is one row, with the position of its first and last bit. The pins skip 
 tracks next to the supply straps of their layer, so their pitch varies.
 
 The tables below are the output of ``python3 flow/pin_table.py build/flow/final.def`` on
-the final database of run 25 (die 159.84 x 239.76 um), in which no pin or strap moved
-from run 16. The script fails on a DEF without a complete ``PINS`` section, a pin that
+the final database of run 31 (release 1.2, die 157.68 x 236.52 um). The west pins keep
+release 1.0's places, and the north pins moved closer together with the narrower die
+(release 1.0 spanned 5.868 to 152.220 um at a least pitch of 1.344 um). The script fails on a DEF without a complete ``PINS`` section, a pin that
 lies on no die edge or on two, and a pin shape that it cannot read (a polygon, a via or
 a rotated pin).
 
@@ -178,7 +181,7 @@ a rotated pin).
 Edge  Layer Pins Shape (um)    Span (um)        Least pitch (um)
 ===== ===== ==== ============= ================ ================
 west  M6    108  0.288 x 0.032 2.768 to 132.688 1.024
-north M5    96   0.024 x 0.288 5.868 to 152.220 1.344
+north M5    96   0.024 x 0.288 5.820 to 146.076 1.296
 ===== ===== ==== ============= ================ ================
 
 ================ === ===== ===== ============================ ==============
@@ -196,39 +199,39 @@ tap_ready        in  west  M6    94.416
 tap_last         out west  M6    95.440
 tap_port[1:0]    out west  M6    96.464 [0] to 97.488 [1]     1.024
 tap_data[31:0]   out west  M6    98.512 [0] to 132.688 [31]   1.024 to 1.856
-mgmt_clk         in  north M5    5.868
-mgmt_rst_n       in  north M5    7.212
-scan_in[7]       in  north M5    8.988
-scan_out[7]      out north M5    11.148
-reg_req          in  north M5    12.924
-reg_write        in  north M5    14.700
-scan_in[0]       in  north M5    16.908
-scan_out[0]      out north M5    18.684
-reg_addr[7:0]    in  north M5    20.028 [0] to 30.252 [7]     1.344 to 1.776
-reg_wdata[3:0]   in  north M5    31.596 [0] to 36.012 [3]     1.344 to 1.728
-scan_in[1]       in  north M5    37.788
-scan_out[1]      out north M5    39.132
-reg_wdata[14:4]  in  north M5    40.476 [4] to 58.140 [14]    1.344 to 2.160
-scan_in[2]       in  north M5    59.916
-scan_out[2]      out north M5    61.260
-reg_wdata[26:15] in  north M5    62.604 [15] to 78.588 [26]   1.344 to 1.776
-scan_in[3]       in  north M5    79.932
-scan_out[3]      out north M5    81.708
-reg_wdata[31:27] in  north M5    83.052 [27] to 88.812 [31]   1.344 to 1.728
-reg_ack          out north M5    90.156
-reg_rdata[5:0]   out north M5    91.932 [0] to 99.036 [5]     1.344 to 1.728
-scan_in[4]       in  north M5    100.380
-scan_out[4]      out north M5    101.724
-reg_rdata[16:6]  out north M5    103.500 [6] to 117.756 [16]  1.344 to 1.776
-scan_in[5]       in  north M5    119.484
-scan_out[5]      out north M5    120.828
-reg_rdata[28:17] out north M5    122.172 [17] to 138.204 [28] 1.344 to 1.776
-scan_in[6]       in  north M5    139.548
-scan_out[6]      out north M5    141.276
-reg_rdata[31:29] out north M5    143.052 [29] to 147.036 [31] 1.776 to 2.208
-reg_irq          out north M5    148.380
-test_mode        in  north M5    150.156
-scan_en          in  north M5    152.220
+mgmt_clk         in  north M5    5.820
+mgmt_rst_n       in  north M5    7.116
+scan_in[7]       in  north M5    8.844
+scan_out[7]      out north M5    10.956
+reg_req          in  north M5    12.684
+reg_write        in  north M5    14.412
+scan_in[0]       in  north M5    16.572
+scan_out[0]      out north M5    17.868
+reg_addr[7:0]    in  north M5    19.596 [0] to 29.484 [7]     1.296 to 1.728
+reg_wdata[3:0]   in  north M5    30.780 [0] to 35.052 [3]     1.296 to 1.680
+scan_in[1]       in  north M5    36.348
+scan_out[1]      out north M5    38.076
+reg_wdata[14:4]  in  north M5    39.372 [4] to 56.124 [14]    1.296 to 2.112
+scan_in[2]       in  north M5    57.852
+scan_out[2]      out north M5    59.580
+reg_wdata[26:15] in  north M5    60.876 [15] to 76.332 [26]   1.296 to 1.728
+scan_in[3]       in  north M5    77.628
+scan_out[3]      out north M5    78.924
+reg_wdata[31:27] in  north M5    80.220 [27] to 86.220 [31]   1.296 to 1.728
+reg_ack          out north M5    87.516
+reg_rdata[5:0]   out north M5    88.812 [0] to 95.724 [5]     1.296 to 1.728
+scan_in[4]       in  north M5    97.404
+scan_out[4]      out north M5    98.700
+reg_rdata[16:6]  out north M5    99.996 [6] to 114.204 [16]   1.296 to 1.728
+scan_in[5]       in  north M5    115.500
+scan_out[5]      out north M5    116.796
+reg_rdata[28:17] out north M5    118.092 [17] to 133.548 [28] 1.296 to 1.728
+scan_in[6]       in  north M5    135.276
+scan_out[6]      out north M5    136.572
+reg_rdata[31:29] out north M5    137.868 [29] to 140.892 [31] 1.296 to 1.728
+reg_irq          out north M5    142.620
+test_mode        in  north M5    143.916
+scan_en          in  north M5    146.076
 ================ === ===== ===== ============================ ==============
 
 The register port pins are spread along the whole north edge, and the scan pins of
@@ -241,15 +244,15 @@ Supply pins
 VDD and VSS each have one pin, made of the block's top straps. Each strap is 1.6 um wide
 and is a pin shape over its whole length, so the top's grid may join it at any point
 along it. The straps of each net are 10.8 um apart, and those of VDD and VSS alternate,
-5.4 um apart (run 25, same script):
+5.4 um apart (run 31, same script):
 
 === ===== ========== ===== ========== ============================================================================================================================================================================================ ==================
 Net Layer Straps     Count Width (um) Centres (um)                                                                                                                                                                                 Extent (um)
 === ===== ========== ===== ========== ============================================================================================================================================================================================ ==================
-VDD M8    horizontal 22    1.600      y 9.360, 20.160, 30.960, 41.760, 52.560, 63.360, 74.160, 84.960, 95.760, 106.560, 117.360, 128.160, 138.960, 149.760, 160.560, 171.360, 182.160, 192.960, 203.760, 214.560, 225.360, 236.160 x 2.160 to 157.680
-VDD M9    vertical   14    1.600      x 9.360, 20.160, 30.960, 41.760, 52.560, 63.360, 74.160, 84.960, 95.760, 106.560, 117.360, 128.160, 138.960, 149.760                                                                         y 2.151 to 237.609
-VSS M8    horizontal 22    1.600      y 3.960, 14.760, 25.560, 36.360, 47.160, 57.960, 68.760, 79.560, 90.360, 101.160, 111.960, 122.760, 133.560, 144.360, 155.160, 165.960, 176.760, 187.560, 198.360, 209.160, 219.960, 230.760 x 2.160 to 157.680
-VSS M9    vertical   15    1.600      x 3.960, 14.760, 25.560, 36.360, 47.160, 57.960, 68.760, 79.560, 90.360, 101.160, 111.960, 122.760, 133.560, 144.360, 155.160                                                                y 2.151 to 237.609
+VDD M8    horizontal 21    1.600      y 9.360, 20.160, 30.960, 41.760, 52.560, 63.360, 74.160, 84.960, 95.760, 106.560, 117.360, 128.160, 138.960, 149.760, 160.560, 171.360, 182.160, 192.960, 203.760, 214.560, 225.360          x 2.160 to 155.520
+VDD M9    vertical   14    1.600      x 9.360, 20.160, 30.960, 41.760, 52.560, 63.360, 74.160, 84.960, 95.760, 106.560, 117.360, 128.160, 138.960, 149.760                                                                         y 2.151 to 234.369
+VSS M8    horizontal 22    1.600      y 3.960, 14.760, 25.560, 36.360, 47.160, 57.960, 68.760, 79.560, 90.360, 101.160, 111.960, 122.760, 133.560, 144.360, 155.160, 165.960, 176.760, 187.560, 198.360, 209.160, 219.960, 230.760 x 2.160 to 155.960
+VSS M9    vertical   15    1.600      x 3.960, 14.760, 25.560, 36.360, 47.160, 57.960, 68.760, 79.560, 90.360, 101.160, 111.960, 122.760, 133.560, 144.360, 155.160                                                                y 2.151 to 234.369
 === ===== ========== ===== ========== ============================================================================================================================================================================================ ==================
 
 Inside the block, every M8 and M9 crossing of one net has a via array. M7 straps at a
