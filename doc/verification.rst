@@ -485,6 +485,119 @@ tap_last reset removed      fails in the RTL and in the netlist, 3,001 unknown e
 
 The chain lengths found by the trace equal those that the stitching script reports.
 
+RTL comparison by simulation
+----------------------------
+
+The sign-off command's ``rtl`` check proves the next state of every register of the
+final netlist equal to the RTL, except for 40 compare points that it leaves to random
+runs. All 40 lack a reset:
+
+=============================== ====== ==================================================
+Register                        Bits   Loaded by the RTL when
+=============================== ====== ==================================================
+u_engine.u_expander.half_mask   21-39  shift_load is 1
+u_engine.u_expander.sticky_mask 20-39  shift_load is 1
+u_engine.u_solver.local_wait    2      issue.hold_local is 1 and stop is 0
+=============================== ====== ==================================================
+
+Synthesis merged the RTL registers mul_s2_load[39..41] of each lane into mul_s2_load[38].
+The random runs start the three RTL registers independently of the one netlist register,
+a start state that the netlist cannot have, and then fail on accumulator bits 39 to 41 in
+cycle 0. The own check ``make -f checks/simulation.mk rtl-compare`` takes the place of
+those random runs. It simulates the RTL and the netlist in lockstep under the locked
+testbench.
+
+``checks/rtl_compare.py`` builds the bench in Verilator with ``checks/rtl_compare_tb.sv``
+in place of the design. That file defines a module auburn_pte, which the bench
+instantiates as it would the block. It contains a copy of the RTL whose top is renamed
+auburn_pte_rtl and a copy of the netlist whose top is renamed auburn_pte_netlist, both
+written into the build folder. Both copies receive every input as the bench drives it
+(scan_en, test_mode and scan_in included). Only the netlist's outputs return to the
+bench, which therefore still judges the netlist. The compare points are looked up in the
+netlist by instance name at build time and written to an include file. The scan flops
+(SDFHx1) have only QN, and the Liberty function of the flop gives the inversion.
+
+Once both resets have been released for the first time, the copies are compared 0.5 ps
+after every rising and falling edge of clk and mgmt_clk. The bench moves its inputs and
+both clocks only on whole picoseconds, and the two clocks never share an edge, so both
+copies have settled by then and no other event falls in that time step. Later resets in
+the reset and sweep runs are compared like any other cycle. Every output is compared
+except scan_out. A compare point is compared from the clk edge at which the RTL copy
+first loads it after the release (the condition in the table above). Until then each
+copy holds its own start value, which no bench check can observe. A netlist flop that
+loads later than the RTL, or never, then shows its own value against the RTL's from that
+edge on.
+
+Every entry of the bench in ``design.json`` runs with ``+period_ns=0.888`` appended, as
+the sign-off command does, from three start states:
+
+======= =====================================================
+Start   Arguments
+======= =====================================================
+seed1   ``+verilator+rand+reset+2 +verilator+seed+1``
+seed2   ``+verilator+rand+reset+2 +verilator+seed+2``
+ones    ``+verilator+rand+reset+1``
+======= =====================================================
+
+The build uses ``--x-initial unique``, so in the random starts every register and SRAM
+word of each copy draws its own value. The start arguments follow those of the entry and
+take precedence, so the reset run with seed 8 runs from these three starts and not from
+its own seed.
+
+A difference is reported as ``$error`` with the time, the name and both values. The first
+difference of each name is printed, and all are counted in the summary that the wrapper
+prints at the end. A run passes only when it prints BENCH PASS, exits with status 0
+within 3,600 s and reports compared edges and no difference. A missing netlist, a compare
+point missing from the netlist, a name that Verilator cannot resolve in the RTL copy and
+a failed build each fail the check.
+
+Both copies and the bench are built in one Verilator model at ``-O1``, with the C++ split
+into 16 groups. ``RTL_COMPARE_JOBS`` sets the number of compile jobs and of runs at a time
+(1 unless given), and ``SIM_CPU`` the cores. Run logs are kept in
+``build/checks_sim/rtl_compare/runs``.
+
+``make -f checks/simulation.mk rtl-compare-fails`` ties D of half_mask[21] to 1 in a copy
+of the netlist (``checks/rtl_compare_break.py``) and runs the workload run from the seed1
+start. The RTL loads 0 into that bit at every shift load, so the check must fail, and the
+target also requires the failure to be a difference.
+
+Results
+~~~~~~~
+
+The rows were taken on run 31's routed netlist with Verilator 5.046, with
+``RTL_COMPARE_JOBS=2`` on two cores. Every run printed BENCH PASS, loaded all 40 compare
+points and showed no difference. Edges are those compared, the same for each start, and
+times are wall-clock seconds of each run. The build took 461 s, and the check 2,008 s in
+all.
+
+====================== ========= ====== ====== ======
+Run                    Edges     seed1  seed2  ones
+====================== ========= ====== ====== ======
+test=workload,seed=1     119,313   33 s   43 s   39 s
+test=stalls,seed=2        70,298   20 s   15 s   17 s
+test=framing,seed=3      181,089   39 s   43 s   44 s
+test=pivot,seed=4        520,959  107 s  124 s  148 s
+test=saturation,seed=5   786,679  234 s  274 s  287 s
+test=config,seed=6        48,958   19 s   18 s   17 s
+test=abort,seed=7        305,967  110 s   74 s   90 s
+test=resets,seed=8       218,085   65 s   62 s   66 s
+test=sweep,seed=9        662,267  171 s  164 s  160 s
+test=resets,seed=10      218,169   60 s   62 s   52 s
+test=stalls,seed=11       74,373   14 s   16 s   24 s
+test=abort,seed=12       305,125   77 s   71 s  110 s
+====================== ========= ====== ====== ======
+
+``rtl-compare-fails`` failed as it must (577 s with its own build). In the workload run
+half_mask[21] differed from the first shift load at 9,621.9 ns, and from 11,643.0 ns on
+tap_data differed too (0x0ffa3ff3 in the RTL, 0x0ffa3ff2 in the netlist). The bench
+ended in BENCH FAIL on the same taps, and 94,021 differences were counted.
+
+Registers other than the 40 compare points, which the proof covers, are seen only
+through the outputs, and scan_out is not compared. The check simulates without delays and in
+two states, so it says nothing of timing or of unknown values, and it sees only the
+inputs that the bench's runs apply. The bench holds scan_en at 0 and sets test_mode only
+around one core reset of the reset runs, so shift mode is not exercised.
+
 Layout target checks
 --------------------
 

@@ -184,7 +184,9 @@ kit is copied into the repository.
 The project's own checks run after the sign-off command, each with a target that shows it
 failing on a bad input: the scan shift simulation through every chain of the final
 netlist (`scan-shift`, `scan-shift-fails`), the four-state simulation in Icarus of the RTL
-and of the final netlist (`four-state`, `four-state-fails`), and the layout targets that the
+and of the final netlist (`four-state`, `four-state-fails`), the lockstep simulation of the RTL
+and the final netlist under every bench run, which stands in for the random runs of the RTL
+comparison (`rtl-compare`, `rtl-compare-fails`), and the layout targets that the
 command does not measure (`layout-checks`, `layout-checks-fails`: utilization, outline, pin
 edges, SLVT share, lane register sinks, and at each corner and mode the insertion delay,
 the clock slew at every pin of the trees, judged at TT on the clock pins, and the per-stage slack band), the stage balance report (`stage-balance`), the lane array sink report (`lane-sinks`) and the clock pin slew report (`clock-pin-slew`). The
