@@ -102,8 +102,10 @@ $(BUILD)/9_route.odb: $(BUILD)/8_grt.odb $(call hash,$(FLOW_DIR)/route.tcl) $(ca
 	$(call run,THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) openroad -threads $(ROUTE_THREADS) -no_init -exit $(FLOW_DIR)/route.tcl,9_route)
 	cat $(BUILD)/reports/route_summary.txt
 
-$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(call hash,$(FLOW_DIR)/eco.tcl) $(call hash,$(TIMING_SCRIPTS))
+$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(call hash,$(FLOW_DIR)/eco.tcl) $(call hash,$(FLOW_DIR)/eco_hold.tcl) $(call hash,$(TIMING_SCRIPTS))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/eco.tcl,10_eco)
+	$(call run,$(OPENROAD) $(FLOW_DIR)/eco_hold.tcl,10_eco_hold)
+	grep "^hold" $(BUILD)/logs/10_eco_hold.log
 	cat $(BUILD)/reports/eco_summary.txt
 
 $(BUILD)/final.odb: $(BUILD)/10_eco.odb $(call hash,$(FLOW_DIR)/final.tcl) $(call hash,$(TIMING_SCRIPTS))
