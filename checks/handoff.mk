@@ -155,10 +155,10 @@ clock-pin-slew:
 	exit $$status
 
 # must fail twice: on a SPEF without the mgmt_clk net, whose worst pins would
-# then read about 15 ps, and with a limit of 40 ps, under the register clock
-# pins at TT
+# then read about 15 ps, and with a limit of 30 ps, under the register clock
+# pins at TT (39.8 ps at worst in run 32, 47.4 ps in run 25)
 clock-pin-slew-fails:
-	@mkdir -p $(HANDOFF_FAILS)/no_mgmt_clk $(HANDOFF_FAILS)/limit_40
+	@mkdir -p $(HANDOFF_FAILS)/no_mgmt_clk $(HANDOFF_FAILS)/limit_30
 	@index=$$(sed -n 's/^\*\([0-9]*\) mgmt_clk$$/\1/p' $(SPEF)); \
 	awk -v net="*D_NET *$$index " 'index($$0, net) == 1 {skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
 	  $(SPEF) > $(HANDOFF_FAILS)/no_mgmt_clk/no_mgmt_clk.spef; \
@@ -166,7 +166,7 @@ clock-pin-slew-fails:
 	if [ $$code -eq 0 ] || ! grep -q "^FAIL clock_pin_slew .* tree nets without parasitics: 1$$" $(HANDOFF_FAILS)/no_mgmt_clk/logs/clock_pin_slew_TT.log; then \
 	  echo "the clock pin slew check passed a SPEF without the mgmt_clk net"; exit 1; fi; \
 	rm $(HANDOFF_FAILS)/no_mgmt_clk/no_mgmt_clk.spef; \
-	$(call clock_slew_session,$(HANDOFF_FAILS)/limit_40,TT,40); \
-	if [ $$code -eq 0 ] || ! grep -q "^FAIL clock_pin_slew .* register pins over 40 ps: " $(HANDOFF_FAILS)/limit_40/logs/clock_pin_slew_TT.log; then \
-	  echo "the clock pin slew check passed a limit of 40 ps"; exit 1; fi; \
+	$(call clock_slew_session,$(HANDOFF_FAILS)/limit_30,TT,30); \
+	if [ $$code -eq 0 ] || ! grep -q "^FAIL clock_pin_slew .* register pins over 30 ps: " $(HANDOFF_FAILS)/limit_30/logs/clock_pin_slew_TT.log; then \
+	  echo "the clock pin slew check passed a limit of 30 ps"; exit 1; fi; \
 	echo "the clock pin slew check failed on both bad inputs, as it should"
