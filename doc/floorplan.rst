@@ -27,19 +27,19 @@ growth (8.1%, run 13) was 155.52 x 233.28 um. It grew 11.2% up to the clock tree
 the band's upper edge for the growth that routing adds. That build was stopped, and the
 growth factor was set to the measured 11.2% (run 30).
 
-=========================================== =================== ===================
+=========================================== ==================== ===================
 Quantity                                    Release 1.0 (run 23) Release 1.2 (run 30)
-=========================================== =================== ===================
-cells at synthesis                          104,761             91,822
-scan flops after replacement                15,134              15,334
-cell area after scan replacement            14,261 um2          13,209 um2
-SRAM area (six macros)                      4,213.4 um2         4,213.4 um2
-die                                         159.84 x 239.76 um  157.68 x 236.52 um
-core                                        155.52 x 235.44 um  153.36 x 232.20 um
-utilization after scan replacement          50.79%              49.26%
-growth factor                               1.081               1.112
-expected utilization when routed            53.94%              53.41%
-=========================================== =================== ===================
+=========================================== ==================== ===================
+cells at synthesis                          104,761              91,822
+scan flops after replacement                15,134               15,334
+cell area after scan replacement            14,261 um2           13,209 um2
+SRAM area (six macros)                      4,213.4 um2          4,213.4 um2
+die                                         159.84 x 239.76 um   157.68 x 236.52 um
+core                                        155.52 x 235.44 um   153.36 x 232.20 um
+utilization after scan replacement          50.79%               49.26%
+growth factor                               1.081                1.112
+expected utilization when routed            53.94%               53.41%
+=========================================== ==================== ===================
 
 The floorplan check holds the expected utilization to 54% +- 1 point on the database
 right after scan replacement, and the layout check of ``make signoff`` holds the routed
@@ -391,7 +391,10 @@ eco         10_eco.odb             flavour swaps on the routed database: SLVT on
                                    failing setup paths and slew drivers, one
                                    flavour slower on drivers short of hold, SLVT
                                    for the clock gate of a register still short
-                                   of hold; no wire moves
+                                   of hold; then hold at FF with the FF views
+                                   alone and the sign-off constraints, one
+                                   flavour slower back along each short path;
+                                   no wire moves
 final       final.odb, final.gds,  fill, netlist (final.v), LEF abstract
             final.lef              (final.lef), SPEF, GDS streamed by KLayout
 views       auburn_pte_SS.lib,     Liberty view of each corner, each in a session

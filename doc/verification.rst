@@ -587,7 +587,12 @@ test=stalls,seed=11       74,373   14 s   16 s   24 s
 test=abort,seed=12       305,125   77 s   71 s  110 s
 ====================== ========= ====== ====== ======
 
-``rtl-compare-fails`` failed as it must (577 s with its own build). In the workload run
+On run 32's final netlist, in ``make -k own-checks`` with ``RTL_COMPARE_JOBS=3`` on
+three cores, all 36 runs passed again with the same edge counts and no difference; the
+build took 423 s and the check 1,479 s.
+
+``rtl-compare-fails`` failed as it must (577 s with its own build on run 31's netlist, and
+505 s on run 32's with the same differences). In the workload run
 half_mask[21] differed from the first shift load at 9,621.9 ns, and from 11,643.0 ns on
 tap_data differed too (0x0ffa3ff3 in the RTL, 0x0ffa3ff2 in the netlist). The bench
 ended in BENCH FAIL on the same taps, and 94,021 differences were counted.
@@ -989,16 +994,16 @@ Results
 ``signoff run signoff/auburn_pte.toml --only lock,design,bench,coverage,mutants`` with
 four jobs on the gated RTL (commit 49e6f6c) gave:
 
-================= ===================================================== =======
-Check             Figure                                                Verdict
-================= ===================================================== =======
-lock              188 files equal the locked copies                     pass
-bench             16 of 16 items, bench_cycles 53,252 as in release 1.1 pass
-coverage, lines   99.76% (1,257 of 1,260), at least 90%                 pass
-coverage, branches 99.10% (550 of 555), at least 90%                    pass
-mutants, all      28 of 30, at least 26                                 pass
-mutants, control  17 of 20, at least 14                                 pass
-================= ===================================================== =======
+================== ===================================================== =======
+Check              Figure                                                Verdict
+================== ===================================================== =======
+lock               188 files equal the locked copies                     pass
+bench              16 of 16 items, bench_cycles 53,252 as in release 1.1 pass
+coverage, lines    99.76% (1,257 of 1,260), at least 90%                 pass
+coverage, branches 99.10% (550 of 555), at least 90%                     pass
+mutants, all       28 of 30, at least 26                                 pass
+mutants, control   17 of 20, at least 14                                 pass
+================== ===================================================== =======
 
 The bench's twelve runs took 36.4 s of CPU time in all (rtl_simulation_s), against
 8.4 s on release 1.1's RTL. The nested gates cost most of it in Verilator: with the same
@@ -1063,10 +1068,21 @@ which drop the input rule and the unit's rule, and ``unassembled``, which drops 
 levels, fail as they must. The nine-cycle spacing of the diagonals rests on the schedule
 and is not proved here.
 
-The sign-off run on release 1.2's routed block (run 31) passed the bench on both
-netlists (24 of 24) and the comparison of the final netlist with the synthesis, but the
-comparison with the RTL is a listed miss. Its proof shows every register's next state
-equal to the RTL except the 40 expander bits that rest on random runs as in release 1.0,
-and its random runs then find bits 39 to 41 of accumulator slots different in cycle 0
-and never later (15 registers of lane 3, and 45 in more lanes with another draw). The
-start states behind this were not traced, and the item stays in tb/pending.
+The sign-off runs on release 1.2's routed block (runs 31 and 32) passed the bench on
+both netlists (24 of 24) and the comparison of the final netlist with the synthesis. The
+comparison with the RTL stays open, as a fault of the sign-off command listed in
+tb/pending. Its proof shows every register's next state equal to the RTL except the 40
+expander and solver bits that rest on random runs, as in release 1.0, and its random
+runs then find bits 39 to 41 of accumulator slots different in cycle 0 and never later
+(15 registers of lane 3 in both runs, and 45 in more lanes with ``--seed 2``). Synthesis
+merged each lane's RTL registers mul_s2_load[39] to [41], copies of the load value's
+sign, into mul_s2_load[38], and the netlist has no register of those names. The random
+runs start the three RTL registers apart from the one netlist register, which the
+netlist cannot do. The lane gate and the slot gates are enabled during reset, so each
+slot loads mul_s2_merge ? mul_s2_load : mul_s2_result in the first cycle, and bits 39 to
+41 can differ when a lane's merge flag starts at 1 and a merged register starts apart
+from bit 38. Bit 38, whose register the netlist keeps under its own name, never differs.
+This account rests on the netlist and on reasoning, since the command's random runs
+cannot be started from a chosen state. The own check rtl-compare (RTL comparison by
+simulation, above) stands in for the random runs, and it compares the 40 undecided
+registers and every output in lockstep.

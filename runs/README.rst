@@ -40,6 +40,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 29    29-release-1.1-clean-checkout          signoff [12]_  +2.2         0            +1.9       0        0        54.42%
 30    30-release-1.2-clock-gating            route [13]_    -16.2        -337         +5.7       0        0        53.76%
 31    31-release-1.2-lane-gate-balance       signoff [14]_  +5.8         0            +5.2       0        0        53.65%
+32    32-release-1.2-port-hold               signoff [15]_  +5.9         0            +1.6       0        0        53.51%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -85,12 +86,17 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
    free-running tree; SIGNOFF FAIL on the rtl check's random runs alone (27 passed), power
    83.53 mW, and every own check passed but the clock-pin slew check.
 
+.. [15] Release 1.2's mainline database: the tree without unloaded buffers, routed,
+   with the routed ECO's hold step at FF in a session of its own; SIGNOFF OPEN with 27
+   passed and the rtl check's random runs open as a 'tool:' row, power 82.20 mW, and
+   every own check passed.
+
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
 
 The area of runs 01 to 06 is the utilization right after scan replacement. From run 07
 on it is taken at the stage reached, with repair buffers and register copies. From run
 14 on the figures are the sign-off command's, and runs/signoff.csv holds the figures
-that the last whole sign-off run of each configuration recorded (run 31 for auburn_pte,
+that the last whole sign-off run of each configuration recorded (run 32 for auburn_pte,
 run 28 for auburn_pte_tap_clip). Release 1.0's recorded figures of run 25 are in its own
 record and in the README.
