@@ -17,23 +17,34 @@ synthesis. The function is release 1.1's, and the bench and cases are locked wit
 limits, which now hold a power goal of at most 86.7 mW on the workload run. Release 1.2's
 RTL is frozen at 49e6f6c (the gates) with 9b97ec7 (outline and growth factor).
 
-Release 1.2 is built and routed, and is not signed off. Run 31 rebuilt it by the stages of
-`make signoff` from an empty build folder, with each lane gate moved up the free-running
-clock tree. The sign-off run ended in SIGNOFF FAIL on one item, the random runs of the
-RTL comparison, and passed the other 27 checks: power 83.53 mW on the workload run
-(goal 86.7 mW, release 1.1 96.37 mW), setup +5.8 ps at SS, hold +5.2 ps at FF, IR drop
-1.24%, DRC and LVS clean. The item is listed in tb/pending with its figure. Of the own
-checks, the clock-pin slew check fails on 64 unloaded leaf buffers of the lane trees (see
-below), and every other passes. The mainline's tree step now removes those buffers
-(dc74e0e), so it no longer builds run 31's database, and its own build has been taken
-only through global routing. Releases 1.0 and 1.1 stay signed off with the figures
-below.
+Release 1.2 is built, routed and judged, and is not signed off. Run 32 built the
+mainline's database, with the lane gates moved up the free-running clock tree, the tree's
+unloaded buffers removed and a routed ECO that judges hold at FF one corner at a time.
+Its sign-off run ended in SIGNOFF OPEN: 27 checks passed, among them power 82.20 mW on
+the workload run (goal 86.7 mW, release 1.1 96.37 mW), setup +5.9 ps at SS, hold +1.6 ps
+at FF, IR drop 1.21%, DRC and LVS clean, and every own check of the project passed
+(the clock-pin slew must-fail after its tightened limit was changed, see runs/32). The one
+open item is the random runs of the RTL comparison, a fault of the sign-off command
+(below), for which the own check `rtl-compare` stands in. Releases 1.0 and 1.1 stay
+signed off with the figures below.
+
+The sign-off command's RTL comparison proves every register's next state of release
+1.2's netlist equal to the RTL except 40 expander and solver bits, which it leaves to 64
+random runs. Those runs start each lane's RTL registers mul_s2_load[39] to [41] apart
+from mul_s2_load[38], into which synthesis merged them (they hold copies of the load
+value's sign), a start state that the netlist cannot have. The accumulator slots load
+these registers during reset, so their bits 39 to 41 can differ in cycle 0 and never later
+(15 registers in runs 31 and 32, 45 with another draw). The item is listed in tb/pending
+as a 'tool:' row. The own check `rtl-compare` runs every bench run with the RTL and the
+final netlist side by side from three start states and compares the 40 undecided
+registers and every output on every clock edge (Auburn-PTE verification, RTL comparison
+by simulation). It passed on run 32's netlist, 36 runs with no difference.
 
 ## Releases
 
 | Release | Content | Built by | Signed off |
 |---|---|---|---|
-| 1.2 | clock gating of the lane storage, power goal 86.7 mW | `make signoff` on the mainline | no: routed and judged in run 31, one sign-off item and one own check open |
+| 1.2 | clock gating of the lane storage, power goal 86.7 mW | `make signoff` on the mainline | no: routed and judged in run 32, SIGNOFF OPEN on one item that the sign-off command gets wrong |
 | 1.1 | count of clipped taps per port (Auburn-PTE interface, Clipped taps) | at f662cfd: `make -f flow/Makefile final`, then `make eco` | yes, run 28; rebuilt from a clean checkout in run 29 |
 | 1.0 | first release | at 39ca042: `make signoff` | yes, run 25 |
 
@@ -49,40 +60,46 @@ itself would pass on to release 1.0's routing, recorded at twelve.
 
 ## Release 1.2 targets and results
 
-Figures come from run 31: the stages of `make signoff` from an empty build folder at
-6205ac6 (the flow of a1c4ed7), the sign-off run with `--record` on build/flow, the
-project's own checks (`make -k own-checks`), `make handoff`, and the power estimate of
-`flow/power.mk` on the global-routing database for the idle stretch. The function
-figures are the sign-off run's on the same RTL as run 30.
+Figures come from run 32: the mainline's flow from the tree step on, over the synthesis
+and placement of run 31 (the same scripts and inputs; run 31 built them by the stages of
+`make signoff` from an empty build folder), then the sign-off run with `--record` on
+build/flow, the project's own checks (`make -k own-checks`), `make handoff`, and the
+power estimate of `flow/power.mk` on the final database for the idle stretch.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power on the workload run | at most 86.7 mW | 83.53 mW (release 1.1: 96.37 mW) | runs/31 (sign-off) |
-| Workload energy | reported | 3,986.2 nJ over 53,252 cycles (release 1.1: 4,598.6 nJ estimated the same way in run 30) | runs/31 (sign-off) |
-| Power with no job running | reported | 55.97 mW estimated at global routing with the SRAM estimate, 19.0 mW without the SRAMs | runs/31 (power estimate, idle) |
-| Bench | every run passes | 16 of 16 items on the RTL, 24 of 24 on the netlists | runs/31 (sign-off) |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/31 (sign-off) |
-| Mutants caught | 85% general, 70% control | 28 of 30, 17 of 20; survivors 92 and 104 proved equivalent in tests/formal, 29, 32 and 101 as for release 1.0 | runs/31 (sign-off), make formal |
-| RTL against the final netlist | proved | NOT MET: every register's next state but the 40 expander bits proved equal, and the random runs give 15 differences, all in cycle 0, on lane 3's accumulator bits 39 to 41, and another draw (`--seed 2`) 45 on the same bits in more lanes (tb/pending) | runs/31 (sign-off) |
-| Final netlist against the synthesis | proved | equiv passes | runs/31 (sign-off) |
-| Setup, 888 ps | WNS >= 0 at every corner and mode | functional +5.8 ps at SS, +154.3 ps at TT, +208.7 ps at FF; shift mode +1,528.2 ps at SS | runs/31 (sign-off) |
-| Hold | WNS >= 0 at every corner and mode | +22.7 ps at SS, +12.5 ps at TT, +5.2 ps at FF, both modes | runs/31 (sign-off) |
-| Insertion delay of clk | at most 350 ps | SS mean 275.9 ps, latest register 312.8 ps; TT 250.2 ps, FF 218.7 ps latest (both modes) | runs/31 (layout checks) |
-| Clock-pin slew | at most 60 ps at TT (sign-off); own check at every corner | sign-off passes; own check FAILS: 64 leaf buffers of the lane trees drive nothing, so their nets have no parasitics; register pins 37.3 ps at worst at TT | runs/31 (sign-off, clock-pin slew) |
-| Stage slack band | 0 to 20% of the period at SS | mul_s1 6.1, mul_s2 5.8, rsqrt_s1 101.6, rsqrt_s2 39.1, rsqrt_s3 35.2, rsqrt_s4 93.4 ps, all in band | runs/31 (layout checks) |
-| Lane array register sinks | at most 24 | 24 at most, 10,518 registers | runs/31 (lane sinks) |
-| SLVT share | at most 28% of cells | 9.16% (8,836 cells) | runs/31 (layout checks) |
-| Die area | 37,000 to 38,400 um2 | 37,294 um2 (157.68 x 236.52 um) | runs/31 (sign-off) |
-| Utilization | 54% +- 1 | 53.65% | runs/31 (layout checks) |
-| Static IR drop | at most 3% per rail | 1.24% (8.7 mV) | runs/31 (sign-off) |
-| DRC, LVS, routing | clean | DRC 0, LVS and routing pass, 0 router markers | runs/31 (sign-off) |
-| Scan | 8 chains, shift through all | 16,212 scan flops, 7 chains of 2,271 and one of 315, 17,012 bits compared, none wrong | runs/31 (scan shift) |
-| Four-state | no unknown control output after reset | RTL and final netlist pass | runs/31 (four-state) |
+| Power on the workload run | at most 86.7 mW | 82.20 mW (release 1.1: 96.37 mW) | runs/32 (sign-off) |
+| Workload energy | reported | 3,923.0 nJ over 53,252 cycles (release 1.1: 4,598.6 nJ estimated the same way in run 30) | runs/32 (sign-off) |
+| Power with no job running | reported | 55.87 mW estimated on the routed database with the SRAM estimate, 18.9 mW without the SRAMs | runs/32 (power estimate, idle) |
+| Bench | every run passes | 16 of 16 items on the RTL, 24 of 24 on the netlists | runs/32 (sign-off) |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/32 (sign-off) |
+| Mutants caught | 85% general, 70% control | 28 of 30, 17 of 20; survivors 92 and 104 proved equivalent in tests/formal, 29, 32 and 101 as for release 1.0 | runs/32 (sign-off), make formal |
+| RTL against the final netlist | proved | OPEN ('tool:' row in tb/pending): every register's next state but 40 expander and solver bits proved equal; the random runs give 15 differences, all in cycle 0, on lane 3's accumulator bits 39 to 41, from RTL registers that synthesis merged and that the runs start apart. Own check `rtl-compare`: 36 of 36 runs, no difference | runs/32 (sign-off, rtl compare) |
+| Final netlist against the synthesis | proved | equiv passes | runs/32 (sign-off) |
+| Setup, 888 ps | WNS >= 0 at every corner and mode | functional +5.9 ps at SS, +152.4 ps at TT, +207.1 ps at FF; shift mode +1,547.0 ps at SS | runs/32 (sign-off) |
+| Hold | WNS >= 0 at every corner and mode | +22.5 ps at SS, +10.7 ps at TT, +1.6 ps at FF, both modes | runs/32 (sign-off) |
+| Insertion delay of clk | at most 350 ps | SS mean 273.6 ps, latest register 309.0 ps; TT 247.2 ps, FF 216.0 ps latest | runs/32 (layout checks) |
+| Clock-pin slew | at most 60 ps at TT (sign-off); own check at every corner | sign-off passes (39.8 ps at worst at TT); own check passes at SS, TT and FF, register pins 45.7, 39.8 and 37.5 ps at worst, two mgmt_clk buffer inputs over 60 ps and not judged (123.8 ps at TT) | runs/32 (sign-off, layout checks, clock-pin slew) |
+| Stage slack band | 0 to 20% of the period at SS | mul_s1 26.2, mul_s2 5.9, rsqrt_s1 102.6, rsqrt_s2 35.7, rsqrt_s3 34.8, rsqrt_s4 93.3 ps, all in band | runs/32 (layout checks) |
+| Lane array register sinks | at most 24 | 24 at most, 10,518 registers | runs/32 (layout checks, lane sinks) |
+| SLVT share | at most 28% of cells | 9.12% (8,768 cells) | runs/32 (layout checks) |
+| Die area | 37,000 to 38,400 um2 | 37,294 um2 (157.68 x 236.52 um) | runs/32 (sign-off) |
+| Utilization | 54% +- 1 | 53.51% | runs/32 (layout checks) |
+| Static IR drop | at most 3% per rail | 1.21% (8.5 mV) | runs/32 (sign-off) |
+| DRC, LVS, routing | clean | DRC 0, LVS and routing pass, 0 router markers | runs/32 (sign-off) |
+| Scan | 8 chains, shift through all | 16,212 scan flops, 7 chains of 2,271 and one of 315, 17,012 bits compared, none wrong | runs/32 (scan shift) |
+| Four-state | no unknown control output after reset | RTL and final netlist pass | runs/32 (four-state) |
 
-The sign-off run of run 31 ended in SIGNOFF FAIL with 27 checks passed and the rtl check
-failed on its random runs alone; with that item in tb/pending the verdict would read
-SIGNOFF OPEN, which was not run again. `signoff run --release` was not run, since an
-open item fails it.
+The sign-off run of run 32 ended in SIGNOFF OPEN with 27 checks passed and the rtl
+check's random runs open on the 'tool:' row. `signoff run --release` in its own folder
+(50 min) ended in SIGNOFF FAIL with 28 passed: at the release bars the rtl check has no
+random runs and failed its register item instead, 5,714 of 16,350 registers' next states
+unmatched, all through 978 netlist-only registers (the placement's register copies) and
+148 RTL registers without a partner (among them the merged sign copies). The command
+advises keeping register names or listing them under [[retimed]]; this was not done in
+this run and is open. Run 31, the same RTL with the
+tree's 64 unloaded buffers, gave 83.53 mW, setup +5.8 ps and hold +5.2 ps at FF, and its
+clock-pin slew own check failed on those buffers' nets (runs/31).
 
 ## Release 1.1 targets and results
 
