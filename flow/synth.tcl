@@ -76,8 +76,33 @@ foreach pattern $::env(SYNTH_CONSTANT_REGISTERS) {
 
 # generic synthesis. FSM recoding would rename state registers and change their
 # encoding, and a register merged into a memory read port comes back without its
-# name, so both are turned off.
-synth -top $top -flatten -noabc -nofsm -nordff -booth {*}$::env(SYNTH_EXTRA)
+# name, so both are turned off. The coarse steps are those of synth, written out
+# so that wreduce leaves the lanes' load registers alone: it takes the top bits
+# of a register whose input is sign-extended and feeds them from the bit below,
+# which lost each lane's sign copies mul_s1_load[39..41] and mul_s2_load[39..41]
+# (48 RTL registers of run 32 with no partner in the netlist). Left out for every
+# register, wreduce kept 699 more flops, mostly constant bits of the solver's
+# issue pipeline.
+set synth_args [list -top $top -flatten -noabc -nofsm -nordff -booth {*}$::env(SYNTH_EXTRA)]
+synth {*}$synth_args -run begin:coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce w:*.mul_s1_load w:*.mul_s2_load %u %ci1 t:\$*dff* %i %n
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap -nordff
+opt_clean
+synth {*}$synth_args -run fine:
 
 # the start values set above go before mapping
 setattr -unset init w:*
