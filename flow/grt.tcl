@@ -18,6 +18,31 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # registers that stayed with it, and those read 60.3 ps at TT after routing.
 set block [ord::get_db_block]
 set clock_buffers $::env(CTS_BUFFERS)
+
+# 0 for a buffer that a port drives, 1 for one that such a buffer drives, and 2
+# for any other
+proc clock_port_distance {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  for {set distance 0} {$distance < 2} {incr distance} {
+    if {$net eq "NULL"} {
+      return 2
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return $distance
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return 2
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 2
+}
 estimate_parasitics -placement
 for {set round 1} {$round <= $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
   set split 0
@@ -29,6 +54,14 @@ for {set round 1} {$round <= $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
 
     # the tree's dummy loads drive nothing
     if {$output_net eq ""} continue
+
+    # the port buffer and the root buffer that it drives are not split. In run
+    # 33's first global route, round 3 split the root and round 4 the port
+    # buffer, which moved it and its twin 84 and 96 um from the clk pin: every
+    # register's clock came 70 ps later (SS mean 342.2 ps against 295.2 after
+    # the tree step). With the port buffer kept, the split root still left it
+    # two loads 86 um apart, and the SS mean was 319.6 ps.
+    if {[clock_port_distance [sta::sta_to_db_inst $inst]] < 2} continue
     set slew 0.0
     foreach load [get_pins -quiet -of_objects $output_net -filter "direction == input"] {
       set load_slew [get_property $load slew_max]
