@@ -180,8 +180,55 @@ foreach gate [dict values $gates] {
 puts [format "clock gates to SLVT: %d of %d, hold WNS %.1f ps, setup WNS %.1f ps" \
   $gates_faster [dict size $gates] [worst FF min] [worst SS max]]
 
-puts [format "flavour ECO: %d cells to SLVT for setup, %d for slew, %d cells slower; setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
-  $to_slvt $to_sharper $to_slower $setup_before [worst SS max] $hold_before [worst FF min]]
+# setup at SS that no flavour swap on the path mends: the clock buffer that
+# drives the failing register's clock pin goes from SLVT to LVT, which clocks
+# that register and the others on the buffer a few picoseconds later. The swap
+# is undone if the worst setup at SS gets no better, or if the worst hold at FF
+# gets worse and falls under the hold target. In run 33, lane 2's
+# mul_s2_result[9] to [41] was left at -0.5 ps with every cell SLVT, launched
+# 52 ps after its capture, and one leaf swap brought the worst setup to +2.4 ps
+# with hold unchanged.
+set clock_buffers $::env(CTS_BUFFERS)
+set leaves_slower 0
+for {set round 1} {$round <= 3} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $paths] == 0} break
+  set leaves {}
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set register [get_cells -quiet -of_objects $endpoint]
+    if {[llength $register] == 0} continue
+    set clock_pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin] == 0} continue
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $driver] == 0} continue
+    set leaf [get_cells -of_objects $driver]
+    if {[lsearch -exact $clock_buffers [get_property $leaf ref_name]] < 0} continue
+    if {[flavour $leaf] ne "SL"} continue
+    dict set leaves [get_full_name $leaf] $leaf
+  }
+  set swapped 0
+  foreach leaf [dict values $leaves] {
+    set setup_now [worst SS max]
+    set hold_now [worst FF min]
+    if {![swap_flavour $leaf L]} continue
+    set setup_after [worst SS max]
+    set hold_after [worst FF min]
+    if {$setup_after <= $setup_now || ($hold_after < $hold_now && $hold_after < $hold_target)} {
+      swap_flavour $leaf SL
+      puts [format "  %s kept: setup %.1f to %.1f ps, hold %.1f to %.1f ps" [get_full_name $leaf] $setup_now $setup_after $hold_now $hold_after]
+      continue
+    }
+    puts [format "  %s to LVT: setup %.1f to %.1f ps, hold %.1f to %.1f ps" [get_full_name $leaf] $setup_now $setup_after $hold_now $hold_after]
+    incr swapped
+  }
+  incr leaves_slower $swapped
+  puts [format "clock leaf round %d: %d paths, %d leaf buffers to LVT, WNS %.1f ps" $round [llength $paths] $swapped [worst SS max]]
+  if {$swapped == 0} break
+}
+
+puts [format "flavour ECO: %d cells to SLVT for setup, %d for slew, %d cells slower, %d clock leaves to LVT; setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
+  $to_slvt $to_sharper $to_slower $leaves_slower $setup_before [worst SS max] $hold_before [worst FF min]]
 
 write_db $build/10_eco.odb
 write_stage_reports $build/reports eco
