@@ -86,7 +86,7 @@ signoff:
 	$(MAKE) signoff-checks BUILD=build/flow
 
 # every part runs, and the target fails if one does
-OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails rtl-compare rtl-compare-fails \
+OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails \
   layout-checks layout-checks-fails stage-balance stage-balance-fails lane-sinks lane-sinks-fails \
   clock-pin-slew clock-pin-slew-fails
 

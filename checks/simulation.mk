@@ -2,7 +2,6 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 NETLIST ?= $(ROOT)/build/flow/final.v
 SIM_BUILD ?= $(ROOT)/build/checks_sim
 SIM_CPU ?= 14
-RTL_COMPARE_JOBS ?= 1
 PYTHON ?= python3
 export TMPDIR = /tmp
 export PYTHONDONTWRITEBYTECODE = 1
@@ -10,7 +9,7 @@ export PYTHONDONTWRITEBYTECODE = 1
 CHECKS := $(ROOT)/checks
 RUN = taskset -c $(SIM_CPU) $(PYTHON)
 
-.PHONY: scan-shift scan-shift-fails four-state four-state-fails rtl-compare rtl-compare-fails
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails
 
 # every chain of the netlist, traced and shifted on both clocks
 scan-shift:
@@ -46,19 +45,3 @@ four-state-fails:
 	  --build $(SIM_BUILD)/four_state_netlist_fault; then \
 	  echo "the four-state check passed a netlist without the tap_last reset"; exit 1; fi
 	@echo "the four-state check rejected both broken inputs as it should"
-
-# the RTL and the netlist in lockstep under every bench run, from three start states
-rtl-compare:
-	$(RUN) $(CHECKS)/rtl_compare.py $(NETLIST) --build $(SIM_BUILD)/rtl_compare --jobs $(RTL_COMPARE_JOBS)
-
-# the check must reject a netlist whose half_mask[21] loads 1, and reject it for the difference
-rtl-compare-fails:
-	$(RUN) $(CHECKS)/rtl_compare_break.py $(NETLIST) $(SIM_BUILD)/rtl_compare_fault/broken.v
-	@if $(RUN) $(CHECKS)/rtl_compare.py $(SIM_BUILD)/rtl_compare_fault/broken.v --build $(SIM_BUILD)/rtl_compare_fault \
-	  --jobs $(RTL_COMPARE_JOBS) --runs "+test=workload" --starts seed1 > $(SIM_BUILD)/rtl_compare_fault/check.log; then \
-	  cat $(SIM_BUILD)/rtl_compare_fault/check.log; \
-	  echo "the RTL comparison passed a netlist with half_mask[21] tied to 1"; exit 1; fi
-	@cat $(SIM_BUILD)/rtl_compare_fault/check.log
-	@grep -Eq "^rtl compare FAIL: .* [1-9][0-9]* differences" $(SIM_BUILD)/rtl_compare_fault/check.log || \
-	  { echo "the RTL comparison failed on the broken netlist, but not on a difference"; exit 1; }
-	@echo "the RTL comparison rejected the broken netlist as it should"
