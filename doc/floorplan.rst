@@ -373,7 +373,9 @@ folder redoes only the stages that changed.
 Target      Checkpoint             Work
 =========== ====================== ================================================
 synth       1_synth.v              Yosys with read_slang, flattened, LVT at SS,
-                                   Kogge-Stone adders, ABC for a 700 ps target
+                                   Kogge-Stone adders, ABC for a 700 ps target;
+                                   every register kept, and the lanes' load sign
+                                   copies kept from wreduce
 floorplan   2_floorplan.odb        outline, macros, taps, power grid, pins
 scan        3_scan.odb             scan replacement by odb
 place       4_1_global.odb,        timing-driven global placement, port buffers,
@@ -384,15 +386,18 @@ detail      6_detail.odb           buffer trees, repair_design, detailed placeme
 cts         7_cts.odb              SRAM clocks off, root buffer, clock trees, SRAM
                                    clocks on the leaves, constraints again, repair
                                    at SS and FF
-grt         8_grt.odb              clock buffer split, global routing, repair on
-                                   the global routes
+grt         8_grt.odb              clock buffer split (not the port buffers and
+                                   the roots that they drive), global routing,
+                                   repair on the global routes
 route       9_route.odb            detailed routing, antenna check
 eco         10_eco.odb             flavour swaps on the routed database: SLVT on
                                    failing setup paths and slew drivers, one
                                    flavour slower on drivers short of hold, SLVT
                                    for the clock gate of a register still short
-                                   of hold; then hold at FF with the FF views
-                                   alone and the sign-off constraints, one
+                                   of hold, LVT for the clock leaf of a register
+                                   still short of setup; then hold at FF with
+                                   the FF views alone and the sign-off
+                                   constraints, one
                                    flavour slower back along each short path;
                                    no wire moves
 final       final.odb, final.gds,  fill, netlist (final.v), LEF abstract

@@ -13,7 +13,8 @@ of 157.68 x 236.52 um, and it is not a drop-in replacement for release 1.1 in ti
 Its clock tree has 264 more gates, and the lane gates hang higher on the free-running
 tree, which moves the mean clock arrival that the top balances the DSP slices to. Its
 views are written by ``make handoff`` from build/flow, and the figures below are those of
-run 32 (sign-off run and hand-off reports), which is not signed off (see the README).
+run 33 (sign-off run, hand-off reports and layout checks), on which release 1.2 is judged
+(see the README).
 Its pins keep release 1.0's edges, layers and order, and the pin and supply tables below
 give their places on the new outline.
 
@@ -22,15 +23,15 @@ Mean clock arrival at the register clock pins, midway between early and late:
 ========= ====== ================= ================= =================
 Clock     Corner Release 1.2 (ps)  Release 1.1 (ps)  Release 1.0 (ps)
 ========= ====== ================= ================= =================
-clk       SS     273.6             287.5             286.7
-clk       TT     218.6             not recorded      230.8
-clk       FF     190.5             202.7             202.1
-mgmt_clk  SS     179.7             not recorded      189.4
-mgmt_clk  TT     145.0             not recorded      152.7
-mgmt_clk  FF     128.0             not recorded      134.7
+clk       SS     276.1             287.5             286.7
+clk       TT     220.8             not recorded      230.8
+clk       FF     192.4             202.7             202.1
+mgmt_clk  SS     169.3             not recorded      189.4
+mgmt_clk  TT     136.3             not recorded      152.7
+mgmt_clk  FF     119.5             not recorded      134.7
 ========= ====== ================= ================= =================
 
-The latest clk register is at 309.0 ps at SS. Release 1.1's column holds what its
+The latest clk register is at 328.1 ps at SS. Release 1.1's column holds what its
 records give (runs 28 and 29). Its build folder was lost with the machine after run 29,
 and its full port and arrival tables were not written again. Port hold at FF of the
 ports that release 1.1's record names, from the hand-off port reports (the same in both
@@ -39,24 +40,23 @@ modes):
 =============== ================== ==================
 Port            Release 1.2 (ps)   Release 1.1 (ps)
 =============== ================== ==================
-scan_in[7]      +1.6               +21.3
-cap_last        +3.7               +1.9
-scan_in[1]      +4.7               +2.6
-tap_ready       +14.6              +6.4
-cap_data[49]    +8.4               +5.2
-rst_n, shift    +5.2               +6.3
-reg_rdata[9]    +112.2             +126.6
+scan_in[7]      +32.6              +21.3
+cap_last        +6.6               +1.9
+scan_in[1]      +22.8              +2.6
+tap_ready       +9.0               +6.4
+cap_data[49]    +13.2              +5.2
+rst_n, shift    +8.8               +6.3
+reg_rdata[9]    +126.2             +126.6
 =============== ================== ==================
 
-The thinnest port hold of release 1.2 at FF is scan_in[7] into chain 7's first register
-(+1.6 ps), then the capture data bits from +3.0 ps (cap_data[39]). The sign-off run, on
-its own extraction, gives the same +1.6 ps as its worst hold. The routed ECO brought the
-capture inputs from -1.2 ps to these figures (runs/32), and a top timed flat may read
-block hold a few picoseconds worse than the block alone, so the capture link and
-scan_in[7] want hold margin at the top. Its worst port setup at SS is tap_ready at
-+56.2 ps as an input and tap_valid at +54.4 ps as an output. Because the mean arrival
-moved by about 14 ps at SS and 12 ps at FF, a top balanced to release 1.1 must be timed
-again with release 1.2's views.
+The thinnest port hold of release 1.2 at FF is on the capture data bits, from +3.8 ps
+(cap_data[13], then cap_data[40] at +4.1 ps), and cap_last at +6.6 ps; scan_in[7] now
+holds by +32.6 ps. A top timed flat may read block hold a few picoseconds worse than the
+block alone, so the capture link wants hold margin at the top. Its worst port setup at SS
+is tap_ready at +28.4 ps as an input and tap_valid at +40.4 ps as an output (run 32:
++56.2 and +54.4 ps). Because the mean arrival moved by about 11 ps at SS and 10 ps at FF
+from release 1.1's, a top balanced to release 1.1 must be timed again with release 1.2's
+views.
 
 Release 1.1 adds the clipped-tap count to the register port as a functional ECO on
 release 1.0's routed database. It changes no port, pin, placement of an existing cell or
@@ -64,7 +64,7 @@ clock tree buffer, and its new flops join the existing scan chains. It is signed
 run 28, and at f662cfd ``make handoff`` writes its views from build/eco/tap_clip, and
 ``make handoff-1.0`` those of release 1.0. The sections below describe release 1.0 except
 where a figure names run 28, and except the outline, pin and supply tables, which give
-release 1.2's (runs 31 and 32, the same pins). Release 1.1 changes the port hold figures at FF listed in runs/28, and its
+release 1.2's (runs 31 to 33, the same pins). Release 1.1 changes the port hold figures at FF listed in runs/28, and its
 thinnest margins are setup +2.2 ps at SS and hold +1.9 ps at FF in both modes.
 
 The block is signed off on run 25, which built it by one ``make signoff`` from an empty
@@ -175,7 +175,7 @@ the edge is one row, with the position of its first and last bit. The pins skip 
 tracks next to the supply straps of their layer, so their pitch varies.
 
 The tables below are the output of ``python3 flow/pin_table.py build/flow/final.def`` on
-the final databases of runs 31 and 32 (release 1.2, die 157.68 x 236.52 um), which
+the final databases of runs 31, 32 and 33 (release 1.2, die 157.68 x 236.52 um), which
 give the same output. The west pins keep
 release 1.0's places, and the north pins moved closer together with the narrower die
 (release 1.0 spanned 5.868 to 152.220 um at a least pitch of 1.344 um). The script fails on a DEF without a complete ``PINS`` section, a pin that

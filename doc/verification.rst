@@ -485,8 +485,8 @@ tap_last reset removed      fails in the RTL and in the netlist, 3,001 unknown e
 
 The chain lengths found by the trace equal those that the stitching script reports.
 
-RTL comparison by simulation
-----------------------------
+RTL comparison
+--------------
 
 The sign-off command's ``rtl`` check proves the next state of every register of the
 final netlist equal to the RTL, except for 40 compare points that it leaves to random
@@ -500,108 +500,29 @@ u_engine.u_expander.sticky_mask 20-39  shift_load is 1
 u_engine.u_solver.local_wait    2      issue.hold_local is 1 and stop is 0
 =============================== ====== ==================================================
 
-Synthesis merged the RTL registers mul_s2_load[39..41] of each lane into mul_s2_load[38].
-The random runs start the three RTL registers independently of the one netlist register,
-a start state that the netlist cannot have, and then fail on accumulator bits 39 to 41 in
-cycle 0. The own check ``make -f checks/simulation.mk rtl-compare`` takes the place of
-those random runs. It simulates the RTL and the netlist in lockstep under the locked
-testbench.
+In runs 31 and 32 the random runs found bits 39 to 41 of accumulator slots different in
+cycle 0 and never later. Synthesis had taken the top three bits of each lane's registers
+mul_s1_load and mul_s2_load, which hold copies of the load value's sign, and fed them
+from bit 38 (Yosys ``wreduce`` shortens a register whose input is sign-extended, and
+ignores the keep attribute that flow/synth.tcl sets on every register). The netlist had
+no registers of those 48 names. The random runs start such RTL registers apart from the
+netlist's bit 38, and the slots load them during reset, when their gates are enabled.
+The item was listed in tb/pending as a 'tool:' row in runs 31 and 32, and an own check,
+``rtl-compare``, stood in for it: it ran the locked bench with the RTL and the final
+netlist in lockstep from three start states and compared the 40 points and every output
+on every clock edge (36 runs and no difference on run 32's netlist, and a must-fail that
+broke half_mask[21]; runs/32).
 
-``checks/rtl_compare.py`` builds the bench in Verilator with ``checks/rtl_compare_tb.sv``
-in place of the design. That file defines a module auburn_pte, which the bench
-instantiates as it would the block. It contains a copy of the RTL whose top is renamed
-auburn_pte_rtl and a copy of the netlist whose top is renamed auburn_pte_netlist, both
-written into the build folder. Both copies receive every input as the bench drives it
-(scan_en, test_mode and scan_in included). Only the netlist's outputs return to the
-bench, which therefore still judges the netlist. The compare points are looked up in the
-netlist by instance name at build time and written to an include file. The scan flops
-(SDFHx1) have only QN, and the Liberty function of the flop gives the inversion.
-
-Once both resets have been released for the first time, the copies are compared 0.5 ps
-after every rising and falling edge of clk and mgmt_clk. The bench moves its inputs and
-both clocks only on whole picoseconds, and the two clocks never share an edge, so both
-copies have settled by then and no other event falls in that time step. Later resets in
-the reset and sweep runs are compared like any other cycle. Every output is compared
-except scan_out. A compare point is compared from the clk edge at which the RTL copy
-first loads it after the release (the condition in the table above). Until then each
-copy holds its own start value, which no bench check can observe. A netlist flop that
-loads later than the RTL, or never, then shows its own value against the RTL's from that
-edge on.
-
-Every entry of the bench in ``design.json`` runs with ``+period_ns=0.888`` appended, as
-the sign-off command does, from three start states:
-
-======= =====================================================
-Start   Arguments
-======= =====================================================
-seed1   ``+verilator+rand+reset+2 +verilator+seed+1``
-seed2   ``+verilator+rand+reset+2 +verilator+seed+2``
-ones    ``+verilator+rand+reset+1``
-======= =====================================================
-
-The build uses ``--x-initial unique``, so in the random starts every register and SRAM
-word of each copy draws its own value. The start arguments follow those of the entry and
-take precedence, so the reset run with seed 8 runs from these three starts and not from
-its own seed.
-
-A difference is reported as ``$error`` with the time, the name and both values. The first
-difference of each name is printed, and all are counted in the summary that the wrapper
-prints at the end. A run passes only when it prints BENCH PASS, exits with status 0
-within 3,600 s and reports compared edges and no difference. A missing netlist, a compare
-point missing from the netlist, a name that Verilator cannot resolve in the RTL copy and
-a failed build each fail the check.
-
-Both copies and the bench are built in one Verilator model at ``-O1``, with the C++ split
-into 16 groups. ``RTL_COMPARE_JOBS`` sets the number of compile jobs and of runs at a time
-(1 unless given), and ``SIM_CPU`` the cores. Run logs are kept in
-``build/checks_sim/rtl_compare/runs``.
-
-``make -f checks/simulation.mk rtl-compare-fails`` ties D of half_mask[21] to 1 in a copy
-of the netlist (``checks/rtl_compare_break.py``) and runs the workload run from the seed1
-start. The RTL loads 0 into that bit at every shift load, so the check must fail, and the
-target also requires the failure to be a difference.
-
-Results
-~~~~~~~
-
-The rows were taken on run 31's routed netlist with Verilator 5.046, with
-``RTL_COMPARE_JOBS=2`` on two cores. Every run printed BENCH PASS, loaded all 40 compare
-points and showed no difference. Edges are those compared, the same for each start, and
-times are wall-clock seconds of each run. The build took 461 s, and the check 2,008 s in
-all.
-
-====================== ========= ====== ====== ======
-Run                    Edges     seed1  seed2  ones
-====================== ========= ====== ====== ======
-test=workload,seed=1     119,313   33 s   43 s   39 s
-test=stalls,seed=2        70,298   20 s   15 s   17 s
-test=framing,seed=3      181,089   39 s   43 s   44 s
-test=pivot,seed=4        520,959  107 s  124 s  148 s
-test=saturation,seed=5   786,679  234 s  274 s  287 s
-test=config,seed=6        48,958   19 s   18 s   17 s
-test=abort,seed=7        305,967  110 s   74 s   90 s
-test=resets,seed=8       218,085   65 s   62 s   66 s
-test=sweep,seed=9        662,267  171 s  164 s  160 s
-test=resets,seed=10      218,169   60 s   62 s   52 s
-test=stalls,seed=11       74,373   14 s   16 s   24 s
-test=abort,seed=12       305,125   77 s   71 s  110 s
-====================== ========= ====== ====== ======
-
-On run 32's final netlist, in ``make -k own-checks`` with ``RTL_COMPARE_JOBS=3`` on
-three cores, all 36 runs passed again with the same edge counts and no difference; the
-build took 423 s and the check 1,479 s.
-
-``rtl-compare-fails`` failed as it must (577 s with its own build on run 31's netlist, and
-505 s on run 32's with the same differences). In the workload run
-half_mask[21] differed from the first shift load at 9,621.9 ns, and from 11,643.0 ns on
-tap_data differed too (0x0ffa3ff3 in the RTL, 0x0ffa3ff2 in the netlist). The bench
-ended in BENCH FAIL on the same taps, and 94,021 differences were counted.
-
-Registers other than the 40 compare points, which the proof covers, are seen only
-through the outputs, and scan_out is not compared. The check simulates without delays and in
-two states, so it says nothing of timing or of unknown values, and it sees only the
-inputs that the bench's runs apply. The bench holds scan_en at 0 and sets test_mode only
-around one core reset of the reset runs, so shift mode is not exercised.
+Since run 33, flow/synth.tcl writes out the coarse steps of Yosys ``synth`` and runs
+``wreduce`` on everything but the flops of mul_s1_load and mul_s2_load, so those 48
+registers stay under their names (+48 flops and +147 cells in all). With the sign-off
+command alone (``--only rtl`` with ``-D final=6_detail``), the detail-placed netlist of
+run 32 gave 45 differences in cycle 0, and that of run 33 passed all seven items with no
+difference, 40 points resting on the random runs as before. The explanation above holds
+for the netlists that were compared; the command's choice of start for an RTL register
+that has no partner was not examined further. The 'tool:' row is gone, and the own check
+rtl-compare and its must-fail were retired with it, since they stood only for this item;
+their scripts remain in the history up to 8635378.
 
 Layout target checks
 --------------------
@@ -1068,21 +989,11 @@ which drop the input rule and the unit's rule, and ``unassembled``, which drops 
 levels, fail as they must. The nine-cycle spacing of the diagonals rests on the schedule
 and is not proved here.
 
-The sign-off runs on release 1.2's routed block (runs 31 and 32) passed the bench on
+The sign-off runs on release 1.2's routed block (runs 31 to 33) passed the bench on
 both netlists (24 of 24) and the comparison of the final netlist with the synthesis. The
-comparison with the RTL stays open, as a fault of the sign-off command listed in
-tb/pending. Its proof shows every register's next state equal to the RTL except the 40
-expander and solver bits that rest on random runs, as in release 1.0, and its random
-runs then find bits 39 to 41 of accumulator slots different in cycle 0 and never later
-(15 registers of lane 3 in both runs, and 45 in more lanes with ``--seed 2``). Synthesis
-merged each lane's RTL registers mul_s2_load[39] to [41], copies of the load value's
-sign, into mul_s2_load[38], and the netlist has no register of those names. The random
-runs start the three RTL registers apart from the one netlist register, which the
-netlist cannot do. The lane gate and the slot gates are enabled during reset, so each
-slot loads mul_s2_merge ? mul_s2_load : mul_s2_result in the first cycle, and bits 39 to
-41 can differ when a lane's merge flag starts at 1 and a merged register starts apart
-from bit 38. Bit 38, whose register the netlist keeps under its own name, never differs.
-This account rests on the netlist and on reasoning, since the command's random runs
-cannot be started from a chosen state. The own check rtl-compare (RTL comparison by
-simulation, above) stands in for the random runs, and it compares the 40 undecided
-registers and every output in lockstep.
+comparison with the RTL failed its random runs in runs 31 and 32, on accumulator bits 39
+to 41 in cycle 0, while synthesis merged each lane's sign copies of the load value
+(RTL comparison, above). In run 33, whose synthesis keeps them, it passed in the sign-off
+run and in the ``--release`` run: 16,706 of 16,746 registers' next states proved, and no
+difference in 64 random runs of 20,000 cycles on the other 40, the expander and solver
+bits without reset of release 1.0.

@@ -7,7 +7,7 @@ noise predictor by Cholesky, solves for the predictors and sends 128 taps of 14 
 the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, built for
 888 ps (1.126 GHz) at SS, 0.63 V, 100 C.
 
-![routed layout of run 31 (release 1.2): SRAMs, standard cells shaded by unit, pins](runs/layout.png)
+![routed layout of run 33 (release 1.2): SRAMs, standard cells shaded by unit, pins](runs/layout.png)
 
 Release 1.2 recovers power by clock gating. The lane storage (five accumulator slots with
 their narrowed and scaled values, the scale result and the 16-entry register file of each
@@ -17,34 +17,26 @@ synthesis. The function is release 1.1's, and the bench and cases are locked wit
 limits, which now hold a power goal of at most 86.7 mW on the workload run. Release 1.2's
 RTL is frozen at 49e6f6c (the gates) with 9b97ec7 (outline and growth factor).
 
-Release 1.2 is built, routed and judged, and is not signed off. Run 32 built the
-mainline's database, with the lane gates moved up the free-running clock tree, the tree's
-unloaded buffers removed and a routed ECO that judges hold at FF one corner at a time.
-Its sign-off run ended in SIGNOFF OPEN: 27 checks passed, among them power 82.20 mW on
-the workload run (goal 86.7 mW, release 1.1 96.37 mW), setup +5.9 ps at SS, hold +1.6 ps
-at FF, IR drop 1.21%, DRC and LVS clean, and every own check of the project passed
-(the clock-pin slew must-fail after its tightened limit was changed, see runs/32). The one
-open item is the random runs of the RTL comparison, a fault of the sign-off command
-(below), for which the own check `rtl-compare` stands in. Releases 1.0 and 1.1 stay
-signed off with the figures below.
-
-The sign-off command's RTL comparison proves every register's next state of release
-1.2's netlist equal to the RTL except 40 expander and solver bits, which it leaves to 64
-random runs. Those runs start each lane's RTL registers mul_s2_load[39] to [41] apart
-from mul_s2_load[38], into which synthesis merged them (they hold copies of the load
-value's sign), a start state that the netlist cannot have. The accumulator slots load
-these registers during reset, so their bits 39 to 41 can differ in cycle 0 and never later
-(15 registers in runs 31 and 32, 45 with another draw). The item is listed in tb/pending
-as a 'tool:' row. The own check `rtl-compare` runs every bench run with the RTL and the
-final netlist side by side from three start states and compares the 40 undecided
-registers and every output on every clock edge (Auburn-PTE verification, RTL comparison
-by simulation). It passed on run 32's netlist, 36 runs with no difference.
+Release 1.2 is signed off on run 33. Run 33 rebuilt the block from an empty build folder
+with the mainline's flow, in which synthesis now keeps each lane's sign copies of the
+load value as registers, the clock split at global routing leaves the port and root
+buffers in place, and the routed ECO can clock a register later by one leaf buffer's
+flavour where no swap on the path mends its setup. Its sign-off run with `--record`
+ended in SIGNOFF PASS with 28 checks passed, and `signoff run --release` in SIGNOFF PASS
+with 29: power 82.70 mW on the workload run (goal 86.7 mW, release 1.1 96.37 mW), setup
++2.4 ps at SS, hold +3.8 ps at FF, IR drop 1.59%, DRC and LVS clean, and the RTL
+comparison proved with no difference in its random runs. One own check of the project
+fails: the clock slew at u_factor_ram_hi's clock pin is 66.0 ps at TT against the limit
+of 60 ps, because the tree's leaf buffer for that SRAM also drives a register 60 um
+away. So `make signoff` fails on that check, release 1.2 is not yet released, and
+every other own check passed (runs/33). Releases 1.0 and 1.1 stay signed off with the
+figures below.
 
 ## Releases
 
 | Release | Content | Built by | Signed off |
 |---|---|---|---|
-| 1.2 | clock gating of the lane storage, power goal 86.7 mW | `make signoff` on the mainline | no: routed and judged in run 32, SIGNOFF OPEN on one item that the sign-off command gets wrong |
+| 1.2 | clock gating of the lane storage, power goal 86.7 mW | `make signoff` on the mainline | not yet: run 33 gives SIGNOFF PASS, and SIGNOFF PASS with `--release`, but the own clock-pin slew check fails on one SRAM clock pin |
 | 1.1 | count of clipped taps per port (Auburn-PTE interface, Clipped taps) | at f662cfd: `make -f flow/Makefile final`, then `make eco` | yes, run 28; rebuilt from a clean checkout in run 29 |
 | 1.0 | first release | at 39ca042: `make signoff` | yes, run 25 |
 
@@ -60,46 +52,46 @@ itself would pass on to release 1.0's routing, recorded at twelve.
 
 ## Release 1.2 targets and results
 
-Figures come from run 32: the mainline's flow from the tree step on, over the synthesis
-and placement of run 31 (the same scripts and inputs; run 31 built them by the stages of
-`make signoff` from an empty build folder), then the sign-off run with `--record` on
-build/flow, the project's own checks (`make -k own-checks`), `make handoff`, and the
-power estimate of `flow/power.mk` on the final database for the idle stretch.
+Figures come from run 33: the mainline's flow from an empty build folder, by the stages
+of `make signoff` (`make -f flow/Makefile -j2 final views picture mode-reports`, with
+global routing run three times and the routed ECO twice while their scripts were mended,
+runs/33), then the sign-off run with `--record` on build/flow, `signoff run --release`
+in its own folder, the project's own checks (`make -k own-checks`), `make handoff`, and
+the power estimate of `flow/power.mk` on the final database for the idle stretch.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power on the workload run | at most 86.7 mW | 82.20 mW (release 1.1: 96.37 mW) | runs/32 (sign-off) |
-| Workload energy | reported | 3,923.0 nJ over 53,252 cycles (release 1.1: 4,598.6 nJ estimated the same way in run 30) | runs/32 (sign-off) |
-| Power with no job running | reported | 55.87 mW estimated on the routed database with the SRAM estimate, 18.9 mW without the SRAMs | runs/32 (power estimate, idle) |
-| Bench | every run passes | 16 of 16 items on the RTL, 24 of 24 on the netlists | runs/32 (sign-off) |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/32 (sign-off) |
-| Mutants caught | 85% general, 70% control | 28 of 30, 17 of 20; survivors 92 and 104 proved equivalent in tests/formal, 29, 32 and 101 as for release 1.0 | runs/32 (sign-off), make formal |
-| RTL against the final netlist | proved | OPEN ('tool:' row in tb/pending): every register's next state but 40 expander and solver bits proved equal; the random runs give 15 differences, all in cycle 0, on lane 3's accumulator bits 39 to 41, from RTL registers that synthesis merged and that the runs start apart. Own check `rtl-compare`: 36 of 36 runs, no difference | runs/32 (sign-off, rtl compare) |
-| Final netlist against the synthesis | proved | equiv passes | runs/32 (sign-off) |
-| Setup, 888 ps | WNS >= 0 at every corner and mode | functional +5.9 ps at SS, +152.4 ps at TT, +207.1 ps at FF; shift mode +1,547.0 ps at SS | runs/32 (sign-off) |
-| Hold | WNS >= 0 at every corner and mode | +22.5 ps at SS, +10.7 ps at TT, +1.6 ps at FF, both modes | runs/32 (sign-off) |
-| Insertion delay of clk | at most 350 ps | SS mean 273.6 ps, latest register 309.0 ps; TT 247.2 ps, FF 216.0 ps latest | runs/32 (layout checks) |
-| Clock-pin slew | at most 60 ps at TT (sign-off); own check at every corner | sign-off passes (39.8 ps at worst at TT); own check passes at SS, TT and FF, register pins 45.7, 39.8 and 37.5 ps at worst, two mgmt_clk buffer inputs over 60 ps and not judged (123.8 ps at TT) | runs/32 (sign-off, layout checks, clock-pin slew) |
-| Stage slack band | 0 to 20% of the period at SS | mul_s1 26.2, mul_s2 5.9, rsqrt_s1 102.6, rsqrt_s2 35.7, rsqrt_s3 34.8, rsqrt_s4 93.3 ps, all in band | runs/32 (layout checks) |
-| Lane array register sinks | at most 24 | 24 at most, 10,518 registers | runs/32 (layout checks, lane sinks) |
-| SLVT share | at most 28% of cells | 9.12% (8,768 cells) | runs/32 (layout checks) |
-| Die area | 37,000 to 38,400 um2 | 37,294 um2 (157.68 x 236.52 um) | runs/32 (sign-off) |
-| Utilization | 54% +- 1 | 53.51% | runs/32 (layout checks) |
-| Static IR drop | at most 3% per rail | 1.21% (8.5 mV) | runs/32 (sign-off) |
-| DRC, LVS, routing | clean | DRC 0, LVS and routing pass, 0 router markers | runs/32 (sign-off) |
-| Scan | 8 chains, shift through all | 16,212 scan flops, 7 chains of 2,271 and one of 315, 17,012 bits compared, none wrong | runs/32 (scan shift) |
-| Four-state | no unknown control output after reset | RTL and final netlist pass | runs/32 (four-state) |
+| Power on the workload run | at most 86.7 mW | 82.70 mW (release 1.1: 96.37 mW) | runs/33 (sign-off) |
+| Workload energy | reported | 3,946.5 nJ over 53,252 cycles (release 1.1: 4,598.6 nJ estimated the same way in run 30) | runs/33 (sign-off) |
+| Power with no job running | reported | @IDLE@ | runs/33 (power estimate, idle) |
+| Bench | every run passes | 16 of 16 items on the RTL, 24 of 24 on the netlists | runs/33 (sign-off) |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/33 (sign-off) |
+| Mutants caught | 85% general, 70% control | 28 of 30, 17 of 20; survivors 92 and 104 proved equivalent in tests/formal, 29, 32 and 101 as for release 1.0 | runs/33 (sign-off), make formal |
+| RTL against the final netlist | proved | 16,706 of 16,746 registers' next states proved equal, the other 40 (expander and solver bits without reset) with no difference in 64 random runs of 20,000 cycles | runs/33 (sign-off) |
+| Final netlist against the synthesis | proved | equiv passes | runs/33 (sign-off) |
+| Setup, 888 ps | WNS >= 0 at every corner and mode | functional +2.4 ps at SS, +136.1 ps at TT, +187.6 ps at FF; shift mode +1,510.7 ps at SS | runs/33 (sign-off) |
+| Hold | WNS >= 0 at every corner and mode | +25.6 ps at SS, +14.7 ps at TT, +3.8 ps at FF, both modes | runs/33 (sign-off) |
+| Insertion delay of clk | at most 350 ps | SS mean 276.1 ps, latest register 328.1 ps; TT 262.0 ps, FF 228.1 ps latest | runs/33 (layout checks) |
+| Clock-pin slew | at most 60 ps at TT (sign-off); own check at every corner | sign-off passes (57.3 ps at worst at TT, u_engine.factor_ram_wdata[94]); own check FAILS at TT: u_factor_ram_hi.u_macro/clk 66.0 ps (68.8 at SS, 64.6 at FF); register pins 61.9, 57.3 and 55.2 ps at worst at SS, TT and FF; tree buffer and gate inputs up to 88.6 ps at TT, reported and not judged | runs/33 (sign-off, layout checks, clock-pin slew) |
+| Stage slack band | 0 to 20% of the period at SS | mul_s1 32.5, mul_s2 3.5, rsqrt_s1 35.7, rsqrt_s2 8.7, rsqrt_s3 28.6, rsqrt_s4 73.4 ps, all in band | runs/33 (layout checks) |
+| Lane array register sinks | at most 24 | 24 at most, 10,564 registers | runs/33 (layout checks, lane sinks) |
+| SLVT share | at most 28% of cells | 8.33% (8,045 cells) | runs/33 (layout checks) |
+| Die area | 37,000 to 38,400 um2 | 37,294 um2 (157.68 x 236.52 um) | runs/33 (sign-off) |
+| Utilization | 54% +- 1 | 53.64% | runs/33 (layout checks) |
+| Static IR drop | at most 3% per rail | 1.59% (11.1 mV) on VDD, 1.45% on VSS | runs/33 (sign-off) |
+| DRC, LVS, routing | clean | DRC 0, LVS and routing pass, 0 router markers | runs/33 (sign-off) |
+| Scan | 8 chains, shift through all | 16,258 scan flops, 7 chains of 2,277 or 2,278 and one of 315, 17,058 bits compared, none wrong | runs/33 (scan shift) |
+| Four-state | no unknown control output after reset | RTL and final netlist pass | runs/33 (four-state) |
 
-The sign-off run of run 32 ended in SIGNOFF OPEN with 27 checks passed and the rtl
-check's random runs open on the 'tool:' row. `signoff run --release` in its own folder
-(50 min) ended in SIGNOFF FAIL with 28 passed: at the release bars the rtl check has no
-random runs and failed its register item instead, 5,714 of 16,350 registers' next states
-unmatched, all through 978 netlist-only registers (the placement's register copies) and
-148 RTL registers without a partner (among them the merged sign copies). The command
-advises keeping register names or listing them under [[retimed]]; this was not done in
-this run and is open. Run 31, the same RTL with the
-tree's 64 unloaded buffers, gave 83.53 mW, setup +5.8 ps and hold +5.2 ps at FF, and its
-clock-pin slew own check failed on those buffers' nets (runs/31).
+Run 32, the same RTL synthesized with the sign copies merged, ended in SIGNOFF OPEN on
+the rtl check's random runs (15 differences in cycle 0 on accumulator bits 39 to 41),
+then a 'tool:' row in tb/pending, and `--release` failed the same check's register item,
+unmatched through the placement's register copies and the merged registers. Run 33's
+synthesis keeps those 48 registers: on the detail-placed netlists the rtl check failed
+run 32's and passed run 33's, and the sign-off runs above passed it. The row is gone,
+and the own check `rtl-compare` that stood in for it was retired (Auburn-PTE
+verification, RTL comparison). Run 32 gave 82.20 mW, setup +5.9 ps and hold +1.6 ps at
+FF (runs/32).
 
 ## Release 1.1 targets and results
 
@@ -188,7 +180,7 @@ kit is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous integration (16 min 43 s for .ci/run on a clean clone of 1de6a48, beside a sign-off run): model self-test, case generator check, unit benches, the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff`, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
+| `make test` | the continuous integration (16 min 5 s for .ci/run on a clean clone of 561e761, beside the own checks and a power estimate): model self-test, case generator check, unit benches, the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff`, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
 | `make -f flow/Makefile final views picture` | every stage to the routed ECO, fill, the final database, netlist, SPEF, LEF abstract, GDS, the Liberty view of each corner with the SDC, and the layout picture |
@@ -201,9 +193,7 @@ kit is copied into the repository.
 The project's own checks run after the sign-off command, each with a target that shows it
 failing on a bad input: the scan shift simulation through every chain of the final
 netlist (`scan-shift`, `scan-shift-fails`), the four-state simulation in Icarus of the RTL
-and of the final netlist (`four-state`, `four-state-fails`), the lockstep simulation of the RTL
-and the final netlist under every bench run, which stands in for the random runs of the RTL
-comparison (`rtl-compare`, `rtl-compare-fails`), and the layout targets that the
+and of the final netlist (`four-state`, `four-state-fails`), and the layout targets that the
 command does not measure (`layout-checks`, `layout-checks-fails`: utilization, outline, pin
 edges, SLVT share, lane register sinks, and at each corner and mode the insertion delay,
 the clock slew at every pin of the trees, judged at TT on the clock pins, and the per-stage slack band), the stage balance report (`stage-balance`), the lane array sink report (`lane-sinks`) and the clock pin slew report (`clock-pin-slew`). The
