@@ -201,6 +201,31 @@ input) and tap_valid (+40.4 ps, an output). Mean arrivals at the register clock 
 clk 276.1, 220.8 and 192.4 ps and mgmt_clk 169.3, 136.3 and 119.5 ps at SS, TT and FF
 (the integration notes give them beside releases 1.0 and 1.1).
 
+Power
+-----
+
+``make -f flow/Makefile -f flow/power.mk power-estimate power-idle
+STAGE_DB=build/flow/final.odb SPEF=build/flow/final.spef POWER_BUILD=build/power_final33
+POWER_CPUS=8-11 POWER_THREADS=4`` read the workload run and the idle stretch of 2,000 clk
+cycles on the final database (TT, routed parasitics), 24 min:
+
+================================ ================== ==================
+Figure                           Workload           Idle
+================================ ================== ==================
+total with the SRAM estimate     82.66 mW           55.85 mW
+Liberty only                     64.66 mW           37.85 mW
+clock network                    19.24 mW           10.68 mW
+flops                            16.34 mW           8.03 mW
+SRAMs, Liberty                   18.95 mW           18.95 mW
+other cells                      10.13 mW           0.20 mW
+energy with the SRAM estimate    3,944.5 nJ         99.2 nJ (1,776 ns)
+================================ ================== ==================
+
+Without the SRAMs, whose views charge access energy on every edge, the idle stretch
+draws 18.9 mW, as in run 32. The sign-off figure of the workload rose by 0.5 mW from
+run 32's (82.70 against 82.20 mW), of which the clock network 0.30 mW and the flops
+0.09 mW.
+
 Open
 ----
 

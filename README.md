@@ -63,7 +63,7 @@ the power estimate of `flow/power.mk` on the final database for the idle stretch
 |---|---|---|---|
 | Power on the workload run | at most 86.7 mW | 82.70 mW (release 1.1: 96.37 mW) | runs/33 (sign-off) |
 | Workload energy | reported | 3,946.5 nJ over 53,252 cycles (release 1.1: 4,598.6 nJ estimated the same way in run 30) | runs/33 (sign-off) |
-| Power with no job running | reported | @IDLE@ | runs/33 (power estimate, idle) |
+| Power with no job running | reported | 55.85 mW estimated on the routed database with the SRAM estimate, 18.9 mW without the SRAMs (run 32: 55.87 and 18.9 mW) | runs/33 (power estimate, idle) |
 | Bench | every run passes | 16 of 16 items on the RTL, 24 of 24 on the netlists | runs/33 (sign-off) |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/33 (sign-off) |
 | Mutants caught | 85% general, 70% control | 28 of 30, 17 of 20; survivors 92 and 104 proved equivalent in tests/formal, 29, 32 and 101 as for release 1.0 | runs/33 (sign-off), make formal |
