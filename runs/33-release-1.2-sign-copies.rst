@@ -63,8 +63,8 @@ run 33, port and root kept      -24.2 ps     +7.9 ps      303.2 ps      369.8 ps
 =============================== ============ ============ ============= ============
 
 These are the flow's reports (flow.sdc, SS and FF in one session, global-route
-parasitics). The mode report with the sign-off constraints read +1.7 ps at SS on the last
-of them (run 32: +16.0 ps). The worst paths end in the back accumulator's chain_value
+parasitics). The mode report of the last of them, with the sign-off constraints and
+parasitics estimated from placement, read +1.7 ps at SS (run 32: +16.0 ps). The worst paths end in the back accumulator's chain_value
 registers, clocked about 42 ps earlier than their chain_operand sources, and the latest
 registers are the correlator's history registers, three buffer levels below their gate,
 whose clock input hangs on a leaf of the free-running tree (369.3 ps at SS). The routing
@@ -84,7 +84,7 @@ one path at -0.5 ps: lane 2's mul_s2_result[9] to [41], every cell already SLVT,
 at 318.8 ps and captured at 266.2 ps. The ECO now has a last step for such a path: the
 clock buffer that drives the failing register goes from SLVT to LVT, so that the
 register is clocked later, and the swap is kept only if the worst setup at SS improves
-and hold at FF stays at its target (a2d7677). From its log::
+and hold at FF stays at its target (8635378). From its log::
 
     setup round 1: 12 paths, 112 cells to SLVT, WNS -0.5 ps
     setup round 2: 1 paths, 0 cells to SLVT, WNS -0.5 ps
@@ -145,10 +145,11 @@ The rtl check proved 16,706 of 16,746 registers' next states, clocks and resets 
 runs of 20,000 cycles on the other 40 points, the expander's half_mask and sticky_mask
 and the solver's local_wait[2]. At the release bars it passed the same way, where run
 32's failed its register item. The mutants are those of run 32 (28 of 30, 17 of 20, the
-same survivors). The thinnest margins are setup at SS, +2.4 ps on the lane 2 path of the
-ECO above, and hold at FF, +3.8 ps on cap_data[13]. The clock-pin slew at TT rose to
-57.3 ps (u_engine.factor_ram_wdata[94]/CLK, limit 60 ps), and IR drop to 1.59% at a
-clock load cell near the SRAM column; both pass. runs/signoff.csv holds this run's
+same survivors). The thinnest margins are setup at SS, +2.4 ps from lane 5's
+mul_s2_result[3] into the adder tree's tree_s1_sum[2][13], and hold at FF, +3.8 ps from
+cap_data[13] into u_capture.skid_data[1][13]. The clock-pin slew at TT rose to 57.3 ps
+(u_engine.factor_ram_wdata[94]/CLK, limit 60 ps; the command judges the register clock
+pins), and IR drop to 1.59% at clkload70 (59.7, 41.9 um); both pass. runs/signoff.csv holds this run's
 figures.
 
 Own checks
@@ -179,13 +180,14 @@ clock-pin slew, every corner   FAIL at SS, TT and FF: 9, 5 and 2 tree pins over 
 Every must-fail companion failed on its bad input, as it should (scan shift, four-state,
 layout checks, stage balance, lane sinks, and the clock pin slew check on both of its bad inputs).
 
-The two slew misses have one cause each in the tree. The SRAM's clock pin shares the
-leaf buffer clkbuf_leaf_199_clk_root_net_regs with one register, factor_ram_wdata[94],
+Both judged misses hang on one leaf. The SRAM's clock pin shares the leaf buffer
+clkbuf_leaf_199_clk_root_net_regs (BUFx24, SLVT) with one register, factor_ram_wdata[94],
 60 um away: the buffer's output edge is 13.0 ps, and the two pins read 66.0 and 57.3 ps
-at TT at the ends of the wire. And lane 2's lane gate drives three BUFx24 inputs, two of
-them the original and the twin of a buffer that the split step at global routing cut in
-two (clk_split2), far apart: the gate's output reads 108.6 ps at SS and the buffer
-inputs up to 117.6 ps. The routed ECO swaps flavours only, and every cell on these nets
+at TT at the ends of the wire. The worst pins that the check reports and does not judge
+are on lane 2's lane gate net: the gate drives three BUFx24 inputs, two of them the
+original and the twin of a buffer that the split step at global routing cut in two
+(clk_split2), far apart, and the gate's output reads 108.6 ps at SS and the buffer inputs
+up to 117.6 ps. The routed ECO swaps flavours only, and every cell on these nets
 is SLVT already, so neither can be mended without moving cells and wires. Run 32's tree
 passed both checks.
 

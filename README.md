@@ -17,7 +17,7 @@ synthesis. The function is release 1.1's, and the bench and cases are locked wit
 limits, which now hold a power goal of at most 86.7 mW on the workload run. Release 1.2's
 RTL is frozen at 49e6f6c (the gates) with 9b97ec7 (outline and growth factor).
 
-Release 1.2 is signed off on run 33. Run 33 rebuilt the block from an empty build folder
+Release 1.2 is judged on run 33 and not yet released. Run 33 rebuilt the block from an empty build folder
 with the mainline's flow, in which synthesis now keeps each lane's sign copies of the
 load value as registers, the clock split at global routing leaves the port and root
 buffers in place, and the routed ECO can clock a register later by one leaf buffer's
@@ -25,11 +25,11 @@ flavour where no swap on the path mends its setup. Its sign-off run with `--reco
 ended in SIGNOFF PASS with 28 checks passed, and `signoff run --release` in SIGNOFF PASS
 with 29: power 82.70 mW on the workload run (goal 86.7 mW, release 1.1 96.37 mW), setup
 +2.4 ps at SS, hold +3.8 ps at FF, IR drop 1.59%, DRC and LVS clean, and the RTL
-comparison proved with no difference in its random runs. One own check of the project
-fails: the clock slew at u_factor_ram_hi's clock pin is 66.0 ps at TT against the limit
-of 60 ps, because the tree's leaf buffer for that SRAM also drives a register 60 um
-away. So `make signoff` fails on that check, release 1.2 is not yet released, and
-every other own check passed (runs/33). Releases 1.0 and 1.1 stay signed off with the
+comparison proved with no difference in its random runs. The project's own clock slew
+checks fail: u_factor_ram_hi's clock pin reads 66.0 ps at TT (68.8 ps at SS) and one
+register's 61.9 ps at SS, against the limit of 60 ps. Traced in the layout, the tree's
+leaf buffer for that SRAM drives only the SRAM and that register, 60 um apart. So `make
+signoff` fails on those checks, while every other own check passed (runs/33). Releases 1.0 and 1.1 stay signed off with the
 figures below.
 
 ## Releases
