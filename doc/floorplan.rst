@@ -248,12 +248,12 @@ Clock tree plan
 clk enters on the west edge and mgmt_clk on the north edge. The core clock tree is
 rooted at the centre of all clk registers and reaches the lane, rsqrt, sample history
 and register bank clock gates as well as the free-running registers. Its wire RC is
-taken from M5, and it is built from SLVT buffers (BUFx4 to BUFx24), which no other
-step may use. The SRAM clock pins are taken off the clock net before the tree is built
-and hung on the register tree afterwards, so that each SRAM is clocked with the
-registers that take its read data and not on a separate macro tree. The insertion delay
-at SS must not exceed 350 ps, because the top balances the DSP slices to the mean clock
-arrival of the port registers.
+taken from M5, and it is built from SLVT buffers (BUFx4 to BUFx24), which no other step
+may use. The SRAM clock pins are taken off the clock net before the tree is built and
+hung on the register tree afterwards, each behind a buffer of its own, so that each SRAM
+is clocked with the registers that take its read data and not on a separate macro tree.
+The insertion delay at SS must not exceed 350 ps, because the top balances the DSP
+slices to the mean clock arrival of the port registers.
 
 Release 1.2 adds 264 clock gates: 32 in each lane below the lane gate (one for each
 accumulator slot, narrowed value, scaled value, the scale result and each of the 16
@@ -296,9 +296,13 @@ the wire to it, which the port's own driver would otherwise charge. Then
 ``clock_tree_synthesis`` builds the trees for clk and mgmt_clk with sink clustering
 (20 sinks within 50 um). The tree builder treats the clock gates as macro sinks and
 pads every branch with delay buffers, the slowest one too, so these are removed again
-and their loads joined to their input nets. Each SRAM clock pin is then connected to
-the leaf net of the register tree that clocks most of its read data registers, or else
-to that of the nearest register of its clock. The constraints are read again with the
+and their loads joined to their input nets. Each SRAM clock pin then gets a buffer of
+its own, a twin of the leaf buffer of the register tree that clocks most of its read
+data registers (or else of the nearest register of its clock), driven from that leaf
+buffer's input net and placed beside the pin outside the macro. In run 33 the SRAM pins
+hung on those leaf nets directly; the clock split at global routing then left
+u_factor_ram_hi's pin on one buffer with a register 60 um away, and the pin read
+66.0 ps at TT. The constraints are read again with the
 tree built, so that the port budgets count from the mean arrival, and timing is
 repaired for setup at SS and for hold at FF with a margin of 10 ps.
 

@@ -323,8 +323,8 @@ Clocks
 ------
 
 The clk tree is rooted at the centre of the clk registers, and a BUFx24 next to the clk
-pin drives the wire to the root. The SRAM clock pins hang on the leaves of the register
-tree. mgmt_clk has a tree of its own from the north edge. The table gives the arrival at
+pin drives the wire to the root. Each SRAM clock pin has a buffer of its own beside it,
+at the leaf level of the register tree. mgmt_clk has a tree of its own from the north edge. The table gives the arrival at
 the register clock pins, midway between early and late so that the 5% OCV derates drop
 out. Clock gates and SRAM clock pins are not counted as registers. The figures are
 those of the final database of run 25 from the layout checks at all three corners, which

@@ -211,8 +211,49 @@ proc clock_root_net {net} {
   return $result
 }
 
-# each SRAM goes on the leaf net that clocks most of the registers taking its
-# read data, or else on that of the nearest register of its own clock
+# an SRAM's clock pin gets a buffer of its own beside the pin, a twin of the
+# leaf buffer that it would share, driven from that buffer's input net. In run
+# 33 u_factor_ram_hi shared its leaf with registers; the clock split at global
+# route then left it one register 60 um away, on the far side of the buffer, and
+# its clock pin read 66.0 ps at TT (60 allowed).
+proc hang_sram {sram pin net} {
+  set block [ord::get_db_block]
+  set leaf NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "NULL" || ![is_repeater $leaf] || [is_inverter $leaf]} {
+    $pin connect $net
+    return "[$net getName], which no buffer drives"
+  }
+  set name [string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_${name}]
+  set branch [odb::dbNet_create $block clknet_${name}]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+
+  # beside the pin, outside the macro on the side of the edge that holds it
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro [$sram getBBox]
+  set gap [expr {round(($::env(MACRO_HALO) + 1.0) * 1000)}]
+  if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+    set x [expr {[$macro xMin] - $gap - [[$leaf getMaster] getWidth]}]
+  } else {
+    set x [expr {[$macro xMax] + $gap}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  return "[$branch getName], a twin of [$leaf getName]"
+}
+
+# each SRAM goes beside the leaf net that clocks most of the registers taking
+# its read data, or else beside that of the nearest register of its own clock
 foreach entry $sram_clocks {
   lassign $entry sram original
   set leaves {}
@@ -230,8 +271,7 @@ foreach entry $sram_clocks {
   set pin [$sram findITerm clk]
   if {[dict size $leaves]} {
     set net [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
-    $pin connect $net
-    puts "[$sram getName] clocked from [$net getName], with [dict get $leaves [$net getName]] of its read data registers"
+    puts "[$sram getName] clocked from [hang_sram $sram $pin $net], with [dict get $leaves [$net getName]] of its read data registers"
     continue
   }
   set box [$pin getBBox]
@@ -249,8 +289,7 @@ foreach entry $sram_clocks {
     }
   }
   lassign $best distance net nearest
-  $pin connect $net
-  puts "[$sram getName] clocked from [$net getName], beside [$nearest getName] ([expr {$distance / 1000.0}] um)"
+  puts "[$sram getName] clocked from [hang_sram $sram $pin $net], leaf of [$nearest getName] ([expr {$distance / 1000.0}] um)"
 }
 
 # the lane gates are sinks of the free-running tree, which reaches them at its
