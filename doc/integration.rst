@@ -13,8 +13,8 @@ of 157.68 x 236.52 um, and it is not a drop-in replacement for release 1.1 in ti
 Its clock tree has 264 more gates, and the lane gates hang higher on the free-running
 tree, which moves the mean clock arrival that the top balances the DSP slices to. Its
 views are written by ``make handoff`` from build/flow, and the figures below are those of
-run 33 (sign-off run, hand-off reports and layout checks), on which release 1.2 is judged
-(see the README).
+run 34 (sign-off run, hand-off reports and layout checks), on which release 1.2 is signed
+off (see the README).
 Its pins keep release 1.0's edges, layers and order, and the pin and supply tables below
 give their places on the new outline.
 
@@ -23,15 +23,15 @@ Mean clock arrival at the register clock pins, midway between early and late:
 ========= ====== ================= ================= =================
 Clock     Corner Release 1.2 (ps)  Release 1.1 (ps)  Release 1.0 (ps)
 ========= ====== ================= ================= =================
-clk       SS     276.1             287.5             286.7
-clk       TT     220.8             not recorded      230.8
-clk       FF     192.4             202.7             202.1
-mgmt_clk  SS     169.3             not recorded      189.4
-mgmt_clk  TT     136.3             not recorded      152.7
-mgmt_clk  FF     119.5             not recorded      134.7
+clk       SS     274.8             287.5             286.7
+clk       TT     219.4             not recorded      230.8
+clk       FF     190.9             202.7             202.1
+mgmt_clk  SS     169.1             not recorded      189.4
+mgmt_clk  TT     136.2             not recorded      152.7
+mgmt_clk  FF     119.4             not recorded      134.7
 ========= ====== ================= ================= =================
 
-The latest clk register is at 328.1 ps at SS. Release 1.1's column holds what its
+The latest clk register is at 325.5 ps at SS. Release 1.1's column holds what its
 records give (runs 28 and 29). Its build folder was lost with the machine after run 29,
 and its full port and arrival tables were not written again. Port hold at FF of the
 ports that release 1.1's record names, from the hand-off port reports (the same in both
@@ -40,21 +40,22 @@ modes):
 =============== ================== ==================
 Port            Release 1.2 (ps)   Release 1.1 (ps)
 =============== ================== ==================
-scan_in[7]      +32.6              +21.3
-cap_last        +6.6               +1.9
-scan_in[1]      +22.8              +2.6
-tap_ready       +9.0               +6.4
-cap_data[49]    +13.2              +5.2
-rst_n, shift    +8.8               +6.3
-reg_rdata[9]    +126.2             +126.6
+scan_in[7]      +31.0              +21.3
+cap_last        +11.2              +1.9
+scan_in[1]      +23.9              +2.6
+tap_ready       +18.5              +6.4
+cap_data[49]    +16.5              +5.2
+rst_n, shift    +20.1              +6.3
+reg_rdata[9]    +125.8             +126.6
 =============== ================== ==================
 
-The thinnest port hold of release 1.2 at FF is on the capture data bits, from +3.8 ps
-(cap_data[13], then cap_data[40] at +4.1 ps), and cap_last at +6.6 ps; scan_in[7] now
-holds by +32.6 ps. A top timed flat may read block hold a few picoseconds worse than the
+The thinnest port hold of release 1.2 at FF is on the capture link, from +8.4 ps
+(cap_port[0], then cap_data[57] at +8.6 ps and cap_data[30] at +9.2 ps), and cap_last
+at +11.2 ps; scan_in[7] now holds by +31.0 ps (run 33: cap_data[13] +3.8 ps, cap_last
++6.6 ps). A top timed flat may read block hold a few picoseconds worse than the
 block alone, so the capture link wants hold margin at the top. Its worst port setup at SS
-is tap_ready at +28.4 ps as an input and tap_valid at +40.4 ps as an output (run 32:
-+56.2 and +54.4 ps). Because the mean arrival moved by about 11 ps at SS and 10 ps at FF
+is tap_ready at +27.4 ps as an input and tap_valid at +44.5 ps as an output (run 33:
++28.4 and +40.4 ps). Because the mean arrival moved by about 13 ps at SS and 12 ps at FF
 from release 1.1's, a top balanced to release 1.1 must be timed again with release 1.2's
 views.
 
