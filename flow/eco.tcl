@@ -53,10 +53,14 @@ set setup_before [worst SS max]
 set hold_before [worst FF min]
 puts [format "routed database: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup_before $hold_before]
 
-# setup at SS: LVT cells of the failing paths become SLVT
+# setup at SS: LVT cells of the paths under the setup target become SLVT. The
+# target is 5 ps, so that sign-off keeps a margin: run 34's ECO worked only on
+# paths under 0 ps and signed off at +0.4 ps; a trial of this target on run 34's
+# routed database gave +5.4 ps with hold at FF unchanged (+5.3 ps)
+set setup_target 5.0
 set to_slvt 0
 for {set round 1} {$round <= 4} {incr round} {
-  set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_target]
   if {[llength $paths] == 0} break
   set chosen {}
   foreach path $paths {
@@ -180,8 +184,8 @@ foreach gate [dict values $gates] {
 puts [format "clock gates to SLVT: %d of %d, hold WNS %.1f ps, setup WNS %.1f ps" \
   $gates_faster [dict size $gates] [worst FF min] [worst SS max]]
 
-# setup at SS that no flavour swap on the path mends: the clock buffer that
-# drives the failing register's clock pin goes from SLVT to LVT, which clocks
+# setup at SS under the target that no flavour swap on the path mends: the clock
+# buffer that drives the register's clock pin goes from SLVT to LVT, which clocks
 # that register and the others on the buffer a few picoseconds later. The swap
 # is undone if the worst setup at SS gets no better, or if the worst hold at FF
 # gets worse and falls under the hold target. In run 33, lane 2's
@@ -191,7 +195,7 @@ puts [format "clock gates to SLVT: %d of %d, hold WNS %.1f ps, setup WNS %.1f ps
 set clock_buffers $::env(CTS_BUFFERS)
 set leaves_slower 0
 for {set round 1} {$round <= 3} {incr round} {
-  set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_target]
   if {[llength $paths] == 0} break
   set leaves {}
   foreach path $paths {
