@@ -310,7 +310,7 @@ before the work began. Rows P1 to P5 are its findings.
      - The floorplan check in CI on every landing (53.41% expected on the 157.68 x
        236.52 um die of 9b97ec7, which lies inside the locked die area range); the
        layout check of the routed block (run 31: 53.65%, run 32: 53.51%, run 33: 53.64%,
-       run 34: 53.57%).
+       run 34 and 35: 53.57%).
    * - P3
      - medium
      - A rebuilt tree with about 250 more gates moves the mean clk arrival that the top
@@ -318,7 +318,7 @@ before the work began. Rows P1 to P5 are its findings.
        called a drop-in could fail hold at a top built for release 1.1.
      - Release 1.2 is not a drop-in in timing. The integration notes give its mean
        arrivals and port timing beside release 1.1's.
-     - Auburn-PTE integration notes, opening section (run 34: clk mean 274.8 ps at SS
+     - Auburn-PTE integration notes, opening section (run 35: clk mean 274.8 ps at SS
        against release 1.1's 287.5 ps, port hold at FF beside release 1.1's).
    * - P4
      - medium

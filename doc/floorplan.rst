@@ -388,18 +388,19 @@ stitch      5_stitch.odb           eight scan chains by location and clock gate
 detail      6_detail.odb           buffer trees, repair_design, detailed placement,
                                    SLVT swap, timing and fanout reports
 cts         7_cts.odb              SRAM clocks off, root buffer, clock trees, SRAM
-                                   clocks on the leaves, constraints again, repair
-                                   at SS and FF
+                                   clocks on buffers of their own at the leaf
+                                   level, constraints again, repair at SS and FF
 grt         8_grt.odb              clock buffer split (not the port buffers and
                                    the roots that they drive), global routing,
                                    repair on the global routes
 route       9_route.odb            detailed routing, antenna check
 eco         10_eco.odb             flavour swaps on the routed database: SLVT on
-                                   failing setup paths and slew drivers, one
+                                   setup paths under +5 ps at SS and on slew
+                                   drivers, one
                                    flavour slower on drivers short of hold, SLVT
                                    for the clock gate of a register still short
                                    of hold, LVT for the clock leaf of a register
-                                   still short of setup; then hold at FF with
+                                   still under +5 ps of setup; then hold at FF with
                                    the FF views alone and the sign-off
                                    constraints, one
                                    flavour slower back along each short path;

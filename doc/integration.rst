@@ -13,7 +13,7 @@ of 157.68 x 236.52 um, and it is not a drop-in replacement for release 1.1 in ti
 Its clock tree has 264 more gates, and the lane gates hang higher on the free-running
 tree, which moves the mean clock arrival that the top balances the DSP slices to. Its
 views are written by ``make handoff`` from build/flow, and the figures below are those of
-run 34 (sign-off run, hand-off reports and layout checks), on which release 1.2 is signed
+run 35 (sign-off run, hand-off reports and layout checks), on which release 1.2 is signed
 off (see the README).
 Its pins keep release 1.0's edges, layers and order, and the pin and supply tables below
 give their places on the new outline.
@@ -44,7 +44,7 @@ scan_in[7]      +31.0              +21.3
 cap_last        +11.2              +1.9
 scan_in[1]      +23.9              +2.6
 tap_ready       +18.5              +6.4
-cap_data[49]    +16.5              +5.2
+cap_data[49]    +16.4              +5.2
 rst_n, shift    +20.1              +6.3
 reg_rdata[9]    +125.8             +126.6
 =============== ================== ==================
@@ -54,7 +54,7 @@ The thinnest port hold of release 1.2 at FF is on the capture link, from +8.4 ps
 at +11.2 ps; scan_in[7] now holds by +31.0 ps (run 33: cap_data[13] +3.8 ps, cap_last
 +6.6 ps). A top timed flat may read block hold a few picoseconds worse than the
 block alone, so the capture link wants hold margin at the top. Its worst port setup at SS
-is tap_ready at +27.4 ps as an input and tap_valid at +44.5 ps as an output (run 33:
+is tap_ready at +26.8 ps as an input and tap_valid at +45.2 ps as an output (run 33:
 +28.4 and +40.4 ps). Because the mean arrival moved by about 13 ps at SS and 12 ps at FF
 from release 1.1's, a top balanced to release 1.1 must be timed again with release 1.2's
 views.

@@ -183,7 +183,8 @@ Open
 ----
 
 - Setup at SS is +0.4 ps (run 33: +2.4 ps) and hold at FF +5.3 ps: met at sign-off, with
-  little margin. The ECO's setup step stops at 0 ps.
+  little margin. The ECO's setup step stops at 0 ps. Run 35 gives it a target of
+  +5 ps (runs/35).
 - The buffer and gate inputs over 60 ps on lane 2's lane gate net (up to 115.1 ps at SS)
   are reported by the clock-pin slew check and not judged. Keeping the split step from
   cutting a buffer that a clock gate drives, or placing the twin nearer the gate, is not

@@ -43,6 +43,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 32    32-release-1.2-port-hold               signoff [15]_  +5.9         0            +1.6       0        0        53.51%
 33    33-release-1.2-sign-copies             release [16]_  +2.4         0            +3.8       0        0        53.64%
 34    34-release-1.2-sram-clock-buffers      release [17]_  +0.4         0            +5.3       0        0        53.57%
+35    35-release-1.2-setup-margin            release [18]_  +5.4         0            +5.3       0        0        53.57%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -103,7 +104,12 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 .. [17] Release 1.2 from run 33's detail-placed database with a clock buffer of its own
    for each SRAM clock pin, rerouted from the tree step; SIGNOFF PASS with 28 passed,
    ``signoff run --release`` SIGNOFF PASS with 29 passed, power 82.75 mW, and every own
-   check passed. Release 1.2 is released on this run.
+   check passed.
+
+.. [18] Run 34's routed database through the routed ECO with a setup target of +5 ps
+   at SS and the stages after it; SIGNOFF PASS with 28 passed, ``signoff run
+   --release`` SIGNOFF PASS with 29 passed, power 82.74 mW, and every own check passed.
+   Release 1.2 is released on this run.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
@@ -111,6 +117,6 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 The area of runs 01 to 06 is the utilization right after scan replacement. From run 07
 on it is taken at the stage reached, with repair buffers and register copies. From run
 14 on the figures are the sign-off command's, and runs/signoff.csv holds the figures
-that the last whole sign-off run of each configuration recorded (run 34 for auburn_pte,
+that the last whole sign-off run of each configuration recorded (run 35 for auburn_pte,
 run 28 for auburn_pte_tap_clip). Release 1.0's recorded figures of run 25 are in its own
 record and in the README.

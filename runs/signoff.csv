@@ -12,8 +12,8 @@ auburn_pte,exceptions,16
 auburn_pte,hold_slack_ns,0.005267
 auburn_pte,max_delays_ns,18.888
 auburn_pte,period_ns,0.888
-auburn_pte,power_mw,82.7496
-auburn_pte,setup_slack_ns,0.000427
+auburn_pte,power_mw,82.7407
+auburn_pte,setup_slack_ns,0.005363
 auburn_pte,solve_cycles_at_8_lanes,2278
 auburn_pte,synth_cells,91963
 auburn_pte,timed_endpoints,66562

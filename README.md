@@ -7,7 +7,7 @@ noise predictor by Cholesky, solves for the predictors and sends 128 taps of 14 
 the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, built for
 888 ps (1.126 GHz) at SS, 0.63 V, 100 C.
 
-![routed layout of run 34 (release 1.2): SRAMs, standard cells shaded by unit, pins](runs/layout.png)
+![routed layout of run 35 (release 1.2): SRAMs, standard cells shaded by unit, pins](runs/layout.png)
 
 Release 1.2 recovers power by clock gating. The lane storage (five accumulator slots with
 their narrowed and scaled values, the scale result and the 16-entry register file of each
@@ -17,25 +17,25 @@ synthesis. The function is release 1.1's, and the bench and cases are locked wit
 limits, which now hold a power goal of at most 86.7 mW on the workload run. Release 1.2's
 RTL is frozen at 49e6f6c (the gates) with 9b97ec7 (outline and growth factor).
 
-Release 1.2 is signed off on run 34. Run 34 is run 33's build (the mainline's flow from
-an empty build folder, in which synthesis keeps each lane's sign copies of the load value
-as registers, the clock split at global routing leaves the port and root buffers in
-place, and the routed ECO can clock a register later by one leaf buffer's flavour),
-rerouted from the tree step, which now gives each SRAM clock pin a clock buffer of its
-own beside the pin. Its sign-off run with `--record` ended in SIGNOFF PASS with 28
-checks passed, and `signoff run --release` in SIGNOFF PASS with 29: power 82.75 mW on
-the workload run (goal 86.7 mW, release 1.1 96.37 mW), setup +0.4 ps at SS, hold
-+5.3 ps at FF, IR drop 1.56%, DRC and LVS clean, and the RTL comparison proved with no
-difference in its random runs. Every own check passed, the clock slew checks among them
-(SRAM clock pins 16.9 ps at TT, 66.0 ps in run 33; register pins 34.4 ps), so the
-stages of `make signoff` pass (runs/34). Releases 1.0 and 1.1 stay signed off with the
-figures below.
+Release 1.2 is signed off on run 35. Run 33 built the block from an empty build folder
+with the mainline's flow, in which synthesis keeps each lane's sign copies of the load
+value as registers, the clock split at global routing leaves the port and root buffers in
+place, and the routed ECO can clock a register later by one leaf buffer's flavour. Run 34
+rerouted it from the tree step, which now gives each SRAM clock pin a clock buffer of its
+own beside the pin, and run 35 redid the routed ECO with a setup target of +5 ps at SS.
+Its sign-off run with `--record` ended in SIGNOFF PASS with 28 checks passed, and
+`signoff run --release` in SIGNOFF PASS with 29: power 82.74 mW on the workload run
+(goal 86.7 mW, release 1.1 96.37 mW), setup +5.4 ps at SS, hold +5.3 ps at FF, IR drop
+1.56%, DRC and LVS clean, and the RTL comparison proved with no difference in its random
+runs. Every own check passed, the clock slew checks among them (SRAM clock pins 16.9 ps
+at TT, 66.0 ps in run 33; register pins 34.4 ps), so the stages of `make signoff` pass
+(runs/35). Releases 1.0 and 1.1 stay signed off with the figures below.
 
 ## Releases
 
 | Release | Content | Built by | Signed off |
 |---|---|---|---|
-| 1.2 | clock gating of the lane storage, power goal 86.7 mW | `make signoff` on the mainline | yes, run 34 (SIGNOFF PASS, and SIGNOFF PASS with `--release`) |
+| 1.2 | clock gating of the lane storage, power goal 86.7 mW | `make signoff` on the mainline | yes, run 35 (SIGNOFF PASS, and SIGNOFF PASS with `--release`) |
 | 1.1 | count of clipped taps per port (Auburn-PTE interface, Clipped taps) | at f662cfd: `make -f flow/Makefile final`, then `make eco` | yes, run 28; rebuilt from a clean checkout in run 29 |
 | 1.0 | first release | at 39ca042: `make signoff` | yes, run 25 |
 
@@ -51,41 +51,44 @@ itself would pass on to release 1.0's routing, recorded at twelve.
 
 ## Release 1.2 targets and results
 
-Figures come from run 34. Run 33 built stages 1 to 6 (synthesis to detailed placement)
+Figures come from run 35. Run 33 built stages 1 to 6 (synthesis to detailed placement)
 with the mainline's flow from an empty build folder; run 34 reran the flow over that
-build folder from the tree step on, after flow/cts.tcl changed, by the stages of `make
-signoff` (`make -f flow/Makefile final`, then `make -f flow/Makefile -j2 views picture
-mode-reports`): the build folder redoes a stage when the content of its inputs changes,
-and stages 1 to 6 had the same inputs. Then came the sign-off run with `--record` on
-build/flow, `signoff run --release` in its own folder, the project's own checks (`make
--k own-checks`), `make handoff`, and the power estimate of `flow/power.mk` on the final
+build folder from the tree step on, after flow/cts.tcl changed, and run 35 from the
+routed ECO on, after flow/eco.tcl changed, each by the stages of `make signoff` (`make
+-f flow/Makefile final`, then `make -f flow/Makefile -j2 views picture mode-reports`):
+the build folder redoes a stage when the content of its inputs changes, and the earlier
+stages had the same inputs. Then came the sign-off run with `--record` on build/flow,
+`signoff run --release` in its own folder, the project's own checks (`make -k
+own-checks`), `make handoff`, and the power estimate of `flow/power.mk` on the final
 database for the idle stretch. One `make signoff` call from a clean checkout, which
-empties the build folder first, was not run for run 34.
+empties the build folder first, was not run for this database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power on the workload run | at most 86.7 mW | 82.75 mW (release 1.1: 96.37 mW) | runs/34 (sign-off) |
-| Workload energy | reported | 3,949.0 nJ over 53,252 cycles (release 1.1: 4,598.6 nJ estimated the same way in run 30) | runs/34 (sign-off) |
-| Power with no job running | reported | 55.89 mW estimated on the routed database with the SRAM estimate, 18.9 mW without the SRAMs (run 33: 55.85 and 18.9 mW) | runs/34 (power estimate, idle) |
-| Bench | every run passes | 16 of 16 items on the RTL, 24 of 24 on the netlists | runs/34 (sign-off) |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/34 (sign-off) |
-| Mutants caught | 85% general, 70% control | 28 of 30, 17 of 20; survivors 92 and 104 proved equivalent in tests/formal, 29, 32 and 101 as for release 1.0 | runs/34 (sign-off), make formal |
-| RTL against the final netlist | proved | 16,706 of 16,746 registers' next states proved equal, the other 40 (expander and solver bits without reset) with no difference in 64 random runs of 20,000 cycles | runs/34 (sign-off) |
-| Final netlist against the synthesis | proved | equiv passes | runs/34 (sign-off) |
-| Setup, 888 ps | WNS >= 0 at every corner and mode | functional +0.4 ps at SS, +138.6 ps at TT, +187.8 ps at FF; shift mode +1,489.5 ps at SS | runs/34 (sign-off) |
-| Hold | WNS >= 0 at every corner and mode | +25.8 ps at SS, +14.6 ps at TT, +5.3 ps at FF, both modes | runs/34 (sign-off) |
-| Insertion delay of clk | at most 350 ps | SS mean 274.8 ps, latest register 325.5 ps; TT 259.7 ps, FF 225.9 ps latest | runs/34 (layout checks) |
-| Clock-pin slew | at most 60 ps at TT (sign-off); own check at every corner | sign-off 34.4 ps at worst at TT (u_engine.u_broadcast.g_lane[0].lane_en_command_copy[12]); own check: register pins 38.9, 34.4 and 33.7 ps, SRAM pins 20.9, 16.9 and 15.2 ps at worst at SS, TT and FF; tree buffer and gate inputs up to 115.1 ps at SS (lane 2's lane gate net), reported and not judged | runs/34 (sign-off, layout checks, clock-pin slew) |
-| Stage slack band | 0 to 20% of the period at SS | mul_s1 30.4, mul_s2 1.3, rsqrt_s1 29.2, rsqrt_s2 8.1, rsqrt_s3 27.4, rsqrt_s4 73.3 ps, all in band | runs/34 (layout checks) |
-| Lane array register sinks | at most 24 | 24 at most, 10,564 registers | runs/34 (layout checks, lane sinks) |
-| SLVT share | at most 28% of cells | 8.37% (8,047 cells) | runs/34 (layout checks) |
-| Die area | 37,000 to 38,400 um2 | 37,294 um2 (157.68 x 236.52 um) | runs/34 (sign-off) |
-| Utilization | 54% +- 1 | 53.57% | runs/34 (layout checks) |
-| Static IR drop | at most 3% per rail | 1.56% (10.9 mV) on VSS, 1.43% on VDD | runs/34 (sign-off) |
-| DRC, LVS, routing | clean | DRC 0, LVS and routing pass, 0 router markers | runs/34 (sign-off) |
-| Scan | 8 chains, shift through all | 16,258 scan flops, 7 chains of 2,277 or 2,278 and one of 315, 17,058 bits compared, none wrong | runs/34 (scan shift) |
-| Four-state | no unknown control output after reset | RTL and final netlist pass | runs/34 (four-state) |
+| Power on the workload run | at most 86.7 mW | 82.74 mW (release 1.1: 96.37 mW) | runs/35 (sign-off) |
+| Workload energy | reported | 3,948.6 nJ over 53,252 cycles (release 1.1: 4,598.6 nJ estimated the same way in run 30) | runs/35 (sign-off) |
+| Power with no job running | reported | 55.89 mW estimated on the routed database with the SRAM estimate, 18.9 mW without the SRAMs (run 34: the same; run 33: 55.85 and 18.9 mW) | runs/35 (power estimate, idle) |
+| Bench | every run passes | 16 of 16 items on the RTL, 24 of 24 on the netlists | runs/35 (sign-off) |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.10% of branches | runs/35 (sign-off) |
+| Mutants caught | 85% general, 70% control | 28 of 30, 17 of 20; survivors 92 and 104 proved equivalent in tests/formal, 29, 32 and 101 as for release 1.0 | runs/35 (sign-off), make formal |
+| RTL against the final netlist | proved | 16,706 of 16,746 registers' next states proved equal, the other 40 (expander and solver bits without reset) with no difference in 64 random runs of 20,000 cycles | runs/35 (sign-off) |
+| Final netlist against the synthesis | proved | equiv passes | runs/35 (sign-off) |
+| Setup, 888 ps | WNS >= 0 at every corner and mode | functional +5.4 ps at SS, +136.1 ps at TT, +187.8 ps at FF; shift mode +1,489.5 ps at SS | runs/35 (sign-off) |
+| Hold | WNS >= 0 at every corner and mode | +25.8 ps at SS, +14.6 ps at TT, +5.3 ps at FF, both modes | runs/35 (sign-off) |
+| Insertion delay of clk | at most 350 ps | SS mean 274.8 ps, latest register 325.5 ps; TT 259.7 ps, FF 225.9 ps latest | runs/35 (layout checks) |
+| Clock-pin slew | at most 60 ps at TT (sign-off); own check at every corner | sign-off 34.4 ps at worst at TT (u_engine.u_broadcast.g_lane[0].lane_en_command_copy[12]); own check: register pins 38.9, 34.4 and 33.7 ps, SRAM pins 20.9, 16.9 and 15.2 ps at worst at SS, TT and FF; tree buffer and gate inputs up to 115.1 ps at SS (lane 2's lane gate net), reported and not judged | runs/35 (sign-off, layout checks, clock-pin slew) |
+| Stage slack band | 0 to 20% of the period at SS | mul_s1 30.4, mul_s2 5.4, rsqrt_s1 29.2, rsqrt_s2 8.2, rsqrt_s3 27.4, rsqrt_s4 73.3 ps, all in band | runs/35 (layout checks) |
+| Lane array register sinks | at most 24 | 24 at most, 10,564 registers | runs/35 (layout checks, lane sinks) |
+| SLVT share | at most 28% of cells | 8.40% (8,074 cells) | runs/35 (layout checks) |
+| Die area | 37,000 to 38,400 um2 | 37,294 um2 (157.68 x 236.52 um) | runs/35 (sign-off) |
+| Utilization | 54% +- 1 | 53.57% | runs/35 (layout checks) |
+| Static IR drop | at most 3% per rail | 1.56% (10.9 mV) on VSS, 1.43% on VDD | runs/35 (sign-off) |
+| DRC, LVS, routing | clean | DRC 0, LVS and routing pass, 0 router markers | runs/35 (sign-off) |
+| Scan | 8 chains, shift through all | 16,258 scan flops, 7 chains of 2,277 or 2,278 and one of 315, 17,058 bits compared, none wrong | runs/35 (scan shift) |
+| Four-state | no unknown control output after reset | RTL and final netlist pass | runs/35 (four-state) |
 
+Run 34, the same routed database with the routed ECO's setup steps stopping at 0 ps,
+signed off with setup +0.4 ps at SS and 82.75 mW, every own check passing (runs/34).
 Run 33, the same build up to the tree step with the SRAM clock pins hung directly on
 register leaf nets, passed sign-off and `--release` (82.70 mW, setup +2.4 ps, hold
 +3.8 ps at FF), but its own clock slew checks failed on u_factor_ram_hi's clock pin
