@@ -11,6 +11,7 @@
     "rtl/pte_corr_front.sv",
     "rtl/pte_engine.sv",
     "rtl/pte_expander.sv",
+    "rtl/pte_expander_unit.sv",
     "rtl/pte_handshake_dst.sv",
     "rtl/pte_handshake_src.sv",
     "rtl/pte_lane.sv",

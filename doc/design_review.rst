@@ -339,3 +339,59 @@ before the work began. Rows P1 to P5 are its findings.
      - corr_entry keeps its load (Auburn-PTE engine, Storage clock gates); the workload
        run of the locked bench (four jobs back to back) and the engine unit bench's five
        pairs of jobs back to back pass on the gated RTL.
+
+Release 1.3 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - I1
+     - high
+     - An SRAM gate in place of the BUFx24 beside the SRAM clock pin would drive the
+       25 fF pin from an ICGx2 (about 154 ps slew at SS) and reach it about 47 ps later,
+       taking the hold into u_cap_ram1's wd_in[15] (+5.3 ps at FF in run 35) below zero
+       and about 47 ps of setup from every SRAM read path.
+     - The BUFx24 stays beside the pin, and the gate drives only its input, hung one
+       tree stage above the buffer's old input net, so the pin's arrival holds.
+     - The clock-pin slew report and layout checks at every corner, hold at FF into
+       every SRAM pin, and the SRAM pins' mean arrival beside run 35's, in the run record
+       of release 1.3's build (not yet run).
+   * - I2
+     - medium
+     - Gating only the units first listed left about 650 flops on the free-running clock
+       (the scaler and the engine's wide registers), about 1.5 mW of the 5.0 mW quiet
+       budget. Behind a gate, engine_reset would hold 1 after the reset.
+     - The scaler and the engine's wide registers are gated (corr_entry keeps its load
+       of 0), engine_reset and engine_abort stay free-running, and the Auburn-PTE
+       specification lists every free-running group with its flops.
+     - The free-running table of the specification (Idle clocking); the idle bench's
+       core_reset and mgmt_reset runs, each reset alone while gated and mid-job with a
+       capture word and a register request in the first cycle after it; the idle power
+       by group in the run record.
+   * - I3
+     - medium
+     - In the streaming stretch the capture RAMs' write data followed the skid buffer's
+       head for every discarded word, about 0.9 mW of data pin energy in the views.
+     - The capture RAMs write from a store register one cycle after the word leaves the
+       skid buffer, and its data loads only when a word is stored. SRAM view power is
+       reported split into clock pin, data pins and leakage.
+     - The streaming idle stretch of the power estimate, with the SRAM split; the clock
+       edge check's streaming stretch (no edge at any capture RAM clock pin).
+   * - I4
+     - low
+     - With the SRAM clocks stopped the read data holds its last read, where the
+       simulation models gave unknown data after a cycle without an access, so a read
+       taken a cycle late would go unseen.
+     - The specification says so, and the RTL asserts for each SRAM that its read data
+       is taken only in the cycle after a read access (corr_read_after_access,
+       factor_read_after_access, tap_read_after_access, cap_ram0_read_after_access,
+       cap_ram1_read_after_access).
+     - Every bench run on the RTL with the assertions; ``make late-read-fails``, in which
+       one factor word is taken a cycle late and the assertion must fire.

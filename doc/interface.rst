@@ -247,6 +247,14 @@ sending taps, and the port's PORT_STATUS gives the column. SOLVE_CYCLES gives th
 cycles from the first correlation read of the solve to the last tap buffer write, or to
 the pivot failure. At eight lanes it is at most 2,500.
 
+Between jobs the core stops the clocks of its compute units and of every SRAM that is
+not accessed (from release 1.3). The capture link, the tap link and the register port
+behave as while a job runs: blocks are accepted and discarded, framing errors are counted,
+a tap set not yet taken stays on offer, and every register reads its value at once. A
+START wakes the units within the cycle in which the core takes it, so no job and no
+register access waits for a clock to restart, and BUSY, SOLVE_CYCLES and the tap timing
+are those of release 1.2.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 

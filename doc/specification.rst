@@ -76,11 +76,15 @@ u_tap_ram                        fakeram7_256x32   four regions of 64 words, two
 ================================ ================= ==========================================
 
 Every SRAM sits behind a wrapper with one clock, chip enable, write enable, address, write
-data and read data. Read data appears one cycle after the access and is used only in that
-cycle, into a register next to the macro. Nothing reads a word that has not been written
-since reset, apart from a capture bank that holds a complete block. The kit's simulation
-model ORs a write into the old word and returns unknown data when the chip enable is low,
-so the project keeps its own model with a true write. The macros' Liberty views are
+data and read data. From release 1.3 the wrapper also holds the SRAM's clock gate, whose
+enable is the chip enable, so the SRAM is clocked exactly in the cycles in which it is
+accessed. Read data appears one cycle after the access and is used only in that cycle,
+into a register next to the macro. With the clock stopped the read data holds its last
+read, so the RTL asserts for each SRAM that its read data is taken only in the cycle after
+a read access of that SRAM. Nothing reads a word that has not been written since reset,
+apart from a capture bank that holds a complete block. The kit's simulation model ORs a
+write into the old word and returns unknown data after a cycle without an access, so the
+project keeps its own model with a true write. The macros' Liberty views are
 typical only, so their delays carry a 10% derate, and every timing figure that rests on
 them is an estimate.
 
@@ -108,6 +112,81 @@ From release 1.2 each lane also has a gate below its lane gate for every accumul
 narrowed value, scaled value, the scale result and every register file entry, and each
 lane's reciprocal copy has one. The enable of each of these gates is a register decoded a
 cycle ahead, because the gate's clock arrives before its registers' clock.
+
+Idle clocking
+~~~~~~~~~~~~~
+
+From release 1.3 the clk domain stops every unit that holds still between jobs. Each of
+the units below has one idle gate for all of its registers that are not already behind a
+gate of their own, and the SRAMs are clocked only when accessed.
+
+================================= ================ ===================================================
+Gate                              Flops behind it  Enable register loads
+================================= ================ ===================================================
+solver                            1,008            the wake term
+back accumulator                  901              the wake term
+row operands                      720              the wake term
+broadcast, one gate per lane      536 in all       the wake term
+engine registers (factor word,    367              the wake term
+factor RAM write data, corr_entry,
+drain count and chip enables)
+scaler                            282              the wake term
+adder tree                        281              the wake term
+correlation front                 265              the wake term
+expander                          207              the wake term
+quantizer                         132              the wake term
+tap output                        121              the wake term, a tap set with words not yet taken
+                                                   or a write for the tap RAM
+each SRAM                         the macro        the SRAM's chip enable for that cycle
+================================= ================ ===================================================
+
+The flop counts are those of the gated synthesis (flow/synth.tcl). The rsqrt needs no idle
+gate, because its pipeline gate already holds every one of its registers. The lanes, the
+sample history and the reciprocal copies keep their release 1.2 gates, which are closed
+between jobs, beside the new gates and not below them.
+
+The wake term is set by the core reset, the engine's copy of it, a job start, a
+correlation or solve start, an abort or a busy engine, and stays set for ten cycles after
+the last of these, because the solver's issue pipeline still loads up to eleven cycles
+after a stop. Each gate has its own enable register, loaded from the wake term in every
+cycle, and its enable pin takes that register ORed with the unit's reset, with scan_en on
+the test enable. The register is therefore set in the cycle before the first load that a
+start, an abort or a reset causes. The tap output's enable also stays set while a tap set
+has words not yet taken, whatever tap_ready does.
+
+Each SRAM's chip enable is a register loaded a cycle ahead of the access. The capture
+RAMs write a stored word one cycle after it leaves the skid buffer, from a store register
+whose data loads only when a word is stored, so their write data holds while blocks are
+discarded, and their chip enable is that register ORed with the correlator's read
+register. The tap output also writes the tap RAM one cycle after the quantizer's write
+and registers its read decision, with tap_ready in the last select only.
+
+The capture unit, the sequencer, the reset synchronizers, the clk side of the crossings,
+the register port and the enable and wake registers stay on the free-running clocks,
+because they accept and discard blocks, count framing errors and take requests while no
+job runs. Register reads are served from free-running registers or from gated registers
+that hold without a clock (SOLVE_CYCLES), and never open a gate.
+
+================================= ====== =========================================
+Free-running group                Flops  Function while idle
+================================= ====== =========================================
+capture unit                      252    skid buffer, framing, FRAME_ERRORS, store
+                                         register (74)
+sequencer                         96     job control, START and ABORT crossings
+status crossing, clk side         59     status snapshot and its handshake
+engine control                    11     engine_reset, engine_abort, start-taken
+                                         registers, wake count, one enable
+enable registers of the units     17     one per unit gate
+reset synchronizers, clk          4      core reset and the register port's reset
+                                         state
+mgmt_clk domain                   198    register port, its crossings
+================================= ====== =========================================
+
+The wake-up adds no cycle to a job. A job start in cycle n opens every idle gate for
+cycle n + 1, the first cycle in which a gated register loads (the quantizer's clear), as
+in release 1.2. A stored capture word reaches its SRAM one cycle later than in release
+1.2, through the gate that the store register opens, and the first gated load after a
+block's last word stays three cycles after it.
 
 The crossings are few and each has one structure:
 

@@ -275,6 +275,8 @@ module auburn_pte (
   pte_tap_out u_tap_out (
     .clk        (clk),
     .reset      (core_reset),
+    .scan_en    (scan_en),
+    .wake       (core_reset || job_start || running),
     .start      (tap_start),
     .start_port (job_port),
     .abort      (tap_abort),
@@ -337,57 +339,85 @@ module auburn_pte (
 
   // memories
   pte_sram_256x64 u_cap_ram0 (
-    .clk   (clk),
-    .ce    (cap_ram0_ce),
-    .we    (cap_ram0_we),
-    .addr  (cap_ram0_addr),
-    .wdata (cap_ram0_wdata),
-    .rdata (cap_ram0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (cap_ram0_ce),
+    .we      (cap_ram0_we),
+    .addr    (cap_ram0_addr),
+    .wdata   (cap_ram0_wdata),
+    .rdata   (cap_ram0_rdata)
   );
 
   pte_sram_256x64 u_cap_ram1 (
-    .clk   (clk),
-    .ce    (cap_ram1_ce),
-    .we    (cap_ram1_we),
-    .addr  (cap_ram1_addr),
-    .wdata (cap_ram1_wdata),
-    .rdata (cap_ram1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (cap_ram1_ce),
+    .we      (cap_ram1_we),
+    .addr    (cap_ram1_addr),
+    .wdata   (cap_ram1_wdata),
+    .rdata   (cap_ram1_rdata)
   );
 
   pte_sram_256x64 u_corr_ram (
-    .clk   (clk),
-    .ce    (corr_ram_ce),
-    .we    (corr_ram_we),
-    .addr  (corr_ram_addr),
-    .wdata (corr_ram_wdata),
-    .rdata (corr_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (corr_ram_ce),
+    .we      (corr_ram_we),
+    .addr    (corr_ram_addr),
+    .wdata   (corr_ram_wdata),
+    .rdata   (corr_ram_rdata)
   );
 
   pte_sram_256x128 u_factor_ram_hi (
-    .clk   (clk),
-    .ce    (factor_ram_ce),
-    .we    (factor_ram_we),
-    .addr  (factor_ram_addr),
-    .wdata (factor_ram_wdata[159:32]),
-    .rdata (factor_ram_rdata[159:32])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (factor_ram_ce),
+    .we      (factor_ram_we),
+    .addr    (factor_ram_addr),
+    .wdata   (factor_ram_wdata[159:32]),
+    .rdata   (factor_ram_rdata[159:32])
   );
 
   pte_sram_256x32 u_factor_ram_lo (
-    .clk   (clk),
-    .ce    (factor_ram_ce),
-    .we    (factor_ram_we),
-    .addr  (factor_ram_addr),
-    .wdata (factor_ram_wdata[31:0]),
-    .rdata (factor_ram_rdata[31:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (factor_ram_ce),
+    .we      (factor_ram_we),
+    .addr    (factor_ram_addr),
+    .wdata   (factor_ram_wdata[31:0]),
+    .rdata   (factor_ram_rdata[31:0])
   );
 
   pte_sram_256x32 u_tap_ram (
-    .clk   (clk),
-    .ce    (tap_ram_ce),
-    .we    (tap_ram_we),
-    .addr  (tap_ram_addr),
-    .wdata (tap_ram_wdata),
-    .rdata (tap_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tap_ram_ce),
+    .we      (tap_ram_we),
+    .addr    (tap_ram_addr),
+    .wdata   (tap_ram_wdata),
+    .rdata   (tap_ram_rdata)
+  );
+
+  // the correlator's sample history takes capture RAM read data only in the
+  // cycle after a read of that RAM
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= core_reset;
+    if (core_reset && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  cap_ram0_read_after_access: assert property (
+    @(posedge clk) disable iff (core_reset || !reset_seen)
+    !(u_engine.u_corr_front.history_shift && !corr_bank) || $past(cap_ram0_ce && !cap_ram0_we)
+  );
+
+  cap_ram1_read_after_access: assert property (
+    @(posedge clk) disable iff (core_reset || !reset_seen)
+    !(u_engine.u_corr_front.history_shift && corr_bank) || $past(cap_ram1_ce && !cap_ram1_we)
   );
 
   // scan chains are stitched by the flow

@@ -2,6 +2,9 @@ module pte_adder_tree
   import pte_pkg::*;
 (
   input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
+  input  logic                wake,
   input  logic                enable,
   input  logic signed [39:0]  products [LANES],
   output logic signed [39:0]  sum,
@@ -12,6 +15,21 @@ module pte_adder_tree
     return saturate40(42'(a) + 42'(b));
   endfunction
 
+  // idle gate
+  logic               clock_enable;
+  logic               idle_clk;
+
+  always_ff @(posedge clk) begin
+    clock_enable <= wake;
+  end
+
+  pte_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      (clock_enable | reset),
+    .test_enable (scan_en),
+    .gated_clk   (idle_clk)
+  );
+
   logic signed [39:0] tree_s1_sum [4];
   logic signed [39:0] tree_s2_sum [2];
   logic signed [39:0] tree_s3_sum;
@@ -21,7 +39,7 @@ module pte_adder_tree
   assign last_sum = add_saturate(tree_s2_sum[0], tree_s2_sum[1]);
 
   // one saturating add per stage, in the order that the model fixes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (enable) begin
       for (int pair = 0; pair < 4; pair++) begin
         tree_s1_sum[pair] <= add_saturate(products[2*pair], products[2*pair+1]);
@@ -37,5 +55,20 @@ module pte_adder_tree
   // the borrow out of the low bits is found here
   assign sum = tree_s3_sum;
   assign sum_low_nonzero = tree_s3_low_nonzero;
+
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= reset;
+    if (reset && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  idle_gate_settled: assert property (
+    @(posedge clk) disable iff (reset || !reset_seen)
+    clock_enable || !enable
+  );
 
 endmodule

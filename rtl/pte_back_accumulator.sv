@@ -3,6 +3,8 @@ module pte_back_accumulator
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
+  input  logic                wake,
 
   input  logic                y_load,
   input  logic        [79:0]  y_word,
@@ -29,12 +31,27 @@ module pte_back_accumulator
     return saturate40(42'(a) - 42'(b));
   endfunction
 
+  // idle gate
+  logic               clock_enable;
+  logic               idle_clk;
+
+  always_ff @(posedge clk) begin
+    clock_enable <= wake;
+  end
+
+  pte_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      (clock_enable | reset),
+    .test_enable (scan_en),
+    .gated_clk   (idle_clk)
+  );
+
   logic signed [19:0] y [PAIRS];
   logic signed [19:0] y_selected;
   logic signed [39:0] held [PAIRS][1:GROUPS-1];
 
   // y of the next column, from the right-hand side word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (y_load) begin
       for (int rhs = 0; rhs < PAIRS; rhs++) begin
         y[rhs] <= y_word[20*rhs +: 20];
@@ -44,12 +61,12 @@ module pte_back_accumulator
 
   // y of the next tree sum, selected a cycle ahead and passed through when it
   // is loaded in that cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     y_selected <= y_load ? y_word[20*next_rhs +: 20] : y[next_rhs];
   end
 
   // sums of the groups that do not wait for the newest solution entry
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (tree_valid && !tree_dependent) begin
       held[tree_rhs][tree_group] <= tree_sum;
     end
@@ -81,7 +98,7 @@ module pte_back_accumulator
                          chain_value[stage-1];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset) begin
       for (int stage = 0; stage < STAGES; stage++) begin
         chain_valid[stage] <= 1'b0;
@@ -94,7 +111,7 @@ module pte_back_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (tree_valid && tree_dependent) begin
       chain_value[0] <= step[0];
       chain_operand[0] <= held[tree_rhs][1];
@@ -121,5 +138,21 @@ module pte_back_accumulator
   assign narrow_valid = chain_valid[STAGES-1];
   assign narrow_rhs = chain_rhs[STAGES-1];
   assign narrow_row = chain_row[STAGES-1];
+
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= reset;
+    if (reset && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  idle_gate_settled: assert property (
+    @(posedge clk) disable iff (reset || !reset_seen)
+    clock_enable || !y_load && y_selected == y[next_rhs] && !tree_valid
+                    && !chain_valid[0] && !chain_valid[1] && !chain_valid[2] && !chain_valid[3]
+  );
 
 endmodule

@@ -4,6 +4,7 @@ module pte_broadcast
   input  logic                clk,
   input  logic                reset,
   input  logic                scan_en,
+  input  logic                wake,
 
   input  logic                row_load,
   input  logic signed [19:0]  row_next,
@@ -27,6 +28,16 @@ module pte_broadcast
   output logic                lane_en_clock [LANES]
 );
 
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= reset;
+    if (reset && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one register set per lane, so that no broadcast register drives the whole array
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     (* keep *) logic signed [19:0] bcast_row_copy;
@@ -37,7 +48,23 @@ module pte_broadcast
     (* keep *) logic        [15:0] lane_en_rf_select_copy;
     (* keep *) logic               lane_en_clock_copy;
 
+    // each lane's copies load behind an idle gate of their own beside the lane,
+    // the reciprocal copies behind theirs
+    (* keep *) logic clock_enable;
+    logic idle_clk;
+
     always_ff @(posedge clk) begin
+      clock_enable <= wake;
+    end
+
+    pte_clock_gate u_idle_gate (
+      .clk         (clk),
+      .enable      (clock_enable | reset),
+      .test_enable (scan_en),
+      .gated_clk   (idle_clk)
+    );
+
+    always_ff @(posedge idle_clk) begin
       if (row_load) begin
         bcast_row_copy <= row_next;
       end
@@ -59,11 +86,17 @@ module pte_broadcast
       bcast_exponent_copy <= exponent_next;
     end
 
+    lane_command_t command_copy_next;
+
+    always_comb begin
+      command_copy_next = command_next;
+      command_copy_next.dependent = dependent_next[lane];
+      command_copy_next.mask = mask_next[lane];
+    end
+
     // only the bits that start an action are reset
-    always_ff @(posedge clk) begin
-      lane_en_command_copy <= command_next;
-      lane_en_command_copy.dependent <= dependent_next[lane];
-      lane_en_command_copy.mask <= mask_next[lane];
+    always_ff @(posedge idle_clk) begin
+      lane_en_command_copy <= command_copy_next;
       lane_en_write_copy <= write_next;
       lane_en_rf_select_copy <= rf_write_next[lane] ? 16'(1) << rf_index_next : '0;
       lane_en_clock_copy <= clock_enable_next;
@@ -73,6 +106,13 @@ module pte_broadcast
         lane_en_clock_copy <= 1'b0;
       end
     end
+
+    idle_gate_settled: assert property (
+      @(posedge clk) disable iff (reset || !reset_seen)
+      clock_enable || !row_load && lane_en_command_copy == command_copy_next && lane_en_write_copy == write_next
+                      && lane_en_rf_select_copy == (rf_write_next[lane] ? 16'(1) << rf_index_next : '0)
+                      && lane_en_clock_copy == clock_enable_next
+    );
 
     assign bcast_row[lane] = bcast_row_copy;
     assign bcast_mantissa[lane] = bcast_mantissa_copy;

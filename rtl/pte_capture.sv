@@ -202,16 +202,56 @@ module pte_capture (
   assign write_en = pop && (block_state == BLOCK_FIRST ? wants_store : storing);
   assign write_addr = block_state == BLOCK_FIRST ? 8'd0 : word_count;
 
-  assign ram0_ce = (write_en && !store_bank) || (read_en && !corr_bank);
-  assign ram0_we = write_en && !store_bank;
-  assign ram0_addr = (write_en && !store_bank) ? write_addr : read_addr;
-  assign ram0_wdata = head_data;
+  // a stored word is written a cycle after it leaves the skid buffer, from
+  // registers, so that the chip enables open the RAM clock gates from
+  // registers and the write data moves only when a word is stored
+  logic         pending_store;
+  logic         pending_bank;
+  logic [7:0]   pending_address;
+  logic [63:0]  pending_data;
 
-  assign ram1_ce = (write_en && store_bank) || (read_en && corr_bank);
-  assign ram1_we = write_en && store_bank;
-  assign ram1_addr = (write_en && store_bank) ? write_addr : read_addr;
-  assign ram1_wdata = head_data;
+  always_ff @(posedge clk) begin
+    if (reset)
+      pending_store <= 1'b0;
+    else
+      pending_store <= write_en;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_en) begin
+      pending_bank <= store_bank;
+      pending_address <= write_addr;
+      pending_data <= head_data;
+    end
+  end
+
+  assign ram0_we = pending_store && !pending_bank;
+  assign ram0_ce = ram0_we || (read_en && !corr_bank);
+  assign ram0_addr = ram0_we ? pending_address : read_addr;
+  assign ram0_wdata = pending_data;
+
+  assign ram1_we = pending_store && pending_bank;
+  assign ram1_ce = ram1_we || (read_en && corr_bank);
+  assign ram1_addr = ram1_we ? pending_address : read_addr;
+  assign ram1_wdata = pending_data;
 
   assign read_data = corr_bank ? ram1_rdata : ram0_rdata;
+
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= reset;
+    if (reset && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the correlator reads only a full bank, and a word is stored only into a
+  // bank that is not full, so the late write never meets a read of its bank
+  store_apart_from_read: assert property (
+    @(posedge clk) disable iff (reset || !reset_seen)
+    !(pending_store && read_en && pending_bank == corr_bank)
+  );
 
 endmodule

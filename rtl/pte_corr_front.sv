@@ -5,6 +5,7 @@ module pte_corr_front
   input  logic                reset,
   input  logic                scan_en,
   input  logic                abort,
+  input  logic                wake,
 
   input  logic                start,
   input  logic                first_block,
@@ -17,6 +18,8 @@ module pte_corr_front
 
   output logic                corr_read,
   output logic                corr_write,
+  output logic                corr_read_next,
+  output logic                corr_write_next,
   output logic [7:0]          corr_address,
   output logic [39:0]         corr_wdata,
   input  logic signed [39:0]  corr_entry,
@@ -35,6 +38,21 @@ module pte_corr_front
     UPDATE
   } state_t;
 
+  // idle gate, for every register here but the sample history
+  logic        clock_enable;
+  logic        idle_clk;
+
+  always_ff @(posedge clk) begin
+    clock_enable <= wake;
+  end
+
+  pte_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      (clock_enable | reset),
+    .test_enable (scan_en),
+    .gated_clk   (idle_clk)
+  );
+
   state_t      state;
   logic        first;
   logic [4:0]  pass;
@@ -50,7 +68,7 @@ module pte_corr_front
   assign update_last = (state == UPDATE) && step == 5'd21;
 
   // pass control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset || abort) begin
       state <= IDLE;
       pass <= '0;
@@ -88,7 +106,7 @@ module pte_corr_front
 
   assign busy = (state != IDLE);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset || abort) begin
       done <= 1'b0;
     end else begin
@@ -97,7 +115,7 @@ module pte_corr_front
   end
 
   // capture RAM reads, one word a cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset || abort) begin
       cap_rd_en <= 1'b0;
     end else begin
@@ -105,7 +123,7 @@ module pte_corr_front
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (stream_issue) begin
       cap_rd_addr <= word;
     end
@@ -123,7 +141,7 @@ module pte_corr_front
   assign history_enable = history_shift | history_clear | reset;
   assign lag = 4'(pass >> 1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset || abort) begin
       history_shift <= 1'b0;
     end else begin
@@ -156,7 +174,7 @@ module pte_corr_front
   logic stream_first;
   logic word_first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset || abort) begin
       stream_valid <= 1'b0;
     end else begin
@@ -164,7 +182,7 @@ module pte_corr_front
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     word_first <= cap_rd_en && cap_rd_addr == 8'd0;
     stream_first <= word_first;
     if (stream_valid) begin
@@ -194,7 +212,7 @@ module pte_corr_front
   assign update_read = (state == UPDATE) && step >= 5'd4 && step <= 5'd18 && !step[0];
   assign update_lane = 3'((step - 5'd4) >> 1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset || abort) begin
       for (int index = 0; index < 3; index++) begin
         token_valid[index] <= 1'b0;
@@ -206,7 +224,7 @@ module pte_corr_front
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     token_lane[0] <= update_lane;
     token_lane[1] <= token_lane[0];
     token_lane[2] <= token_lane[1];
@@ -216,7 +234,7 @@ module pte_corr_front
   // lanes lie across the array; the first read waits a step longer for it
   assign result_lane = token_lane[1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (token_valid[1]) begin
       lane_sum <= lane_result;
     end
@@ -225,17 +243,16 @@ module pte_corr_front
   // the first block reads no entry, so the entry register holds zero
   assign total = 41'(corr_entry) + 41'(lane_sum);
 
-  always_ff @(posedge clk) begin
-    if (reset || abort) begin
-      corr_read <= 1'b0;
-      corr_write <= 1'b0;
-    end else begin
-      corr_read <= update_read && !first;
-      corr_write <= token_valid[2];
-    end
+  // the RAM's chip enable register loads the next access in the engine
+  assign corr_read_next = !(reset || abort) && update_read && !first;
+  assign corr_write_next = !(reset || abort) && token_valid[2];
+
+  always_ff @(posedge idle_clk) begin
+    corr_read <= corr_read_next;
+    corr_write <= corr_write_next;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (update_read) begin
       corr_address <= {pass, update_lane};
     end else if (token_valid[2]) begin
@@ -243,5 +260,24 @@ module pte_corr_front
       corr_wdata <= saturate40(42'(total));
     end
   end
+
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= reset;
+    if (reset && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // every register behind the idle gate holds what it would load while the gate is closed
+  idle_gate_settled: assert property (
+    @(posedge clk) disable iff (reset || !reset_seen)
+    clock_enable || !abort && !start && state == IDLE && !done && !cap_rd_en && !history_shift && !stream_valid
+                    && !word_first && !stream_first && !token_valid[0] && !token_valid[1] && !token_valid[2]
+                    && token_lane[0] == update_lane && token_lane[1] == token_lane[0] && token_lane[2] == token_lane[1]
+                    && !corr_read && !corr_write
+  );
 
 endmodule

@@ -106,7 +106,44 @@ module pte_engine
   assign solve_begin = solve_start_taken && idle;
   assign busy = !idle;
 
+  // idle gates. Every idle gate's enable register loads the wake term, which
+  // is set in the cycle before the first load that a start, an abort or a
+  // reset causes, stays set while the engine is busy, and SETTLE_CYCLES after,
+  // because the solver's issue pipeline takes eleven cycles to empty after a stop.
+  localparam int SETTLE_CYCLES = 10;
+
+  logic       activity;
+  logic [3:0] settle_count;
+  logic       wake;
+
+  assign activity = reset || engine_reset || job_start || corr_start || solve_start || abort || busy;
+
   always_ff @(posedge clk) begin
+    if (activity) begin
+      settle_count <= 4'(SETTLE_CYCLES);
+    end else if (settle_count != 4'd0) begin
+      settle_count <= settle_count - 4'd1;
+    end
+  end
+
+  assign wake = activity || settle_count != 4'd0;
+
+  // the engine's own registers
+  logic clock_enable;
+  logic idle_clk;
+
+  always_ff @(posedge clk) begin
+    clock_enable <= wake;
+  end
+
+  pte_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      (clock_enable | engine_reset),
+    .test_enable (scan_en),
+    .gated_clk   (idle_clk)
+  );
+
+  always_ff @(posedge idle_clk) begin
     if (solve_begin) begin
       port <= solve_port;
     end
@@ -118,7 +155,7 @@ module pte_engine
   logic         corr_read_data;
   logic signed [39:0] corr_entry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (engine_reset) begin
       corr_read_data <= 1'b0;
     end else begin
@@ -126,7 +163,7 @@ module pte_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (factor_read_data) begin
       factor_word <= factor_ram_rdata;
     end
@@ -134,7 +171,7 @@ module pte_engine
 
   // the entry is zero in every cycle after no read, which is what the first
   // block of a job adds its sums to
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     corr_entry <= corr_read_data ? corr_ram_rdata[39:0] : 40'sd0;
   end
 
@@ -145,6 +182,8 @@ module pte_engine
   logic [63:0]        sample_lagged;
   logic               front_read;
   logic               front_write;
+  logic               front_read_next;
+  logic               front_write_next;
   logic [7:0]         front_address;
   logic [39:0]        front_wdata;
   logic signed [41:0] product_result [LANES];
@@ -156,31 +195,35 @@ module pte_engine
   end
 
   pte_corr_front u_corr_front (
-    .clk            (clk),
-    .reset          (engine_reset),
-    .scan_en        (scan_en),
-    .abort          (engine_abort),
-    .start          (corr_begin),
-    .first_block    (corr_first_taken),
-    .done           (front_done),
-    .busy           (corr_busy),
-    .cap_rd_en      (cap_rd_en),
-    .cap_rd_addr    (cap_rd_addr),
-    .cap_rd_data    (cap_rd_data),
-    .corr_read      (front_read),
-    .corr_write     (front_write),
-    .corr_address   (front_address),
-    .corr_wdata     (front_wdata),
-    .corr_entry     (corr_entry),
-    .lane_command   (corr_command),
-    .result_lane    (corr_result_lane),
-    .lane_result    (product_low[corr_result_lane]),
-    .sample_current (sample_current),
-    .sample_lagged  (sample_lagged)
+    .clk             (clk),
+    .reset           (engine_reset),
+    .scan_en         (scan_en),
+    .abort           (engine_abort),
+    .wake            (wake),
+    .start           (corr_begin),
+    .first_block     (corr_first_taken),
+    .done            (front_done),
+    .busy            (corr_busy),
+    .cap_rd_en       (cap_rd_en),
+    .cap_rd_addr     (cap_rd_addr),
+    .cap_rd_data     (cap_rd_data),
+    .corr_read       (front_read),
+    .corr_write      (front_write),
+    .corr_read_next  (front_read_next),
+    .corr_write_next (front_write_next),
+    .corr_address    (front_address),
+    .corr_wdata      (front_wdata),
+    .corr_entry      (corr_entry),
+    .lane_command    (corr_command),
+    .result_lane     (corr_result_lane),
+    .lane_result     (product_low[corr_result_lane]),
+    .sample_current  (sample_current),
+    .sample_lagged   (sample_lagged)
   );
 
   // solver
   logic               solver_corr_read;
+  logic               solver_corr_read_next;
   logic [7:0]         solver_corr_address;
   logic               write_load;
   lane_write_t        write_next;
@@ -228,6 +271,8 @@ module pte_engine
   pte_solver u_solver (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
+    .wake              (wake),
     .abort             (engine_abort),
     .start             (solve_begin),
     .port              (solve_port),
@@ -248,6 +293,7 @@ module pte_engine
     .recip_mantissa    (recip_mantissa),
     .recip_exponent    (recip_exponent),
     .corr_read         (solver_corr_read),
+    .corr_read_next    (solver_corr_read_next),
     .corr_address      (solver_corr_address),
     .command_next      (solver_command),
     .dependent_next    (dependent_next),
@@ -288,8 +334,17 @@ module pte_engine
     .last_tap          (last_tap)
   );
 
-  // correlation RAM port, shared by the correlation passes and the expansion
-  assign corr_ram_ce = front_read | front_write | solver_corr_read;
+  // correlation RAM port, shared by the correlation passes and the expansion.
+  // The chip enable is a register of its own, loaded with the next access,
+  // because it also opens the RAM clock gate.
+  logic corr_ram_ce_next;
+
+  assign corr_ram_ce_next = front_read_next || front_write_next || solver_corr_read_next;
+
+  always_ff @(posedge idle_clk) begin
+    corr_ram_ce <= corr_ram_ce_next;
+  end
+
   assign corr_ram_we = front_write;
   assign corr_ram_addr = (front_read || front_write) ? front_address : solver_corr_address;
   assign corr_ram_wdata = {24'd0, front_wdata};
@@ -297,7 +352,7 @@ module pte_engine
   // factor RAM write data
   logic [159:0] write_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (write_load) begin
       factor_ram_wdata <= write_word;
       if (write_zero_high) begin
@@ -313,8 +368,11 @@ module pte_engine
   // expansion
   logic signed [19:0] stream_value;
 
-  pte_expander u_expander (
+  pte_expander_unit u_expander (
     .clk            (clk),
+    .reset          (engine_reset),
+    .scan_en        (scan_en),
+    .wake           (wake),
     .corr_entry     (corr_entry),
     .diagonal_load  (diagonal_load),
     .diagonal_first (diagonal_first),
@@ -332,6 +390,9 @@ module pte_engine
 
   pte_row_operands u_row_operands (
     .clk              (clk),
+    .reset            (engine_reset),
+    .scan_en          (scan_en),
+    .wake             (wake),
     .capture          (row_capture),
     .capture_index    (row_capture_index),
     .capture_lane     (row_capture_lane),
@@ -375,6 +436,9 @@ module pte_engine
 
   pte_adder_tree u_adder_tree (
     .clk             (clk),
+    .reset           (engine_reset),
+    .scan_en         (scan_en),
+    .wake            (wake),
     .enable          (tree_enable),
     .products        (product_low),
     .sum             (tree_sum),
@@ -384,6 +448,8 @@ module pte_engine
   pte_back_accumulator u_back_accumulator (
     .clk              (clk),
     .reset            (engine_reset || engine_abort),
+    .scan_en          (scan_en),
+    .wake             (wake),
     .y_load           (y_load),
     .y_word           (factor_word[79:0]),
     .next_rhs         (tree_next_rhs),
@@ -404,6 +470,8 @@ module pte_engine
   pte_scaler u_scaler (
     .clk            (clk),
     .reset          (engine_reset || engine_abort),
+    .scan_en        (scan_en),
+    .wake           (wake),
     .recip_load     (y_load),
     .recip_mantissa (factor_word[99:80]),
     .recip_exponent (factor_word[104:100]),
@@ -419,6 +487,8 @@ module pte_engine
   pte_quantizer u_quantizer (
     .clk           (clk),
     .reset         (engine_reset || engine_abort),
+    .scan_en       (scan_en),
+    .wake          (wake),
     .port          (port),
     .clear         (job_start_taken),
     .in_valid      (solution_valid),
@@ -473,7 +543,7 @@ module pte_engine
   // lane clocks stay on a few cycles after the engine goes idle, to drain the pipelines
   logic [2:0] drain;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (engine_reset) begin
       drain <= '0;
     end else if (busy) begin
@@ -495,6 +565,7 @@ module pte_engine
     .clk               (clk),
     .reset             (engine_reset),
     .scan_en           (scan_en),
+    .wake              (wake),
     .row_load          (row_load),
     .row_next          (row_next),
     .recip_load        (recip_valid),
@@ -516,12 +587,15 @@ module pte_engine
     .lane_en_clock     (lane_en_clock)
   );
 
-  // assertions wait for the first reset, because every flop and the reset
-  // synchronizer's output are random before it; only assertions read this flag
+  // assertions wait for a first reset of two cycles or more, because every
+  // flop starts random and the reset synchronizer's output is random for its
+  // first two edges; only assertions read these flags
+  logic reset_before = 1'b0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (engine_reset) begin
+    reset_before <= engine_reset;
+    if (engine_reset && reset_before) begin
       reset_seen <= 1'b1;
     end
   end
@@ -542,6 +616,33 @@ module pte_engine
   quantizer_drained: assert property (
     @(posedge clk) disable iff (engine_reset || !reset_seen)
     solve_done |-> !u_quantizer.clipped_tap && !u_quantizer.quant_valid
+  );
+
+  // every register behind the engine's idle gates holds what it would load
+  // while the gate is closed
+  idle_gate_settled: assert property (
+    @(posedge clk) disable iff (engine_reset || !reset_seen)
+    clock_enable || !solve_begin && !busy && drain == 3'd0 && !factor_read_data && !write_load
+                    && corr_read_data == (corr_ram_ce && !corr_ram_we)
+                    && corr_entry == (corr_read_data ? signed'(corr_ram_rdata[39:0]) : 40'sd0)
+                    && corr_ram_ce == corr_ram_ce_next
+  );
+
+  // the chip enable registers match the accesses, and read data is taken only
+  // in the cycle after a read
+  corr_ram_enable_exact: assert property (
+    @(posedge clk) disable iff (engine_reset || !reset_seen)
+    corr_ram_ce == (front_read || front_write || solver_corr_read)
+  );
+
+  corr_read_after_access: assert property (
+    @(posedge clk) disable iff (engine_reset || !reset_seen)
+    !corr_read_data || $past(corr_ram_ce && !corr_ram_we)
+  );
+
+  factor_read_after_access: assert property (
+    @(posedge clk) disable iff (engine_reset || !reset_seen)
+    !factor_read_data || $past(factor_ram_ce && !factor_ram_we)
   );
 
   pte_lane_array u_lane_array (

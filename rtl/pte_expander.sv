@@ -75,6 +75,8 @@ module pte_expander (
   // decision and the overflow test beside it
   logic signed [WIDTH-1:0] shifted;
   logic               negative;
+  logic               fits;
+  logic               round_up;
   logic               round_s1_fits;
   logic               round_s1_up;
   logic               round_s1_negative;
@@ -83,10 +85,13 @@ module pte_expander (
   assign shifted = (WIDTH'(corr_entry) <<< LEFT) >>> amount;
   assign negative = corr_entry[39];
 
+  assign fits = ((corr_entry[39:2] ^ {38{negative}}) & fit_mask) == 38'd0;
+  assign round_up = (corr_entry & half_mask) != 40'd0 && (!negative || (corr_entry & sticky_mask) != 40'd0);
+
   always_ff @(posedge clk) begin
     round_s1_value <= shifted[19:0];
-    round_s1_fits <= ((corr_entry[39:2] ^ {38{negative}}) & fit_mask) == 38'd0;
-    round_s1_up <= (corr_entry & half_mask) != 40'd0 && (!negative || (corr_entry & sticky_mask) != 40'd0);
+    round_s1_fits <= fits;
+    round_s1_up <= round_up;
     round_s1_negative <= negative;
   end
 
@@ -95,17 +100,16 @@ module pte_expander (
   // because RIDGE is not negative
   logic signed [19:0] base;
   logic signed [21:0] total;
+  logic signed [19:0] total_saturated;
   logic signed [19:0] round_s2_value;
 
   assign base = round_s1_fits ? round_s1_value : {round_s1_negative, {19{!round_s1_negative}}};
   assign total = 22'(base) + 22'(signed'({1'b0, ridge_add ? ridge : 18'd0})) + 22'(round_s1_fits && round_s1_up);
 
+  assign total_saturated = (total[21:19] != {3{total[21]}}) ? {total[21], {19{!total[21]}}} : total[19:0];
+
   always_ff @(posedge clk) begin
-    if (total[21:19] != {3{total[21]}}) begin
-      round_s2_value <= {total[21], {19{!total[21]}}};
-    end else begin
-      round_s2_value <= total[19:0];
-    end
+    round_s2_value <= total_saturated;
   end
 
   assign stream_value = round_s2_value;

@@ -1,6 +1,8 @@
 module pte_quantizer (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
+  input  logic                wake,
   input  logic [1:0]          port,
   input  logic                clear,
 
@@ -17,6 +19,21 @@ module pte_quantizer (
   output logic [7:0]          clipped_count
 );
 
+  // idle gate
+  logic               clock_enable;
+  logic               idle_clk;
+
+  always_ff @(posedge clk) begin
+    clock_enable <= wake;
+  end
+
+  pte_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      (clock_enable | reset),
+    .test_enable (scan_en),
+    .gated_clk   (idle_clk)
+  );
+
   logic               quant_valid;
   logic signed [19:0] quant_value;
   logic [1:0]         quant_rhs;
@@ -30,7 +47,7 @@ module pte_quantizer (
   logic               clipped;
   logic               clipped_tap;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset) begin
       quant_valid <= 1'b0;
     end else begin
@@ -38,7 +55,7 @@ module pte_quantizer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (in_valid) begin
       quant_value <= in_value;
       quant_rhs <= in_rhs;
@@ -63,7 +80,7 @@ module pte_quantizer (
 
   // the flag is registered ahead of the count, since the rounding add, the
   // range test and the increment do not fit one cycle together
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset || clear) begin
       clipped_tap <= 1'b0;
       clipped_count <= '0;
@@ -76,13 +93,13 @@ module pte_quantizer (
   end
 
   // the odd row arrives first and waits for its even partner
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (quant_valid && quant_row[0]) begin
       odd_tap[quant_rhs] <= tap;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset) begin
       tap_wr_en <= 1'b0;
       last_write <= 1'b0;
@@ -92,11 +109,27 @@ module pte_quantizer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (quant_valid && !quant_row[0]) begin
       tap_wr_addr <= {port, quant_rhs, quant_row[4:1]};
       tap_wr_data <= {4'd0, odd_tap[quant_rhs], tap};
     end
   end
+
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= reset;
+    if (reset && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  idle_gate_settled: assert property (
+    @(posedge clk) disable iff (reset || !reset_seen)
+    clock_enable || !in_valid && !quant_valid && !tap_wr_en && !last_write && !clipped_tap
+                    && (!clear || clipped_count == 8'd0)
+  );
 
 endmodule

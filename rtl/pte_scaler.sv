@@ -3,6 +3,8 @@ module pte_scaler
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
+  input  logic                wake,
 
   input  logic                recip_load,
   input  logic        [19:0]  recip_mantissa,
@@ -18,12 +20,27 @@ module pte_scaler
   output logic                out_saturated
 );
 
+  // idle gate
+  logic        clock_enable;
+  logic        idle_clk;
+
+  always_ff @(posedge clk) begin
+    clock_enable <= wake;
+  end
+
+  pte_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      (clock_enable | reset),
+    .test_enable (scan_en),
+    .gated_clk   (idle_clk)
+  );
+
   booth_t      mantissa_digits;
   logic [4:0]  exponent;
 
   // reciprocal of the column being solved, from the right-hand side word, kept
   // as the multiplier's booth digits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (recip_load) begin
       mantissa_digits <= booth_digits(recip_mantissa, 1'b0);
       exponent <= recip_exponent;
@@ -38,7 +55,7 @@ module pte_scaler
   logic [5:0]         scaler_s0_shift;
   logic [6:0]         scaler_s0_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (in_valid) begin
       scaler_s0_value <= in_value;
       scaler_s0_digits <= mantissa_digits;
@@ -77,7 +94,7 @@ module pte_scaler
     .carry          (partial_carry)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (scaler_s0_valid) begin
       mul_s1_sum <= partial_sum;
       mul_s1_carry <= partial_carry;
@@ -94,7 +111,7 @@ module pte_scaler
   logic [6:0]         mul_s2_tag;
   logic               mul_s2_saturated;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (mul_s1_valid) begin
       mul_s2_biased <= mul_s1_sum + mul_s1_carry;
       mul_s2_shift <= mul_s1_shift;
@@ -119,7 +136,7 @@ module pte_scaler
     .overflow (shift_saturated)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (mul_s2_valid) begin
       scaled_value <= scaled_next;
       scaled_tag <= mul_s2_tag;
@@ -127,7 +144,7 @@ module pte_scaler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset) begin
       scaler_s0_valid <= 1'b0;
       mul_s1_valid <= 1'b0;
@@ -145,5 +162,20 @@ module pte_scaler
   assign out_value = scaled_value;
   assign out_tag = scaled_tag;
   assign out_saturated = scaled_saturated;
+
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= reset;
+    if (reset && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  idle_gate_settled: assert property (
+    @(posedge clk) disable iff (reset || !reset_seen)
+    clock_enable || !recip_load && !in_valid && !scaler_s0_valid && !mul_s1_valid && !mul_s2_valid && !scaled_valid
+  );
 
 endmodule

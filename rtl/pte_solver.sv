@@ -3,6 +3,8 @@ module pte_solver
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
+  input  logic                wake,
   input  logic                abort,
 
   input  logic                start,
@@ -28,6 +30,7 @@ module pte_solver
 
   // correlation RAM reads
   output logic                corr_read,
+  output logic                corr_read_next,
   output logic [7:0]          corr_address,
 
   // lane operations and the broadcast row operand
@@ -145,6 +148,21 @@ module pte_solver
     return {1'b0, column, group[1:0]};
   endfunction
 
+  // idle gate
+  logic        clock_enable;
+  logic        idle_clk;
+
+  always_ff @(posedge clk) begin
+    clock_enable <= wake;
+  end
+
+  pte_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      (clock_enable | reset),
+    .test_enable (scan_en),
+    .gated_clk   (idle_clk)
+  );
+
   phase_t phase;
   issue_t issue;
   issue_t issue_pipe [PIPE];
@@ -203,7 +221,7 @@ module pte_solver
   // passes through logic before the wide fanout of the stop signal.
   assign start_now = start && phase == IDLE;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     stop_next <= reset || end_now;
   end
 
@@ -438,7 +456,7 @@ module pte_solver
   end
 
   // phase and sequencing state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (stop) begin
       phase <= IDLE;
       expand_step <= '0;
@@ -649,19 +667,28 @@ module pte_solver
   endfunction
 
   // issue pipeline
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     issue_pipe[0] <= stop ? quiet(issue) : issue;
     for (int stage = 1; stage < PIPE; stage++) begin
       issue_pipe[stage] <= stop ? quiet(issue_pipe[stage - 1]) : issue_pipe[stage - 1];
     end
   end
 
-  // RAM pins, two cycles after issue
-  assign factor_ce = issue_pipe[2].factor_read | issue_pipe[2].factor_write;
+  // RAM pins, two cycles after issue. The chip enable is a register of its
+  // own, loaded from the stage before, because it opens the RAM clock gates.
+  logic factor_ce_next;
+
+  assign factor_ce_next = !stop && (issue_pipe[1].factor_read || issue_pipe[1].factor_write);
+
+  always_ff @(posedge idle_clk) begin
+    factor_ce <= factor_ce_next;
+  end
+
   assign factor_we = issue_pipe[2].factor_write;
   assign factor_address = issue_pipe[2].factor_address;
   assign factor_read_data = issue_pipe[3].factor_read;
   assign corr_read = issue_pipe[2].corr_read;
+  assign corr_read_next = !stop && issue_pipe[1].corr_read;
   assign corr_address = issue_pipe[2].corr_address;
 
   // write value selection, one cycle before the write
@@ -680,7 +707,7 @@ module pte_solver
 
   assign recip_taken = recip_valid && phase == FACTOR;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset || start_now) begin
       recip_parity <= 1'b0;
     end else if (recip_taken) begin
@@ -688,7 +715,7 @@ module pte_solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (recip_taken) begin
       recip_m_saved[recip_parity] <= recip_m;
       recip_e_saved[recip_parity] <= recip_e[4:0];
@@ -725,7 +752,7 @@ module pte_solver
 
   assign y_load = issue_pipe[4].y_read;
   // the tree's clock enables reach 280 flops, so they come from a register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     tree_enable <= phase == BACK;
   end
 
@@ -738,7 +765,7 @@ module pte_solver
   assign tree_row = issue_pipe[10].back_row;
 
   // diagonal sum register and pivot check
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (stop) begin
       diagonal_valid <= 1'b0;
     end else begin
@@ -746,7 +773,7 @@ module pte_solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (issue_pipe[7].diagonal) begin
       diagonal_sum <= saturate40(product_result[issue_pipe[7].diagonal_lane]);
       diagonal_column <= issue_pipe[7].column;
@@ -756,7 +783,7 @@ module pte_solver
   assign rsqrt_valid = diagonal_valid;
   assign rsqrt_d = diagonal_sum;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset || abort || start_now) begin
       fail_now <= 1'b0;
     end else begin
@@ -764,7 +791,7 @@ module pte_solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (diagonal_valid) begin
       fail_column <= diagonal_column;
     end
@@ -778,7 +805,7 @@ module pte_solver
   assign end_now = (phase == FACTOR && fail_now) || (phase == BACK && last_tap);
   assign count_next = (count == 16'hffff) ? count : count + 16'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset || abort) begin
       counting <= 1'b0;
       count <= '0;
@@ -800,7 +827,7 @@ module pte_solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (reset || abort) begin
       done <= 1'b0;
       failed <= 1'b0;
@@ -811,5 +838,43 @@ module pte_solver
   end
 
   assign active = phase != IDLE;
+
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= reset;
+    if (reset && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  factor_ram_enable_exact: assert property (
+    @(posedge clk) disable iff (reset || !reset_seen)
+    factor_ce == (issue_pipe[2].factor_read || issue_pipe[2].factor_write)
+  );
+
+  // every register behind the idle gate holds what it would load while the gate is closed
+  logic pipeline_settled;
+  logic table_settled;
+
+  always_comb begin
+    pipeline_settled = issue_pipe[0] == issue;
+    for (int stage = 1; stage < PIPE; stage++) begin
+      pipeline_settled = pipeline_settled && issue_pipe[stage] == issue_pipe[stage - 1];
+    end
+    table_settled = !table_valid[0];
+    for (int index = 1; index < TABLE; index++) begin
+      table_settled = table_settled && !table_valid[index] && table_address[index] == table_address[index - 1];
+    end
+  end
+
+  idle_gate_settled: assert property (
+    @(posedge clk) disable iff (reset || !reset_seen)
+    clock_enable || !stop && !start && phase == IDLE && pipeline_settled && table_settled && !tree_enable
+                    && !diagonal_valid && !issue_pipe[7].diagonal && !fail_now && !counting
+                    && !(issue_pipe[2].corr_read && issue_pipe[2].first_read) && !done && !failed
+                    && factor_ce == factor_ce_next
+  );
 
 endmodule

@@ -61,10 +61,12 @@ module recip_copy_check
   logic        [15:0] lane_en_rf_select [LANES];
   logic               lane_en_clock [LANES];
 
+  // the wake term keeps the idle gate of the lane copies open here
   pte_broadcast u_broadcast (
     .clk               (clk),
     .reset             (reset),
     .scan_en           (1'b0),
+    .wake              (1'b1),
     .row_load          (row_load),
     .row_next          (row_next),
     .recip_load        (recip_valid),
@@ -100,6 +102,7 @@ module recip_copy_check
     .clk               (clk),
     .reset             (reset),
     .scan_en           (1'b0),
+    .wake              (1'b1),
     .row_load          (row_load),
     .row_next          (row_next),
     .recip_load        (1'b1),

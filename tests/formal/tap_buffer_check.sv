@@ -1,15 +1,47 @@
 module tap_buffer_check (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        start,
-  input  logic [1:0]  start_port,
-  input  logic        abort,
-  input  logic        write_en,
-  input  logic [7:0]  write_addr,
-  input  logic [31:0] write_data,
-  input  logic        tap_ready,
-  input  logic [7:0]  watch
+  input  logic        reset_in,
+  input  logic        start_in,
+  input  logic [1:0]  start_port_in,
+  input  logic        abort_in,
+  input  logic        write_en_in,
+  input  logic [7:0]  write_addr_in,
+  input  logic [31:0] write_data_in,
+  input  logic        tap_ready_in,
+  input  logic [7:0]  watch_in
 );
+
+  logic clk;
+
+  proof_clock u_clock (.clk (clk));
+
+  // the inputs change only at a rising edge, as register outputs and a sink
+  // that decides once a cycle do. The wake term keeps the unit's gate open.
+  logic        reset = 1'b1;
+  logic        start;
+  logic [1:0]  start_port;
+  logic        abort;
+  logic        write_en;
+  logic [7:0]  write_addr;
+  logic [31:0] write_data;
+  logic        tap_ready;
+  logic [7:0]  watch;
+  logic        scan_en;
+  logic        wake;
+
+  always_ff @(posedge clk) begin
+    reset <= reset_in;
+    start <= start_in;
+    start_port <= start_port_in;
+    abort <= abort_in;
+    write_en <= write_en_in;
+    write_addr <= write_addr_in;
+    write_data <= write_data_in;
+    tap_ready <= tap_ready_in;
+    watch <= watch_in;
+  end
+
+  assign scan_en = 1'b0;
+  assign wake = 1'b1;
 
   logic        done;
   logic        ram_ce;

@@ -6,7 +6,7 @@ SHELL := /bin/bash
 RTL := pte_pkg.sv pte_clock_gate.sv pte_multiplier.sv pte_sram_256x64.sv pte_sram_256x128.sv pte_sram_256x32.sv \
        pte_round_bias.sv pte_round_shift.sv pte_narrow.sv pte_lane.sv pte_lane_array.sv \
        pte_broadcast.sv pte_row_operands.sv pte_adder_tree.sv pte_back_accumulator.sv \
-       pte_scaler.sv pte_quantizer.sv pte_expander.sv pte_corr_front.sv pte_solver.sv \
+       pte_scaler.sv pte_quantizer.sv pte_expander.sv pte_expander_unit.sv pte_corr_front.sv pte_solver.sv \
        pte_rsqrt.sv pte_engine.sv
 SIM := ICGx2_ASAP7_75t_L.v fakeram_256x64.v fakeram_256x128.v fakeram7_256x32.v
 
