@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 7
 # the whole sign-off writes its figures to runs/signoff.csv
 SIGNOFF_RECORD ?= --record
 
-.PHONY: test model-test cases-check unit formal bench function flow-ci place early floorplan-check signoff signoff-checks own-checks clean
+.PHONY: test model-test cases-check unit formal bench function flow-ci place early floorplan-check signoff signoff-checks own-checks idle-power idle-power-fails clean
 
 # continuous integration: every check that runs on a landing. The sign-off function
 # checks run beside the flow (which is pinned to its own cores), and after placement
@@ -23,6 +23,7 @@ model-test:
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
+	$(PYTHON) model/gen_stream.py --out build/cases
 	diff -r -x README.rst tests/cases build/cases
 
 # unit benches
@@ -30,6 +31,7 @@ unit:
 	$(MAKE) -C tests/unit/rsqrt
 	$(MAKE) -C tests/unit/engine
 	tests/unit/ctrl/run.sh
+	tests/unit/idle/run.sh
 
 # proofs for mutants that change nothing the design uses; each second task
 # must fail, since it drops what the proof rests on
@@ -81,14 +83,15 @@ floorplan-check: place
 # the whole sign-off: the layout rebuilt from an empty build folder to GDS and the
 # hand-off views, then the sign-off command and the project's own checks
 signoff:
-	rm -rf build/flow build/signoff/full $(LAYOUT_BUILD) $(SIM_BUILD) $(HANDOFF) $(HANDOFF_FAILS)
+	rm -rf build/flow build/signoff/full $(LAYOUT_BUILD) $(SIM_BUILD) $(HANDOFF) $(HANDOFF_FAILS) $(POWER_FINAL)
 	$(MAKE) -f flow/Makefile -j2 final views picture mode-reports REPORT_CPUS=12-14
 	$(MAKE) signoff-checks BUILD=build/flow
 
 # every part runs, and the target fails if one does
 OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails \
   layout-checks layout-checks-fails stage-balance stage-balance-fails lane-sinks lane-sinks-fails \
-  clock-pin-slew clock-pin-slew-fails
+  clock-pin-slew clock-pin-slew-fails clock-edges clock-edges-fails late-read-fails \
+  idle-power idle-power-fails
 
 signoff-checks:
 	@status=0; \
@@ -97,6 +100,29 @@ signoff-checks:
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# idle power of the final database: the workload record, the quiet and the
+# streaming stretch, judged against the idle targets
+POWER_FINAL ?= build/power_final
+POWER_FINAL_CPUS ?= 12-14
+
+idle-power:
+	$(MAKE) -f flow/Makefile -f flow/power.mk power-estimate power-idle power-stream power-checks-fails \
+	  STAGE_DB=$(ODB) SPEF=$(SPEF) POWER_BUILD=$(abspath $(POWER_FINAL)) POWER_CPUS=$(POWER_FINAL_CPUS) POWER_THREADS=3
+	$(PYTHON) checks/idle_power.py --quiet $(POWER_FINAL)/idle/power_summary.txt \
+	  --streaming $(POWER_FINAL)/stream/power_summary.txt
+
+# the judgement must fail on a quiet stretch just over its target and on the two
+# stretches given the wrong way round
+idle-power-fails:
+	mkdir -p $(POWER_FINAL)/judge_fails
+	sed 's/^total_with_sram_bus_pins_mW .*/total_with_sram_bus_pins_mW 5.001/' $(POWER_FINAL)/idle/power_summary.txt \
+	  > $(POWER_FINAL)/judge_fails/quiet_over.txt
+	@if $(PYTHON) checks/idle_power.py --quiet $(POWER_FINAL)/judge_fails/quiet_over.txt \
+	  --streaming $(POWER_FINAL)/stream/power_summary.txt; then echo "the idle power check passed 5.001 mW"; exit 1; fi
+	@if $(PYTHON) checks/idle_power.py --quiet $(POWER_FINAL)/stream/power_summary.txt \
+	  --streaming $(POWER_FINAL)/idle/power_summary.txt; then echo "the idle power check passed swapped stretches"; exit 1; fi
+	@echo "the idle power check rejected both bad inputs as it should"
 
 clean:
 	rm -rf build/flow build/signoff

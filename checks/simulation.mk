@@ -10,6 +10,7 @@ CHECKS := $(ROOT)/checks
 RUN = taskset -c $(SIM_CPU) $(PYTHON)
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails
+.PHONY: clock-edges clock-edges-fails late-read-fails
 
 # every chain of the netlist, traced and shifted on both clocks
 scan-shift:
@@ -45,3 +46,26 @@ four-state-fails:
 	  --build $(SIM_BUILD)/four_state_netlist_fault; then \
 	  echo "the four-state check passed a netlist without the tap_last reset"; exit 1; fi
 	@echo "the four-state check rejected both broken inputs as it should"
+
+# RTL tree of the idle power checks
+IDLE_RTL ?= $(ROOT)
+
+# no clock edge behind a unit gate or at an SRAM clock pin in the quiet and the streaming idle stretch
+clock-edges:
+	$(RUN) $(CHECKS)/clock_edges.py --rtl-root $(IDLE_RTL) --build $(SIM_BUILD)/clock_edges
+
+# the check must fail, and name the gate, with the first unit gate's enable forced on
+clock-edges-fails:
+	@mkdir -p $(SIM_BUILD)
+	@if $(RUN) $(CHECKS)/clock_edges.py --rtl-root $(IDLE_RTL) --build $(SIM_BUILD)/clock_edges_forced --force-gate first \
+	  > $(SIM_BUILD)/clock_edges_forced.txt 2>&1; then \
+	  cat $(SIM_BUILD)/clock_edges_forced.txt; echo "the clock edge check passed with a gate forced on"; exit 1; fi
+	@cat $(SIM_BUILD)/clock_edges_forced.txt
+	@grep -q "^edges .*(forced on)$$" $(SIM_BUILD)/clock_edges_forced.txt || { \
+	  echo "the clock edge check failed, but not on the forced gate"; exit 1; }
+	@echo "the clock edge check rejected the forced gate as it should"
+
+# a factor word taken a cycle after its read must trip the SRAM read assertion
+late-read-fails:
+	IDLE_BUILD=$(SIM_BUILD)/late_read IDLE_RTL_ROOT=$(IDLE_RTL) IDLE_JOBS=1 \
+	  taskset -c $(SIM_CPU) $(ROOT)/tests/unit/idle/run.sh --late-read

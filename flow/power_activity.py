@@ -298,13 +298,40 @@ static uint64_t next_edge(const Clock& clock) {{
   return clock.changed + (clock.value ? clock.high : clock.low);
 }}
 
+struct Link {{
+  bool valid;
+  bool last;
+  uint8_t port;
+  uint64_t data;
+}};
+
+// one capture link word per clk cycle: valid, last and port in the first digit, data in the other 16
+static bool read_stream(const char* path, std::vector<Link>& stream) {{
+  std::ifstream file(path);
+  if (!file) {{
+    return false;
+  }}
+  for (std::string line; std::getline(file, line);) {{
+    if (line.empty() || line.rfind("//", 0) == 0) {{
+      continue;
+    }}
+    if (line.size() != 17) {{
+      return false;
+    }}
+    int control = std::stoi(line.substr(0, 1), nullptr, 16);
+    stream.push_back({{(control & 8) != 0, (control & 4) != 0, static_cast<uint8_t>(control & 3),
+                      std::stoull(line.substr(1), nullptr, 16)}});
+  }}
+  return true;
+}}
+
 int main(int argc, char** argv) {{
-  if (argc != 3 && argc != 5) {{
-    std::fprintf(stderr, "usage: %s RECORD SAIF [IDLE_CYCLES START_SAIF]\\n", argv[0]);
+  if (argc != 3 && argc != 5 && argc != 6) {{
+    std::fprintf(stderr, "usage: %s RECORD SAIF [IDLE_CYCLES START_SAIF [STREAM]]\\n", argv[0]);
     return 2;
   }}
-  long idle_cycles = argc == 5 ? std::atol(argv[3]) : 0;
-  if (argc == 5 && idle_cycles < 1) {{
+  long idle_cycles = argc >= 5 ? std::atol(argv[3]) : 0;
+  if (argc >= 5 && idle_cycles < 1) {{
     std::fprintf(stderr, "the idle stretch needs at least one cycle, not %s\\n", argv[3]);
     return 2;
   }}
@@ -317,6 +344,11 @@ int main(int argc, char** argv) {{
     saif.open(argv[2]);
   }}
   std::vector<Clock> clocks({len(clocks)});
+  std::vector<Link> stream;
+  if (argc == 6 && (!read_stream(argv[5], stream) || stream.size() != static_cast<size_t>(idle_cycles))) {{
+    std::fprintf(stderr, "the stream %s does not hold one word for each of the %ld cycles\\n", argv[5], idle_cycles);
+    return 2;
+  }}
 
   std::ifstream record(argv[1]);
   std::vector<std::string> lines;
@@ -405,6 +437,11 @@ int main(int argc, char** argv) {{
   std::vector<uint64_t> last({len(outputs)}), values({len(outputs)});
   std::vector<long> toggles({len(outputs)}, 0);
   sample_outputs(top, last);
+  size_t next_word = 0;
+  bool offered = false;
+  long words = 0;
+  long taken = 0;
+  long refused = 0;
   for (;;) {{
     uint64_t now = next_edge(clocks[0]);
     for (const Clock& clock : clocks) {{
@@ -413,16 +450,44 @@ int main(int argc, char** argv) {{
     if (now > start + length) {{
       break;
     }}
-    for (Clock& clock : clocks) {{
+    bool rising = false;
+    for (size_t index = 0; index < clocks.size(); ++index) {{
+      Clock& clock = clocks[index];
       if (next_edge(clock) == now) {{
         clock.value = !clock.value;
         clock.changed = now;
         ++clock.edges;
+        rising = rising || (index == 0 && clock.value);
+      }}
+    }}
+
+    // the stream is open-loop, so a word on offer at an edge with cap_ready low would be lost
+    if (rising && offered) {{
+      if (top.cap_ready) {{
+        ++taken;
+      }} else {{
+        ++refused;
       }}
     }}
     context.time(now);
     drive_clocks(top, clocks);
     top.eval();
+
+    // the next word goes on the link after the edge; an idle cycle keeps data, port and last
+    if (rising && next_word < stream.size()) {{
+      const Link& word = stream[next_word++];
+      top.cap_valid = word.valid;
+      if (word.valid) {{
+        top.cap_last = word.last;
+        top.cap_port = word.port;
+        top.cap_data = word.data;
+        ++words;
+      }}
+      offered = word.valid;
+      top.eval();
+    }} else if (rising) {{
+      offered = false;
+    }}
     saif.dump(now - start);
     sample_outputs(top, values);
     for (size_t index = 0; index < values.size(); ++index) {{
@@ -439,6 +504,10 @@ int main(int argc, char** argv) {{
 
   std::printf("idle start_ps %llu length_ps %llu cycles %ld\\n", static_cast<unsigned long long>(start),
               static_cast<unsigned long long>(length), idle_cycles);
+  if (!stream.empty()) {{
+    std::printf("stream cycles %zu applied %zu words %ld taken %ld refused %ld\\n", stream.size(), next_word, words,
+                taken, refused);
+  }}
   for (size_t index = 0; index < clocks.size(); ++index) {{
     std::printf("clock %s high_ps %llu low_ps %llu edges %ld\\n", clock_names[index],
                 static_cast<unsigned long long>(clocks[index].high), static_cast<unsigned long long>(clocks[index].low),
@@ -503,6 +572,74 @@ def last_record_line(record):
     return last
 
 
+# capture link stimulus for a streaming stretch: one line per clk cycle, valid, last
+# and port in the first hex digit and the word's data in the other 16
+BLOCK_WORDS = 256
+FRAME_COUNTER = "u_capture.frame_errors"
+FRAME_COUNTER_BITS = 16
+
+
+def check_stream(path, cycles):
+    """Blocks of the stimulus, which must be framed as the capture link requires."""
+    if not os.path.isfile(path):
+        raise ActivityError(f"no stream stimulus at {path}")
+    lines = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            if not re.fullmatch(r"[0-9a-f]{17}", line):
+                raise ActivityError(f"{path} line {number}: not 17 hex digits: {line}")
+            lines.append((number, int(line[0], 16), int(line[1:], 16)))
+    if len(lines) != cycles:
+        raise ActivityError(f"{path} holds {len(lines)} cycles, the stretch {cycles}")
+
+    blocks = []
+    count = 0
+    port = None
+    for number, control, data in lines:
+        valid, last, word_port = control >> 3, (control >> 2) & 1, control & 3
+        if not valid:
+            if control or data:
+                raise ActivityError(f"{path} line {number}: an idle cycle carries a word")
+            continue
+        if count == 0:
+            port = word_port
+        elif word_port != port:
+            raise ActivityError(f"{path} line {number}: cap_port changes from {port} to {word_port} "
+                                f"in word {count + 1}")
+        count += 1
+        if last != (count == BLOCK_WORDS):
+            raise ActivityError(f"{path} line {number}: cap_last is {last} on word {count} of a block")
+        if last:
+            blocks.append(port)
+            count = 0
+    if count:
+        raise ActivityError(f"{path}: the last block ends after {count} words without cap_last")
+    if not blocks:
+        raise ActivityError(f"{path} holds no block")
+    return blocks
+
+
+def output_toggles(saif, prefix):
+    """Toggles of the Q and QN pins of every instance whose name starts with the prefix."""
+    counts = {}
+    instance = None
+    with open(saif) as stream:
+        for line in stream:
+            opened = re.match(r"^\s*\(INSTANCE (\S+)$", line)
+            if opened:
+                instance = opened.group(1)
+                continue
+            if instance is None or not instance.startswith(prefix):
+                continue
+            match = SAIF_BIT.match(line.rstrip("\n"))
+            if match and match.group(2) in ("Q", "QN"):
+                counts[instance] = counts.get(instance, 0) + int(match.group(3))
+    return counts
+
+
 SAIF_BIT = re.compile(r"^(\s*\((\S+) \(T0 \d+\) \(T1 \d+\) \(TZ 0\) \(TX 0\) \(TB 0\) \(TC )(\d+)\)\)$")
 
 
@@ -534,6 +671,7 @@ def take_off_start(raw, first, saif):
 
 def idle_stretch(arguments):
     start = time.time()
+    kind = "streaming idle" if arguments.stream else "idle"
     build = os.path.abspath(arguments.build)
     netlist = os.path.abspath(arguments.netlist)
     folder = os.path.abspath(arguments.record or "")
@@ -555,6 +693,8 @@ def idle_stretch(arguments):
             raise ActivityError(f"the idle stretch needs a count of at least one cycle, not {arguments.idle_cycles}")
         if arguments.record is None:
             raise ActivityError("the idle stretch needs the activity folder of a workload run (--record)")
+        stimulus = os.path.abspath(arguments.stream) if arguments.stream else None
+        blocks = check_stream(stimulus, arguments.idle_cycles) if stimulus and not arguments.unchecked else []
         for path in (record, replay, workload, netlist):
             if not os.path.isfile(path):
                 raise ActivityError(f"no {os.path.basename(path)} at {path}")
@@ -575,12 +715,20 @@ def idle_stretch(arguments):
             raise ActivityError(f"the block is not idle at the end of the record ({time_text} ps): {', '.join(wrong)}")
 
         with open(log_path, "w") as log:
-            run = subprocess.run([replay, record, raw, str(arguments.idle_cycles), first], stdout=log,
-                                 stderr=subprocess.STDOUT)
+            command = [replay, record, raw, str(arguments.idle_cycles), first] + ([stimulus] if stimulus else [])
+            run = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
         output = open(log_path).read()
         stretch = re.search(r"idle start_ps (\d+) length_ps (\d+) cycles (\d+)", output)
         if run.returncode != 0 or stretch is None:
             raise ActivityError(f"the replay with an idle stretch failed, see {log_path}")
+        link = re.search(r"stream cycles (\d+) applied (\d+) words (\d+) taken (\d+) refused (\d+)", output)
+        if stimulus:
+            if link is None:
+                raise ActivityError(f"the replay gives no count of the stream's words, see {log_path}")
+            applied, words, taken, refused = (int(value) for value in link.groups()[1:])
+            if applied != arguments.idle_cycles or refused or taken != words:
+                raise ActivityError(f"of {words} stream words {taken} were taken and {refused} met cap_ready low "
+                                    f"({applied} of {arguments.idle_cycles} cycles applied), see {log_path}")
         clocks = {name: (int(high), int(low), int(edges))
                   for name, high, low, edges in re.findall(r"clock (\w+) high_ps (\d+) low_ps (\d+) edges (\d+)", output)}
         core = design["clocks"][0]["port"]
@@ -597,6 +745,16 @@ def idle_stretch(arguments):
         os.remove(raw)
         os.remove(first)
 
+        # a framing error shows as a change of the capture unit's counter
+        if stimulus:
+            counter = output_toggles(saif, FRAME_COUNTER + "[")
+            if len(counter) != FRAME_COUNTER_BITS:
+                raise ActivityError(f"the SAIF holds {len(counter)} flops of {FRAME_COUNTER}, "
+                                    f"expected {FRAME_COUNTER_BITS}")
+            if any(counter.values()):
+                raise ActivityError(f"{FRAME_COUNTER} changed in the stretch ({sum(counter.values())} toggles), "
+                                    f"so the stream holds a framing error")
+
         with open(summary, "w") as stream:
             stream.write(f"netlist {netlist}\n")
             stream.write(f"record {record}\n")
@@ -606,6 +764,12 @@ def idle_stretch(arguments):
             stream.write(f"duration_ps {stretch.group(2)}\n")
             stream.write(f"idle_cycles {stretch.group(3)}\n")
             stream.write(f"idle_start_ps {stretch.group(1)}\n")
+            if link:
+                stream.write(f"stream {stimulus}\n")
+                stream.write(f"stream_blocks {len(blocks) if blocks else '?'} on ports {' '.join(map(str, blocks))}\n")
+                stream.write(f"stream_words {link.group(3)}\n")
+                stream.write(f"stream_words_taken {link.group(4)}\n")
+                stream.write("frame_counter_toggles 0\n")
             for name, (high_ps, low_ps, edges) in clocks.items():
                 stream.write(f"{name}_period_ps {high_ps + low_ps}\n")
                 stream.write(f"{name}_edges {edges}\n")
@@ -614,23 +778,40 @@ def idle_stretch(arguments):
             stream.write(f"first_dump_high_bits {high} of {bits}\n")
             stream.write(f"replay_run_s {replayed - start:.0f}\n")
             stream.write(f"saif_correction_s {time.time() - replayed:.0f}\n")
-        print(f"idle activity PASS: {stretch.group(3)} {core} cycles from {stretch.group(1)} ps after "
-              f"{recorded.get('plusargs', '?')} on {netlist}, {time.time() - start:.0f} s")
+        words = f", {link.group(4)} capture words taken in {len(blocks)} blocks" if link else ""
+        print(f"{kind} activity PASS: {stretch.group(3)} {core} cycles from {stretch.group(1)} ps after "
+              f"{recorded.get('plusargs', '?')} on {netlist}{words}, {time.time() - start:.0f} s")
         return 0
     except ActivityError as error:
-        print(f"idle activity FAIL: {error} ({time.time() - start:.0f} s)")
+        print(f"{kind} activity FAIL: {error} ({time.time() - start:.0f} s)")
         return 1
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--build", required=True)
+    parser.add_argument("netlist", nargs="?")
+    parser.add_argument("--build")
     parser.add_argument("--plusargs", default="+test=workload +seed=1")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--record", help="activity folder of a workload run, to replay with an idle stretch after it")
     parser.add_argument("--idle-cycles", type=int)
+    parser.add_argument("--stream", help="capture link stimulus for the idle stretch, one line per clk cycle")
+    parser.add_argument("--check-stream", help="only check the framing of a stimulus")
+    parser.add_argument("--unchecked", action="store_true",
+                        help="replay the stimulus without checking its framing first, to see the netlist's own count")
     arguments = parser.parse_args()
+    if arguments.check_stream:
+        if arguments.idle_cycles is None:
+            parser.error("--check-stream needs --idle-cycles")
+        try:
+            blocks = check_stream(arguments.check_stream, arguments.idle_cycles)
+        except ActivityError as error:
+            print(f"stream stimulus FAIL: {error}")
+            return 1
+        print(f"stream stimulus PASS: {len(blocks)} blocks on ports {' '.join(map(str, blocks))}")
+        return 0
+    if arguments.netlist is None or arguments.build is None:
+        parser.error("the netlist and --build are needed")
     if arguments.idle_cycles is not None or arguments.record is not None:
         return idle_stretch(arguments)
     start = time.time()

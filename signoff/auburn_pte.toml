@@ -31,6 +31,12 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
+[[extra_bench]]
+top = "idle_tb"
+files = ["tests/unit/idle/idle_tb.sv"]
+plusargs = ["+test=wake +seed=1", "+test=back_to_back +seed=2", "+test=registers +seed=3", "+test=abort +seed=4",
+            "+test=core_reset +seed=5", "+test=mgmt_reset +seed=6", "+test=tap_stall +seed=7", "+test=framing +seed=8"]
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
