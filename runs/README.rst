@@ -44,6 +44,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 33    33-release-1.2-sign-copies             release [16]_  +2.4         0            +3.8       0        0        53.64%
 34    34-release-1.2-sram-clock-buffers      release [17]_  +0.4         0            +5.3       0        0        53.57%
 35    35-release-1.2-setup-margin            release [18]_  +5.4         0            +5.3       0        0        53.57%
+36    36-release-1.2-clean-checkout          release [19]_  +5.4         0            +5.3       0        0        53.57%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -110,6 +111,11 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
    at SS and the stages after it; SIGNOFF PASS with 28 passed, ``signoff run
    --release`` SIGNOFF PASS with 29 passed, power 82.74 mW, and every own check passed.
    Release 1.2 is released on this run.
+
+.. [19] Release 1.2 rebuilt by one ``make signoff`` in a clean clone of e45be46 with an
+   empty build folder: run 35's database byte for byte (date lines aside), SIGNOFF PASS
+   with 28 passed, ``signoff run --release`` SIGNOFF PASS with 29 passed, and every own
+   check passed.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
