@@ -9,6 +9,17 @@ the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, b
 
 ![routed layout of run 35 (release 1.2): SRAMs, standard cells shaded by unit, pins](runs/layout.png)
 
+Release 1.3 stops the clocks of the engine's units and of the SRAMs between jobs, for
+an idle power of at most 5.0 mW with no job running and 8.0 mW while blocks of other
+ports stream past (from Liberty at TT, without the fixed SRAM estimate; release 1.2 draws
+37.89 and 39.32 mW). Its RTL, idle bench, clock edge check and idle power judgement have
+landed (Auburn-PTE specification, Idle clocking; Auburn-PTE verification, Release 1.3),
+and the function is release 1.2's: the locked bench passes on the gated RTL with
+53,252 cycles, coverage 99.93% of lines and 99.16% of branches, mutants 27 of 30 and
+17 of 20. Its clock tree step for the new gates is not finished, and release 1.3's
+layout has not been built, so it is not signed off and its RTL is not yet frozen.
+Until it is, the mainline's `make signoff` does not give a release.
+
 Release 1.2 recovers power by clock gating. The lane storage (five accumulator slots with
 their narrowed and scaled values, the scale result and the 16-entry register file of each
 lane) and the lanes' reciprocal copies load behind 264 new clock gates at their own write
@@ -35,7 +46,8 @@ at TT, 66.0 ps in run 33; register pins 34.4 ps), so the stages of `make signoff
 
 | Release | Content | Built by | Signed off |
 |---|---|---|---|
-| 1.2 | clock gating of the lane storage, power goal 86.7 mW | `make signoff` on the mainline | yes, run 35 (SIGNOFF PASS, and SIGNOFF PASS with `--release`) |
+| 1.3 | idle gates in the engine's units and the SRAM clocks, idle goals 5.0 and 8.0 mW | `make signoff` on the mainline | no: layout not yet built |
+| 1.2 | clock gating of the lane storage, power goal 86.7 mW | at e45be46: `make signoff` (run 36, from a clean checkout) | yes, runs 35 and 36 (SIGNOFF PASS, and SIGNOFF PASS with `--release`) |
 | 1.1 | count of clipped taps per port (Auburn-PTE interface, Clipped taps) | at f662cfd: `make -f flow/Makefile final`, then `make eco` | yes, run 28; rebuilt from a clean checkout in run 29 |
 | 1.0 | first release | at 39ca042: `make signoff` | yes, run 25 |
 
@@ -60,8 +72,10 @@ the build folder redoes a stage when the content of its inputs changes, and the 
 stages had the same inputs. Then came the sign-off run with `--record` on build/flow,
 `signoff run --release` in its own folder, the project's own checks (`make -k
 own-checks`), `make handoff`, and the power estimate of `flow/power.mk` on the final
-database for the idle stretch. One `make signoff` call from a clean checkout, which
-empties the build folder first, was not run for this database.
+database for the idle stretch. Run 36 then ran `make signoff` once in a clean clone of
+e45be46 with an empty build folder: it gave run 35's database byte for byte (date lines
+aside), SIGNOFF PASS with 28 checks, SIGNOFF PASS with 29 under `--release`, the same
+recorded figures and every own check passing, in 4 h 6 min (runs/36).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -187,7 +201,7 @@ kit is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous integration (16 min 5 s for .ci/run on a clean clone of 561e761, beside the own checks and a power estimate): model self-test, case generator check, unit benches, the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff`, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
+| `make test` | the continuous integration (20 min 27 s for .ci/run on a clean clone of 657038c, beside a trial clock tree run): model self-test, case generator check (with the streaming stimulus), unit benches (with the idle bench), the SBY proofs of tests/formal, lock, design, bench, coverage and mutants by `signoff`, and beside them the flow through global placement and stitching with its constraint checks, `signoff run --early` on the placed database and the floorplan and scan check, which is also shown rejecting a flipped macro |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
 | `make -f flow/Makefile final views picture` | every stage to the routed ECO, fill, the final database, netlist, SPEF, LEF abstract, GDS, the Liberty view of each corner with the SDC, and the layout picture |
@@ -195,7 +209,10 @@ kit is copied into the repository.
 | `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run --record`, then the project's own checks (below); it takes about four hours (run 25: 2 h 3 min to the final database, of which 71 min routing, 51 min of sign-off with 7 jobs and 42 min of own checks, 3 h 48 min in all) |
 | `make signoff-checks` | the same without the rebuild, on the layout in build/flow |
 | `make -f flow/Makefile -f flow/power.mk power-estimate STAGE_DB=... POWER_BUILD=...` | the power of a stage's database on the workload run at TT, from a gate-level simulation of its netlist, with placement parasitics or a given SPEF, split into clock network, flops, SRAMs and other cells |
-| `make -f flow/Makefile -f flow/power.mk power-idle STAGE_DB=... POWER_BUILD=...` | the same estimate for an idle stretch after the workload record, in which every input but the two clocks keeps its last value for `POWER_IDLE_CYCLES` clk cycles (2,000 unless given), written to idle/power_summary.txt in the power build folder |
+| `make -f flow/Makefile -f flow/power.mk power-idle STAGE_DB=... POWER_BUILD=...` | the same estimate for the quiet idle stretch after the workload record, in which every input but the two clocks keeps its last value for `POWER_IDLE_CYCLES` clk cycles (2,000 unless given), written to idle/power_summary.txt in the power build folder |
+| `make -f flow/Makefile -f flow/power.mk power-stream STAGE_DB=... POWER_BUILD=...` | the streaming idle stretch: the same, with the capture link driven from tests/cases/idle_stream.link.hex, written to stream/power_summary.txt; every summary also splits the SRAM views into clock pin, data pins and leakage and gives the power by unit |
+| `make -f flow/Makefile -f flow/power.mk power-checks-fails STAGE_DB=... POWER_BUILD=...` | the SRAM split's sum check and the stream's framing check, each shown rejecting bad inputs |
+| `make idle-power`, `make idle-power-fails` | the three estimates on build/flow/final.odb and its SPEF, the quiet and streaming stretches judged against 5.0 and 8.0 mW (with the SRAM address and write data pins, which OpenSTA leaves out), and the judgement shown failing on bad inputs |
 
 The project's own checks run after the sign-off command, each with a target that shows it
 failing on a bad input: the scan shift simulation through every chain of the final
@@ -203,7 +220,7 @@ netlist (`scan-shift`, `scan-shift-fails`), the four-state simulation in Icarus 
 and of the final netlist (`four-state`, `four-state-fails`), and the layout targets that the
 command does not measure (`layout-checks`, `layout-checks-fails`: utilization, outline, pin
 edges, SLVT share, lane register sinks, and at each corner and mode the insertion delay,
-the clock slew at every pin of the trees, judged at TT on the clock pins, and the per-stage slack band), the stage balance report (`stage-balance`), the lane array sink report (`lane-sinks`) and the clock pin slew report (`clock-pin-slew`). The
+the clock slew at every pin of the trees, judged at TT on the clock pins, and the per-stage slack band), the stage balance report (`stage-balance`), the lane array sink report (`lane-sinks`), the clock pin slew report (`clock-pin-slew`), the clock edge check of the RTL through both idle stretches (`clock-edges`, `clock-edges-fails`), the SRAM read assertion's must-fail (`late-read-fails`) and the idle power judgement (`idle-power`, `idle-power-fails`). The
 design is one flat level, so flat timing across a hierarchy does not apply.
 
 The test command is `make test`; `.ci/run` installs what it needs and calls it.
