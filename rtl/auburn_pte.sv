@@ -52,6 +52,7 @@ module auburn_pte (
   logic [15:0]             frame_errors;
   logic [STATUS_WIDTH-1:0] core_status;
   logic [STATUS_WIDTH-1:0] mgmt_status;
+  logic [STATUS_WIDTH-1:0] final_status;
   logic                    status_updated;
 
   logic                    job_start;
@@ -171,7 +172,15 @@ module auburn_pte (
     .status_fail_column  (mgmt_status[36:32]),
     .status_solve_cycles (mgmt_status[31:16]),
     .status_frame_errors (mgmt_status[15:0]),
-    .status_clipped      (mgmt_status[55:48])
+    .status_clipped      (mgmt_status[55:48]),
+    .final_running       (final_status[47]),
+    .final_job_port      (final_status[46:45]),
+    .final_job_count     (final_status[44:41]),
+    .final_outcome       (final_status[40:39]),
+    .final_outcome_port  (final_status[38:37]),
+    .final_fail_column   (final_status[36:32]),
+    .final_frame_errors  (final_status[15:0]),
+    .final_clipped       (final_status[55:48])
   );
 
   // status snapshot
@@ -188,7 +197,8 @@ module auburn_pte (
     .mgmt_reset    (mgmt_reset),
     .core_in_reset (core_in_reset),
     .mgmt_status   (mgmt_status),
-    .updated       (status_updated)
+    .updated       (status_updated),
+    .final_status  (final_status)
   );
 
   // job control

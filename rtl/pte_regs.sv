@@ -32,7 +32,16 @@ module pte_regs
   input  logic [4:0]  status_fail_column,
   input  logic [15:0] status_solve_cycles,
   input  logic [15:0] status_frame_errors,
-  input  logic [7:0]  status_clipped
+  input  logic [7:0]  status_clipped,
+
+  input  logic        final_running,
+  input  logic [1:0]  final_job_port,
+  input  logic [3:0]  final_job_count,
+  input  logic [1:0]  final_outcome,
+  input  logic [1:0]  final_outcome_port,
+  input  logic [4:0]  final_fail_column,
+  input  logic [15:0] final_frame_errors,
+  input  logic [7:0]  final_clipped
 );
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -102,6 +111,13 @@ module pte_regs
   logic [1:0]  live_port;
   logic [1:0]  job_port;
   logic        resync;
+  logic        latest_valid;
+  logic [3:0]  latest_job_count;
+  logic [1:0]  latest_outcome;
+  logic [1:0]  latest_outcome_port;
+  logic [4:0]  latest_fail_column;
+  logic [15:0] latest_frame_errors;
+  logic [7:0]  latest_clipped;
   logic [3:0]  seen_job_count;
   logic [15:0] seen_frame_errors;
   logic        job_ended;
@@ -249,8 +265,9 @@ module pte_regs
     end
   end
 
-  assign abort_complete = abort_active && ((abort_launched && abort_idle && status_updated && abort_settling) ||
-                                           core_reset_rise);
+  // an ABORT written in the cycle that first sees the core reset completes with it
+  assign abort_complete = (abort_active && abort_launched && abort_idle && status_updated && abort_settling) ||
+                          (core_reset_rise && (abort_active || abort_write));
 
   // core reset
   always_ff @(posedge mgmt_clk) begin
@@ -261,17 +278,31 @@ module pte_regs
   end
 
   assign core_reset_rise = core_in_reset && !core_reset_seen;
-  assign job_live = (start_active && !start_req) || status_running;
-  assign live_port = start_active ? shadow_port : status_job_port;
+  assign job_live = (start_active && !start_req) || final_running;
+  assign live_port = start_active ? shadow_port : final_job_port;
 
-  // snapshots
+  // snapshots, with the core state from before the reset taken as one more when
+  // the core reset is first seen, so that a job end or framing error recorded
+  // just before it is not lost
+  assign latest_valid = status_updated || core_reset_rise;
+  assign latest_job_count = core_reset_rise ? final_job_count : status_job_count;
+  assign latest_outcome = core_reset_rise ? final_outcome : status_outcome;
+  assign latest_outcome_port = core_reset_rise ? final_outcome_port : status_outcome_port;
+  assign latest_fail_column = core_reset_rise ? final_fail_column : status_fail_column;
+  assign latest_frame_errors = core_reset_rise ? final_frame_errors : status_frame_errors;
+  assign latest_clipped = core_reset_rise ? final_clipped : status_clipped;
+
+  // the core counts restart from zero after a core reset, but are unknown after
+  // a register port reset until the first snapshot
   always_ff @(posedge mgmt_clk) begin
     if (mgmt_reset) begin
       resync <= 1'b1;
       seen_job_count <= '0;
       seen_frame_errors <= '0;
     end else if (core_in_reset) begin
-      resync <= 1'b1;
+      resync <= 1'b0;
+      seen_job_count <= '0;
+      seen_frame_errors <= '0;
     end else if (status_updated) begin
       resync <= 1'b0;
       seen_job_count <= status_job_count;
@@ -279,8 +310,8 @@ module pte_regs
     end
   end
 
-  assign job_ended = status_updated && !resync && status_job_count != seen_job_count;
-  assign frame_errors_grew = status_updated && !resync && status_frame_errors != seen_frame_errors;
+  assign job_ended = latest_valid && !resync && latest_job_count != seen_job_count;
+  assign frame_errors_grew = latest_valid && !resync && latest_frame_errors != seen_frame_errors;
 
   // port results
   always_ff @(posedge mgmt_clk) begin
@@ -293,18 +324,18 @@ module pte_regs
         port_outcome[port] <= OUTCOME_ABORTED;
         port_fail_column[port] <= '0;
         port_clipped[port] <= '0;
-      end else if (job_ended && status_outcome_port == 2'(port)) begin
-        port_outcome[port] <= status_outcome;
-        port_fail_column[port] <= status_fail_column;
-        port_clipped[port] <= status_clipped;
+      end else if (job_ended && latest_outcome_port == 2'(port)) begin
+        port_outcome[port] <= latest_outcome;
+        port_fail_column[port] <= latest_fail_column;
+        port_clipped[port] <= latest_clipped;
       end
     end
   end
 
   // events
-  assign event_set[EVENT_JOB_DONE] = job_ended && status_outcome == OUTCOME_SENT;
-  assign event_set[EVENT_PIVOT_FAIL] = job_ended && status_outcome == OUTCOME_PIVOT_FAIL;
-  assign event_set[EVENT_ABORTED] = (job_ended && status_outcome == OUTCOME_ABORTED) || abort_complete ||
+  assign event_set[EVENT_JOB_DONE] = job_ended && latest_outcome == OUTCOME_SENT;
+  assign event_set[EVENT_PIVOT_FAIL] = job_ended && latest_outcome == OUTCOME_PIVOT_FAIL;
+  assign event_set[EVENT_ABORTED] = (job_ended && latest_outcome == OUTCOME_ABORTED) || abort_complete ||
                                     (core_reset_rise && job_live);
   assign event_set[EVENT_START_REJECTED] = start_reject || (core_reset_rise && start_req);
   assign event_set[EVENT_FRAME_ERROR] = frame_errors_grew;
@@ -320,7 +351,7 @@ module pte_regs
   end
 
   // EVENTS bit 6 is a register of its own, so that events keeps its release 1.0 width
-  assign clipped_set = event_set[EVENT_JOB_DONE] && status_clipped != 8'd0;
+  assign clipped_set = event_set[EVENT_JOB_DONE] && latest_clipped != 8'd0;
   assign clipped_clear = write_strobe && reg_addr == ADDR_EVENTS && reg_wdata[EVENT_TAPS_CLIPPED];
 
   always_ff @(posedge mgmt_clk) begin

@@ -9,7 +9,8 @@ module pte_status_cdc #(
   input  logic             mgmt_reset,
   input  logic             core_in_reset,
   output logic [WIDTH-1:0] mgmt_status,
-  output logic             updated
+  output logic             updated,
+  output logic [WIDTH-1:0] final_status
 );
 
   logic             snapshot_req;
@@ -33,6 +34,17 @@ module pte_status_cdc #(
   always_ff @(posedge clk) begin
     if (snapshot_pending)
       hold <= core_status;
+  end
+
+  // core state at the first clk edge that sees rst_n low, for the register side
+  // to read in the cycle in which it first sees the reset. The sequencer counts
+  // a job end a cycle after tap_last is taken, so this holds every job that
+  // ended before the fall. It stops loading with the internal reset, is read at
+  // least two mgmt_clk edges later, and changes again only after the reset
+  // ends, at least 32 ns on.
+  always_ff @(posedge clk) begin
+    if (!core_reset)
+      final_status <= core_status;
   end
 
   // register side, requesting again as soon as the last handshake is over

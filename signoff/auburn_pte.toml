@@ -71,6 +71,11 @@ scheme = "qualified"
 from = ["u_status_cdc.hold"]
 reason = "the status snapshot is held in the core's register while the acknowledge is high, and the register side copies it when the synchronized acknowledge rises"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.final_status"]
+reason = "the core state from before a core reset stops loading with the internal reset, and the register side reads it only in the cycle in which the synchronized reset state first rises, at least two mgmt_clk edges later and before the reset can end"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
