@@ -90,7 +90,7 @@ $(BUILD)/6_detail.odb: $(BUILD)/5_stitch.odb $(call hash,$(FLOW_DIR)/detail.tcl)
 
 TIMING_SCRIPTS := $(SETTINGS) $(SDC) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/stage_slack.tcl $(FLOW_DIR)/sinks.tcl
 
-$(BUILD)/7_cts.odb: $(BUILD)/6_detail.odb $(call hash,$(FLOW_DIR)/cts.tcl) $(call hash,$(TIMING_SCRIPTS))
+$(BUILD)/7_cts.odb: $(BUILD)/6_detail.odb $(call hash,$(FLOW_DIR)/cts.tcl) $(call hash,$(FLOW_DIR)/cts_repair.tcl) $(call hash,$(TIMING_SCRIPTS))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/cts.tcl,7_cts)
 	cat $(BUILD)/reports/cts_summary.txt
 

@@ -12,38 +12,59 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# each clock gate goes to the centre of the pins that it clocks, the gates that
-# clock only registers first and the lane gates above them last, so that every
-# gated branch starts beside its own registers
+# gates in the order of their nesting, those that clock only registers first
+proc gate_height {gate} {
+  global height_of
+  if {[info exists height_of($gate)]} {
+    return $height_of($gate)
+  }
+  set height 0
+  foreach load [leaf_loads [[$gate findITerm GCLK] getNet]] {
+    set object [lindex $load 0]
+    if {[string match "*dbITerm*" $object] && [is_clock_gate [$object getInst]]} {
+      set height [expr {max($height, [gate_height [$object getInst]] + 1)}]
+    }
+  }
+  set height_of($gate) $height
+  return $height
+}
+
+# the SRAM gates are found by the macro clock pin that they drive. They are
+# not placed by their loads, since each goes beside its SRAM's clock buffer.
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set driver [net_driver [[$inst findITerm clk] getNet]]
+  if {$driver ne "NULL" && [is_clock_gate $driver]} {
+    dict set sram_gates $inst $driver
+  }
+}
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+  if {[is_clock_gate $inst] && $inst ni [dict values $sram_gates]} {
+    lappend gates [list [gate_height $inst] $inst]
   }
 }
+set gates [lmap entry [lsort -integer -index 0 $gates] {lindex $entry 1}]
+
+# each clock gate goes to the centre of the pins that it clocks, inner gates
+# before the gates above them, so that every gated branch starts beside its
+# own registers
 set moved 0
-foreach pass {leaf upper} {
-  foreach gate $gates {
-    set loads [leaf_loads [[$gate findITerm GCLK] getNet]]
-    set nested 0
-    foreach load $loads {
-      set object [lindex $load 0]
-      if {[string match "*dbITerm*" $object] && [string match ICG* [[[$object getInst] getMaster] getName]]} {
-        set nested 1
-      }
-    }
-    if {($pass eq "leaf") == $nested || [llength $loads] == 0} continue
-    lassign [centroid $loads] x y
-    $gate setLocation $x $y
-    incr moved
-  }
+foreach gate $gates {
+  set loads [leaf_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $loads] == 0} continue
+  lassign [centroid $loads] x y
+  $gate setLocation $x $y
+  incr moved
 }
 detailed_placement
-puts "$moved clock gates placed at the centre of their loads"
+puts "$moved clock gates placed at the centre of their loads, [dict size $sram_gates] SRAM gates set aside"
 
 # the tree builder would put the SRAMs on a macro tree of their own, clocked well
-# ahead of the registers that take their read data, so their clock pins are taken
-# off the net here and hung on the register tree below
+# ahead of the registers that take their read data, so their clock pins are
+# taken off the net here and hung on the register tree below. The gate of a
+# gated SRAM stays a sink of the tree.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -127,71 +148,88 @@ foreach inst $delay_buffers {
 }
 puts "[llength $delay_buffers] delay buffers removed"
 
-# a gate below a lane gate hangs on a leaf of the lane's tree, and its own gate
-# and buffer then clock its registers about 35 ps after the lane's other
-# registers (trial on release 1.2's first gated netlist), which hold repair
-# paid for in buffers. Its clock pin moves up one stage, to the net that
+# a gate below another gate hangs on a leaf of that gate's tree, and its own
+# gate and buffer then clock its registers about 35 ps after the other
+# registers there (trial on release 1.2's first gated netlist), which hold
+# repair paid for in buffers. Its clock pin moves up one stage, to the net that
 # feeds its leaf buffer.
 set raised 0
+set gained {}
 foreach gate $gates {
   set pin [$gate findITerm CLK]
   set net [$pin getNet]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
+  if {$net eq "NULL"} continue
+  set driver [net_driver $net]
   if {$driver eq "NULL" || ![is_repeater $driver] || [is_inverter $driver]} continue
   set upper [[$driver findITerm A] getNet]
-  set upper_driver NULL
-  foreach iterm [$upper getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set upper_driver [$iterm getInst]
-    }
-  }
+  set upper_driver [net_driver $upper]
   if {$upper_driver eq "NULL"} continue
-  if {![is_repeater $upper_driver] && ![string match ICG* [[$upper_driver getMaster] getName]]} continue
-  set nested 0
+  if {![is_repeater $upper_driver] && ![is_clock_gate $upper_driver]} continue
   set origin $upper_driver
   while {$origin ne "NULL" && [is_repeater $origin]} {
-    set origin_net [[$origin findITerm A] getNet]
-    set origin NULL
-    foreach iterm [$origin_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set origin [$iterm getInst]
-      }
-    }
+    set origin [net_driver [[$origin findITerm A] getNet]]
   }
-  if {$origin eq "NULL" || ![string match ICG* [[$origin getMaster] getName]]} continue
+  if {$origin eq "NULL" || ![is_clock_gate $origin]} continue
   $pin disconnect
   $pin connect $upper
+  if {[is_repeater $upper_driver] && $upper_driver ni $gained} {
+    lappend gained $upper_driver
+  }
   incr raised
 }
-puts "$raised gates below lane gates raised one stage of their lane's tree"
+puts "$raised gates below other gates raised one stage of their gate's tree"
 
 # a leaf buffer whose loads were all raised drives nothing, and its net then has
 # neither wire nor parasitics (64 lane tree leaves in run 31), so such buffers go,
 # and a buffer above them that is left without loads goes too
-set unloaded 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {![is_repeater $inst] || [string match clkload* [$inst getName]]} continue
-    set output [output_iterm $inst]
-    if {$output eq "NULL"} continue
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr unloaded
-    set found 1
+proc remove_unloaded_buffers {} {
+  global gained
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![is_repeater $inst] || [string match clkload* [$inst getName]]} continue
+      set output [output_iterm $inst]
+      if {$output eq "NULL"} continue
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+      set gained [lsearch -all -inline -not -exact $gained $inst]
+
+      # the pins are let go first, so that the parasitics of the net above
+      # are estimated again without the buffer's input
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+          $iterm disconnect
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
   }
+  return $removed
 }
-puts "$unloaded clock buffers without loads removed"
+puts "[remove_unloaded_buffers] clock buffers without loads removed"
+
+# a buffer that took raised gates still sits where its old loads were. In run
+# 35 lane 5's took 16 storage gates up to 19 um away, whose clock pins read
+# 59.6 ps at SS after routing.
+foreach buffer $gained {
+  set loads {}
+  foreach iterm [[[output_iterm $buffer] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list $iterm 0]
+    }
+  }
+  $buffer setLocation {*}[centroid $loads]
+}
+puts "[llength $gained] buffers that took raised gates placed at the centre of their loads"
 set_propagated_clock [all_clocks]
+
+puts "[buffer_gates $gates] clock gates given a buffer of their own"
 
 # the net at the top of a clock branch, above its buffers
 proc clock_root_net {net} {
@@ -200,39 +238,26 @@ proc clock_root_net {net} {
     return $root_of($net)
   }
   set result $net
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_repeater $inst]} {
-      set result [clock_root_net [[$inst findITerm A] getNet]]
-    }
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [is_repeater $driver]} {
+    set result [clock_root_net [[$driver findITerm A] getNet]]
   }
   set root_of($net) $result
   return $result
 }
 
-# an SRAM's clock pin gets a buffer of its own beside the pin, a twin of the
-# leaf buffer that it would share, driven from that buffer's input net. In run
-# 33 u_factor_ram_hi shared its leaf with registers; the clock split at global
-# route then left it one register 60 um away, on the far side of the buffer, and
-# its clock pin read 66.0 ps at TT (60 allowed).
-proc hang_sram {sram pin net} {
+# an SRAM's clock pin gets a buffer of its own beside the pin. In run 33
+# u_factor_ram_hi shared its leaf with registers; the clock split at global
+# route then left it one register 60 um away, on the far side of the buffer,
+# and its clock pin read 66.0 ps at TT (60 allowed).
+proc hang_sram {sram master input} {
   set block [ord::get_db_block]
-  set leaf NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
-    }
-  }
-  if {$leaf eq "NULL" || ![is_repeater $leaf] || [is_inverter $leaf]} {
-    $pin connect $net
-    return "[$net getName], which no buffer drives"
-  }
+  set pin [$sram findITerm clk]
   set name [string map {. _} [$sram getName]]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_${name}]
+  set buffer [odb::dbInst_create $block $master clkbuf_${name}]
   set branch [odb::dbNet_create $block clknet_${name}]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $branch
   $pin connect $branch
 
@@ -243,19 +268,40 @@ proc hang_sram {sram pin net} {
   set macro [$sram getBBox]
   set gap [expr {round(($::env(MACRO_HALO) + 1.0) * 1000)}]
   if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
-    set x [expr {[$macro xMin] - $gap - [[$leaf getMaster] getWidth]}]
+    set x [expr {[$macro xMin] - $gap - [$master getWidth]}]
   } else {
     set x [expr {[$macro xMax] + $gap}]
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  return "[$branch getName], a twin of [$leaf getName]"
+  return $buffer
 }
 
-# each SRAM goes beside the leaf net that clocks most of the registers taking
-# its read data, or else beside that of the nearest register of its own clock
+# a gated SRAM keeps the BUFx24 beside its pin, and the gate goes beside the
+# buffer and drives only its input, because the ICGx2 would edge the 25 fF pin
+# in about 154 ps at SS and 47 ps later. The gate is then moved up its branch
+# like any gate, by the arrival at the pin.
+proc hang_gated_sram {sram gate} {
+  set buffer [hang_sram $sram [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] [[$gate findITerm GCLK] getNet]]
+  lassign [$buffer getLocation] x y
+  if {$x < [[$sram getBBox] xMin]} {
+    set x [expr {$x - [[$gate getMaster] getWidth]}]
+  } else {
+    set x [expr {$x + [[$buffer getMaster] getWidth]}]
+  }
+  $gate setLocation $x $y
+  return "[$buffer getName], gated by [$gate getName]"
+}
+
+# each ungated SRAM goes beside the leaf net that clocks most of the registers
+# taking its read data, or else beside that of the nearest register of its own
+# clock, on a twin of that leaf's buffer driven from the leaf's input net
 foreach entry $sram_clocks {
   lassign $entry sram original
+  if {[dict exists $sram_gates $sram]} {
+    puts "[$sram getName] clocked from [hang_gated_sram $sram [dict get $sram_gates $sram]]"
+    continue
+  }
   set leaves {}
   foreach iterm [$sram getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -268,35 +314,42 @@ foreach entry $sram_clocks {
       }
     }
   }
-  set pin [$sram findITerm clk]
   if {[dict size $leaves]} {
     set net [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
-    puts "[$sram getName] clocked from [hang_sram $sram $pin $net], with [dict get $leaves [$net getName]] of its read data registers"
-    continue
-  }
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  foreach inst [$block getInsts] {
-    if {![is_register $inst]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [[clock_root_net $net] getName] ne $original} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net $inst]
+    set found "with [dict get $leaves [$net getName]] of its read data registers"
+  } else {
+    set box [[$sram findITerm clk] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    foreach inst [$block getInsts] {
+      if {![is_register $inst]} continue
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq "NULL" || [[clock_root_net $net] getName] ne $original} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net $inst]
+      }
     }
+    lassign $best distance net nearest
+    set found "leaf of [$nearest getName] ([expr {$distance / 1000.0}] um)"
   }
-  lassign $best distance net nearest
-  puts "[$sram getName] clocked from [hang_sram $sram $pin $net], leaf of [$nearest getName] ([expr {$distance / 1000.0}] um)"
+  set leaf [net_driver $net]
+  if {$leaf eq "NULL" || ![is_repeater $leaf] || [is_inverter $leaf]} {
+    set buffer [hang_sram $sram [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $net]
+  } else {
+    set buffer [hang_sram $sram [$leaf getMaster] [[$leaf findITerm A] getNet]]
+  }
+  puts "[$sram getName] clocked from [$buffer getName], $found"
 }
+detailed_placement
 
-# the lane gates are sinks of the free-running tree, which reaches them at its
-# leaf level, and the lane tree below them then clocked the lanes' registers
-# about 100 ps after the free-running ones (run 30). Each lane gate moves up
-# its own branch of the free-running tree to the net whose arrival lets its
-# registers' mean arrival meet that of the free-running registers.
+# every gate on a free-running tree is a sink of that tree, which reaches it at
+# its leaf level, and the tree below the gate then clocked its registers about
+# 100 ps after the free-running ones (the lane gates in run 30). Each such gate
+# moves up its own branch to the net whose arrival lets its registers' mean
+# arrival meet that of the free-running registers of its clock.
 proc late_arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [get_property $pin arrival_max_rise]
@@ -308,10 +361,10 @@ proc clocked_registers {net} {
     set object [lindex $load 0]
     if {![string match "*dbITerm*" $object]} continue
     set inst [$object getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[is_clock_gate $inst]} {
       lappend found {*}[clocked_registers [[$inst findITerm GCLK] getNet]]
-    } elseif {[is_register $inst]} {
-      lappend found [$inst findITerm CLK]
+    } elseif {[is_register $inst] || [[$inst getMaster] isBlock]} {
+      lappend found $object
     }
   }
   return $found
@@ -325,123 +378,122 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-estimate_parasitics -placement
-set port_net_name [[[$block findBTerm clk] getNet] getName]
-set free {}
-foreach cell [all_registers -clock clk] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {![is_register $inst]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  if {[[clock_root_net [$clock_pin getNet]] getName] eq $port_net_name} {
-    lappend free $clock_pin
-  }
-}
-set target [mean_arrival $free]
-puts [format "free-running clk registers: %d, mean arrival %.1f ps at SS" [llength $free] $target]
-
-set lane_gates {}
-foreach gate $gates {
-  foreach load [leaf_loads [[$gate findITerm GCLK] getNet]] {
-    set object [lindex $load 0]
-    if {[string match "*dbITerm*" $object] && [string match ICG* [[[$object getInst] getMaster] getName]]} {
-      lappend lane_gates $gate
-      break
+proc balance_gates {clock gates} {
+  set block [ord::get_db_block]
+  set port_net_name [[[$block findBTerm $clock] getNet] getName]
+  set free {}
+  foreach cell [all_registers -clock $clock] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![is_register $inst]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[[clock_root_net [$clock_pin getNet]] getName] eq $port_net_name} {
+      lappend free $clock_pin
     }
   }
-}
+  set target [mean_arrival $free]
+  puts [format "free-running %s registers: %d, mean arrival %.1f ps at SS" $clock [llength $free] $target]
 
-set moves {}
-foreach gate $lane_gates {
-  set pin [$gate findITerm CLK]
-  set registers [clocked_registers [[$gate findITerm GCLK] getNet]]
-  set excess [expr {[mean_arrival $registers] - $target}]
-  set wanted [expr {[late_arrival $pin] - $excess}]
-  set best_net [$pin getNet]
-  set best_error [expr {abs($excess)}]
-  set net $best_net
-  while 1 {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+  # the nets of the port and of the port and root buffers stay as they are, as
+  # at the clock split. On the first gated netlist of release 1.3, twelve gates
+  # that went onto the root's net slowed it to 180 ps at SS and every branch
+  # with it, the free-running registers too.
+  set top_nets [list $port_net_name]
+  foreach name {clk_port_buffer_net clk_root_net} {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend top_nets $name
+    }
+  }
+  set moves {}
+  foreach gate $gates {
+    set pin [$gate findITerm CLK]
+    if {[$pin getNet] eq "NULL" || [[clock_root_net [$pin getNet]] getName] ne $port_net_name} continue
+    set registers [clocked_registers [[$gate findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    set excess [expr {[mean_arrival $registers] - $target}]
+    set wanted [expr {[late_arrival $pin] - $excess}]
+    set best_net [$pin getNet]
+    set best_error [expr {abs($excess)}]
+    set net $best_net
+    while 1 {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![is_repeater $driver] || [is_inverter $driver]} break
+      set input [$driver findITerm A]
+      set net [$input getNet]
+      if {[$net getName] in $top_nets} break
+      set error [expr {abs([late_arrival $input] - $wanted)}]
+      if {$error < $best_error} {
+        set best_net $net
+        set best_error $error
       }
     }
-    if {$driver eq "NULL" || ![is_repeater $driver] || [is_inverter $driver]} break
-    set input [$driver findITerm A]
-    set net [$input getNet]
-    if {[$net getName] eq $port_net_name} break
-    set error [expr {abs([late_arrival $input] - $wanted)}]
-    if {$error < $best_error} {
-      set best_net $net
-      set best_error $error
+    set verb [expr {$best_net eq [$pin getNet] ? "stays on" : "moved to"}]
+    puts [format "%s: registers %d, %.1f ps behind the free-running mean, %s %s" \
+      [$gate getName] [llength $registers] $excess $verb [$best_net getName]]
+    lappend moves [list $pin $best_net]
+  }
+
+  # the gates that go up to a net share twins of its driver, one for every four
+  # gates, so that the net keeps its own load. On the first gated netlist of
+  # release 1.3 about twenty gates moved onto the first net below the root gave
+  # it 260 ps at SS. The twins stay beside the driver, because placed among
+  # their gates they stretched the net above them, the root's net there.
+  set raised {}
+  foreach move $moves {
+    lassign $move pin net
+    if {$net ne [$pin getNet]} {
+      dict lappend raised $net [list $pin 0]
     }
   }
-  puts [format "%s: registers %d, %.1f ps behind the free-running mean, moved to %s" \
-    [$gate getName] [llength $registers] $excess [$best_net getName]]
-  lappend moves [list $pin $best_net]
-}
-foreach move $moves {
-  lassign $move pin net
-  if {$net eq [$pin getNet]} continue
-  $pin disconnect
-  $pin connect $net
-}
-estimate_parasitics -placement
-foreach gate $lane_gates {
-  set registers [clocked_registers [[$gate findITerm GCLK] getNet]]
-  puts [format "%s: registers' mean arrival %.1f ps at SS after the move" [$gate getName] [mean_arrival $registers]]
-}
-
-# port budgets follow the mean arrival of the built tree
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/flow.sdc
-estimate_parasitics -placement
-report_clock_latency -clocks clk -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# leaf and branch buffers whose loads see more than the slew target at SS go
-# one size up. Sign-off holds every clock pin to 60 ps at TT, and the tree builder
-# left 14 pins of run 14 over it with its clusters of 30.
-set clock_buffers $::env(CTS_BUFFERS)
-set slew_target $::env(CTS_SLEW_SS_PS)
-for {set round 1} {$round <= 4} {incr round} {
-  set upsized 0
-  set worst 0.0
-  foreach inst [get_cells -hierarchical *] {
-    set master [get_property $inst ref_name]
-    set index [lsearch -exact $clock_buffers $master]
-    if {$index < 0} continue
-    set output [get_pins -of_objects $inst -filter "direction == output"]
-    set slew 0.0
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-      set load_slew [get_property $load slew_max]
-
-      # pins that the timer leaves without a slew read as infinite
-      if {$load_slew < 1000.0} {
-        set slew [expr {max($slew, $load_slew)}]
+  dict for {net loads} $raised {
+    set driver [net_driver $net]
+    set input [[$driver findITerm A] getNet]
+    if {[llength [$input getBTerms]]} {
+      foreach load $loads {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
       }
+      continue
     }
-    set worst [expr {max($worst, $slew)}]
-    if {$slew <= $slew_target || $index == [llength $clock_buffers] - 1} continue
-    replace_cell $inst [lindex [get_lib_cells */[lindex $clock_buffers [expr {$index + 1}]]] 0]
-    incr upsized
+    foreach group [split_loads $loads 4] {
+      set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_gates[incr ::twins]"]
+      set branch [odb::dbNet_create $block "[$net getName]_gates$::twins"]
+      $branch setSigType CLOCK
+      [$twin findITerm A] connect $input
+      [$twin findITerm Y] connect $branch
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $branch
+      }
+      $twin setLocation {*}[$driver getLocation]
+      $twin setPlacementStatus PLACED
+    }
   }
-  puts [format "clock slew round %d: worst %.1f ps at SS before, %d buffers one size up" $round $worst $upsized]
-  if {$upsized == 0} break
-  estimate_parasitics -placement
 }
-
-# setup at the slow corner, hold at the fast one with a margin
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_passes 4 -repair_tns 50
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+set twins 0
+estimate_parasitics -placement
+foreach clock {clk mgmt_clk} {
+  balance_gates $clock [concat $gates [dict values $sram_gates]]
+}
 detailed_placement
-optimize_mirroring
-global_connect
-check_placement -verbose
+puts "$twins twins of tree buffers drive the gates that went up"
 estimate_parasitics -placement
+set clock_roots [lmap clock {clk mgmt_clk} {[[$block findBTerm $clock] getNet] getName}]
+foreach gate [concat $gates [dict values $sram_gates]] {
+  set pin [$gate findITerm CLK]
+  if {[$pin getNet] eq "NULL" || [[clock_root_net [$pin getNet]] getName] ni $clock_roots} continue
+  set registers [clocked_registers [[$gate findITerm GCLK] getNet]]
+  if {[llength $registers]} {
+    puts [format "%s: registers' mean arrival %.1f ps at SS after the moves" [$gate getName] [mean_arrival $registers]]
+  }
+}
 
-write_db $build/7_cts.odb
-write_stage_reports $build/reports cts
+puts "[remove_unloaded_buffers] clock buffers left without loads by the moves removed"
+detailed_placement
+
+# the edits above leave the parasitics estimator in a state that the resizer
+# rejects (EST-0104) or crashes on (signal 11 in repair_design on release
+# 1.3's first gated netlist), while a new session on the same database
+# repairs cleanly, so sizing and repair run in a session of their own
+write_db $build/7_cts_tree.odb
+exec openroad -threads $::env(THREADS) -no_init -exit $::env(FLOW_DIR)/cts_repair.tcl >@ stdout 2>@ stderr

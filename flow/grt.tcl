@@ -43,6 +43,16 @@ proc clock_port_distance {buffer} {
   }
   return 2
 }
+
+# the loads of the clock gate that drives a buffer, or none
+proc gate_loads {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [is_clock_gate $driver]} {
+    return [expr {[llength [$net getITerms]] - 1}]
+  }
+  return 0
+}
 estimate_parasitics -placement
 for {set round 1} {$round <= $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
   set split 0
@@ -55,13 +65,31 @@ for {set round 1} {$round <= $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
     # the tree's dummy loads drive nothing
     if {$output_net eq ""} continue
 
-    # the port buffer and the root buffer that it drives are not split. In run
-    # 33's first global route, round 3 split the root and round 4 the port
-    # buffer, which moved it and its twin 84 and 96 um from the clk pin: every
-    # register's clock came 70 ps later (SS mean 342.2 ps against 295.2 after
-    # the tree step). With the port buffer kept, the split root still left it
-    # two loads 86 um apart, and the SS mean was 319.6 ps.
-    if {[clock_port_distance [sta::sta_to_db_inst $inst]] < 2} continue
+    # the port buffer is not split, and the root buffer that it drives only
+    # with its twin beside it. In run 33's first global route, round 3 split
+    # the root and round 4 the port buffer, which moved it and its twin 84 and
+    # 96 um from the clk pin: every register's clock came 70 ps later (SS mean
+    # 342.2 ps against 295.2 after the tree step). With the port buffer kept,
+    # the split root moved to its loads still left it two loads 86 um apart,
+    # and the SS mean was 319.6 ps.
+    set buffer [sta::sta_to_db_inst $inst]
+    set distance [clock_port_distance $buffer]
+    if {$distance == 0} continue
+
+    # a clock gate can't be sized, and in run 35 lane 2's gate got a twin 93 um
+    # from it here, 66 and 83 um from its other two loads, which read up to
+    # 115.1 ps at SS after routing. A buffer that a gate drives is split only
+    # when it is the gate's one load. Its twin stays beside it, as does that of
+    # a buffer that the root drives: on release 1.3's first gated netlist the
+    # twins of the root's loads went up to 90 um from it, and the root's net
+    # read 193 ps at SS.
+    set gated [gate_loads $buffer]
+    if {$gated > 1} continue
+    set beside [expr {$gated || $distance == 1}]
+    set driver [net_driver [[$buffer findITerm A] getNet]]
+    if {$driver ne "NULL" && [is_repeater $driver] && [clock_port_distance $driver] == 1} {
+      set beside 1
+    }
     set slew 0.0
     foreach load [get_pins -quiet -of_objects $output_net -filter "direction == input"] {
       set load_slew [get_property $load slew_max]
@@ -72,7 +100,6 @@ for {set round 1} {$round <= $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
     set worst [expr {max($worst, $slew)}]
     if {$slew <= $::env(CLOCK_SPLIT_SS_PS)} continue
 
-    set buffer [sta::sta_to_db_inst $inst]
     set net [[$buffer findITerm Y] getNet]
     set loads {}
     foreach iterm [$net getITerms] {
@@ -92,9 +119,13 @@ for {set round 1} {$round <= $::env(CLOCK_SPLIT_ROUNDS)} {incr round} {
       $object disconnect
       $object connect $branch
     }
-    $twin setLocation {*}[centroid $far]
+    if {$beside} {
+      $twin setLocation {*}[$buffer getLocation]
+    } else {
+      $twin setLocation {*}[centroid $far]
+      $buffer setLocation {*}[centroid $near]
+    }
     $twin setPlacementStatus PLACED
-    $buffer setLocation {*}[centroid $near]
     incr split
   }
   puts [format "clock split round %d: worst %.1f ps at SS before, %d buffers split" $round $worst $split]

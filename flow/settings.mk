@@ -37,6 +37,9 @@ export DIE_HEIGHT = 236.52
 export DIE_MARGIN = 2.16
 export MACRO_HALO = 2.16
 export CORR_RAM_CHANNEL = 21.6
+# the register port's mgmt_clk registers sit in a band this deep along the north
+# edge, behind their pins (flow/place.tcl)
+export REGISTER_PORT_BAND_UM = 10.8
 export WEST_PIN_LAYER = M6
 export NORTH_PIN_LAYER = M5
 export TAP_CELL = TAPCELL_ASAP7_75t_L

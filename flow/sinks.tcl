@@ -186,3 +186,69 @@ proc build_buffer_tree {net limit master} {
   }
   return $buffers
 }
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# the worst slew at the inputs on a net, from the pins that the timer times
+proc load_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set load_slew [get_property $pin slew_max]
+    if {$load_slew < 1000.0} {
+      set slew [expr {max($slew, $load_slew)}]
+    }
+  }
+  return $slew
+}
+
+# the gate's ICGx2 can't be sized, and in run 35 lane 2's gate drove its two
+# tree buffers 13 and 36 um away with 64 ps at SS before the split at global
+# route added a third, 93 um away. A gate whose loads see more than the tree's
+# slew target drives one buffer beside it instead, which takes its loads.
+proc buffer_gates {gates} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+  estimate_parasitics -placement
+  set buffered 0
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set slew [load_slew $net]
+    if {$slew <= $::env(CTS_SLEW_SS_PS)} continue
+    set name [string map {. _ \\ {} \[ _ \] _} [$gate getName]]
+    set buffer [odb::dbInst_create $block $master clkbuf_gate_$name]
+    set branch [odb::dbNet_create $block clknet_gate_$name]
+    $branch setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s drives %s, its loads had seen %.1f ps at SS" [$gate getName] [$buffer getName] $slew]
+    incr buffered
+  }
+  if {$buffered} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $buffered
+}
