@@ -404,10 +404,19 @@ proc balance_gates {clock gates} {
       lappend top_nets $name
     }
   }
+  # the adder tree takes the lane products, whose registers sit 50 to 90 ps
+  # behind the free-running mean at the foot of the lane gates' trees. Moved
+  # up, its gate clocked it about 70 ps before them (-48.4 ps at global routing
+  # on the gated netlist, the block's worst path), so it stays at its leaf.
+  set at_leaf {u_engine.u_adder_tree.u_idle_gate.u_icg}
   set moves {}
   foreach gate $gates {
     set pin [$gate findITerm CLK]
     if {[$pin getNet] eq "NULL" || [[clock_root_net [$pin getNet]] getName] ne $port_net_name} continue
+    if {[$gate getName] in $at_leaf} {
+      puts "[$gate getName]: stays at its leaf"
+      continue
+    }
     set registers [clocked_registers [[$gate findITerm GCLK] getNet]]
     if {![llength $registers]} continue
     set excess [expr {[mean_arrival $registers] - $target}]
