@@ -278,7 +278,9 @@ module pte_regs
   end
 
   assign core_reset_rise = core_in_reset && !core_reset_seen;
-  assign job_live = (start_active && !start_req) || final_running;
+  // a START whose acknowledge has not arrived is refused at the reset, and the
+  // job that the core may have begun for it is not reported
+  assign job_live = !start_req && (start_active || final_running);
   assign live_port = start_active ? shadow_port : final_job_port;
 
   // snapshots, with the core state from before the reset taken as one more when
