@@ -1044,9 +1044,10 @@ Idle bench
 ~~~~~~~~~~
 
 ``tests/unit/idle/idle_tb.sv`` drives ``auburn_pte`` through its ports only, like the
-locked bench, and checks every job's taps against the cases. It was written from the
-specification without the gated RTL, and it passes on release 1.2's RTL too. It is an
-extra bench of the sign-off configuration, so its runs count for coverage and mutants.
+locked bench, and checks every job's taps against the cases. The eight runs below were
+written from the specification without the gated RTL, and they pass on release 1.2's RTL
+too. It is an extra bench of the sign-off configuration, so its runs count for coverage
+and mutants.
 
 ============== ==========================================================================
 Run            Checks
@@ -1078,6 +1079,55 @@ The idle bench failed, as it should, on four faulty copies of release 1.2's RTL:
 capture word lost after 1,000 idle cycles, a stalled tap word that changes after 1,000
 cycles, a register read that returns 0 after 1,000 quiet mgmt_clk cycles, and an SRAM
 that misses its first access after 1,000 cycles without one.
+
+Core reset at the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four more runs of the idle bench check what the register port reports when a core reset
+meets an ABORT, the end of a job or a framing error (Auburn-PTE interface, Resets and
+Requests that meet). Each sweeps the time of rst_n against that event in fixed steps, so
+that every seed covers the mgmt_clk cycle in which the register port first sees the
+reset and every age of the status snapshot up to 100 ns. rst_n is held low for 32 ns
+unless the table says otherwise. The registers are read 300 ns after rst_n rises, or
+400 ns in the framing runs, and a failing point gives one error with every value that it
+read. Each run ends with a job that passes.
+
+======================== ==================================== ======================================
+Run                      Drives                               Checks
+======================== ==================================== ======================================
+abort_at_reset           ABORT with no job, alone or as the   ABORTED and CORE_RESET set and no
+                         second of two back-to-back writes    other event except START_REJECTED
+                         after START, sampled at the 2nd,     after a START, STATUS flags 0, reg_irq
+                         3rd, 4th or 5th mgmt_clk edge after  1 with IRQ_ENABLE 0x47. A refused
+                         rst_n falls, with rst_n at five      START leaves PORT_STATUS unchanged,
+                         phases of mgmt_clk and low for 32 ns even if the core took it, and one not
+                         or 100 ns, 80 points                 refused ends its job at OUTCOME 3
+reset_after_job          20 one-block jobs on ports 0 to 3    tap_last taken before rst_n fell:
+                         with tap_ready at 1, rst_n 1, 9, ... JOB_DONE and CORE_RESET, TAPS_CLIPPED
+                         153 ns after the edge that took      when CLIPPED is above 0, OUTCOME 1
+                         tap_last, then four jobs whose       with the case's CLIPPED, no ABORTED.
+                         tap_last is held on offer and let go Otherwise ABORTED, CORE_RESET and
+                         for the last clk edge before rst_n   OUTCOME 3. In both, STATUS flags 0,
+                         falls, for either of the two edges   SOLVE_CYCLES and FRAME_ERRORS 0,
+                         before the reset takes effect, or    reg_irq 1 until EVENTS is cleared
+                         after it
+frame_error_before_reset a one-word block with no job, then   EVENTS 0x30 (FRAME_ERROR and
+                         rst_n 8, 16, ... 168 ns after the    CORE_RESET), FRAME_ERRORS 0, STATUS
+                         edge that took it, with IRQ_ENABLE 0 flags 0, reg_irq equal to IRQ_ENABLE
+                         and 0x10, 42 points                  bit 4
+frame_error_after_reset  0, 1 or 3 framing errors and EVENTS  FRAME_ERRORS 1, EVENTS 0x30, STATUS
+                         cleared, then rst_n with a one-word  flags 0, reg_irq equal to IRQ_ENABLE
+                         block offered from 24 ns before to   bit 4
+                         40 ns after rst_n rises in steps of
+                         4 ns, with IRQ_ENABLE 0 and 0x10,
+                         102 points
+======================== ==================================== ======================================
+
+The bench models the register port's view of the core reset as two more flip-flops on
+mgmt_clk behind the core's own synchronizer. abort_at_reset fails unless each of its 20
+sweeps sampled the ABORT once at the edge at which that view first reads 1. A tap_last
+taken at either clk edge between the fall of rst_n and the reset taking effect belongs
+to a set that is cut off, so reset_after_job expects that job to end as aborted.
 
 Gating assertions
 ~~~~~~~~~~~~~~~~~

@@ -35,7 +35,9 @@ model = ["sim/fakeram7_256x32.v"]
 top = "idle_tb"
 files = ["tests/unit/idle/idle_tb.sv"]
 plusargs = ["+test=wake +seed=1", "+test=back_to_back +seed=2", "+test=registers +seed=3", "+test=abort +seed=4",
-            "+test=core_reset +seed=5", "+test=mgmt_reset +seed=6", "+test=tap_stall +seed=7", "+test=framing +seed=8"]
+            "+test=core_reset +seed=5", "+test=mgmt_reset +seed=6", "+test=tap_stall +seed=7", "+test=framing +seed=8",
+            "+test=abort_at_reset +seed=9", "+test=reset_after_job +seed=10", "+test=frame_error_before_reset +seed=11",
+            "+test=frame_error_after_reset +seed=12"]
 
 [[crossing]]
 scheme = "reset"

@@ -29,6 +29,7 @@ module idle_tb;
   localparam logic [31:0] STATUS_START_PENDING = 32'h02;
   localparam logic [31:0] STATUS_ABORT_PENDING = 32'h04;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h08;
+  localparam logic [31:0] STATUS_START_REJECTED = 32'h10;
   localparam logic [31:0] STATUS_FLAGS = 32'h1F;
 
   localparam logic [31:0] EVENT_JOB_DONE = 32'h01;
@@ -318,6 +319,7 @@ module idle_tb;
   int frame_port;
   longint last_capture_cycle;
   int capture_handshakes;
+  event marked_word_taken;
 
   function automatic void frame_word(input logic [1:0] port, input logic last);
     if (!frame_open) begin
@@ -341,6 +343,7 @@ module idle_tb;
   // rising edge after rst_n falls to the second after it rises
   logic [1:0] core_sync;
   bit checking;
+  event tap_last_taken;
 
   always @(posedge clk) begin
     cycle++;
@@ -358,8 +361,10 @@ module idle_tb;
     if (cap_valid && cap_ready && rst_n && core_sync[1]) begin
       capture_handshakes++;
       frame_word(cap_port, cap_last);
-      if (cap_mark)
+      if (cap_mark) begin
         last_capture_cycle = cycle;
+        -> marked_word_taken;
+      end
     end
 
     if (tap_held && rst_n && core_sync[1]) begin
@@ -372,8 +377,11 @@ module idle_tb;
       first_tap_cycle = cycle;
       first_tap_wanted = 1'b0;
     end
-    if (tap_valid && tap_ready && checking)
+    if (tap_valid && tap_ready && checking) begin
       take_tap_word(tap_data, tap_port, tap_last);
+      if (tap_last)
+        -> tap_last_taken;
+    end
     tap_held = tap_valid && !tap_ready && rst_n;
     held_data = tap_data;
     held_port = tap_port;
@@ -382,10 +390,14 @@ module idle_tb;
     core_sync = {core_sync[0], rst_n};
   end
 
-  // register port monitor
+  // register port monitor; core_view models the two mgmt_clk flip-flops through which the
+  // register port sees the core reset, and core_view_seen the cycle after
   logic [2:0] mgmt_sync;
   bit ack_before;
   int ack_count;
+  logic [1:0] core_view;
+  bit core_view_seen;
+  int aborts_at_reset;
 
   always @(posedge mgmt_clk) begin
     if (reg_ack && checking) begin
@@ -401,8 +413,12 @@ module idle_tb;
       fail("reg_ack is 1 while the register port is in reset");
     if (checking && !mgmt_sync[2] && reg_irq)
       fail("reg_irq is 1 while the register port is in reset");
+    if (checking && core_view[1] && !core_view_seen && reg_req && !reg_ack && reg_write && reg_addr == ADDR_COMMAND && reg_wdata[1])
+      aborts_at_reset++;
     ack_before = reg_ack;
     mgmt_sync = {mgmt_sync[1:0], mgmt_rst_n};
+    core_view_seen = core_view[1];
+    core_view = {core_view[0], !core_sync[1]};
   end
 
   // register master; it drives 100 ps after the mgmt_clk edge, because Verilator commits a
@@ -1167,6 +1183,293 @@ module idle_tb;
     check_outcomes("after the framing run");
   endtask
 
+  // ABORT sampled at each of four mgmt_clk edges around the one at which the register port
+  // first sees a core reset, alone and one request after a START, with rst_n falling at
+  // five phases of mgmt_clk and held low for 32 ns and for 100 ns
+  task automatic test_abort_at_reset();
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] value;
+    realtime length;
+    realtime offset;
+    string what;
+    bit with_start;
+    bit irq;
+    int edge_index;
+    int refused;
+    int started;
+    int failed;
+    int hits;
+
+    write_register(ADDR_CONFIG, config_word(2, 1));
+    hits = aborts_at_reset;
+    refused = 0;
+    started = 0;
+    failed = 0;
+    for (int attempt = 0; attempt < 80; attempt++) begin
+      length = attempt < 40 ? 32.0 : 100.0;
+      with_start = 1'(attempt % 2);
+      edge_index = 2 + attempt / 2 % 4;
+      offset = 0.5 + 1.75 * (attempt / 8 % 5) + 0.002 * random_below(200);
+      what = $sformatf("ABORT at edge %0d, START %0d, rst_n %0.3f ns after edge 4 for %0.0f ns", 4 + edge_index, with_start, offset, length);
+
+      // rst_n falls after edge 4, the ABORT is sampled at edge 4 + edge_index
+      @(posedge mgmt_clk);
+      fork
+        begin
+          wait_mgmt(4);
+          #(offset);
+          pulse_reset(1'b1, 1'b0, length);
+        end
+        begin
+          if (with_start) begin
+            wait_mgmt(edge_index);
+            #0.3;
+            write_register(ADDR_COMMAND, COMMAND_START);
+          end else begin
+            wait_mgmt(edge_index + 2);
+            #0.3;
+          end
+          write_register(ADDR_COMMAND, COMMAND_ABORT);
+        end
+      join
+      #300.0;
+
+      read_register(ADDR_STATUS, status);
+      read_register(ADDR_EVENTS, events);
+      irq = reg_irq;
+      if ((status & STATUS_FLAGS & ~STATUS_START_REJECTED) || (events & EVENT_ALL & ~EVENT_START_REJECTED) != (EVENT_ABORTED | EVENT_CORE_RESET) ||
+          (!with_start && (events & EVENT_START_REJECTED)) || !irq) begin
+        failed++;
+        fail($sformatf("%s: STATUS 0x%08h, EVENTS 0x%02h, reg_irq %0d, expected ABORTED and CORE_RESET, no STATUS flag and reg_irq 1",
+                       what, status, events, irq));
+      end
+
+      // the START is either refused or its job is cut by the reset
+      if (with_start) begin
+        read_register(ADDR_PORT_STATUS + 8'd2, value);
+        if (!(events & EVENT_START_REJECTED)) begin
+          started++;
+          expect_port(2, OUTCOME_ABORTED, 0);
+        end else begin
+          refused++;
+
+          // a refused START leaves PORT_STATUS as it was, even if the core took it
+          if (value[1:0] != 2'(port_outcome[2])) begin
+            failed++;
+            fail($sformatf("%s: START refused, but PORT_STATUS2 0x%08h, expected OUTCOME %0d", what, value, port_outcome[2]));
+          end
+        end
+      end
+      check_outcomes({"after ", what});
+      check_frame_errors({"FRAME_ERRORS after ", what});
+      clear_events();
+      wait_mgmt(2);
+      if (reg_irq)
+        fail("reg_irq stays 1 after EVENTS was cleared");
+    end
+
+    hits = aborts_at_reset - hits;
+    note($sformatf("%0d of 80 points failed, %0d ABORTs sampled at the edge at which the register port first sees the core reset, %0d STARTs refused, %0d cut",
+                   failed, hits, refused, started));
+    if (hits != 20)
+      fail($sformatf("bench: %0d of 20 sweeps sampled an ABORT at the edge at which the register port first sees the core reset", hits));
+    run_job("graded_shift_3", 0);
+    check_outcomes("after the ABORTs around rst_n");
+  endtask
+
+  // rst_n 1, 9, ... 153 ns after the clk edge that took tap_last, one job on each delay,
+  // then with tap_last held and released for the last clk edge before rst_n falls, for each
+  // of the two edges before the reset takes effect, and after it
+  task automatic test_reset_after_job();
+    string names [4] = '{"white_port0", "clip_scaled_negative", "graded_shift_3", "clip_tap_positive"};
+    logic [31:0] events;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] solve_count;
+    logic [31:0] want;
+    realtime delay;
+    string what;
+    bit ended;
+    bit irq;
+    int failed;
+
+    failed = 0;
+    for (int step = 0; step < 24; step++) begin
+      launch_job(names[step % 4], 0);
+      if (step < 20) begin
+        delay = 1.0 + 8.0 * step;
+        ended = 1'b1;
+        what = $sformatf("rst_n %0.0f ns after tap_last of %s", delay, job.name);
+        @(tap_last_taken);
+        #(delay);
+        pulse_reset(1'b1, 1'b0, 32.0);
+      end else begin
+        ended = step == 20;
+        what = $sformatf("rst_n with tap_last of %s released for clk edge %0d after rst_n falls (0 is the edge before)", job.name, step - 20);
+        hold_index = 63;
+        while (offered_index != 63)
+          @(posedge clk);
+        wait_clk(10);
+        between_clk_edges();
+        if (step == 20) begin
+          hold_index = -1;
+          @(posedge clk);
+          #0.1;
+        end else if (step == 21)
+          hold_index = -1;
+        fork
+          pulse_reset(1'b1, 1'b0, 32.0);
+          if (step > 21) begin
+            repeat (step - 21) @(posedge clk);
+            #0.1;
+            hold_index = -1;
+          end
+        join
+      end
+      #300.0;
+
+      if (ended) begin
+        want = EVENT_JOB_DONE | EVENT_CORE_RESET | (job.clipped > 0 ? EVENT_TAPS_CLIPPED : 32'h0);
+        expect_port(job.port, OUTCOME_SENT, job.clipped);
+        if (adopted[job.port] != job.adopted_before + 1)
+          fail($sformatf("%s: the tap set was not adopted", what));
+      end else begin
+        want = EVENT_ABORTED | EVENT_CORE_RESET;
+        expect_port(job.port, OUTCOME_ABORTED, 0);
+      end
+      read_register(ADDR_EVENTS, events);
+      read_register(ADDR_PORT_STATUS + 8'(job.port), value);
+      read_register(ADDR_STATUS, status);
+      read_register(ADDR_SOLVE_CYCLES, solve_count);
+      irq = reg_irq;
+      if ((events & EVENT_ALL) != want || value != port_result(job.port) || (status & STATUS_FLAGS) || solve_count != 0 || !irq) begin
+        failed++;
+        fail($sformatf("%s: EVENTS 0x%02h, PORT_STATUS%0d 0x%08h, STATUS 0x%08h, SOLVE_CYCLES %0d, reg_irq %0d, expected EVENTS 0x%02h and PORT_STATUS 0x%08h",
+                       what, events, job.port, value, status, solve_count, irq, want, port_result(job.port)));
+        expect_port(job.port, int'(value[1:0]), int'(value[23:16]));
+      end
+      check_outcomes({"after ", what});
+      check_frame_errors({"FRAME_ERRORS after ", what});
+      clear_events();
+      wait_mgmt(2);
+      if (reg_irq)
+        fail("reg_irq stays 1 after EVENTS was cleared");
+    end
+    note($sformatf("%0d of 24 points failed", failed));
+    run_job("graded_shift_6", 0);
+    check_outcomes("after the resets after jobs");
+  endtask
+
+  // a one-word block taken with no job, then rst_n 8, 16, ... 168 ns later for 32 ns,
+  // with IRQ_ENABLE 0 and then with FRAME_ERROR enabled
+  task automatic test_frame_error_before_reset();
+    logic [31:0] enable;
+    logic [31:0] events;
+    logic [31:0] count;
+    logic [31:0] status;
+    realtime delay;
+    bit irq;
+    int failed;
+
+    failed = 0;
+    for (int step = 0; step < 42; step++) begin
+      delay = 8.0 * (step % 21 + 1);
+      enable = step < 21 ? 32'h0 : EVENT_FRAME_ERROR;
+      write_register(ADDR_IRQ_ENABLE, enable);
+      clear_events();
+      check_register(ADDR_EVENTS, EVENT_ALL, 32'h0, "EVENTS before the one-word block");
+
+      queue_word(random_samples(), random_below(4), 1'b1, 1'b1);
+      @(marked_word_taken);
+      #(delay);
+      pulse_reset(1'b1, 1'b0, 32.0);
+      #400.0;
+
+      read_register(ADDR_EVENTS, events);
+      read_register(ADDR_FRAME_ERRORS, count);
+      read_register(ADDR_STATUS, status);
+      irq = reg_irq;
+      if ((events & EVENT_ALL) != (EVENT_FRAME_ERROR | EVENT_CORE_RESET) || count != 32'(frame_errors) || (status & STATUS_FLAGS) ||
+          irq != (enable != 0)) begin
+        failed++;
+        fail($sformatf("rst_n %0.0f ns after a framing error, IRQ_ENABLE 0x%02h: EVENTS 0x%02h, FRAME_ERRORS %0d, STATUS 0x%08h, reg_irq %0d, expected EVENTS 0x30 and FRAME_ERRORS %0d",
+                       delay, enable, events, count, status, irq, frame_errors));
+      end
+      check_outcomes("after rst_n after a framing error");
+    end
+    note($sformatf("%0d of 42 points failed", failed));
+    if (frame_errors != 0)
+      fail($sformatf("the reference counts %0d framing errors after rst_n, expected 0", frame_errors));
+    clear_events();
+    write_register(ADDR_IRQ_ENABLE, EVENT_JOB_IRQ);
+    run_job("tiny_pulses", 0);
+    check_outcomes("after the framing errors before rst_n");
+  endtask
+
+  // 0, 1 or 3 framing errors, rst_n low for 32 ns, and a one-word block offered from 24 ns
+  // before to 40 ns after rst_n rises, in steps of 4 ns, with IRQ_ENABLE 0 and then with
+  // FRAME_ERROR enabled
+  task automatic test_frame_error_after_reset();
+    int counts [3] = '{0, 1, 3};
+    logic [31:0] enable;
+    logic [31:0] events;
+    logic [31:0] count;
+    logic [31:0] status;
+    realtime offset;
+    bit irq;
+    int failed;
+    int gap;
+
+    failed = 0;
+    gap = capture_gap_permille;
+    for (int step = 0; step < 102; step++) begin
+      offset = -24.0 + 4.0 * (step / 3 % 17);
+      enable = step < 51 ? 32'h0 : EVENT_FRAME_ERROR;
+      write_register(ADDR_IRQ_ENABLE, enable);
+      for (int block = 0; block < counts[step % 3]; block++)
+        queue_word(random_samples(), random_below(4), 1'b1, 1'b0);
+      drain_capture();
+      check_frame_errors("FRAME_ERRORS before rst_n");
+      clear_events();
+      check_register(ADDR_EVENTS, EVENT_ALL, 32'h0, "EVENTS before rst_n");
+
+      capture_enable = 1'b0;
+      capture_gap_permille = 0;
+      queue_word(random_samples(), random_below(4), 1'b1, 1'b0);
+      between_clk_edges();
+      fork
+        pulse_reset(1'b1, 1'b0, 32.0);
+        begin
+          #(32.0 + offset);
+          capture_enable = 1'b1;
+        end
+      join
+      drain_capture();
+      capture_gap_permille = gap;
+      #400.0;
+
+      read_register(ADDR_EVENTS, events);
+      read_register(ADDR_FRAME_ERRORS, count);
+      read_register(ADDR_STATUS, status);
+      irq = reg_irq;
+      if ((events & EVENT_ALL) != (EVENT_FRAME_ERROR | EVENT_CORE_RESET) || count != 32'h1 || (status & STATUS_FLAGS) || irq != (enable != 0)) begin
+        failed++;
+        fail($sformatf("one-word block offered %0.0f ns from the end of rst_n, %0d errors before, IRQ_ENABLE 0x%02h: EVENTS 0x%02h, FRAME_ERRORS %0d, STATUS 0x%08h, reg_irq %0d, expected EVENTS 0x30 and FRAME_ERRORS 1",
+                       offset, counts[step % 3], enable, events, count, status, irq));
+      end
+      if (frame_errors != 1)
+        fail($sformatf("the reference counts %0d framing errors after rst_n, expected 1", frame_errors));
+      check_outcomes("after a framing error after rst_n");
+    end
+    note($sformatf("%0d of 102 points failed", failed));
+    clear_events();
+    write_register(ADDR_IRQ_ENABLE, EVENT_JOB_IRQ);
+    run_job("graded_shift_2", 0);
+    check_frame_errors("FRAME_ERRORS after the framing errors after rst_n");
+    check_outcomes("after the framing errors after rst_n");
+  endtask
+
   // main
   initial begin
     realtime limit;
@@ -1212,6 +1515,9 @@ module idle_tb;
     frame_port = 0;
     core_sync = 2'b11;
     mgmt_sync = 3'b111;
+    core_view = 2'b00;
+    core_view_seen = 1'b0;
+    aborts_at_reset = 0;
     checking = 1'b0;
     ack_before = 1'b0;
     ack_count = 0;
@@ -1260,7 +1566,7 @@ module idle_tb;
       register_master();
     join_none
 
-    limit = 200_000.0;
+    limit = test_name == "reset_after_job" ? 400_000.0 : 200_000.0;
     fork
       begin
         #(limit);
@@ -1295,6 +1601,10 @@ module idle_tb;
       "mgmt_reset": test_mgmt_reset();
       "tap_stall": test_tap_stall();
       "framing": test_framing();
+      "abort_at_reset": test_abort_at_reset();
+      "reset_after_job": test_reset_after_job();
+      "frame_error_before_reset": test_frame_error_before_reset();
+      "frame_error_after_reset": test_frame_error_after_reset();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -59,7 +59,8 @@ if [ $late_read = 1 ]; then
   exit 0
 fi
 
-[ $# -gt 0 ] || set -- wake:1 back_to_back:2 registers:3 abort:4 core_reset:5 mgmt_reset:6 tap_stall:7 framing:8
+[ $# -gt 0 ] || set -- wake:1 back_to_back:2 registers:3 abort:4 core_reset:5 mgmt_reset:6 tap_stall:7 framing:8 \
+  abort_at_reset:9 reset_after_job:10 frame_error_before_reset:11 frame_error_after_reset:12
 for run in "$@"; do
   echo "$run"
 done | xargs -P "$jobs" -I RUN sh -c '
