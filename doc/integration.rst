@@ -549,9 +549,10 @@ rst_n alone            The job stops and the core returns to its reset state.
                        without tap_last. STATUS shows CORE_RESET, the CORE_RESET event
                        is set, and a running job ends with ABORTED. The register port
                        keeps working and refuses START.
-mgmt_rst_n alone       Every register returns to its reset value, reg_ack and reg_irq
-                       are 0, and the running job is aborted. A tap word on offer stays
-                       valid until it is taken, and the rest of the set is not sent.
+mgmt_rst_n alone       The registers return to their reset values, apart from the core's
+                       values in the status snapshot, reg_ack and reg_irq are 0, and the
+                       running job is aborted. A tap word on offer stays valid until it
+                       is taken, and the rest of the set is not sent.
 both                   The block returns to its reset state.
 ====================== ==============================================================
 

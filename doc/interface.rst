@@ -69,6 +69,8 @@ cap_port changes within a block                       discarded up to and includ
 ===================================================== =======================================
 
 Each discarded block adds one to FRAME_ERRORS, whatever the number of faults in it.
+The count rises at the word that shows the first fault, once that word leaves the skid
+buffer, and not at the end of the discard.
 
 The capture unit accepts and discards every block while no job runs, every block of a
 port other than the one being trained, and every block of the trained port once the job
@@ -160,8 +162,10 @@ Bit   Name            Meaning
 0     BUSY            a START is pending, a job runs (including the tap set) or an ABORT is
                       pending; it falls about 100 ns after the job or the ABORT completes,
                       when the status snapshot that reports it has arrived
-1     START_PENDING   START accepted, not yet taken by the core
-2     ABORT_PENDING   ABORT written, not yet completed by the core
+1     START_PENDING   START accepted, and the core's acknowledge not yet received. It falls
+                      within 25 ns of the write
+2     ABORT_PENDING   ABORT written, not yet completed by the core. Without a reset, an ABORT
+                      completes within 170 ns of its write
 3     CORE_RESET      the core is in reset
 4     START_REJECTED  copy of EVENTS bit 3
 9:8   JOB_PORT        port of the running or last job
@@ -245,7 +249,9 @@ after START affects only the next job. The job then
 If a diagonal falls to PIVOT_FLOOR or below, the job ends after step 3 without writing or
 sending taps, and the port's PORT_STATUS gives the column. SOLVE_CYCLES gives the clk
 cycles from the first correlation read of the solve to the last tap buffer write, or to
-the pivot failure. At eight lanes it is at most 2,500.
+the pivot failure. At eight lanes it is at most 2,500. SOLVE_CYCLES takes the new count
+when the solve ends, before the tap set is sent. An aborted job leaves it at 0, also when
+the ABORT comes during the tap set.
 
 Between jobs the core stops the clocks of its compute units and of every SRAM that is
 not accessed (from release 1.3). The capture link, the tap link and the register port
@@ -272,6 +278,9 @@ ABORT while START is pending                        the start completes first an
                                                     then aborted: OUTCOME 3, ABORTED set
 ABORT while no job runs                             completes with no other effect, ABORTED set
 ABORT while ABORT is pending                        merged with the pending one
+ABORT while the core is in reset                    completes with ABORTED no later than
+(STATUS.CORE_RESET 1)                               160 ns after rst_n rises. ABORT_PENDING
+                                                    and BUSY are 1 until it completes
 ABORT as a job ends                                 order is free: the job ends either with
                                                     its own outcome or with OUTCOME 3, and
                                                     ABORTED is set in both cases
@@ -281,8 +290,10 @@ reads of SOLVE_CYCLES, FRAME_ERRORS, STATUS and     return one consistent snapsh
 PORT_STATUS while they change                       core's state, at most 100 ns old
 write to EVENTS in the cycle in which an event      the event is set: a new event wins over
 sets the same bit                                   the clear
-tap set of a port still being sent when a START     cannot happen: the job lasts until its tap
-for the same port arrives                           set is sent, and START is refused until then
+tap set of a port still being sent when a START     only a word left on offer by an ABORT or a
+for the same port arrives                           register port reset can still wait: it is
+                                                    sent first, and the new set follows it,
+                                                    starting with FIRST
 blocks of other ports during a job                  accepted and discarded
 =================================================== ==========================================
 
@@ -305,19 +316,26 @@ Core reset alone (rst_n):
   clear, cap_ready and tap_valid are 0 from the edge at which the reset takes effect until
   it ends. A capture or tap handshake can still complete at the edges between the pin
   falling and the reset taking effect: such a capture word is lost with its block, and
-  such a tap word belongs to a set that is then cut off. STATUS.CORE_RESET is 1 and the
-  CORE_RESET event is set. If a job was running, ABORTED is set and the job's PORT_STATUS
-  gives OUTCOME 3. A pending START is refused (START_REJECTED), and a pending ABORT
-  completes (ABORTED). While the core is in reset, SOLVE_CYCLES, FRAME_ERRORS and
+  such a tap word belongs to a set that is then cut off. If that word is tap_last, the job
+  still ends as aborted (ABORTED, OUTCOME 3), although the sink has the whole set.
+  STATUS.CORE_RESET is 1 and the CORE_RESET event is set. If a job was running, ABORTED is
+  set and the job's PORT_STATUS gives OUTCOME 3. A START whose acknowledge the register
+  port has not received when it sees the reset is refused (START_REJECTED) and leaves
+  PORT_STATUS unchanged, even if the core had taken it. A pending ABORT completes
+  (ABORTED). While the core is in reset, SOLVE_CYCLES, FRAME_ERRORS and
   STATUS.JOB_PORT read 0. After the reset the capture unit
   takes the next word as the first word of a block, so the rest of a block cut by the reset
   is discarded and counted as one framing error.
 
 Register port reset alone (mgmt_rst_n):
-  every register returns to its reset value, reg_ack and reg_irq are 0, and the running job
-  is aborted: the tap word on offer stays valid until taken and the rest of the set is not
-  sent. The core itself is not reset. No event records that job, and its PORT_STATUS stays
-  at the reset value.
+  every register returns to its reset value, except that SOLVE_CYCLES, FRAME_ERRORS and
+  STATUS.JOB_PORT show the core's values again from the first status snapshot after the
+  reset. reg_ack and reg_irq are 0, and the running job is aborted: the tap word on offer
+  stays valid until taken and the rest of the set is not sent. The core itself is not
+  reset. No event records that job, and its PORT_STATUS stays at the reset value. A framing
+  error counted while this reset is in force, or before the first status snapshot after it
+  (up to one mgmt_clk cycle and two clk cycles after the reset ends), raises FRAME_ERRORS
+  but does not set FRAME_ERROR.
 
 Both resets together:
   the block returns to its reset state.
