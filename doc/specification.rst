@@ -173,7 +173,8 @@ Free-running group                Flops  Function while idle
 capture unit                      252    skid buffer, framing, FRAME_ERRORS, store
                                          register (74)
 sequencer                         96     job control, START and ABORT crossings
-status crossing, clk side         59     status snapshot and its handshake
+status crossing, clk side         115    status snapshot and its handshake, core
+                                         state before a core reset (56)
 engine control                    11     engine_reset, engine_abort, start-taken
                                          registers, wake count, one enable
 enable registers of the units     17     one per unit gate
@@ -200,6 +201,10 @@ ABORT, clk from mgmt_clk             four-phase request and acknowledge, raised 
                                      pending START handshake has completed
 status, mgmt_clk from clk            a snapshot bus in a holding register, qualified by a
                                      continuously running four-phase handshake
+core state before a core reset,      a second copy of the status word that loads while the
+mgmt_clk from clk                    core's internal reset is low, read once as a last
+                                     snapshot in the mgmt_clk cycle in which the synchronized
+                                     reset state first reads 1
 core reset state, into mgmt_clk      two-flop synchronizer
 register port reset state, into clk  two-flop synchronizer
 ==================================== ============================================================
