@@ -90,7 +90,7 @@ signoff:
 # every part runs, and the target fails if one does
 OWN_CHECKS = scan-shift scan-shift-fails four-state four-state-fails \
   layout-checks layout-checks-fails stage-balance stage-balance-fails lane-sinks lane-sinks-fails \
-  clock-pin-slew clock-pin-slew-fails clock-edges clock-edges-fails late-read-fails \
+  clock-pin-slew clock-pin-slew-fails clock-edges clock-edges-fails late-read-fails final-settled-fails \
   idle-power idle-power-fails
 
 signoff-checks:

@@ -10,7 +10,7 @@ CHECKS := $(ROOT)/checks
 RUN = taskset -c $(SIM_CPU) $(PYTHON)
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails
-.PHONY: clock-edges clock-edges-fails late-read-fails
+.PHONY: clock-edges clock-edges-fails late-read-fails final-settled-fails
 
 # every chain of the netlist, traced and shifted on both clocks
 scan-shift:
@@ -69,3 +69,9 @@ clock-edges-fails:
 late-read-fails:
 	IDLE_BUILD=$(SIM_BUILD)/late_read IDLE_RTL_ROOT=$(IDLE_RTL) IDLE_JOBS=1 \
 	  taskset -c $(SIM_CPU) $(ROOT)/tests/unit/idle/run.sh --late-read
+
+# the core state copy read 4 ns after one of its bits flipped must trip the
+# idle bench's settling check
+final-settled-fails:
+	IDLE_BUILD=$(SIM_BUILD)/final_settled IDLE_RTL_ROOT=$(IDLE_RTL) IDLE_JOBS=1 \
+	  taskset -c $(SIM_CPU) $(ROOT)/tests/unit/idle/run.sh --unsettled-final

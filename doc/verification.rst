@@ -1129,6 +1129,14 @@ sweeps sampled the ABORT once at the edge at which that view first reads 1. A ta
 taken at either clk edge between the fall of rst_n and the reset taking effect belongs
 to a set that is cut off, so reset_after_job expects that job to end as aborted.
 
+The signoff command's crossing check does not judge data stability, so every run of the
+idle bench also checks the crossing of the core state copy (u_status_cdc.final_status):
+in the mgmt_clk cycle in which the register port reads it, the copy must not have changed
+for 8 ns, and it must not change within 1 ns after the read. The check is bound into the
+bench from tests/unit/idle/final_settled.sv and is not part of the bench that the signoff
+command runs on the netlists. ``make final-settled-fails`` shows it failing when one bit
+of the copy flips 4 ns before the read, with the same run passing without the flip.
+
 Gating assertions
 ~~~~~~~~~~~~~~~~~
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tests/unit/idle/run.sh [--late-read] [run ...]
+# usage: tests/unit/idle/run.sh [--late-read | --unsettled-final] [run ...]
 # a run is a test name and its seed, for example wake:1
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -9,13 +9,17 @@ jobs=${IDLE_JOBS:-2}
 cd "$root"
 
 late_read=0
+unsettled_final=0
 if [ "$1" = "--late-read" ]; then
   late_read=1
+  shift
+elif [ "$1" = "--unsettled-final" ]; then
+  unsettled_final=1
   shift
 fi
 
 sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$rtl_root")
-bench=tests/unit/idle/idle_tb.sv
+bench="tests/unit/idle/idle_tb.sv tests/unit/idle/final_settled.sv"
 name=idle_tb
 if [ $late_read = 1 ]; then
   bench="$bench tests/unit/idle/late_read.sv"
@@ -56,6 +60,27 @@ if [ $late_read = 1 ]; then
     exit 1
   fi
   echo "PASS: the read taken a cycle late tripped an assertion, and the run without it passed"
+  exit 0
+fi
+
+# a bit of the core state copy flipped just before the register port reads it must
+# trip the settling check, and the same run without the plusarg must pass
+if [ $unsettled_final = 1 ]; then
+  "$build/$name/$name" +test=core_reset +seed=5 > "$build/unsettled_control.log" 2>&1 || true
+  if [ "$(grep -v '^- ' "$build/unsettled_control.log" | tail -n 1)" != "BENCH PASS" ] ||
+     grep -q -e "BENCH FAIL" -e "%Error" "$build/unsettled_control.log"; then
+    echo "FAIL: the core reset run fails without the flipped bit, see $build/unsettled_control.log"
+    exit 1
+  fi
+  "$build/$name/$name" +test=core_reset +seed=5 +unsettled_final > "$build/unsettled.log" 2>&1 || true
+  grep -e "unsettled final status" -e "core state copy" "$build/unsettled.log" | head -5
+  forced_line=$(grep -n -m 1 "unsettled final status forced" "$build/unsettled.log" | cut -d: -f1)
+  error_line=$(grep -n -m 1 "core state copy was read" "$build/unsettled.log" | cut -d: -f1)
+  if [ -z "$forced_line" ] || [ -z "$error_line" ] || [ "$error_line" -lt "$forced_line" ]; then
+    echo "FAIL: a core state copy read while unsettled did not trip the check, see $build/unsettled.log"
+    exit 1
+  fi
+  echo "PASS: the core state copy read while unsettled tripped the check, and the run without it passed"
   exit 0
 fi
 

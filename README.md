@@ -220,7 +220,7 @@ netlist (`scan-shift`, `scan-shift-fails`), the four-state simulation in Icarus 
 and of the final netlist (`four-state`, `four-state-fails`), and the layout targets that the
 command does not measure (`layout-checks`, `layout-checks-fails`: utilization, outline, pin
 edges, SLVT share, lane register sinks, and at each corner and mode the insertion delay,
-the clock slew at every pin of the trees, judged at TT on the clock pins, and the per-stage slack band), the stage balance report (`stage-balance`), the lane array sink report (`lane-sinks`), the clock pin slew report (`clock-pin-slew`), the clock edge check of the RTL through both idle stretches (`clock-edges`, `clock-edges-fails`), the SRAM read assertion's must-fail (`late-read-fails`) and the idle power judgement (`idle-power`, `idle-power-fails`). The
+the clock slew at every pin of the trees, judged at TT on the clock pins, and the per-stage slack band), the stage balance report (`stage-balance`), the lane array sink report (`lane-sinks`), the clock pin slew report (`clock-pin-slew`), the clock edge check of the RTL through both idle stretches (`clock-edges`, `clock-edges-fails`), the SRAM read assertion's must-fail (`late-read-fails`), the must-fail of the idle bench's check that the register port reads the core state copy only once it has settled (`final-settled-fails`) and the idle power judgement (`idle-power`, `idle-power-fails`). The
 design is one flat level, so flat timing across a hierarchy does not apply.
 
 The test command is `make test`; `.ci/run` installs what it needs and calls it.
