@@ -360,9 +360,10 @@ Release 1.3 review
        and about 47 ps of setup from every SRAM read path.
      - The BUFx24 stays beside the pin, and the gate drives only its input, hung one
        tree stage above the buffer's old input net, so the pin's arrival holds.
-     - The clock-pin slew report and layout checks at every corner, hold at FF into
-       every SRAM pin, and the SRAM pins' mean arrival beside run 35's, in the run record
-       of release 1.3's build (not yet run).
+     - The clock-pin slew report and layout checks at every corner, and hold at FF into
+       every SRAM pin, in the record of run 37. Open: in run 37 nine write data pins of
+       u_factor_ram_lo and u_factor_ram_hi miss hold at FF by up to 8.7 ps, the SRAM
+       clocked 14.6 ps after the registers that drive them.
    * - I2
      - medium
      - Gating only the units first listed left about 650 flops on the free-running clock

@@ -45,6 +45,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 34    34-release-1.2-sram-clock-buffers      release [17]_  +0.4         0            +5.3       0        0        53.57%
 35    35-release-1.2-setup-margin            release [18]_  +5.4         0            +5.3       0        0        53.57%
 36    36-release-1.2-clean-checkout          release [19]_  +5.4         0            +5.3       0        0        53.57%
+37    37-release-1.3-first-layout            signoff [20]_  -9.0         -10.4        -8.7       0        0        54.33%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -116,6 +117,11 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
    empty build folder: run 35's database byte for byte (date lines aside), SIGNOFF PASS
    with 28 passed, ``signoff run --release`` SIGNOFF PASS with 29 passed, and every own
    check passed.
+
+.. [20] The mainline at 3abb859 (release 1.3's gated RTL with the register port mend),
+   one ``make signoff`` in a clean clone with an empty build folder, its sign-off step's
+   parts run side by side by hand; SIGNOFF OPEN on setup (3 endpoints of rsqrt_s2 at SS),
+   hold (9 SRAM write data pins at FF) and, under ``--release``, the clk port skew.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.

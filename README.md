@@ -7,18 +7,49 @@ noise predictor by Cholesky, solves for the predictors and sends 128 taps of 14 
 the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, built for
 888 ps (1.126 GHz) at SS, 0.63 V, 100 C.
 
-![routed layout of run 35 (release 1.2): SRAMs, standard cells shaded by unit, pins](runs/layout.png)
+![routed layout of run 37 (the mainline at 3abb859): SRAMs, standard cells shaded by unit, pins](runs/layout.png)
 
 Release 1.3 stops the clocks of the engine's units and of the SRAMs between jobs, for
 an idle power of at most 5.0 mW with no job running and 8.0 mW while blocks of other
 ports stream past (from Liberty at TT, without the fixed SRAM estimate; release 1.2 draws
-37.89 and 39.32 mW). Its RTL, idle bench, clock edge check and idle power judgement have
-landed (Auburn-PTE specification, Idle clocking; Auburn-PTE verification, Release 1.3),
-and the function is release 1.2's: the locked bench passes on the gated RTL with
-53,252 cycles, coverage 99.93% of lines and 99.16% of branches, mutants 27 of 30 and
-17 of 20. Its clock tree step for the new gates is not finished, and release 1.3's
-layout has not been built, so it is not signed off and its RTL is not yet frozen.
-Until it is, the mainline's `make signoff` does not give a release.
+37.89 and 39.32 mW) (Auburn-PTE specification, Idle clocking; Auburn-PTE verification,
+Release 1.3). The mainline also mends three faults of the register port around a core
+reset, which releases 1.0 to 1.2 carry (below). The function at the ports is otherwise
+release 1.2's: the locked bench passes with 53,252 cycles.
+
+Run 37 laid out the mainline (3abb859) once, by `make signoff` in a clean clone with an
+empty build folder, and it is not signed off: its sign-off run ends in SIGNOFF OPEN (runs/37). The routed block misses
+setup by 9.0 ps at SS on three endpoints of the rsqrt unit's second stage (from
+rsqrt_s1_normalized[39] through 15 cells into rsqrt_s2_cube[4] and two rsqrt_s2_triple
+bits) and hold by 8.7 ps at FF in both modes at nine SRAM write data pins (seven of
+u_factor_ram_lo, worst wd_in[5], each driven by its register through one inverter, the
+SRAM clocked 14.6 ps after the register, against the SRAM's 50 ps hold time; two of
+u_factor_ram_hi, by 1.3 ps at most). The routed ECO's flavour swaps took them
+from -28.4 and -11.9 ps on the routed database; what is left needs hold buffers on the
+routed database, which the flow's ECO stage does not insert, or more setup margin before
+routing. Release 1.3 is not released and its RTL is not frozen; until a layout
+of it signs off, the mainline's `make signoff` does not give a release.
+
+Releases 1.0, 1.1 and 1.2 carry three faults of the register port around a core reset
+(rst_n); the Auburn-PTE interface (Resets; Requests that meet) gives the mainline's
+behaviour:
+
+- An ABORT sampled in the mgmt_clk cycle in which the register port first sees the core
+  reset is lost: ABORTED is never set, and firmware waiting for it waits for ever.
+- A job whose tap_last was taken up to about 50 ns before rst_n fell is reported as
+  aborted (ABORTED, OUTCOME 3, no JOB_DONE), and a block discarded up to about 32 ns
+  before rst_n fell sets no FRAME_ERROR, since the register port learned of both only
+  from a status snapshot that the reset overtook.
+- A block discarded within about the first 20 ns after the core leaves reset sets no
+  FRAME_ERROR, since the first snapshot after the reset became the new baseline.
+
+The mainline mends all three: the core's state at the first clk edge that sees rst_n
+low reaches the register port as one more snapshot, an ABORT sampled in that cycle
+completes as a pending one does, and after a core reset the baseline counts are 0. The
+idle bench's runs abort_at_reset, reset_after_job, frame_error_before_reset and
+frame_error_after_reset fail on every seed tried (1 to 16) on the mainline's RTL before
+the mend (e7ce225), whose register port, status crossing and sequencer are release 1.2's,
+and pass on the mainline's (Auburn-PTE verification, Core reset at the register port).
 
 Release 1.2 recovers power by clock gating. The lane storage (five accumulator slots with
 their narrowed and scaled values, the scale result and the 16-entry register file of each
@@ -46,7 +77,7 @@ at TT, 66.0 ps in run 33; register pins 34.4 ps), so the stages of `make signoff
 
 | Release | Content | Built by | Signed off |
 |---|---|---|---|
-| 1.3 | idle gates in the engine's units and the SRAM clocks, idle goals 5.0 and 8.0 mW | `make signoff` on the mainline | no: layout not yet built |
+| 1.3 | idle gates in the engine's units and the SRAM clocks, idle goals 5.0 and 8.0 mW; the register port's three faults around a core reset mended | `make signoff` on the mainline | no: run 37 misses setup by 9.0 ps at SS (3 endpoints) and hold by 8.7 ps at FF (9 SRAM pins) |
 | 1.2 | clock gating of the lane storage, power goal 86.7 mW | at e45be46: `make signoff` (run 36, from a clean checkout) | yes, runs 35 and 36 (SIGNOFF PASS, and SIGNOFF PASS with `--release`) |
 | 1.1 | count of clipped taps per port (Auburn-PTE interface, Clipped taps) | at f662cfd: `make -f flow/Makefile final`, then `make eco` | yes, run 28; rebuilt from a clean checkout in run 29 |
 | 1.0 | first release | at 39ca042: `make signoff` | yes, run 25 |
