@@ -112,14 +112,70 @@ routing (or a leaf moved on the routed database); neither was run in this sessio
 Sign-off
 --------
 
-(the sign-off run and the own checks were still running when this record was written)
+``signoff run signoff/auburn_pte.toml -j 7 --record --out build/signoff/full``, 03:12 to
+04:26::
+
+    SIGNOFF FAIL auburn_pte (not signed off): 25 passed; failed: rtl, slack, clocks; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- slack: setup -8.961 ps at SS (3 of 33,646 endpoints, rsqrt_s2 as above), hold
+  -8.704 ps at FF in both modes (9 endpoints, the SRAM write data pins above). Setup
+  +111.6 ps at TT and +163.2 ps at FF, hold +24.4 ps at SS and +10.9 ps at TT, shift
+  mode setup +1,463.0 ps at SS.
+- clocks: port skew of clk 68.8 ps at SS against at most 44.4 ps (40 of 225 port
+  registers over at TT, 8 at FF, 146 at SS): u_capture.skid_last[1] is clocked at
+  208.7 ps against the mean of 277.4 ps. The capture link's skid registers sit on the
+  free-running part of the tree near the clk pin, while the tree step moved the gated
+  branches' gates up to balance the mean arrival, which the port budget counts from.
+- rtl: 6,111 of 16,452 registers' next states differ from the RTL, every difference
+  through registers without a partner: 105 lane registers of the RTL (accumulator_write,
+  narrowed_write and scaled_write of every lane, the write enables that the lane storage
+  gates load from) match none of the final netlist, which lists 105 registers under the
+  same names as its own; and bits 16 to 31 of u_status_cdc.final_status, which nothing
+  reads, are in the final netlist only. The check's note says to keep such registers'
+  names or list them as retimed. Why the lane enables do not pair was not investigated
+  in this run; release 1.2, without these registers, passed the check.
+- Passed with figures: power 70.75 mW on the workload run (goal 86.7 mW; release 1.2
+  82.74 mW), workload energy 3,376.6 nJ, IR drop 1.48% (10.4 mV), DRC, LVS and routing
+  clean (0 router markers), bench 16 of 16 and gatesim 24 of 24, coverage 99.93% of
+  lines and 99.17% of branches, mutants 90% and 85%, clock slew 38.1 ps at TT,
+  equivalence of the final netlist with the synthesis, crossings 9 of 9 (with the core
+  state copy's qualified crossing).
+
+The record step wrote runs/signoff.csv with this run's 19 figures (setup_slack_ns
+-0.008961, hold_slack_ns -0.008704, power_mw 70.7544, synth_cells 92,568,
+wire_length_um 601,709), although the run did not pass.
+
+``signoff run signoff/auburn_pte.toml --release -j 6 --out build/signoff/release``, from
+03:13, side by side, failed slack and clocks with the same items and passed the checks
+it had ended by @@RELTIME@@.
 
 Own checks
 ----------
 
-(the sign-off run and the own checks were still running when this record was written)
+``make -k own-checks BUILD=build/flow``, from 03:12:
 
-Idle power
-----------
+============================== ===================================================================
+Check                          Result
+============================== ===================================================================
+scan shift                     PASS: 16,466 scan flops, 8 chains, 17,266 bits compared, none wrong
+four-state                     PASS on the RTL and the final netlist
+utilization, die, pins         PASS: 54.33%, 157.68 x 236.52 um, 0 misplaced pins
+SLVT, lane sinks               PASS: 10.10% (9,884 cells), most 24 sinks (10,587 registers)
+insertion of clk, latest       PASS: 324.7 ps at SS (mean 277.4 ps), 268.8 ps at TT, 241.4 ps at FF
+stage band at SS               FAIL: rsqrt_s2 -9.0 ps below the band of 0 to 177.6 ps; mul_s1
+                               30.4, mul_s2 9.3, rsqrt_s1 41.7, rsqrt_s3 26.4, rsqrt_s4 79.1 ps
+                               (layout-checks and stage-balance)
+clock slew of the layout       PASS at TT, both modes: no clock pin over 60 ps; register pins
+checks                         38.1 ps at worst
+clock-pin slew, every corner   PASS: no register or SRAM clock pin over 60 ps at SS, TT or FF;
+                               buffer and gate inputs over 60 ps, reported and not judged: 12
+                               at SS, 10 at TT and FF, worst 88.4 ps at FF at clk_root/A
+clock edges                    PASS: 18 unit gates, 282 other gates, 6 SRAM clock pins, no edge
+                               in the quiet or streaming stretch of 2,000 cycles
+late read, final settled       PASS: each must-fail tripped its assertion, the run without the
+                               fault passed
+idle power                     @@IDLE@@
+============================== ===================================================================
 
-(the sign-off run and the own checks were still running when this record was written)
+Every must-fail companion that had ended failed on its bad input, as it should.

@@ -120,8 +120,9 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 
 .. [20] The mainline at 3abb859 (release 1.3's gated RTL with the register port mend),
    one ``make signoff`` in a clean clone with an empty build folder, its sign-off step's
-   parts run side by side by hand; SIGNOFF OPEN on setup (3 endpoints of rsqrt_s2 at SS),
-   hold (9 SRAM write data pins at FF) and, under ``--release``, the clk port skew.
+   parts run side by side by hand; SIGNOFF FAIL on slack (setup at 3 endpoints of
+   rsqrt_s2 at SS, hold at 9 SRAM write data pins at FF), clocks (clk port skew) and rtl
+   (the lanes' storage write enables unpaired); 25 checks passed, power 70.75 mW.
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.
@@ -129,6 +130,6 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 The area of runs 01 to 06 is the utilization right after scan replacement. From run 07
 on it is taken at the stage reached, with repair buffers and register copies. From run
 14 on the figures are the sign-off command's, and runs/signoff.csv holds the figures
-that the last whole sign-off run of each configuration recorded (run 35 for auburn_pte,
-run 28 for auburn_pte_tap_clip). Release 1.0's recorded figures of run 25 are in its own
-record and in the README.
+that the last whole sign-off run of each configuration recorded (run 37 for auburn_pte,
+which failed, and run 28 for auburn_pte_tap_clip). The recorded figures of release 1.2
+(run 35) and release 1.0 (run 25) are in their own records and in the README.

@@ -18,7 +18,7 @@ reset, which releases 1.0 to 1.2 carry (below). The function at the ports is oth
 release 1.2's: the locked bench passes with 53,252 cycles.
 
 Run 37 laid out the mainline (3abb859) once, by `make signoff` in a clean clone with an
-empty build folder, and it is not signed off: its sign-off run ends in SIGNOFF OPEN (runs/37). The routed block misses
+empty build folder, and it is not signed off: its sign-off run ends in SIGNOFF FAIL on three checks, slack, clocks and rtl (runs/37). The routed block misses
 setup by 9.0 ps at SS on three endpoints of the rsqrt unit's second stage (from
 rsqrt_s1_normalized[39] through 15 cells into rsqrt_s2_cube[4] and two rsqrt_s2_triple
 bits) and hold by 8.7 ps at FF in both modes at nine SRAM write data pins (seven of
@@ -27,7 +27,14 @@ SRAM clocked 14.6 ps after the register, against the SRAM's 50 ps hold time; two
 u_factor_ram_hi, by 1.3 ps at most). The routed ECO's flavour swaps took them
 from -28.4 and -11.9 ps on the routed database; what is left needs hold buffers on the
 routed database, which the flow's ECO stage does not insert, or more setup margin before
-routing. Release 1.3 is not released and its RTL is not frozen; until a layout
+routing. The clk port skew is 68.8 ps at SS against at most 44.4 ps: the capture link's
+skid registers are clocked at 208.7 ps, against a mean of 277.4 ps that the gated
+branches were balanced to. The RTL comparison finds 6,111 registers' next states
+different, all through the lanes' 105 storage write enables (accumulator_write,
+narrowed_write, scaled_write), which it does not pair with the netlist's registers of the
+same names. The other 25 checks pass: power 70.75 mW on the workload run (release 1.2
+82.74 mW), IR drop 1.48%, DRC, LVS and routing clean, bench 16 of 16, gatesim 24 of 24,
+coverage 99.93% of lines and 99.17% of branches, mutants 90% and 85%. Release 1.3 is not released and its RTL is not frozen; until a layout
 of it signs off, the mainline's `make signoff` does not give a release.
 
 Releases 1.0, 1.1 and 1.2 carry three faults of the register port around a core reset
@@ -237,7 +244,7 @@ kit is copied into the repository.
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
 | `make -f flow/Makefile final views picture` | every stage to the routed ECO, fill, the final database, netlist, SPEF, LEF abstract, GDS, the Liberty view of each corner with the SDC, and the layout picture |
 | `make -f flow/Makefile mode-reports` | setup and hold of both modes at SS, TT and FF after every stage from the clock tree on, in sessions of their own |
-| `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run --record`, then the project's own checks (below); it takes about four hours (run 25: 2 h 3 min to the final database, of which 71 min routing, 51 min of sign-off with 7 jobs and 42 min of own checks, 3 h 48 min in all) |
+| `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run --record`, then the project's own checks (below); it takes four hours or more (run 25: 2 h 3 min to the final database, of which 71 min routing, 51 min of sign-off with 7 jobs and 42 min of own checks, 3 h 48 min in all; run 37: 3 h 51 min of detailed routing alone, 5 h 9 min to the start of sign-off) |
 | `make signoff-checks` | the same without the rebuild, on the layout in build/flow |
 | `make -f flow/Makefile -f flow/power.mk power-estimate STAGE_DB=... POWER_BUILD=...` | the power of a stage's database on the workload run at TT, from a gate-level simulation of its netlist, with placement parasitics or a given SPEF, split into clock network, flops, SRAMs and other cells |
 | `make -f flow/Makefile -f flow/power.mk power-idle STAGE_DB=... POWER_BUILD=...` | the same estimate for the quiet idle stretch after the workload record, in which every input but the two clocks keeps its last value for `POWER_IDLE_CYCLES` clk cycles (2,000 unless given), written to idle/power_summary.txt in the power build folder |
