@@ -147,8 +147,10 @@ The record step wrote runs/signoff.csv with this run's 19 figures (setup_slack_n
 wire_length_um 601,709), although the run did not pass.
 
 ``signoff run signoff/auburn_pte.toml --release -j 6 --out build/signoff/release``, from
-03:13, side by side, failed slack and clocks with the same items and passed the checks
-it had ended by @@RELTIME@@.
+03:13, side by side, ended at 04:35 with the same three failures and the same items::
+
+    SIGNOFF FAIL auburn_pte (not signed off): 26 passed; failed: rtl, slack, clocks; not
+    applicable: frozen, antenna, rebuilt, levels, faults
 
 Own checks
 ----------
@@ -175,7 +177,33 @@ clock edges                    PASS: 18 unit gates, 282 other gates, 6 SRAM cloc
                                in the quiet or streaming stretch of 2,000 cycles
 late read, final settled       PASS: each must-fail tripped its assertion, the run without the
                                fault passed
-idle power                     @@IDLE@@
+idle power                     not judged: the estimate on the final database was still in the
+                               workload's gate-level simulation at 04:49, when the session's
+                               time ran out, and was stopped
 ============================== ===================================================================
 
-Every must-fail companion that had ended failed on its bad input, as it should.
+Every must-fail companion that had ended failed on its bad input, as it should;
+idle-power-fails did not run. ``make -k own-checks`` therefore did not pass: the stage
+band failed, and the idle power judgement did not end.
+
+Idle power
+----------
+
+Before this run, the power estimate of flow/power.mk on the global-routed database of
+the cut-off release run of 1a43312 (whose global routing gave this run's figures), at TT
+from Liberty with placement parasitics and without the fixed SRAM estimate:
+
+========================== ========= ========= =========
+Figure (mW)                Workload  Quiet     Streaming
+========================== ========= ========= =========
+total with SRAM bus pins   52.90     4.650     5.011
+goal                                 5.0       8.0
+release 1.2 (run 36)       65.71     37.89     39.32
+========================== ========= ========= =========
+
+The quiet stretch split into clock network 2.864, flops 0.794, SRAM leakage 0.773 and
+other cells 0.218 mW; the workload energy was 2,524.6 nJ. The quiet margin is thin
+(0.35 mW), and these figures are not the routed block's.
+
+The estimate on this run's final database and SPEF (``make idle-power``) did not end in
+this run, so the idle goals of 5.0 and 8.0 mW are not judged on the routed block.

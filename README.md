@@ -18,7 +18,9 @@ reset, which releases 1.0 to 1.2 carry (below). The function at the ports is oth
 release 1.2's: the locked bench passes with 53,252 cycles.
 
 Run 37 laid out the mainline (3abb859) once, by `make signoff` in a clean clone with an
-empty build folder, and it is not signed off: its sign-off run ends in SIGNOFF FAIL on three checks, slack, clocks and rtl (runs/37). The routed block misses
+empty build folder (its sign-off run and own checks started by hand side by side), and it
+is not signed off: its sign-off run ends in SIGNOFF FAIL on three checks, slack, clocks
+and rtl, and so does `signoff run --release` (runs/37). The routed block misses
 setup by 9.0 ps at SS on three endpoints of the rsqrt unit's second stage (from
 rsqrt_s1_normalized[39] through 15 cells into rsqrt_s2_cube[4] and two rsqrt_s2_triple
 bits) and hold by 8.7 ps at FF in both modes at nine SRAM write data pins (seven of
@@ -34,8 +36,10 @@ different, all through the lanes' 105 storage write enables (accumulator_write,
 narrowed_write, scaled_write), which it does not pair with the netlist's registers of the
 same names. The other 25 checks pass: power 70.75 mW on the workload run (release 1.2
 82.74 mW), IR drop 1.48%, DRC, LVS and routing clean, bench 16 of 16, gatesim 24 of 24,
-coverage 99.93% of lines and 99.17% of branches, mutants 90% and 85%. Release 1.3 is not released and its RTL is not frozen; until a layout
-of it signs off, the mainline's `make signoff` does not give a release.
+coverage 99.93% of lines and 99.17% of branches, mutants 90% and 85%. Of the own checks
+the stage band fails (rsqrt_s2 -9.0 ps), the idle power judgement on the routed block did
+not end in run 37, and the rest pass (runs/37). Release 1.3 is not released and its RTL
+is not frozen; until a layout of it signs off, the mainline's `make signoff` does not give a release.
 
 Releases 1.0, 1.1 and 1.2 carry three faults of the register port around a core reset
 (rst_n); the Auburn-PTE interface (Resets; Requests that meet) gives the mainline's
