@@ -327,6 +327,31 @@ mgmt_clk insertion, mean       230.0 ps           163.0 ps
 The routed block of run 23 has clk at 286.7 ps mean and 318.7 ps latest at SS, within
 the limit; the global route's estimate is pessimistic.
 
+Sign-off holds each register on a path from or to a clk port within 5% of the period
+(44.4 ps) of the mean arrival at all clk registers, at every corner. Since release 1.3
+gates most registers, that mean follows the gated branches, while the port registers
+hang on the free-running part of the tree: in run 37 the capture link's skid registers
+were clocked at 208.7 ps at SS against a mean of 277.4 ps, and 146 of 225 port registers
+lay outside the window. After the tree is built, the repair session
+(``flow/port_registers.tcl``) finds the port registers as the timer does, by the paths
+from each input and to each output (test_mode and scan_en aside, which functional mode
+holds), and gives each group of early port registers on one clock net a BUFx4 stage of
+its own, round by round, until the group lies within 15 ps of the mean at SS (late
+arrival, placement parasitics). A stage that takes its group further from the mean than
+before is taken out again and the group left as it was, since one stage adds 40 to 60 ps
+there. On run 38's tree this found 226 port registers, 217 of them early (from 233.5 ps
+against a mean of 313.2 ps), and added 39 stages in three rounds, which left them from
+296.6 to 351.2 ps against a mean of 313.6 ps. The late end is a lane 7 register at a
+scan chain's end, as clocked by the tree; registers clocked late are left as they are.
+
+The SRAMs need 50 ps of hold at every corner, and in run 37 detailed routing took
+about 20 ps of it from nine write data pins that met hold at global routing with the
+general margin of 10 ps. The tree step and the global route step therefore give every
+SRAM input that is under 30 ps of hold slack (both corners loaded, FF binding) a BUFx2
+before it, round by round for up to four rounds, where its setup slack is at least
+100 ps (``flow/sram_hold.tcl``). In run 38 this added 612 buffers at the tree step and
+639 at global routing.
+
 Scan
 ----
 
@@ -387,12 +412,17 @@ place       4_1_global.odb,        timing-driven global placement, port buffers,
 stitch      5_stitch.odb           eight scan chains by location and clock gate
 detail      6_detail.odb           buffer trees, repair_design, detailed placement,
                                    SLVT swap, timing and fanout reports
-cts         7_cts.odb              SRAM clocks off, root buffer, clock trees, SRAM
-                                   clocks on buffers of their own at the leaf
-                                   level, constraints again, repair at SS and FF
+cts         7_cts_tree.odb,        SRAM clocks off, root buffer, clock trees, SRAM
+            7_cts.odb              clocks on buffers of their own at the leaf
+                                   level, gates moved up their branches; then, in
+                                   a session of its own, constraints again, clock
+                                   stages before early port registers, clock
+                                   buffer sizing, repair at SS and FF, SRAM input
+                                   hold margin of 30 ps
 grt         8_grt.odb              clock buffer split (not the port buffers and
                                    the roots that they drive), global routing,
-                                   repair on the global routes
+                                   repair on the global routes, SRAM input hold
+                                   margin of 30 ps
 route       9_route.odb            detailed routing, antenna check
 eco         10_eco.odb             flavour swaps on the routed database: SLVT on
                                    setup paths under +5 ps at SS and on slew
@@ -404,7 +434,12 @@ eco         10_eco.odb             flavour swaps on the routed database: SLVT on
                                    the FF views alone and the sign-off
                                    constraints, one
                                    flavour slower back along each short path;
-                                   no wire moves
+                                   then, with the FF views alone, a buffer before
+                                   each register or SRAM input still short of
+                                   hold (at most 300), cells of paths still under
+                                   +3 ps of setup at SS one size up, and the nets
+                                   of new and resized cells routed again
+                                   (10_eco.spef)
 final       final.odb, final.gds,  fill, netlist (final.v), LEF abstract
             final.lef              (final.lef), SPEF, GDS streamed by KLayout
 views       auburn_pte_SS.lib,     Liberty view of each corner, each in a session

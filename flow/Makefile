@@ -90,11 +90,16 @@ $(BUILD)/6_detail.odb: $(BUILD)/5_stitch.odb $(call hash,$(FLOW_DIR)/detail.tcl)
 
 TIMING_SCRIPTS := $(SETTINGS) $(SDC) $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/stage_slack.tcl $(FLOW_DIR)/sinks.tcl
 
-$(BUILD)/7_cts.odb: $(BUILD)/6_detail.odb $(call hash,$(FLOW_DIR)/cts.tcl) $(call hash,$(FLOW_DIR)/cts_repair.tcl) $(call hash,$(TIMING_SCRIPTS))
-	$(call run,$(OPENROAD) $(FLOW_DIR)/cts.tcl,7_cts)
+# the tree, then its repair in a session of its own (flow/cts.tcl says why), so
+# that a change to the repair restarts from the tree
+$(BUILD)/7_cts_tree.odb: $(BUILD)/6_detail.odb $(call hash,$(FLOW_DIR)/cts.tcl) $(call hash,$(TIMING_SCRIPTS))
+	$(call run,$(OPENROAD) $(FLOW_DIR)/cts.tcl,7_cts_tree)
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts_tree.odb $(call hash,$(FLOW_DIR)/cts_repair.tcl) $(call hash,$(FLOW_DIR)/port_registers.tcl) $(call hash,$(FLOW_DIR)/sram_hold.tcl) $(call hash,$(TIMING_SCRIPTS))
+	$(call run,$(OPENROAD) $(FLOW_DIR)/cts_repair.tcl,7_cts)
 	cat $(BUILD)/reports/cts_summary.txt
 
-$(BUILD)/8_grt.odb: $(BUILD)/7_cts.odb $(call hash,$(FLOW_DIR)/grt.tcl) $(call hash,$(TIMING_SCRIPTS))
+$(BUILD)/8_grt.odb: $(BUILD)/7_cts.odb $(call hash,$(FLOW_DIR)/grt.tcl) $(call hash,$(FLOW_DIR)/sram_hold.tcl) $(call hash,$(TIMING_SCRIPTS))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/grt.tcl,8_grt)
 	cat $(BUILD)/reports/grt_summary.txt
 
@@ -102,10 +107,17 @@ $(BUILD)/9_route.odb: $(BUILD)/8_grt.odb $(call hash,$(FLOW_DIR)/route.tcl) $(ca
 	$(call run,THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) openroad -threads $(ROUTE_THREADS) -no_init -exit $(FLOW_DIR)/route.tcl,9_route)
 	cat $(BUILD)/reports/route_summary.txt
 
-$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(call hash,$(FLOW_DIR)/eco.tcl) $(call hash,$(FLOW_DIR)/eco_hold.tcl) $(call hash,$(TIMING_SCRIPTS))
+# flavour swaps, then hold buffers and setup sizing with the changed nets routed
+# again where the swaps leave misses (flow/eco_route.tcl, which also writes
+# 10_eco.spef)
+$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(call hash,$(FLOW_DIR)/eco.tcl) $(call hash,$(FLOW_DIR)/eco_hold.tcl) $(call hash,$(FLOW_DIR)/eco_hold_buffers.tcl) $(call hash,$(FLOW_DIR)/eco_route.tcl) $(call hash,$(FLOW_DIR)/sram_hold.tcl) $(call hash,$(TIMING_SCRIPTS))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/eco.tcl,10_eco)
 	$(call run,$(OPENROAD) $(FLOW_DIR)/eco_hold.tcl,10_eco_hold)
 	grep "^hold" $(BUILD)/logs/10_eco_hold.log
+	$(call run,$(OPENROAD) $(FLOW_DIR)/eco_hold_buffers.tcl,10_eco_hold_buffers)
+	grep "^hold" $(BUILD)/logs/10_eco_hold_buffers.log
+	$(call run,THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) openroad -threads $(ROUTE_THREADS) -no_init -exit $(FLOW_DIR)/eco_route.tcl,10_eco_route)
+	grep -E "^(after|routed ECO|no hold)" $(BUILD)/logs/10_eco_route.log
 	cat $(BUILD)/reports/eco_summary.txt
 
 $(BUILD)/final.odb: $(BUILD)/10_eco.odb $(call hash,$(FLOW_DIR)/final.tcl) $(call hash,$(TIMING_SCRIPTS))
@@ -117,7 +129,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(call hash,$(FLOW_DIR)/stream.py)
 
 # both modes at SS, TT and FF after each stage from the tree on, in sessions of
 # their own beside the flow (make -j)
-MODE_STAGES := cts:7_cts.odb: grt:8_grt.odb: route:9_route.odb:9_route.spef eco:10_eco.odb:9_route.spef final:final.odb:final.spef
+MODE_STAGES := cts:7_cts.odb: grt:8_grt.odb: route:9_route.odb:9_route.spef eco:10_eco.odb:10_eco.spef final:final.odb:final.spef
 MODE_REPORTS := $(foreach entry,$(MODE_STAGES),$(foreach mode,func shift,$(BUILD)/reports/$(word 1,$(subst :, ,$(entry)))_$(mode)_summary.txt))
 
 mode-reports: $(MODE_REPORTS)

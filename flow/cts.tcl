@@ -504,5 +504,5 @@ detailed_placement
 # rejects (EST-0104) or crashes on (signal 11 in repair_design on release
 # 1.3's first gated netlist), while a new session on the same database
 # repairs cleanly, so sizing and repair run in a session of their own
+# (flow/cts_repair.tcl)
 write_db $build/7_cts_tree.odb
-exec openroad -threads $::env(THREADS) -no_init -exit $::env(FLOW_DIR)/cts_repair.tcl >@ stdout 2>@ stderr

@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/sinks.tcl
 source $::env(FLOW_DIR)/stage_slack.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_DIR)/sram_hold.tcl
 set build $::env(BUILD)
 read_db $build/7_cts_tree.odb
 prepare_timing
@@ -17,6 +19,12 @@ estimate_parasitics -placement
 report_clock_latency -clocks clk -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# port registers that the tree clocks well ahead of the mean get later clocks
+# (flow/port_registers.tcl). Their window at SS is a third of sign-off's 44.4 ps,
+# since routing moved the mean by 11.6 ps in run 37.
+set port_stages 0
+delay_port_registers clk 15.0 8
 
 # leaf and branch buffers whose loads see more than the slew target at SS go
 # one size up. Sign-off holds every clock pin to 60 ps at TT, and the tree builder
@@ -63,6 +71,8 @@ puts "[buffer_gates $gates] more clock gates given a buffer of their own after s
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_passes 4 -repair_tns 50
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+set sram_hold_buffers 0
+pad_sram_inputs 30.0 100.0 4 -placement
 detailed_placement
 optimize_mirroring
 global_connect

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/sinks.tcl
 source $::env(FLOW_DIR)/stage_slack.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/sram_hold.tcl
 set build $::env(BUILD)
 read_db $build/7_cts.odb
 set ::clock_tree_built 1
@@ -151,6 +152,10 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_passes 4 -repair_tns 50
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
+
+# SRAM inputs keep a hold margin for detailed routing (flow/sram_hold.tcl)
+set sram_hold_buffers [llength [get_cells -quiet sram_hold_*]]
+pad_sram_inputs 30.0 100.0 4 -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
 global_connect
