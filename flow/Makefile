@@ -110,7 +110,7 @@ $(BUILD)/9_route.odb: $(BUILD)/8_grt.odb $(call hash,$(FLOW_DIR)/route.tcl) $(ca
 # flavour swaps, then hold buffers and setup sizing with the changed nets routed
 # again where the swaps leave misses (flow/eco_route.tcl, which also writes
 # 10_eco.spef)
-$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(call hash,$(FLOW_DIR)/eco.tcl) $(call hash,$(FLOW_DIR)/eco_hold.tcl) $(call hash,$(FLOW_DIR)/eco_hold_buffers.tcl) $(call hash,$(FLOW_DIR)/eco_route.tcl) $(call hash,$(FLOW_DIR)/sram_hold.tcl) $(call hash,$(TIMING_SCRIPTS))
+$(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(call hash,$(FLOW_DIR)/eco.tcl) $(call hash,$(FLOW_DIR)/port_registers.tcl) $(call hash,$(FLOW_DIR)/eco_hold.tcl) $(call hash,$(FLOW_DIR)/eco_hold_buffers.tcl) $(call hash,$(FLOW_DIR)/eco_route.tcl) $(call hash,$(FLOW_DIR)/sram_hold.tcl) $(call hash,$(TIMING_SCRIPTS))
 	$(call run,$(OPENROAD) $(FLOW_DIR)/eco.tcl,10_eco)
 	$(call run,$(OPENROAD) $(FLOW_DIR)/eco_hold.tcl,10_eco_hold)
 	grep "^hold" $(BUILD)/logs/10_eco_hold.log

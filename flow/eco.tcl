@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/sinks.tcl
 source $::env(FLOW_DIR)/stage_slack.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/port_registers.tcl
 set build $::env(BUILD)
 read_db $build/9_route.odb
 read_lef -library $platform/lef/asap7sc7p5t_28_$::env(ECO_VT)_1x_220121a.lef
@@ -231,8 +232,58 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$swapped == 0} break
 }
 
-puts [format "flavour ECO: %d cells to SLVT for setup, %d for slew, %d cells slower, %d clock leaves to LVT; setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
-  $to_slvt $to_sharper $to_slower $leaves_slower $setup_before [worst SS max] $hold_before [worst FF min]]
+# port registers still well ahead of the mean arrival of clk: the clock buffer
+# that drives them goes one flavour slower (SLVT to LVT, then LVT to RVT), which
+# clocks its other registers later too. The swap is undone if the worst setup
+# at SS or the worst hold at FF gets worse and falls under its target. In run 38
+# the tree step had left twelve capture skid registers on one leaf (a stage for
+# them had overshot on the tree's estimate), and routed they lay 49.9 ps ahead
+# of the mean at SS by sign-off's measure, against at most 44.4 ps; the window
+# here is in late arrival at SS, about 8% above sign-off's midway figures.
+set port_window 30.0
+set port_leaves 0
+set port_registers [port_registers clk]
+for {set round 1} {$round <= 2} {incr round} {
+  set mean [register_mean_arrival clk]
+  set leaves {}
+  set early 0
+  foreach inst $port_registers {
+    if {[clock_arrival_ps $inst] >= $mean - $port_window} continue
+    incr early
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set leaf [get_cells -of_objects $driver]
+    if {[lsearch -exact $clock_buffers [regsub {_ASAP7_75t_\w+$} [get_property $leaf ref_name] "_ASAP7_75t_SL"]] < 0} continue
+    dict set leaves [get_full_name $leaf] $leaf
+  }
+  set swapped 0
+  foreach leaf [dict values $leaves] {
+    set vt [flavour $leaf]
+    if {![dict exists $slower $vt]} continue
+    set setup_now [worst SS max]
+    set hold_now [worst FF min]
+    if {![swap_flavour $leaf [dict get $slower $vt]]} continue
+    set setup_after [worst SS max]
+    set hold_after [worst FF min]
+    if {($setup_after < $setup_now && $setup_after < $setup_target) || ($hold_after < $hold_now && $hold_after < $hold_target)} {
+      swap_flavour $leaf $vt
+      puts [format "  %s kept: setup %.1f to %.1f ps, hold %.1f to %.1f ps" [get_full_name $leaf] $setup_now $setup_after $hold_now $hold_after]
+      continue
+    }
+    incr swapped
+  }
+  incr port_leaves $swapped
+  puts [format "port leaf round %d: %d port registers over %.1f ps ahead of the mean %.1f ps, %d leaves one flavour slower" \
+    $round $early $port_window $mean $swapped]
+  if {$swapped == 0} break
+}
+set arrivals [lmap inst $port_registers {clock_arrival_ps $inst}]
+puts [format "port registers from %.1f to %.1f ps at SS, mean %.1f ps" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [register_mean_arrival clk]]
+
+puts [format "flavour ECO: %d cells to SLVT for setup, %d for slew, %d cells slower, %d clock leaves to LVT, %d port leaves slower; setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
+  $to_slvt $to_sharper $to_slower $leaves_slower $port_leaves $setup_before [worst SS max] $hold_before [worst FF min]]
 
 write_db $build/10_eco.odb
 write_stage_reports $build/reports eco
