@@ -22,7 +22,8 @@ report_worst_slack -min -digits 1
 
 # port registers that the tree clocks well ahead of the mean get later clocks
 # (flow/port_registers.tcl). Their window at SS is a third of sign-off's 44.4 ps,
-# since routing moved the mean by 11.6 ps in run 37.
+# since routed arrivals differ from the tree's estimate (by about 30 ps for one
+# group in run 38).
 set port_stages 0
 delay_port_registers clk 15.0 8
 

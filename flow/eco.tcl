@@ -235,11 +235,10 @@ for {set round 1} {$round <= 3} {incr round} {
 # port registers still well ahead of the mean arrival of clk: the clock buffer
 # that drives them goes one flavour slower (SLVT to LVT, then LVT to RVT), which
 # clocks its other registers later too. The swap is undone if the worst setup
-# at SS or the worst hold at FF gets worse and falls under its target. In run 38
-# the tree step had left twelve capture skid registers on one leaf (a stage for
-# them had overshot on the tree's estimate), and routed they lay 49.9 ps ahead
-# of the mean at SS by sign-off's measure, against at most 44.4 ps; the window
-# here is in late arrival at SS, about 8% above sign-off's midway figures.
+# at SS or the worst hold at FF gets worse and falls under its target. Routed
+# arrivals differ from the tree's estimate on which flow/port_registers.tcl set
+# the port stages (by about 30 ps for twelve capture skid registers in run 38).
+# The window is in late arrival at SS, about 8% above sign-off's midway figures.
 set port_window 30.0
 set port_leaves 0
 set port_registers [port_registers clk]

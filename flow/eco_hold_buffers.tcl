@@ -4,8 +4,8 @@
 # since with SS loaded as well the port budgets' mean arrival is taken at the
 # wrong corner; on a trial with placement parasitics that session read hold
 # misses of up to 40 ps that no buffer changed. flow/eco_route.tcl then routes
-# the changed nets. In run 37 the flavour swaps left nine SRAM write data pins
-# 0.8 to 8.7 ps short of hold with no cell left to slow.
+# the changed nets. It serves inputs whose paths have no cell left to slow, such
+# as an SRAM write data pin driven by its register through one inverter.
 set corners FF
 set eco_vt 1
 source $::env(FLOW_DIR)/libraries.tcl

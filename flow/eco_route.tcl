@@ -1,10 +1,9 @@
 # Routed ECO with new cells, after the flavour swaps (flow/eco.tcl,
 # flow/eco_hold.tcl) and the hold buffers (flow/eco_hold_buffers.tcl): a path
 # still short of setup at SS gets its cells sized up, and then only the nets
-# whose pins changed, the hold buffers' among them, are routed again. In run 37
-# the flavour swaps left three rsqrt_s2 endpoints up to 9.0 ps short of setup
-# with no flavour left to swap. With no hold buffer and nothing short of the
-# setup target, the database is left as it is. Run 13's repair with buffers and
+# whose pins changed, the hold buffers' among them, are routed again. It serves
+# paths with no flavour left to swap. With no hold buffer and nothing short of
+# the setup target, the database is left as it is. Run 13's repair with buffers and
 # incremental routing, hundreds of cells on this block, put 1.2 million markers
 # into the router's first pass, so the edits here are few: setup sizing only on
 # the failing paths.

@@ -1,9 +1,8 @@
 # Sign-off holds the registers on the paths of a clock's ports within 5% of the
 # period (44.4 ps) of the mean arrival at all that clock's registers, at every
 # corner. The mean follows the gated branches, which carry most registers,
-# while the port registers hang on the free-running part of the tree: in run 37
-# the capture link's skid registers were clocked at 208.7 ps at SS against a
-# mean of 277.4 ps (146 of 225 port registers over at SS). A port register
+# while the port registers hang on the free-running part of the tree, up to 80
+# ps ahead of the mean at SS before this step (run 38's tree). A port register
 # clocked more than the window ahead of the mean gets clock buffers in series,
 # one stage a round, each at the centre of the registers that it clocks, until
 # it lies within the window. Registers clocked too late are counted and left.
@@ -11,7 +10,8 @@
 
 # the registers that the timer finds on paths from the inputs and to the
 # outputs, other than those of the ports that functional mode holds by case
-# analysis (test_mode, scan_en), as sign-off counts them (225 for clk in run 37)
+# analysis (test_mode, scan_en), much as sign-off counts them (226 here, 225
+# by sign-off in run 38)
 proc port_registers {clock} {
   set held {test_mode scan_en}
   set clocked {}

@@ -74,8 +74,8 @@ export CTS_SLEW_SS_PS = 50
 # split in two, for at most this many rounds (flow/grt.tcl)
 export CLOCK_SPLIT_SS_PS = 45
 export CLOCK_SPLIT_ROUNDS = 4
-# routing took 10.4 ps of setup from global routing in run 37, so repair before
-# routing aims this far above zero
+# detailed routing takes setup from global routing's estimate (10.4 ps in run
+# 37, 2.2 ps in run 38), so repair before routing aims this far above zero
 export SETUP_MARGIN_PS = 10
 export HOLD_MARGIN_PS = 10
 

@@ -1,10 +1,8 @@
 # Hold margin at the SRAM inputs. The SRAMs need 50 ps of hold at every corner,
 # their data come from registers through one or two cells, and detailed routing
-# took about 20 ps of hold from them: in run 37 nine write data pins of
-# u_factor_ram_lo and u_factor_ram_hi met hold at global routing with the
-# general margin and missed by up to 8.7 ps at FF once routed. An SRAM input
-# under the target gets a buffer before it, round by round, where its setup
-# slack keeps the floor. Needs a timed session with the fast corner loaded;
+# can take about 20 ps of hold from them (run 37), more than the general margin.
+# An SRAM input under the target gets a buffer before it, round by round, where
+# its setup slack keeps the floor. Needs a timed session with the fast corner loaded;
 # parasitics is the estimate_parasitics option of the stage.
 
 proc sram_inputs {} {
