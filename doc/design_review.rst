@@ -361,9 +361,9 @@ Release 1.3 review
      - The BUFx24 stays beside the pin, and the gate drives only its input, hung one
        tree stage above the buffer's old input net, so the pin's arrival holds.
      - The clock-pin slew report and layout checks at every corner, and hold at FF into
-       every SRAM pin, in the record of run 37. Open: in run 37 nine write data pins of
-       u_factor_ram_lo and u_factor_ram_hi miss hold at FF by up to 8.7 ps, the SRAM
-       clocked 14.6 ps after the registers that drive them.
+       every SRAM pin, in the record of run 38: every SRAM input meets hold at FF (the
+       block's hold +3.5 ps), with 30 ps of hold kept at the SRAM inputs before routing
+       (Auburn-PTE floorplan and clocking, Clock tree plan).
    * - I2
      - medium
      - Gating only the units first listed left about 650 flops on the free-running clock

@@ -330,9 +330,8 @@ the limit; the global route's estimate is pessimistic.
 Sign-off holds each register on a path from or to a clk port within 5% of the period
 (44.4 ps) of the mean arrival at all clk registers, at every corner. Since release 1.3
 gates most registers, that mean follows the gated branches, while the port registers
-hang on the free-running part of the tree: in run 37 the capture link's skid registers
-were clocked at 208.7 ps at SS against a mean of 277.4 ps, and 146 of 225 port registers
-lay outside the window. After the tree is built, the repair session
+hang on the free-running part of the tree, up to 80 ps ahead of the mean at SS as the
+tree builder leaves them. After the tree is built, the repair session
 (``flow/port_registers.tcl``) finds the port registers as the timer does, by the paths
 from each input and to each output (test_mode and scan_en aside, which functional mode
 holds), and gives each group of early port registers on one clock net a BUFx4 stage of
@@ -344,9 +343,18 @@ against a mean of 313.2 ps), and added 39 stages in three rounds, which left the
 296.6 to 351.2 ps against a mean of 313.6 ps. The late end is a lane 7 register at a
 scan chain's end, as clocked by the tree; registers clocked late are left as they are.
 
-The SRAMs need 50 ps of hold at every corner, and in run 37 detailed routing took
-about 20 ps of it from nine write data pins that met hold at global routing with the
-general margin of 10 ps. The tree step and the global route step therefore give every
+Routed arrivals differ from the tree's estimate: the twelve capture skid registers whose
+stage was taken out again in run 38, 20 ps ahead of the mean on the tree's estimate,
+were 49.9 ps ahead at SS by the sign-off command's measure once routed. The routed ECO
+(``flow/eco.tcl``) therefore has a last round: the clock buffer that drives a
+port register more than 30 ps ahead of the mean (late arrival at SS, routed parasitics)
+goes one flavour slower, SLVT to LVT and then LVT to RVT, unless the worst setup at SS
+or the worst hold at FF gets worse and falls under its target. In run 38 it swapped 10
+buffers in two rounds and left the port registers at 261.6 to 337.7 ps against a mean of
+301.5 ps, with setup and hold unchanged.
+
+The SRAMs need 50 ps of hold at every corner, and detailed routing can take about 20 ps
+of it from their inputs (run 37), more than the general margin of 10 ps. The tree step and the global route step therefore give every
 SRAM input that is under 30 ps of hold slack (both corners loaded, FF binding) a BUFx2
 before it, round by round for up to four rounds, where its setup slack is at least
 100 ps (``flow/sram_hold.tcl``). In run 38 this added 612 buffers at the tree step and
@@ -430,7 +438,9 @@ eco         10_eco.odb             flavour swaps on the routed database: SLVT on
                                    flavour slower on drivers short of hold, SLVT
                                    for the clock gate of a register still short
                                    of hold, LVT for the clock leaf of a register
-                                   still under +5 ps of setup; then hold at FF with
+                                   still under +5 ps of setup, one flavour slower
+                                   for the clock buffer of a port register over
+                                   30 ps ahead of the mean; then hold at FF with
                                    the FF views alone and the sign-off
                                    constraints, one
                                    flavour slower back along each short path;

@@ -46,6 +46,7 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
 35    35-release-1.2-setup-margin            release [18]_  +5.4         0            +5.3       0        0        53.57%
 36    36-release-1.2-clean-checkout          release [19]_  +5.4         0            +5.3       0        0        53.57%
 37    37-release-1.3-first-layout            signoff [20]_  -9.0         -10.4        -8.7       0        0        54.33%
+38    38-release-1.3-port-skew-hold          signoff [21]_  +5.3         0            +3.5       0        0        54.55%
 ===== ====================================== ============== ============ ============ ========== ======== ======== ==========
 
 .. [2] Markers of the detailed router. The sign-off run's DRC of the GDS is in
@@ -123,6 +124,13 @@ Run   Record                                 Stage reached  WNS (ps)     TNS (ps
    parts run side by side by hand; SIGNOFF FAIL on slack (setup at 3 endpoints of
    rsqrt_s2 at SS, hold at 9 SRAM write data pins at FF), clocks (clk port skew) and rtl
    (the lanes' storage write enables unpaired); 25 checks passed, power 70.75 mW.
+
+.. [21] The mainline's RTL with the flow of f24b7fd (clock stages before early port
+   registers, SRAM input hold margin, setup margin before routing, port round in the
+   routed ECO), built stage by stage from an empty build folder in the working
+   checkout, its sign-off step's parts side by side; SIGNOFF PASS with 28 checks passed
+   (``--record``), clk port skew 35.9 ps at SS, power 71.01 mW; ``--release`` SIGNOFF
+   FAIL on rtl alone (the lane storage write enables unpaired in that run).
 
 .. [1] Taken after the SLVT swap without the parasitics of the swapped nets, and
    optimistic (run 07). Run 06 measured again gave -298.4 ps.

@@ -7,7 +7,7 @@ noise predictor by Cholesky, solves for the predictors and sends 128 taps of 14 
 the port's training sequencer. It is one flat ASAP7 hard macro with six SRAMs, built for
 888 ps (1.126 GHz) at SS, 0.63 V, 100 C.
 
-![routed layout of run 37 (the mainline at 3abb859): SRAMs, standard cells shaded by unit, pins](runs/layout.png)
+![routed layout of run 38 (the mainline's RTL with the flow of f24b7fd): SRAMs, standard cells shaded by unit, pins](runs/layout.png)
 
 Release 1.3 stops the clocks of the engine's units and of the SRAMs between jobs, for
 an idle power of at most 5.0 mW with no job running and 8.0 mW while blocks of other
@@ -17,29 +17,25 @@ Release 1.3). The mainline also mends three faults of the register port around a
 reset, which releases 1.0 to 1.2 carry (below). The function at the ports is otherwise
 release 1.2's: the locked bench passes with 53,252 cycles.
 
-Run 37 laid out the mainline (3abb859) once, by `make signoff` in a clean clone with an
-empty build folder (its sign-off run and own checks started by hand side by side), and it
-is not signed off: its sign-off run ends in SIGNOFF FAIL on three checks, slack, clocks
-and rtl, and so does `signoff run --release` (runs/37). The routed block misses
-setup by 9.0 ps at SS on three endpoints of the rsqrt unit's second stage (from
-rsqrt_s1_normalized[39] through 15 cells into rsqrt_s2_cube[4] and two rsqrt_s2_triple
-bits) and hold by 8.7 ps at FF in both modes at nine SRAM write data pins (seven of
-u_factor_ram_lo, worst wd_in[5], each driven by its register through one inverter, the
-SRAM clocked 14.6 ps after the register, against the SRAM's 50 ps hold time; two of
-u_factor_ram_hi, by 1.3 ps at most). The routed ECO's flavour swaps took them
-from -28.4 and -11.9 ps on the routed database; what is left needs hold buffers on the
-routed database, which the flow's ECO stage does not insert, or more setup margin before
-routing. The clk port skew is 68.8 ps at SS against at most 44.4 ps: the capture link's
-skid registers are clocked at 208.7 ps, against a mean of 277.4 ps that the gated
-branches were balanced to. The RTL comparison finds 6,111 registers' next states
-different, all through the lanes' 105 storage write enables (accumulator_write,
-narrowed_write, scaled_write), which it does not pair with the netlist's registers of the
-same names. The other 25 checks pass: power 70.75 mW on the workload run (release 1.2
-82.74 mW), IR drop 1.48%, DRC, LVS and routing clean, bench 16 of 16, gatesim 24 of 24,
-coverage 99.93% of lines and 99.17% of branches, mutants 90% and 85%. Of the own checks
-the stage band fails (rsqrt_s2 -9.0 ps), the idle power judgement on the routed block did
-not end in run 37, and the rest pass (runs/37). Release 1.3 is not released and its RTL
-is not frozen; until a layout of it signs off, the mainline's `make signoff` does not give a release.
+Run 38 laid out the mainline's RTL (the same RTL as at 3abb859) from an empty build
+folder with the flow of f24b7fd, and its sign-off run with `--record` ends in SIGNOFF
+PASS with 28 checks passed (runs/38): setup +5.3 ps at SS and hold +3.5 ps at FF in both
+modes, clk port skew 35.9 ps at SS, 28.6 ps at TT and 25.7 ps at FF against at most
+44.4 ps, power 71.01 mW on the workload run (goal 86.7 mW; release 1.2 82.74 mW), IR drop
+1.55%, DRC, LVS and routing clean, bench 16 of 16, gatesim 24 of 24, coverage 99.93% of
+lines and 99.17% of branches, mutants 90% and 85%. `signoff run --release` on the same layout ends in SIGNOFF
+FAIL on rtl alone (28 passed): its RTL comparison paired 16,452 registers and found
+6,111 next states different, all through 105 lane storage write enables
+(accumulator_write, narrowed_write, scaled_write) that it left without a partner, where
+the record run's comparison paired 16,825 registers and proved 16,785 equal. Both ran on
+the same netlist and RTL; why the two runs pair the registers differently was not
+investigated, and run 37's two runs both failed rtl so. The own checks pass except the
+idle power estimate of the routed block, which had not ended when these figures were
+committed (runs/38).
+The flow keeps the clk port registers near the mean clock arrival with clock stages
+after the tree and a flavour round in the routed ECO, keeps 30 ps of hold at the SRAM
+inputs before routing, and repairs to 10 ps of setup before routing (Auburn-PTE floorplan
+and clocking, Clock tree plan). Release 1.3's RTL is not frozen and the release is not made.
 
 Releases 1.0, 1.1 and 1.2 carry three faults of the register port around a core reset
 (rst_n); the Auburn-PTE interface (Resets; Requests that meet) gives the mainline's
@@ -88,7 +84,7 @@ at TT, 66.0 ps in run 33; register pins 34.4 ps), so the stages of `make signoff
 
 | Release | Content | Built by | Signed off |
 |---|---|---|---|
-| 1.3 | idle gates in the engine's units and the SRAM clocks, idle goals 5.0 and 8.0 mW; the register port's three faults around a core reset mended | `make signoff` on the mainline | no: run 37 misses setup by 9.0 ps at SS (3 endpoints) and hold by 8.7 ps at FF (9 SRAM pins) |
+| 1.3 | idle gates in the engine's units and the SRAM clocks, idle goals 5.0 and 8.0 mW; the register port's three faults around a core reset mended | `make signoff` on the mainline | no: run 38's sign-off run passes (SIGNOFF PASS), its `--release` run fails rtl (see above); RTL not frozen |
 | 1.2 | clock gating of the lane storage, power goal 86.7 mW | at e45be46: `make signoff` (run 36, from a clean checkout) | yes, runs 35 and 36 (SIGNOFF PASS, and SIGNOFF PASS with `--release`) |
 | 1.1 | count of clipped taps per port (Auburn-PTE interface, Clipped taps) | at f662cfd: `make -f flow/Makefile final`, then `make eco` | yes, run 28; rebuilt from a clean checkout in run 29 |
 | 1.0 | first release | at 39ca042: `make signoff` | yes, run 25 |
@@ -248,7 +244,7 @@ kit is copied into the repository.
 | `make place` | synthesis, floorplan, scan replacement, global placement and register cloning |
 | `make -f flow/Makefile final views picture` | every stage to the routed ECO, fill, the final database, netlist, SPEF, LEF abstract, GDS, the Liberty view of each corner with the SDC, and the layout picture |
 | `make -f flow/Makefile mode-reports` | setup and hold of both modes at SS, TT and FF after every stage from the clock tree on, in sessions of their own |
-| `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run --record`, then the project's own checks (below); it takes four hours or more (run 25: 2 h 3 min to the final database, of which 71 min routing, 51 min of sign-off with 7 jobs and 42 min of own checks, 3 h 48 min in all; run 37: 3 h 51 min of detailed routing alone, 5 h 9 min to the start of sign-off) |
+| `make signoff` | the whole sign-off: the layout rebuilt from an empty build folder, then `signoff run --record`, then the project's own checks (below); it takes four hours or more (run 25: 2 h 3 min to the final database, of which 71 min routing, 51 min of sign-off with 7 jobs and 42 min of own checks, 3 h 48 min in all; run 37: 3 h 51 min of detailed routing alone, 5 h 9 min to the start of sign-off; run 38, stage by stage: 1 h 53 min of detailed routing, 50 min of the sign-off run with 7 jobs) |
 | `make signoff-checks` | the same without the rebuild, on the layout in build/flow |
 | `make -f flow/Makefile -f flow/power.mk power-estimate STAGE_DB=... POWER_BUILD=...` | the power of a stage's database on the workload run at TT, from a gate-level simulation of its netlist, with placement parasitics or a given SPEF, split into clock network, flops, SRAMs and other cells |
 | `make -f flow/Makefile -f flow/power.mk power-idle STAGE_DB=... POWER_BUILD=...` | the same estimate for the quiet idle stretch after the workload record, in which every input but the two clocks keeps its last value for `POWER_IDLE_CYCLES` clk cycles (2,000 unless given), written to idle/power_summary.txt in the power build folder |
