@@ -178,9 +178,10 @@ clock edges                    PASS: 18 unit gates, 282 other gates, 6 SRAM cloc
                                in the quiet or streaming stretch of 2,000 cycles
 late read, final settled       PASS: each must-fail tripped its assertion, the run without the
                                fault passed
-idle power                     not judged: the estimate on the final database was still in the
-                               workload's gate-level simulation when these figures were
-                               committed
+idle power                     PASS: 4.688 mW in the quiet stretch (at most 5.0 mW) and 5.102
+                               mW in the streaming stretch (at most 8.0 mW), at TT from the
+                               final database with its SPEF, with the SRAM bus pins
 ============================== ===================================================================
 
-Every must-fail companion that ran failed on its bad input, as it should.
+Every must-fail companion failed on its bad input, as it should, and ``make -k
+own-checks`` ended with exit status 0 at 22:12.

@@ -29,9 +29,10 @@ FAIL on rtl alone (28 passed): its RTL comparison paired 16,452 registers and fo
 (accumulator_write, narrowed_write, scaled_write) that it left without a partner, where
 the record run's comparison paired 16,825 registers and proved 16,785 equal. Both ran on
 the same netlist and RTL; why the two runs pair the registers differently was not
-investigated, and run 37's two runs both failed rtl so. The own checks pass except the
-idle power estimate of the routed block, which had not ended when these figures were
-committed (runs/38).
+investigated, and run 37's two runs both failed rtl so. Every own check passes
+(`make -k own-checks` exit 0), the idle power on the routed block among them: 4.688 mW
+in the quiet stretch and 5.102 mW while blocks stream past, against 5.0 and 8.0 mW
+(runs/38).
 The flow keeps the clk port registers near the mean clock arrival with clock stages
 after the tree and a flavour round in the routed ECO, keeps 30 ps of hold at the SRAM
 inputs before routing, and repairs to 10 ps of setup before routing (Auburn-PTE floorplan
